@@ -1,0 +1,128 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had only the
+requirements and the plan, and again later from the plan alone.
+Each row gives a failing case that was shown, its severity, the fix now in the
+specification, and the test or run that covers it.
+Rows DR-1 to DR-9 come from the first review and DR-10 to DR-14 from the second.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - The 1,061-bit intersection hop had to cross each tile east to west below M5,
+       where every SRAM blocks M1 to M4. The corridor took 80% of its tracks at
+       1,024 groups and more than all of them at 1,280.
+     - high
+     - The hop runs on the top's M6 over the tiles, one straight track a bit, between
+       interior M5 pins over the bitmap SRAMs' pin channels. Power vias and clock
+       branches stay out of those rows.
+     - Tile and top global route without overflow; the floorplan check of pin
+       layers and places
+   * - DR-2
+     - With a corridor the tile came to about 108 x 175 um, 22% utilization against
+       the 48% target.
+     - high
+     - No corridor. The outline is derived from the macro packing, the pin channels
+       and the synthesized cell area at 48%.
+     - The utilization figure of the floorplan check on the placed tile
+   * - DR-3
+     - A table clear needs 256 slots at each SRAM, but the top makes one gap per
+       access, so under traffic the clear never finishes and the port hangs.
+     - high
+     - A clear is accepted only with lookups disabled and the pipeline empty.
+     - Bench runs ``clear`` (refused under traffic, then done while draining)
+   * - DR-4
+     - A short core reset during the acknowledge crossing let the core repeat a
+       request and the management side acknowledge a later request that was never
+       carried out.
+     - high
+     - Each reset crosses into the other domain and returns both halves of the
+       handshake to idle. A new request starts only after the core's acknowledge
+       is seen low.
+     - Bench run ``reset_transfer`` (each reset in each cycle of a transfer, both
+       resets at minimum length from a random start)
+   * - DR-5
+     - The enable and credit registers sat behind clock gates whose enables are
+       writes or handshakes, so a synchronous reset never reached them and
+       ``key_ready`` was unknown after reset.
+     - high
+     - Every clock gate's enable includes its registers' reset.
+     - The four-state reset simulation; gate-level simulation from random starts
+   * - DR-6
+     - ``rst_n`` falling just before an edge with ``key_valid`` and ``key_ready`` high
+       let the parser count a key that the reset dropped.
+     - medium
+     - ``key_ready``, ``result_valid`` and ``reg_ack`` are ANDed at the port with their
+       domain's reset, which asserts at once.
+     - Bench run ``reset_traffic``
+   * - DR-7
+     - With 48 credits, 12 cycles of backpressure left a standing queue, and every
+       later key took 45 cycles or more.
+     - medium
+     - 40 credits and a 40-entry FIFO, between the 34 that throughput needs and the
+       45 that the bound allows.
+     - Bench run ``backpressure``
+   * - DR-8
+     - At 1,024 pseudorules a probe order, about 106 found no entry under a fixed
+       hash.
+     - medium
+     - Seeded hashes and a stated load of 128 pseudorules, with software changing a
+       seed when a bucket would overflow.
+     - Model statistic of placing random sets; bench run ``tables``
+   * - DR-9
+     - Clock gates took their test enable from ``scan_en`` but the plan said
+       ``test_mode`` held them open, and the tile has no ``test_mode`` pin.
+     - medium
+     - Gates take their test enable from ``scan_en`` alone. ``test_mode`` only
+       bypasses the reset synchronizers.
+     - Scan shift simulation through every chain; ``shift`` mode timing
+   * - DR-10
+     - A clear that cannot be accepted either hangs the port, when the acknowledge
+       waits for lookups to be disabled, or is silently dropped while keys drain.
+     - high
+     - With lookups enabled the clear is acknowledged at once and
+       ``STATUS.clear_refused`` is set. With lookups disabled it waits for the
+       pipeline to empty and is acknowledged when done.
+     - Bench run ``clear``
+   * - DR-11
+     - A management reset during a tile access under traffic left the access pending
+       in the tile, and its completion acknowledged the next request with the wrong
+       data.
+     - high
+     - On a management reset the core side finishes a started request, discards
+       the answer and holds its acknowledge high until then.
+     - Bench run ``reset_transfer``
+   * - DR-12
+     - With an XOR fold, or a CRC with a seeded start, a new seed moves colliding keys
+       together, so three keys that share a bucket never fit.
+     - high
+     - A Toeplitz hash with a 56-bit seed, which is linear in the key, so a new seed
+       separates keys whose difference is not in its kernel.
+     - Bench run ``tables`` (a colliding set rehashed); model test of the hash
+   * - DR-13
+     - Leaf nets that feed a tile's clock pin and the top's registers alike clock the
+       top 200 ps before the tile, which breaks skew and hold into the tile, while
+       port registers at the tile's latency break the port budgets.
+     - high
+     - Tile-facing registers hang on a subtree under each leaf matched to the tile's
+       own tree. Port registers hang on an earlier branch, and the latency steps
+       between them by less than 100 ps a pipeline stage.
+     - Not built yet: the top clock tree script and the flat skew and insertion
+       report
+   * - DR-14
+     - A tile analysed for IR drop with sources on every M5 strap shows almost no drop
+       along the straps under the hop rows, where the top places no vias, so both
+       levels pass while the sum exceeds 3%.
+     - medium
+     - The tile's IR analysis takes its sources only where the top's via stacks land
+       on M5. Those places are fixed in the tile floorplan and checked in the placed
+       top.
+     - Not built yet: the tile's IR run with those sources

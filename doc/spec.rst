@@ -1,0 +1,438 @@
+chambray-pce specification
+==========================
+
+chambray-pce is a multi-field packet classification engine for ASAP7 at 1.0 GHz.
+It takes one 144-bit packet header key per cycle from the header parser, finds the
+highest-priority rule that matches the key's eight 16-bit chunks, and returns a
+35-bit result to the queue manager.
+Eight identical hardened tiles (``pce_tile``) hold the tries, the group bitmaps and
+the rule banks in 72 SRAM macros.
+The top level (``chambray_pce``) aligns the chunks, picks the surviving groups,
+hashes them, probes the banks and queues the results.
+
+The port and register tables are in the interface guide.
+This document gives the function, the pipeline, the table formats, the resets and
+the physical plan, with the sizes and margins derived.
+
+Parameters
+----------
+
+=============  =======  =============================================================
+Name           Value    Meaning
+=============  =======  =============================================================
+``GROUPS``     1024     Rule groups, a multiple of 256 from 768 to 1280
+``CREDITS``    40       Keys in flight, and the depth of the result FIFO
+``SEED_BITS``  56       Width of each hash seed
+=============  =======  =============================================================
+
+A group number is 11 bits wide at every ``GROUPS`` value.
+A tile has ``GROUPS``/256 bitmap SRAMs, four at 1024.
+
+Classification
+--------------
+
+A key is split into eight 16-bit chunks, one for each tile.
+Tile 0 lies at the west end of the strip and tile 7 at the east end.
+
+====  ==========================  ===========  ==================================
+Tile  Chunk                       Key bits     Role
+====  ==========================  ===========  ==================================
+7     zone and VLAN               [31:16]      field start and end, chain start
+6     protocol and TCP flags      [47:32]      field start and end
+5     destination port            [63:48]      field start and end
+4     source port                 [79:64]      field start and end
+3     destination address high    [111:96]     field start, hands its walk to 2
+2     destination address low     [95:80]      continues the walk, field end
+1     source address high         [143:128]    field start, hands its walk to 0
+0     source address low          [127:112]    continues the walk, field end
+====  ==========================  ===========  ==================================
+
+The handle, key bits [15:0], is returned unchanged in the result.
+A tile learns its role from the strap input ``tile_id``, which the top ties to the
+tile's position.
+
+Trie walk
+~~~~~~~~~
+
+Each tile walks its chunk through a four-level trie with a stride of 4 bits.
+Level *k* (0 to 3) is one ``fakeram_256x64`` SRAM and consumes nibble *k* of the
+chunk, most significant nibble first (level 0 uses chunk bits [15:12]).
+A level holds 64 nodes.
+A node is four consecutive 64-bit words of four 16-bit entries, so that the entry
+for nibble *n* of node *m* is in word ``{m[5:0], n[3:2]}`` at bits
+``[16*n[1:0]+15 : 16*n[1:0]]``.
+
+===========  ======  ====================================================
+Entry bits   Field   Meaning
+===========  ======  ====================================================
+[15:13]      --      Reserved, written as zero
+[12]         child   The entry points to a node of the next level
+[11:6]       node    The child node
+[5:0]        color   The leaf-pushed color of the prefix
+===========  ======  ====================================================
+
+A walk starts at level 0 in the start node.
+At each level the walk reads the entry for its nibble.
+If the entry's child bit is set and the level is not the last, the walk goes on to the
+child node at the next level.
+Otherwise the walk ends with the entry's color and reads no further levels.
+At level 3 the color of the entry read is the field's color.
+In tiles 3 and 1, the level-3 entry's child bit and node are handed to the west
+neighbour (see below); in every other tile they are ignored.
+
+A field-start tile (7, 6, 5, 4, 3, 1) starts at the node in its ``ROOT`` register.
+A continuing tile (2, 0) starts at the node that its east neighbour hands over
+(``walk_in_node``) when ``walk_in_active`` is set.
+When ``walk_in_active`` is clear, the walk in the east tile has already ended, and
+the continuing tile takes ``walk_in_color`` as its color without reading its trie.
+
+Every tile drives its walk result west as ``walk_out_active``, ``walk_out_node`` and
+``walk_out_color``: the child bit, node and color of the entry that ended the walk
+(for a walk that ended before level 3, the child bit is zero and the node is the
+ending entry's node field, which no tile uses).
+A continuing tile whose ``walk_in_active`` is clear passes the handed-over node and
+color on.
+
+Intersection
+~~~~~~~~~~~~
+
+Each field-end tile (7, 6, 5, 4, 2, 0) reads its bitmap SRAMs at its color.
+Bitmap SRAM *j* (``fakeram7_64x256``) holds groups 256\ *j* to 256\ *j*\ +255, and
+bit *b* of word *c* is set when group 256\ *j*\ +\ *b* is allowed for color *c*.
+
+The intersection is a vector of ``GROUPS`` bits with a valid bit and six 6-bit
+color slots.
+It starts in tile 7 as all ones and moves one tile west per cycle.
+Each tile registers the vector from its east neighbour, ANDs its bitmap into it
+when it is a field-end tile, writes its color into its slot, and drives the result
+west without a further register.
+Tile 7 ignores its intersection inputs and starts the vector from all ones with all
+color slots zero.
+Tiles 3 and 1 pass the vector unchanged.
+
+====  ============  =========
+Tile  Color slot    Bits
+====  ============  =========
+7     5             [35:30]
+6     4             [29:24]
+5     3             [23:18]
+4     2             [17:12]
+2     1             [11:6]
+0     0             [5:0]
+====  ============  =========
+
+The vector that leaves tile 0 holds the surviving groups.
+
+Group select and hash
+~~~~~~~~~~~~~~~~~~~~~
+
+A lower group number has a higher priority.
+The top picks the two lowest-numbered surviving groups: the first group and the
+second group.
+When no group survives, no probe is sent and the result has ``no_group`` set.
+When one group survives, only the first probe is sent.
+
+Each probe is hashed from its group and the six color slots.
+The hash key is the 47-bit vector ``K = {group[10:0], colors[35:0]}``.
+The hash is a Toeplitz hash with a 56-bit seed *S*: index bit *i* (0 to 9) is the
+parity of ``K & S[i+46:i]``.
+The first probe uses ``SEED0`` and the second uses ``SEED1``.
+A Toeplitz hash is linear in the key, so two keys share an index only when their
+difference lies in the kernel of the seed's matrix, and a new seed separates keys
+that collide under the old one.
+A plain XOR fold of the key and the seed would not, because the seed only adds a
+constant to every index.
+
+The 10-bit index selects a bank and a bucket.
+The first probe goes to tile ``2*index[1:0]`` (an even tile) and the second probe to
+tile ``2*index[1:0]+1`` (an odd tile).
+Both use bucket ``index[9:2]``.
+
+Rule banks
+~~~~~~~~~~
+
+Each tile has one bank, a ``fakeram_256x128`` of 256 buckets.
+A bucket holds two 64-bit entries, entry 0 in bits [63:0] and entry 1 in bits
+[127:64].
+
+===========  ========  ==========================================
+Entry bits   Field     Meaning
+===========  ========  ==========================================
+[63]         valid     The entry holds a pseudorule
+[62:52]      group     Group number
+[51:16]      colors    The six color slots
+[15:4]       rule      Rule ID
+[3:0]        action    Action
+===========  ========  ==========================================
+
+An entry hits when it is valid and its group and colors equal the probe's.
+When both entries hit, entry 0 is taken.
+A pseudorule (group, colors) can be probed as a first group by one key and as a
+second group by another, so software stores it twice: in an even bank at its
+``SEED0`` index and in an odd bank at its ``SEED1`` index.
+
+The banks support 128 pseudorules.
+With two entries a bucket and 1,024 buckets in each half, a random set of 128 keys
+fits under a random seed with a probability of about 0.7, so software finds a
+placing seed within a few tries.
+At 256 pseudorules that probability falls to about 0.07.
+Software places the set, and when a bucket would overflow it changes the seed of
+that half and places the whole half again.
+
+Result
+~~~~~~
+
+When the first probe hits, its rule is returned.
+When the first probe misses and the second hits, the second group's rule is returned
+with ``hit_second`` set.
+When neither hits, ``hit`` is clear and rule and action are zero.
+
+=========  ==============  =========================================
+Bits       Field           Meaning
+=========  ==============  =========================================
+[34:19]    handle          Key bits [15:0]
+[18]       hit             A probe hit
+[17]       hit_second      The hit came from the second group
+[16]       no_group        No group survived the intersection
+[15:4]     rule            Rule ID, zero without a hit
+[3:0]      action          Action, zero without a hit
+=========  ==============  =========================================
+
+Results leave in the order in which their keys were accepted.
+
+Pipeline
+--------
+
+A key is accepted in cycle 0 when ``key_valid`` and ``key_ready`` are both high.
+Every later stage is a fixed number of cycles after acceptance, and the pipeline
+never stalls.
+A value "in cycle *n*" is held by a register from the clock edge that starts
+cycle *n*.
+An SRAM read "in cycle *n*" is clocked by the edge that starts cycle *n*, so its
+data are available during cycle *n*.
+
+=========  ======================================================================
+Cycle      Event
+=========  ======================================================================
+0          Key accepted
+1          Key register at the east end, and the key's chunk register above each tile
+2          Chunk pipeline, first stage
+s-1        Tile's chunk at its ``chunk`` inputs
+s to s+3   Trie levels 0 to 3 read
+s+4        Walk result registered, ``walk_out`` valid
+s+5        Bitmap read, intersection registered and driven west
+16 to 18   Group select, three stages
+19         Two probes hashed
+20         Probes launched
+21 to 28   Probes at banks 0 to 7 (``probe_*`` inputs of tile *p* in cycle 21+\ *p*)
+22 to 29   Bank *p* read in cycle 22+\ *p*
+23 to 30   Bank *p* result at its ``bank_*`` outputs in cycle 23+\ *p*
+24 to 31   Result bus, one stage a tile pitch
+32         Results merged
+33         ``result_valid`` with an empty FIFO
+=========  ======================================================================
+
+The walk start *s* of each tile follows from its place in the intersection chain.
+
+====  ===================  =======================  ===========================
+Tile  Walk start *s*       ``chunk`` at inputs      Intersection leaves tile
+====  ===================  =======================  ===========================
+7     3                    2                        8
+6     4                    3                        9
+5     5                    4                        10
+4     6                    5                        11
+3     3                    2                        12 (passed through)
+2     8                    7                        13
+1     5                    4                        14 (passed through)
+0     10                   9                        15
+====  ===================  =======================  ===========================
+
+Tile 3's walk result is registered in cycle 7 and tile 2 reads its level 0 in
+cycle 8 at the handed-over node.
+Tile 1's result is registered in cycle 9 and tile 0 starts in cycle 10.
+A tile's ``chunk_valid`` marks a live walk.
+
+The latency from acceptance to ``result_valid`` is 33 cycles with an empty FIFO.
+The bound is 44, so up to 11 stages can be added during timing closure.
+
+Credits and the result FIFO
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``key_ready`` comes from a credit count.
+There are ``CREDITS`` credits and the result FIFO has ``CREDITS`` entries, so a
+result always finds room.
+A credit is taken when a key is accepted and returned when its result leaves
+(``result_valid`` and ``result_ready`` both high).
+``key_ready`` is registered, and is high in a cycle when lookups are enabled, a
+credit is free after the cycle's returns and acceptances, and no table access has
+asked for a gap.
+
+The credit count is set by two bounds.
+
+* Throughput: a returned credit gives a new acceptance one cycle later, and that
+  key's result is offered 33 cycles after it, so a credit goes round in 34 cycles.
+  One key per cycle needs at least 34 credits.
+* Latency: when ``result_ready`` has been low, every credit can be in use.
+  Each credit then goes round once in every ``CREDITS`` cycles, so a key accepted
+  behind the others waits ``CREDITS`` - 1 cycles until its result is offered.
+  The 44-cycle bound needs at most 45 credits.
+
+``CREDITS`` = 40 meets both with six stages to spare for timing closure: the
+worst latency is 39 cycles after backpressure and 33 otherwise.
+
+Table management
+----------------
+
+Tables are loaded through the register port on ``mgmt_clk`` (200 MHz).
+All registers live in the core clock domain.
+The management side carries each request to the core with a four-phase handshake
+through two-flop synchronizers, and holds the address, data and direction stable
+while its request is high.
+The core side decodes the request and serves a top register at once or sends a
+tile access down the configuration bus.
+
+Every SRAM word is wider than 32 bits, so a tile has a 256-bit staging register,
+written and read in eight 32-bit lanes.
+A table command moves one word between the staging register and a table:
+
+* ``write`` copies the staging register's low bits to the table word,
+* ``read`` copies the table word into the staging register's low bits and leaves
+  the rest,
+* ``clear`` writes zero to every word of all nine tables of the tile.
+
+A trie word takes lanes 0 and 1, a bank word lanes 0 to 3, and a bitmap word all
+eight lanes.
+A write to the broadcast window reaches all eight tiles.
+
+Configuration bus
+~~~~~~~~~~~~~~~~~
+
+The bus runs east along the north band with one register stage a tile pitch, so
+tile *p* receives a request two cycles after the tile before it.
+The top asserts ``cfg_valid`` for one cycle at the addressed tile, or at every tile
+for a broadcast.
+A tile answers each request with a one-cycle ``cfg_ack``, carrying ``cfg_rdata`` for
+a read, and drives ``cfg_rdata`` to zero in every other cycle.
+Acknowledges return west on a bus of eight ``done`` bits, one a tile, with one
+register stage a tile pitch, and read data are ORed along it.
+The core completes the request when every addressed tile has answered.
+
+Table access slots
+~~~~~~~~~~~~~~~~~~
+
+A ``write`` or ``read`` command waits in the tile until its SRAM has an idle cycle, in
+which no lookup reads it, and uses that cycle.
+For every table command the top holds ``key_ready`` low for one cycle, ten cycles
+after the command is sent, when it has reached every tile.
+That gap reaches every SRAM of every tile within 30 cycles, so the command never
+waits longer, even under full traffic.
+A lookup never reads a word in the cycle in which it is written.
+
+A key accepted after ``reg_ack`` for a ``write`` command sees the new word.
+A key accepted before the request was sent sees the old word.
+A key accepted in between sees either, and each of its reads sees one whole word.
+To change a trie under traffic, software writes the new child nodes before the entry
+that points to them, so that every key sees either the old or the new trie.
+
+Table clear
+~~~~~~~~~~~
+
+A ``clear`` writes 256 words in 256 cycles, which it cannot find under traffic.
+It is therefore accepted only while lookups are disabled.
+
+* With lookups enabled, the top acknowledges the ``clear`` at once, does nothing, and
+  sets ``STATUS.clear_refused``.
+* With lookups disabled, the top holds the ``clear`` until the pipeline is empty (no
+  key accepted in the last 40 cycles), sends it, and acknowledges when every
+  addressed tile has finished.
+  Disabling lookups and then clearing is therefore safe while keys drain.
+
+Lookups
+~~~~~~~
+
+Lookups are enabled by ``CONTROL.enable``, which resets to zero.
+SRAM contents are undefined at power-up, so software clears the tables, loads them
+and then sets the enable.
+``key_ready`` stays low while the enable is clear.
+
+Resets
+------
+
+The block has two resets, ``rst_n`` for the core clock ``clk`` and ``mgmt_rst_n`` for
+``mgmt_clk``.
+Each is synchronized into its own domain and into the other by a two-flop reset
+synchronizer that asserts at once and releases after two edges of the receiving
+clock.
+Control flops are reset synchronously from the synchronizer's output, because no
+ASAP7 scan flop has an asynchronous reset.
+Data flops have no reset.
+``test_mode`` bypasses the synchronizers, so that resets come straight from the pins
+during test.
+
+``key_ready``, ``result_valid`` and ``reg_ack`` are each ANDed at the port with the
+synchronized reset of their domain, so no port completes a transfer while the
+logic behind it is in reset.
+
+Core reset alone
+~~~~~~~~~~~~~~~~
+
+``rst_n`` clears every key in flight, the result FIFO, the credits (to
+``CREDITS``), ``CONTROL``, ``STATUS``, the seeds and every tile's ``ROOT`` register,
+and drops a table access in progress.
+SRAM contents and staging registers are kept.
+A register request in progress is abandoned.
+The management side keeps ``reg_ack`` low, and when the core has left reset it sends
+the request again if ``reg_req`` is still high.
+The request is then carried out and acknowledged once.
+Whether the abandoned attempt changed a table before the reset is not defined.
+
+Management reset alone
+~~~~~~~~~~~~~~~~~~~~~~
+
+``mgmt_rst_n`` returns the management side to idle and loses the request in
+progress, which is never acknowledged.
+Lookups go on.
+The core side finishes any request it has started, including a tile access and its
+``key_ready`` gap, and discards the answer.
+It holds its acknowledge high from the moment it sees the management reset until
+that request has finished, so that the management side, which waits for the core's
+acknowledge to be low before it sends a request, cannot take that answer for a later
+request.
+
+Minimum lengths
+~~~~~~~~~~~~~~~
+
+Each reset must be held low for at least 4 ``mgmt_clk`` cycles (20 ns, 20 ``clk``
+cycles).
+That covers the synchronizers of both domains and the return of the core's
+acknowledge to the management side before the management side leaves reset.
+Both clocks must run during a reset.
+
+Clock gating
+------------
+
+Registers that load only with a valid bit or a management write sit behind a clock
+gate (``pce_clock_gate``, an ``ICGx1`` cell).
+Every gate's enable includes the reset of its registers, so a synchronous reset
+reaches gated control flops.
+Gates of data registers without a reset, such as the staging register, leave the
+reset out, so that those registers keep their contents through a reset.
+The gate's test enable is ``scan_en``, so gates are open during shift and follow
+their enables during capture.
+The first key register captures every cycle: an enable from ``key_valid``, whose
+pin is at the east end, would have to cross the strip within the input budget.
+
+Scan
+----
+
+Every flop but the reset synchronizers and the first stages of the data
+synchronizers is a scan flop.
+The flow swaps flops to ``SDFHx*`` after the floorplan and stitches chains by
+location after global placement.
+A tile has four chains (``scan_in[3:0]``, ``scan_out[3:0]``).
+The top has three ``clk`` chains and one ``mgmt_clk`` chain.
+Top chains are ports 32 to 35 and tile *p* uses ports 4\ *p* to 4\ *p*\ +3.
+No chain leaves its tile or the top, mixes clocks or ends on a synchronizer's first
+stage.
+In the RTL the scan outputs of the top's own chains and of the tile are tied low,
+and the flow connects them.
