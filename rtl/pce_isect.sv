@@ -1,0 +1,114 @@
+// Intersection stage
+
+module pce_isect #(
+  parameter int GROUPS = 1024
+) (
+  input  logic                      clk,
+  input  logic                      rst_n,
+  input  logic                      scan_en,
+  input  logic                      chain_start,
+  input  logic [5:0]                slot_select,
+  input  logic                      walk_valid,
+  input  logic [5:0]                walk_color,
+  input  logic                      isect_in_valid,
+  input  logic [GROUPS-1:0]         isect_in,
+  input  logic [35:0]               color_in,
+  output logic                      isect_out_valid,
+  output logic [GROUPS-1:0]         isect_out,
+  output logic [35:0]               color_out,
+  input  logic [GROUPS/256-1:0]     table_select,
+  input  logic                      table_write,
+  input  logic [5:0]                table_address,
+  input  logic [255:0]              table_wdata,
+  output logic                      table_idle,
+  output logic [GROUPS/256-1:0][255:0] table_rdata
+);
+
+  localparam int BITMAPS = GROUPS / 256;
+
+  logic                   field_end;
+  logic                   lookup_enable;
+  logic                   next_valid;
+  logic                   vector_load;
+  logic [35:0]            next_color;
+  logic [GROUPS-1:0]      vector;
+  logic [BITMAPS-1:0]     vector_clk;
+  logic                   color_clk;
+
+  assign field_end = |slot_select;
+
+  // Bitmap SRAMs and table access
+  assign lookup_enable = field_end & walk_valid;
+  assign table_idle = ~lookup_enable;
+
+  genvar bitmap;
+  for (bitmap = 0; bitmap < BITMAPS; bitmap++) begin : g_bitmap
+    logic         enable;
+    logic [5:0]   address;
+    logic         write;
+    logic [255:0] segment;
+
+    assign enable = table_select[bitmap] | lookup_enable;
+    assign address = table_select[bitmap] ? table_address : walk_color;
+    assign write = table_select[bitmap] & table_write;
+
+    pce_sram_64x256 u_sram (
+      .clk     (clk),
+      .enable  (enable),
+      .write   (write),
+      .address (address),
+      .wdata   (table_wdata),
+      .rdata   (table_rdata[bitmap])
+    );
+
+    // Gate one vector segment a bitmap SRAM
+    pce_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (vector_load | ~rst_n),
+      .scan_en   (scan_en),
+      .gated_clk (vector_clk[bitmap])
+    );
+
+    always_ff @(posedge vector_clk[bitmap]) begin
+      segment <= isect_in[256*bitmap +: 256];
+    end
+
+    assign vector[256*bitmap +: 256] = segment;
+  end
+
+  // Tile 7 never loads the vector, because its output forces it to ones
+  assign vector_load = isect_in_valid & ~chain_start;
+
+  // Start or take the valid bit
+  assign next_valid = chain_start ? walk_valid : isect_in_valid;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      isect_out_valid <= 1'b0;
+    end
+    else begin
+      isect_out_valid <= next_valid;
+    end
+  end
+
+  // Write the tile's color into its slot
+  genvar slot;
+  for (slot = 0; slot < 6; slot++) begin : g_slot
+    assign next_color[6*slot +: 6] = slot_select[slot] ? walk_color : color_in[6*slot +: 6] & {6{~chain_start}};
+  end
+
+  pce_clock_gate u_color_gate (
+    .clk       (clk),
+    .enable    (next_valid | ~rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (color_clk)
+  );
+
+  always_ff @(posedge color_clk) begin
+    color_out <= next_color;
+  end
+
+  // AND the bitmap into the vector, one OA22 gate a bit
+  assign isect_out = (vector | {GROUPS{chain_start}}) & (table_rdata | {GROUPS{~field_end}});
+
+endmodule

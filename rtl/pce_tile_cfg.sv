@@ -1,0 +1,234 @@
+// Tile registers and table access
+
+module pce_tile_cfg #(
+  parameter int GROUPS = 1024
+) (
+  input  logic                         clk,
+  input  logic                         rst_n,
+  input  logic                         scan_en,
+  input  logic                         cfg_valid,
+  input  logic                         cfg_write,
+  input  logic [7:0]                   cfg_addr,
+  input  logic [31:0]                  cfg_wdata,
+  output logic                         cfg_ack,
+  output logic [31:0]                  cfg_rdata,
+  output logic [5:0]                   root,
+  output logic [3:0]                   trie_select,
+  output logic [GROUPS/256-1:0]        bitmap_select,
+  output logic                         bank_select,
+  output logic                         table_write,
+  output logic [7:0]                   table_address,
+  output logic [255:0]                 table_wdata,
+  input  logic [3:0]                   trie_idle,
+  input  logic                         bitmap_idle,
+  input  logic                         bank_idle,
+  input  logic [3:0][63:0]             trie_rdata,
+  input  logic [GROUPS/256-1:0][255:0] bitmap_rdata,
+  input  logic [127:0]                 bank_rdata
+);
+
+  localparam int BITMAPS = GROUPS / 256;
+  localparam int TABLES = 5 + BITMAPS;
+  localparam int BANK = 4 + BITMAPS;
+
+  logic [7:0]         stage_write;
+  logic               root_write;
+  logic               command_write;
+  logic [1:0]         command_op;
+  logic [3:0]         command_table;
+  logic [TABLES-1:0]  command_target;
+  logic               start_access;
+  logic               start_clear;
+  logic               register_done;
+  logic [TABLES-1:0]  target;
+  logic               target_bitmap;
+  logic               access_read;
+  logic               pending;
+  logic               clearing;
+  logic               capture;
+  logic               last_word;
+  logic [TABLES-1:0]  idle;
+  logic [TABLES-1:0]  select;
+  logic               slot_taken;
+  logic [255:0]       read_word;
+  logic [7:0]         capture_lane;
+  logic [255:0]       staging;
+  logic [7:0]         staging_clk;
+  logic               root_clk;
+  logic               command_clk;
+  logic               address_clk;
+  logic [31:0]        register_rdata;
+
+  // Decode the request
+  genvar lane;
+  for (lane = 0; lane < 8; lane++) begin : g_decode
+    assign stage_write[lane] = cfg_valid & cfg_write & (cfg_addr == 8'(lane));
+  end
+
+  assign root_write = cfg_valid & cfg_write & (cfg_addr == 8'h08);
+  assign command_write = cfg_valid & cfg_write & (cfg_addr == 8'h09);
+  assign command_op = cfg_wdata[31:30];
+  assign command_table = cfg_wdata[11:8];
+
+  // Number the tables: trie levels, bitmap SRAMs, bank
+  genvar table_index;
+  for (table_index = 0; table_index < 4; table_index++) begin : g_trie_code
+    assign command_target[table_index] = command_table == 4'(table_index);
+  end
+
+  // Bitmap SRAMs 0 to 3 are tables 4 to 7, and a fifth one at 1280 groups is table 9.
+  for (table_index = 0; table_index < BITMAPS; table_index++) begin : g_bitmap_code
+    assign command_target[4+table_index] = command_table == 4'(table_index < 4 ? 4 + table_index : 5 + table_index);
+  end
+
+  assign command_target[BANK] = command_table == 4'd8;
+
+  assign start_access = command_write & ~command_op[1] & (|command_target);
+  assign start_clear = command_write & (command_op == 2'd2);
+  assign register_done = cfg_valid & ~start_access & ~start_clear;
+
+  // Hold the command
+  pce_clock_gate u_command_gate (
+    .clk       (clk),
+    .enable    (start_access | start_clear | ~rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (command_clk)
+  );
+
+  always_ff @(posedge command_clk) begin
+    target <= start_clear ? '0 : command_target;
+    access_read <= ~start_clear & command_op[0];
+  end
+
+  // Count clear words in the address register
+  pce_clock_gate u_address_gate (
+    .clk       (clk),
+    .enable    (start_access | start_clear | clearing | ~rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (address_clk)
+  );
+
+  always_ff @(posedge address_clk) begin
+    if (start_access) begin
+      table_address <= cfg_wdata[7:0];
+    end
+    else if (start_clear) begin
+      table_address <= '0;
+    end
+    else begin
+      table_address <= table_address + 8'd1;
+    end
+  end
+
+  // Take a slot when no lookup can enable the SRAM
+  assign idle = {bank_idle, {BITMAPS{bitmap_idle}}, trie_idle};
+  assign slot_taken = pending & (|(target & idle));
+  assign last_word = clearing & (table_address == 8'hff);
+
+  // A bitmap SRAM has 64 words, so it is cleared in the first quarter only.
+  for (table_index = 0; table_index < TABLES; table_index++) begin : g_select
+    if (table_index >= 4 && table_index < BANK) begin : g_bitmap
+      assign select[table_index] = (pending & target[table_index] & idle[table_index]) | (clearing & (table_address[7:6] == 2'd0));
+    end
+    else begin : g_other
+      assign select[table_index] = (pending & target[table_index] & idle[table_index]) | clearing;
+    end
+  end
+
+  assign trie_select = select[3:0];
+  assign bitmap_select = select[BANK-1:4];
+  assign bank_select = select[BANK];
+  assign table_write = ~access_read;
+  assign table_wdata = staging & {256{~clearing}};
+
+  // Sequence the access
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pending <= 1'b0;
+      clearing <= 1'b0;
+      capture <= 1'b0;
+      cfg_ack <= 1'b0;
+    end
+    else begin
+      pending <= start_access | (pending & ~slot_taken);
+      clearing <= start_clear | (clearing & ~last_word);
+      capture <= slot_taken & access_read;
+      cfg_ack <= register_done | (slot_taken & ~access_read) | capture | last_word;
+    end
+  end
+
+  // Pick the word read in the slot
+  always_comb begin
+    read_word = '0;
+    for (int level = 0; level < 4; level++) begin
+      read_word[63:0] = read_word[63:0] | (trie_rdata[level] & {64{target[level]}});
+    end
+    for (int bitmap = 0; bitmap < BITMAPS; bitmap++) begin
+      read_word = read_word | (bitmap_rdata[bitmap] & {256{target[4+bitmap]}});
+    end
+    read_word[127:0] = read_word[127:0] | (bank_rdata & {128{target[BANK]}});
+  end
+
+  // A read fills lanes 0 and 1 from a trie, 0 to 3 from the bank, all from a bitmap
+  assign target_bitmap = |target[BANK-1:4];
+  assign capture_lane[1:0] = {2{capture}};
+  assign capture_lane[3:2] = {2{capture & (target[BANK] | target_bitmap)}};
+  assign capture_lane[7:4] = {4{capture & target_bitmap}};
+
+  // Staging lanes keep their contents through a reset, so their gates leave the reset out.
+  for (lane = 0; lane < 8; lane++) begin : g_staging
+    logic [31:0] lane_word;
+
+    pce_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (stage_write[lane] | capture_lane[lane]),
+      .scan_en   (scan_en),
+      .gated_clk (staging_clk[lane])
+    );
+
+    always_ff @(posedge staging_clk[lane]) begin
+      lane_word <= capture ? read_word[32*lane +: 32] : cfg_wdata;
+    end
+
+    assign staging[32*lane +: 32] = lane_word;
+  end
+
+  // Root register
+  pce_clock_gate u_root_gate (
+    .clk       (clk),
+    .enable    (root_write | ~rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (root_clk)
+  );
+
+  always_ff @(posedge root_clk) begin
+    if (!rst_n) begin
+      root <= '0;
+    end
+    else begin
+      root <= cfg_wdata[5:0];
+    end
+  end
+
+  // Read a register
+  always_comb begin
+    register_rdata = '0;
+    if (cfg_addr < 8'h08) begin
+      register_rdata = staging[32*cfg_addr[2:0] +: 32];
+    end
+    else if (cfg_addr == 8'h08) begin
+      register_rdata[5:0] = root;
+    end
+  end
+
+  // Drive zero read data between answers, because the done bus ORs them
+  always_ff @(posedge clk) begin
+    if (cfg_valid & ~cfg_write) begin
+      cfg_rdata <= register_rdata;
+    end
+    else begin
+      cfg_rdata <= '0;
+    end
+  end
+
+endmodule
