@@ -175,7 +175,7 @@ The banks support 128 pseudorules.
 With two entries a bucket and 1,024 buckets in each half, a random set of 128 keys
 fits under a random seed with a probability of about 0.7, so software finds a
 placing seed within a few tries.
-At 256 pseudorules that probability falls to about 0.07.
+At 256 pseudorules that probability falls to about 0.1.
 Software places the set, and when a bucket would overflow it changes the seed of
 that half and places the whole half again.
 
@@ -329,8 +329,10 @@ waits longer, even under full traffic.
 A lookup never reads a word in the cycle in which it is written.
 
 A key accepted after ``reg_ack`` for a ``write`` command sees the new word.
-A key accepted before the request was sent sees the old word.
-A key accepted in between sees either, and each of its reads sees one whole word.
+A key in flight at any time between the request and ``reg_ack`` can see the old or
+the new word, because the write takes the first idle cycle of its SRAM, which can
+come before the command's own gap.
+Each read of a lookup sees one whole word.
 To change a trie under traffic, software writes the new child nodes before the entry
 that points to them, so that every key sees either the old or the new trie.
 
@@ -391,6 +393,8 @@ Management reset alone
 
 ``mgmt_rst_n`` returns the management side to idle and loses the request in
 progress, which is never acknowledged.
+The management processor is expected to drop ``reg_req`` in the same reset, and a
+request that is high after the reset is taken as a new one.
 Lookups go on.
 The core side finishes any request it has started, including a tile access and its
 ``key_ready`` gap, and discards the answer.
