@@ -1,6 +1,7 @@
 {
   "top": "chambray_pce",
   "files": [
+    "rtl/pce_pkg.sv",
     "rtl/pce_clock_gate.sv",
     "rtl/pce_sync.sv",
     "rtl/pce_sram_256x64.sv",

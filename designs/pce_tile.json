@@ -1,6 +1,7 @@
 {
   "top": "pce_tile",
   "files": [
+    "rtl/pce_pkg.sv",
     "rtl/pce_clock_gate.sv",
     "rtl/pce_sync.sv",
     "rtl/pce_sram_256x64.sv",

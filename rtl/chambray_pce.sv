@@ -1,7 +1,7 @@
 // chambray-pce top level
 
 module chambray_pce #(
-  parameter int GROUPS = 1024,
+  parameter int GROUPS = pce_pkg::GROUPS,
   parameter int CREDITS = 40
 ) (
   input  logic         clk,
@@ -226,9 +226,7 @@ module chambray_pce #(
   assign walk_node[8] = '0;
   assign walk_color[8] = '0;
 
-  pce_tile #(
-    .GROUPS (GROUPS)
-  ) u_tile_0 (
+  pce_tile u_tile_0 (
     .clk             (clk),
     .rst_n           (core_reset_n),
     .tile_id         (3'd0),
@@ -265,9 +263,7 @@ module chambray_pce #(
     .scan_out        (scan_out[3:0])
   );
 
-  pce_tile #(
-    .GROUPS (GROUPS)
-  ) u_tile_1 (
+  pce_tile u_tile_1 (
     .clk             (clk),
     .rst_n           (core_reset_n),
     .tile_id         (3'd1),
@@ -304,9 +300,7 @@ module chambray_pce #(
     .scan_out        (scan_out[7:4])
   );
 
-  pce_tile #(
-    .GROUPS (GROUPS)
-  ) u_tile_2 (
+  pce_tile u_tile_2 (
     .clk             (clk),
     .rst_n           (core_reset_n),
     .tile_id         (3'd2),
@@ -343,9 +337,7 @@ module chambray_pce #(
     .scan_out        (scan_out[11:8])
   );
 
-  pce_tile #(
-    .GROUPS (GROUPS)
-  ) u_tile_3 (
+  pce_tile u_tile_3 (
     .clk             (clk),
     .rst_n           (core_reset_n),
     .tile_id         (3'd3),
@@ -382,9 +374,7 @@ module chambray_pce #(
     .scan_out        (scan_out[15:12])
   );
 
-  pce_tile #(
-    .GROUPS (GROUPS)
-  ) u_tile_4 (
+  pce_tile u_tile_4 (
     .clk             (clk),
     .rst_n           (core_reset_n),
     .tile_id         (3'd4),
@@ -421,9 +411,7 @@ module chambray_pce #(
     .scan_out        (scan_out[19:16])
   );
 
-  pce_tile #(
-    .GROUPS (GROUPS)
-  ) u_tile_5 (
+  pce_tile u_tile_5 (
     .clk             (clk),
     .rst_n           (core_reset_n),
     .tile_id         (3'd5),
@@ -460,9 +448,7 @@ module chambray_pce #(
     .scan_out        (scan_out[23:20])
   );
 
-  pce_tile #(
-    .GROUPS (GROUPS)
-  ) u_tile_6 (
+  pce_tile u_tile_6 (
     .clk             (clk),
     .rst_n           (core_reset_n),
     .tile_id         (3'd6),
@@ -499,9 +485,7 @@ module chambray_pce #(
     .scan_out        (scan_out[27:24])
   );
 
-  pce_tile #(
-    .GROUPS (GROUPS)
-  ) u_tile_7 (
+  pce_tile u_tile_7 (
     .clk             (clk),
     .rst_n           (core_reset_n),
     .tile_id         (3'd7),

@@ -1,7 +1,7 @@
 // Classification tile
 
 module pce_tile #(
-  parameter int GROUPS = 1024
+  parameter int GROUPS = pce_pkg::GROUPS
 ) (
   input  logic              clk,
   input  logic              rst_n,
