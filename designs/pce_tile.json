@@ -56,6 +56,7 @@
       "+test=clear",
       "+test=update",
       "+test=groups",
+      "+test=select",
       "+test=reset_traffic",
       "+test=reset_transfer",
       "+test=reset_both +seed=1",

@@ -34,6 +34,7 @@ HOOK_CORE_RESET = 1
 HOOK_MGMT_RESET = 2
 HOOK_BOTH_RESETS = 3
 HOOK_TRANSFER_SWEEP = 4
+HOOK_RESET_RELEASE = 5
 
 # key record flags
 FLAG_TRACKED = 1
@@ -351,6 +352,20 @@ def case_tables():
     case.write(BROADCAST + OFFSET_COMMAND, command(OP_READ, 5, 0x05))
     for tile in (0, 6, 7):
         case.read(tile_base(tile) + 7)
+
+    # Read a word of every table back into every staging register, over other lanes.
+    for table in range(9):
+        address = rng.randrange(case.device.table_words(table))
+        for lane in range(8):
+            case.write(BROADCAST + lane, rng.getrandbits(32))
+        case.write(BROADCAST + OFFSET_COMMAND, command(OP_WRITE, table, address))
+        for lane in range(8):
+            case.write(BROADCAST + lane, rng.getrandbits(32))
+        case.write(BROADCAST + OFFSET_COMMAND, command(OP_READ, table, address))
+        for tile in range(TILES):
+            lanes = range(8) if tile == 0 else (rng.randrange(2), rng.randrange(2, 4), rng.randrange(4, 8))
+            for lane in lanes:
+                case.read(tile_base(tile) + lane)
 
     # Separate three colliding pseudorules with a new seed.
     case.write(BROADCAST + OFFSET_COMMAND, command(OP_CLEAR))
@@ -749,6 +764,368 @@ def case_groups():
     return case
 
 
+# group select run
+
+DIGIT_LSB = {7: 8, 6: 6, 5: 4, 4: 2, 2: 0, 0: 0}
+SELECT_ROOTS = {7: 3, 6: 12, 5: 33, 4: 60, 3: 21, 1: 45}
+SELECT_CHAIN = [7, 9, 11]
+HANDOFF_NODE = {2: 40, 0: 50}
+BOUNDS = [0, 1, 2, 3, 4, 5, 30, 31, 32, 33, 62, 63, 64, 95, 96, 127, 128, 255, 256, 257, 319, 320, 383, 384, 403, 404,
+          405, 406, 511, 512, 513, 639, 640, 767, 768, 769, 895, 896, 897, 927, 928, 959, 960, 1000, 1021, 1022]
+THRESHOLDS = BOUNDS[1:] + [1023, 700]
+UPPERS = BOUNDS[:-1] + [1022, 1023, 700]
+
+
+def set_entry(tables, tile, level, node, nibble, entry):
+    address = (node << 2) | (nibble >> 2)
+    shift = 16 * (nibble & 3)
+    word = tables.trie[tile][level][address]
+    tables.trie[tile][level][address] = (word & ~(0xFFFF << shift)) | (entry << shift)
+
+
+def select_tables(rng):
+    """Tables in which each field-end tile's color picks a set of groups from a bitmap row."""
+    target = Tables()
+    for tile, node in SELECT_ROOTS.items():
+        target.root[tile] = node
+
+    # Field-start tiles end at level 0 with the nibble as the color.
+    for tile in (7, 6, 5, 4):
+        for nibble in range(16):
+            set_entry(target, tile, 0, SELECT_ROOTS[tile], nibble, pce.trie_entry(0, rng.getrandbits(6), nibble))
+
+    # Tiles 3 and 1 walk all four levels and hand a node west, where chunk bits [13:8] give the color.
+    for east, west in pce.HANDOFF:
+        nodes = [SELECT_ROOTS[east]] + SELECT_CHAIN + [HANDOFF_NODE[west]]
+        for level in range(4):
+            for nibble in range(16):
+                set_entry(target, east, level, nodes[level], nibble, pce.trie_entry(1, nodes[level + 1], rng.getrandbits(6)))
+        for nibble in range(16):
+            entry = pce.trie_entry(1, nibble, 0) if nibble < 4 else pce.trie_entry(0, rng.getrandbits(6), nibble)
+            set_entry(target, west, 0, HANDOFF_NODE[west], nibble, entry)
+        for high in range(4):
+            for low in range(16):
+                set_entry(target, west, 1, high, low, pce.trie_entry(0, rng.getrandbits(6), 16 * high + low))
+
+    # Colors 0 to 15 allow the groups whose 2-bit digit is in the color's mask.
+    for tile, lsb in DIGIT_LSB.items():
+        for mask in range(16):
+            pce.set_bitmap(target, tile, mask, [g for g in range(pce.GROUPS) if mask >> ((g >> lsb) & 3) & 1])
+
+    # Tile 0's upper colors are lower bounds on the group, tile 2's upper bounds.
+    for number, bound in enumerate(THRESHOLDS):
+        pce.set_bitmap(target, 0, 16 + number, range(bound, pce.GROUPS))
+    for number, bound in enumerate(UPPERS):
+        pce.set_bitmap(target, 2, 16 + number, range(0, bound + 1))
+    return target
+
+
+def select_key(rng, slot_colors):
+    fields = {tile: rng.getrandbits(16) for tile in range(TILES)}
+    for tile in (7, 6, 5, 4):
+        fields[tile] = (slot_colors[tile] << 12) | rng.getrandbits(12)
+    for tile in (2, 0):
+        color = slot_colors[tile]
+        fields[tile] = ((color >> 4) << 12) | ((color & 15) << 8) | rng.getrandbits(8)
+    return make_key(fields)
+
+
+def digit_masks(rng, group, changed=None, second=None, extra=True):
+    """Digit masks whose product set has `group` lowest; digit `changed` also allows value `second`."""
+    masks = {}
+    for digit in range(5):
+        value = (group >> (2 * digit)) & 3
+        mask = 1 << value
+        if changed is None or digit > changed or (digit == changed):
+            if extra:
+                for above in range(value + 1, 4):
+                    if rng.random() < 0.4:
+                        mask |= 1 << above
+        if changed is not None and digit < changed:
+            mask = 1 << value
+        if digit == changed:
+            mask &= ~((1 << second) - 1) | (1 << value)
+            mask |= 1 << second
+        if changed is None:
+            mask = 1 << value if digit == 0 or rng.random() < 0.5 else mask
+        masks[digit] = mask
+    if changed is None:
+        for digit in range(5):
+            masks[digit] = 1 << ((group >> (2 * digit)) & 3) if rng.random() < 0.85 else masks[digit]
+    return masks
+
+
+def split_low_digit(rng, mask):
+    """Masks for tiles 2 and 0 whose AND is mask."""
+    spare = [bit for bit in range(4) if not mask >> bit & 1]
+    tile2, tile0 = mask, mask
+    for bit in spare:
+        pick = rng.randrange(3)
+        if pick == 1:
+            tile2 |= 1 << bit
+        elif pick == 2:
+            tile0 |= 1 << bit
+    return tile2, tile0
+
+
+def slots_from_masks(rng, masks):
+    slots = {7: masks[4], 6: masks[3], 5: masks[2], 4: masks[1]}
+    slots[2], slots[0] = split_low_digit(rng, masks[0])
+    return slots
+
+
+def bounded_slots(rng, low, high):
+    """Slots for the groups in [low, high], every digit open."""
+    slots = {7: 15, 6: 15, 5: 15, 4: 15, 2: 15, 0: 15}
+    if low is not None:
+        slots[0] = 16 + THRESHOLDS.index(low)
+    if high is not None:
+        slots[2] = 16 + UPPERS.index(high)
+    return slots
+
+
+class Placer:
+    """Bank entries of one run, each placed where its key's probe looks."""
+
+    def __init__(self, target):
+        self.target = target
+        self.used = set()
+        self.buckets = [{}, {}]
+        self.next_rule = 1
+
+    def outcome(self, slots):
+        vector = pce.color_vector(slots)
+        survivors = self.target.intersection(slots)
+        groups = []
+        while survivors and len(groups) < 2:
+            low = survivors & -survivors
+            groups.append(low.bit_length() - 1)
+            survivors ^= low
+        return vector, groups
+
+    def place(self, candidates, order, want):
+        """Take the first candidate with the wanted groups whose bucket has room, preferring half-full ones."""
+        best = None
+        for slots in candidates:
+            vector, groups = self.outcome(slots)
+            if groups[:len(want)] != want or len(groups) <= order or vector in self.used:
+                continue
+            place = pce.bucket_of((groups[order], vector), self.target.seed[order], order)
+            filled = len(self.buckets[order].get(place, []))
+            if filled < 2 and (best is None or filled > best[0]):
+                best = (filled, slots, vector, groups, place)
+                if filled == 1:
+                    break
+        if best is None:
+            return None
+        _, slots, vector, groups, place = best
+        rule = (groups[order], vector, self.next_rule, self.next_rule * 7 % 15 + 1)
+        self.next_rule += 1
+        self.buckets[order].setdefault(place, []).append(rule)
+        self.used.add(vector)
+        return slots
+
+    def free(self, slots):
+        vector = pce.color_vector(slots)
+        if vector in self.used:
+            return None
+        self.used.add(vector)
+        return slots
+
+    def load(self):
+        for order in (0, 1):
+            for (tile, bucket), rules in self.buckets[order].items():
+                word = 0
+                for position, rule in enumerate(rules):
+                    word |= pce.bank_entry(*rule) << (64 * position)
+                self.target.bank[tile][bucket] = word
+
+
+def select_groups(rng, placer):
+    """Slot colors for every first group, for second groups at every spacing, and for lone and empty sets."""
+    chosen = []
+
+    # Hit the first probe with one group of every pair and some more, as a lone group or with a second.
+    firsts = [2 * pair + rng.randrange(2) for pair in range(pce.GROUPS // 2)]
+    firsts += rng.sample(range(pce.GROUPS), 64)
+    for group in firsts:
+        candidates = []
+        for _ in range(40):
+            shape = rng.random()
+            if shape < 0.2:
+                masks = digit_masks(rng, group)
+                candidates.append(slots_from_masks(rng, masks))
+            elif shape < 0.35:
+                low = max(bound for bound in THRESHOLDS if bound <= group) if group else None
+                masks = digit_masks(rng, group, rng.randrange(5), 3)
+                slots = slots_from_masks(rng, masks)
+                if low is not None:
+                    slots[0] = 16 + THRESHOLDS.index(low)
+                candidates.append(slots)
+            else:
+                digits = [digit for digit in range(5) if (group >> (2 * digit)) & 3 != 3]
+                if not digits:
+                    candidates.append(slots_from_masks(rng, digit_masks(rng, group)))
+                    continue
+                digit = rng.choice(digits)
+                value = (group >> (2 * digit)) & 3
+                second = rng.randrange(value + 1, 4)
+                candidates.append(slots_from_masks(rng, digit_masks(rng, group, digit, second)))
+        slots = placer.place(candidates, 0, [group])
+        require(slots is not None, f"no bucket for first group {group}")
+        chosen.append(slots)
+
+    # Hit the second probe: both groups under one node of four, in one block, and in blocks apart.
+    pairs = []
+    for quad in range(pce.GROUPS // 4):
+        pairs.append((4 * quad + rng.randrange(2), 0, rng.randrange(2, 4)))
+    for pair in rng.sample(range(pce.GROUPS // 2), 128):
+        pairs.append((2 * pair, 0, (2 * pair + 1) & 3))
+    for block in range(pce.GROUPS // 32):
+        for digit, values in ((1, (0, 2)), (2, (0, 1)), (1, (1, 3))):
+            base = 32 * block + rng.randrange(4)
+            first = base | (values[0] << (2 * digit))
+            if digit == 2:
+                first = (first & ~0x30) | (rng.choice((0, 2)) << 4)
+                values = ((first >> 4) & 3, ((first >> 4) & 3) + 1)
+            pairs.append((first, digit, values[1]))
+    for _ in range(64):
+        digit = rng.choice((2, 3, 3, 4, 4))
+        group = rng.randrange(pce.GROUPS)
+        value = rng.randrange(3)
+        group = (group & ~(3 << (2 * digit))) | (value << (2 * digit))
+        pairs.append((group, digit, rng.randrange(value + 1, 4)))
+    missed = 0
+    for group, digit, second in pairs:
+        candidates = [slots_from_masks(rng, digit_masks(rng, group, digit, second)) for _ in range(40)]
+        want = [group, group + ((second - ((group >> (2 * digit)) & 3)) << (2 * digit))]
+        slots = placer.place(candidates, 1, want)
+        if slots is None:
+            missed += 1
+            continue
+        chosen.append(slots)
+    for low in THRESHOLDS:
+        highs = [bound for bound in UPPERS if bound > low]
+        if not highs:
+            continue
+        slots = placer.place([bounded_slots(rng, low, rng.choice(highs))], 1, [low, low + 1])
+        if slots is not None:
+            chosen.append(slots)
+    require(missed < 20, f"{missed} second-group pairs without a bucket")
+
+    # Lone groups between bounds, and empty sets.
+    for bound in THRESHOLDS:
+        if bound in UPPERS:
+            slots = placer.place([bounded_slots(rng, bound, bound)], 0, [bound])
+            if slots is not None:
+                chosen.append(slots)
+    for number in range(48):
+        if number % 3 == 0:
+            low = rng.choice(THRESHOLDS[1:])
+            slots = bounded_slots(rng, low, max(bound for bound in UPPERS if bound < low))
+        else:
+            masks = digit_masks(rng, rng.randrange(pce.GROUPS))
+            slots = slots_from_masks(rng, masks)
+            slots[rng.choice((7, 6, 5, 4, 2, 0))] = 0
+            if slots[2] == 0 or slots[0] == 0:
+                slots[2 if slots[0] == 0 else 0] = rng.randrange(16)
+        slots = placer.free(slots)
+        if slots is not None:
+            chosen.append(slots)
+    return chosen
+
+
+def write_bitmaps(case, target):
+    """Write equal bitmap words one after another, so that they share the staging lanes."""
+    broadcast = []
+    for color in range(16):
+        for table in range(pce.TABLE_BITMAP, pce.TABLE_BANK):
+            word = target.bitmap[0][table - pce.TABLE_BITMAP][color]
+            if word:
+                broadcast.append((word, table, color))
+    for word, table, color in sorted(broadcast):
+        case.program.table_word(list(range(TILES)), table, color, word)
+    for tile in (7, 6, 5, 4, 2, 0):
+        words = []
+        for color in range(64):
+            for table in range(pce.TABLE_BITMAP, pce.TABLE_BANK):
+                word = target.bitmap[tile][table - pce.TABLE_BITMAP][color]
+                if word != case.device.bitmap[tile][table - pce.TABLE_BITMAP][color]:
+                    words.append((word, table, color))
+        for word, table, color in sorted(words):
+            case.program.table_word([tile], table, color, word)
+
+
+def case_select():
+    case = Case("select", 21)
+    rng = case.rng
+    target = select_tables(rng)
+    target.seed = [rng.getrandbits(pce.SEED_BITS), rng.getrandbits(pce.SEED_BITS)]
+    placer = Placer(target)
+    chosen = select_groups(rng, placer)
+    placer.load()
+
+    # Load the tables: bitmap rows first, then the banks, tries and registers.
+    case.write(BROADCAST + OFFSET_COMMAND, command(OP_CLEAR))
+    write_bitmaps(case, target)
+    bitmap_requests = len(case.program.ops)
+    for tile in range(TILES):
+        for bucket in range(256):
+            if target.bank[tile][bucket]:
+                case.program.table_word([tile], TABLE_BANK, bucket, target.bank[tile][bucket])
+    case.program.sync_tables(target)
+    case.program.registers(target)
+    case.write(ADDR_CONTROL, 1)
+    print(f"  {len(case.program.ops)} requests, {bitmap_requests} for bitmaps, {placer.next_rule - 1} pseudorules", flush=True)
+    for tile in range(TILES):
+        for table in range(9):
+            for address in range(case.device.table_words(table)):
+                require(case.device.word(tile, table, address) == target.word(tile, table, address), "select tables")
+
+    # Send every key back to back, then again shuffled with gaps and backpressure.
+    keys = [select_key(rng, slots) for slots in chosen]
+    for key, slots in zip(keys, chosen):
+        require(target.colors(key) == slots, "select key colors")
+    order = list(keys)
+    rng.shuffle(order)
+    for key in order:
+        case.key(key)
+    case.op(OP_READY, data=100)
+    case.send(len(order), 100)
+    case.op(OP_DRAIN)
+    rng.shuffle(order)
+    for key in order:
+        case.key(key)
+    case.op(OP_READY, data=80)
+    case.send(len(order), 60)
+    case.op(OP_DRAIN)
+
+    # Read tile 0's tables under full traffic and write each word back, each access waiting for an idle slot.
+    busy = order * 3
+    rng.shuffle(busy)
+    for key in busy:
+        case.key(key)
+    case.op(OP_READY, data=100)
+    case.send(len(busy), 100)
+    buckets = [bucket for bucket in range(256) if target.bank[0][bucket]]
+    accesses = [(1, rng.randrange(16)), (0, (HANDOFF_NODE[0] << 2) | rng.randrange(4)), (1, rng.randrange(16)),
+                (4, rng.randrange(16)), (5, 16 + rng.randrange(48)), (6, rng.randrange(64)), (7, rng.randrange(64)),
+                (TABLE_BANK, rng.choice(buckets)), (0, (HANDOFF_NODE[0] << 2) | rng.randrange(4)), (1, rng.randrange(16))]
+    for table, address in accesses:
+        case.write(tile_base(0) + OFFSET_COMMAND, command(OP_READ, table, address))
+        for lane in range(pce.table_lanes(table)):
+            case.read(tile_base(0) + lane)
+        case.write(tile_base(0) + OFFSET_COMMAND, command(OP_WRITE, table, address))
+    case.op(OP_DRAIN)
+
+    counts = summary(case)
+    print(f"  result mix {counts}", flush=True)
+    firsts = {pce.decode_result(expect)["rule"] for _, _, expect, _ in case.keys}
+    require(counts["hit"] >= pce.GROUPS and counts["hit_second"] >= 800, f"select mix {counts}")
+    require(len(firsts) > 800, "select rules")
+    return case
+
+
 def case_reset_traffic():
     case = Case("reset_traffic", 18)
     target, flows, _ = base_tables(case.rng, flows=6)
@@ -792,6 +1169,7 @@ def case_reset_traffic():
 def case_reset_transfer():
     case = Case("reset_transfer", 19)
     target, flows, _ = base_tables(case.rng, flows=3)
+    case.op(OP_HOOK, HOOK_RESET_RELEASE)
     case.write(ADDR_SEED0_LOW, 0)
     case.op(OP_HOOK, HOOK_TRANSFER_SWEEP)
 
@@ -832,7 +1210,7 @@ def case_reset_both():
 
 def main():
     makers = [case_workload, case_backpressure, case_tables, case_registers, case_clear, case_update,
-              case_groups, case_reset_traffic, case_reset_transfer, case_reset_both]
+              case_groups, case_select, case_reset_traffic, case_reset_transfer, case_reset_both]
     for maker in makers:
         print(f"writing {maker.__name__[5:]}", flush=True)
         maker().write_files()

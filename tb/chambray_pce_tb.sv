@@ -9,8 +9,8 @@ module chambray_pce_tb;
   localparam int LATENCY_AFTER_BACKPRESSURE = 39;
   localparam int LATENCY_BOUND = 44;
   localparam int WINDOW_CYCLES = 2000;
-  localparam int PROGRAM_DEPTH = 2048;
-  localparam int KEY_DEPTH = 4096;
+  localparam int PROGRAM_DEPTH = 8192;
+  localparam int KEY_DEPTH = 8192;
   localparam int ERROR_LIMIT = 20;
   localparam int CYCLE_LIMIT = 400000;
   localparam int REQUEST_LIMIT = 1000;
@@ -33,11 +33,14 @@ module chambray_pce_tb;
   localparam int HOOK_MGMT_RESET = 2;
   localparam int HOOK_BOTH_RESETS = 3;
   localparam int HOOK_TRANSFER_SWEEP = 4;
+  localparam int HOOK_RESET_RELEASE = 5;
   localparam int FLAG_TRACKED = 1;
   localparam int FLAG_SEED = 2;
 
   localparam logic [15:0] ADDR_CONTROL = 16'h0000;
   localparam logic [15:0] ADDR_SEED0_LOW = 16'h0002;
+  localparam logic [15:0] ADDR_GROUPS = 16'h0006;
+  localparam int GROUPS = 1024;
   localparam logic [15:0] SWEEP_TILE = 16'h2600;
 
   // ports
@@ -374,8 +377,12 @@ module chambray_pce_tb;
   int           request_count = 0;
   int           request_age = 0;
   bit           ack_previous = 1'b0;
+  longint       mgmt_edge = 0;
+  longint       request_raise_edge;
+  longint       request_ack_edge;
 
   always @(posedge mgmt_clk) begin
+    mgmt_edge++;
     if (reg_ack) begin
       if (!mgmt_rst_n || !rst_n) fail("reg_ack high while a reset is active");
       if (!reg_req) fail("reg_ack without a request");
@@ -398,6 +405,7 @@ module chambray_pce_tb;
       if (reg_ack && reg_req) begin
         request_rdata = reg_rdata;
         request_end = cycle;
+        request_ack_edge = mgmt_edge;
         request_busy = 1'b0;
         request_done = 1'b1;
         reg_req <= 1'b0;
@@ -415,6 +423,7 @@ module chambray_pce_tb;
       request_busy = 1'b1;
       request_age = 0;
       request_start = cycle;
+      request_raise_edge = mgmt_edge;
       request_count++;
       reg_req <= 1'b1;
       reg_write <= request_is_write;
@@ -665,6 +674,39 @@ module chambray_pce_tb;
     end
   endtask
 
+  // Raise a request in the first edges after each reset's release, and check that it waits for the synchronizers.
+  task automatic hook_reset_release();
+    logic [31:0] rdata;
+    bit          aborted;
+    longint      quiet;
+    longint      release_edge;
+    longint      earliest;
+    register_access(1'b0, ADDR_GROUPS, 32'h0, rdata);
+    quiet = request_ack_edge - request_raise_edge;
+    $display("a register read in a quiet block takes %0d mgmt_clk cycles", quiet);
+    for (int kind = 0; kind < 3; kind++) begin
+      for (int delay = 0; delay < 3; delay++) begin
+        wait_mgmt(4);
+        assert_resets(kind != 1, kind != 0, RESET_MINIMUM + 0.4 * real'(delay));
+        release_edge = mgmt_edge;
+        repeat (delay) @(negedge mgmt_clk);
+        request_begin(1'b0, ADDR_GROUPS, 32'h0);
+        request_wait(rdata, aborted);
+        earliest = (request_raise_edge > release_edge + 2 ? request_raise_edge : release_edge + 2) + quiet;
+        if (aborted) begin
+          fail("request after a reset aborted");
+        end
+        else if (request_ack_edge < earliest) begin
+          fail($sformatf("request raised %0d mgmt_clk edges after a reset's release acknowledged after %0d, under %0d",
+                         request_raise_edge - release_edge, request_ack_edge - release_edge, earliest - release_edge));
+        end
+        else if (rdata !== 32'(GROUPS)) begin
+          fail($sformatf("GROUPS read %0d after a reset", rdata));
+        end
+      end
+    end
+  endtask
+
   // program sequencer
   task automatic drain();
     longint start;
@@ -760,6 +802,7 @@ module chambray_pce_tb;
             HOOK_MGMT_RESET: hook_mgmt_reset(address, data);
             HOOK_BOTH_RESETS: hook_both_resets(address, data);
             HOOK_TRANSFER_SWEEP: hook_transfer_sweep();
+            HOOK_RESET_RELEASE: hook_reset_release();
             default: fail($sformatf("unknown hook %0d", argument));
           endcase
         end
