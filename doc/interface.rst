@@ -168,7 +168,7 @@ addressed tile.
 
 A ``clear`` is refused at once, with ``STATUS.clear_refused`` set, while
 ``CONTROL.enable`` is set.
-Otherwise it waits for the pipeline to empty, then clears all nine tables of every
+Otherwise it waits for the pipeline to empty, then clears every table of every
 addressed tile in 256 cycles, and is acknowledged when the last word is written.
 
 Requests that meet

@@ -6,7 +6,7 @@ It takes one 144-bit packet header key per cycle from the header parser, finds t
 highest-priority rule that matches the key's eight 16-bit chunks, and returns a
 35-bit result to the queue manager.
 Eight identical hardened tiles (``pce_tile``) hold the tries, the group bitmaps and
-the rule banks in 72 SRAM macros.
+the rule banks in 80 SRAM macros.
 The top level (``chambray_pce``) aligns the chunks, picks the surviving groups,
 hashes them, probes the banks and queues the results.
 
@@ -20,13 +20,15 @@ Parameters
 =============  =======  =============================================================
 Name           Value    Meaning
 =============  =======  =============================================================
-``GROUPS``     1024     Rule groups, a multiple of 256 from 768 to 1280
+``GROUPS``     1280     Rule groups, a multiple of 256 from 768 to 1280
 ``CREDITS``    40       Keys in flight, and the depth of the result FIFO
 ``SEED_BITS``  56       Width of each hash seed
 =============  =======  =============================================================
 
 A group number is 11 bits wide at every ``GROUPS`` value.
-A tile has ``GROUPS``/256 bitmap SRAMs, four at 1024.
+A tile has ``GROUPS``/256 bitmap SRAMs, five at 1,280.
+The group count is set once, in the package ``pce_pkg``, because the hardened
+tile takes no parameter from the top.
 
 Classification
 --------------
@@ -298,7 +300,7 @@ A table command moves one word between the staging register and a table:
 * ``write`` copies the staging register's low bits to the table word,
 * ``read`` copies the table word into the staging register's low bits and leaves
   the rest,
-* ``clear`` writes zero to every word of all nine tables of the tile.
+* ``clear`` writes zero to every word of every table of the tile.
 
 A trie word takes lanes 0 and 1, a bank word lanes 0 to 3, and a bitmap word all
 eight lanes.
@@ -440,3 +442,37 @@ No chain leaves its tile or the top, mixes clocks or ends on a synchronizer's fi
 stage.
 In the RTL the scan outputs of the top's own chains and of the tile are tied low,
 and the flow connects them.
+
+Clocking
+--------
+
+``clk`` enters at the middle of the north edge, above the boundary between tiles 3
+and 4, so that the tile array and its tree are centred on the pin.
+The top clock tree is scripted.
+A root buffer at the pin drives a symmetric binary tree on M6 and M7 with three
+levels of branches to eight leaf buffers, one above each tile's ``clk`` pin.
+Each tile builds its own tree below its pin, with the SRAM clock pins balanced
+with the flops.
+
+The top's own registers must meet the tiles' flops with little skew and the ports
+with little latency, and one latency cannot do both.
+Under each leaf, registers that exchange data with the tile (chunk, configuration
+and probe registers, and the result bus stage) hang on a subtree matched to the
+tile's own tree, so that they are clocked with the tile's flops.
+Port registers (the key and result handshakes, the first key register and the
+output FIFO) hang on an earlier branch of the east leaf, and the latency steps from
+them to the tile-facing registers by less than 100 ps a pipeline stage.
+The register port, on ``mgmt_clk``, has its own tree at the west end.
+
+==================================  ==========
+Target                              Limit
+==================================  ==========
+Tap arrival spread (eight leaves)   20 ps
+Skew, launch to capture, flat       100 ps
+Insertion delay to a flop or SRAM   595 ps
+==================================  ==========
+
+The intersection and walk hand-off are flop-to-flop paths between neighbouring
+tiles, clocked from different leaves.
+Hold therefore binds on them under OCV, and their hold buffers are placed in the
+launching tile, whose utilization leaves room for them.

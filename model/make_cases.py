@@ -28,6 +28,11 @@ OP_READY = 0x06
 OP_HOOK = 0x07
 OP_WINDOW = 0x08
 OP_SKIP = 0x09
+OP_GROUPS = 0x0A
+
+# record depths of the testbench
+PROGRAM_DEPTH = 8192
+KEY_DEPTH = 16384
 
 # hooks, shared with the testbench
 HOOK_CORE_RESET = 1
@@ -52,7 +57,7 @@ class Case:
         self.rng = random.Random(seed)
         self.device = Tables()
         self.program = pce.Program(self.device)
-        self.records = []
+        self.records = [(OP_GROUPS, 0, ADDR_GROUPS, pce.GROUPS, 0, 0)]
         self.keys = []
         self.handle = 1
 
@@ -100,6 +105,8 @@ class Case:
 
     def write_files(self):
         self.op(OP_END)
+        require(len(self.records) <= PROGRAM_DEPTH, f"{self.name}: {len(self.records)} program records")
+        require(len(self.keys) <= KEY_DEPTH, f"{self.name}: {len(self.keys)} keys")
         os.makedirs(CASES, exist_ok=True)
         with open(os.path.join(CASES, f"{self.name}_program.hex"), "w") as out:
             out.write(HEADER)
@@ -160,7 +167,7 @@ def base_tables(rng, seeds=None, flows=8):
     for color in colors:
         groups = [group for group in range(32) if rng.random() < 0.65] if color != 11 else []
         if color in (0, 1, 63):
-            groups.append(1023)
+            groups.append(pce.GROUPS - 1)
         for tile in range(TILES):
             pce.set_bitmap(target, tile, color, groups)
 
@@ -295,21 +302,29 @@ def case_tables():
     case = Case("tables", 13)
     rng = case.rng
 
-    # Check a clear by writing a word first.
+    # Check a clear by writing a word of every table first.
     case.write(tile_base(5) + 0, 0x11111111)
     case.write(tile_base(5) + 1, 0x22222222)
     case.write(tile_base(5) + OFFSET_COMMAND, command(OP_WRITE, 2, 0x37))
     case.write(tile_base(5) + OFFSET_COMMAND, command(OP_READ, 2, 0x37))
     case.read(tile_base(5) + 0)
     case.read(tile_base(5) + 1)
+    for lane in range(2, 8):
+        case.write(tile_base(5) + lane, 0x11111111 * (lane + 1))
+    for table in pce.TABLES:
+        case.write(tile_base(5) + OFFSET_COMMAND, command(OP_WRITE, table, 0x37))
     case.timed_write(BROADCAST + OFFSET_COMMAND, command(OP_CLEAR), at_least=256)
-    case.write(tile_base(5) + OFFSET_COMMAND, command(OP_READ, 2, 0x37))
-    case.read(tile_base(5) + 0)
-    case.read(tile_base(5) + 1)
+    for table in pce.TABLES:
+        case.write(tile_base(5) + OFFSET_COMMAND, command(OP_READ, table, 0x37))
+        for lane in range(pce.table_lanes(table)):
+            case.read(tile_base(5) + lane)
 
     # Read each table of one tile through STAGE lanes, leaving the upper lanes alone.
     tile = 6
-    for table, address in ((0, 0x12), (1, 0xFE), (2, 0x80), (3, 0x01), (4, 0x3F), (5, 0x05), (6, 0x21), (7, 0x00), (8, 0xC3)):
+    spots = ((0, 0x12), (1, 0xFE), (2, 0x80), (3, 0x01), (4, 0x3F), (5, 0x05), (6, 0x21), (7, 0x00), (8, 0xC3), (9, 0x1A))
+    for table, address in spots:
+        if table not in pce.TABLES:
+            continue
         lanes = pce.table_lanes(table)
         for lane in range(8):
             case.write(tile_base(tile) + lane, rng.getrandbits(32))
@@ -321,18 +336,27 @@ def case_tables():
             case.read(tile_base(tile) + lane)
         require(lanes in (2, 4, 8), "lanes")
 
-    # Ignore upper word bits for a bitmap, and do nothing for tables 9 to 15 and op none.
+    # Ignore upper word bits for a bitmap, and do nothing for absent tables and op none.
+    absent = [table for table in range(16) if table not in pce.TABLES]
+    high = pce.BITMAP_TABLES[-1]
     case.write(tile_base(tile) + 7, 0xA5A5A5A5)
     case.write(tile_base(tile) + OFFSET_COMMAND, command(OP_WRITE, 5, 0xC5))
-    case.write(tile_base(tile) + OFFSET_COMMAND, command(OP_WRITE, 9, 0x05))
-    case.write(tile_base(tile) + OFFSET_COMMAND, command(OP_READ, 15, 0x05))
+    case.write(tile_base(tile) + 6, 0x5A5A5A5A)
+    case.write(tile_base(tile) + OFFSET_COMMAND, command(OP_WRITE, high, 0x9B))
+    for table in (absent[0], absent[-1]):
+        case.write(tile_base(tile) + OFFSET_COMMAND, command(OP_WRITE, table, 0x05))
+        case.write(tile_base(tile) + OFFSET_COMMAND, command(OP_READ, table, 0x1B))
     case.write(tile_base(tile) + OFFSET_COMMAND, command(OP_NONE, 5, 0x05))
+    case.write(tile_base(tile) + OFFSET_COMMAND, command(OP_NONE, high, 0x1B))
     for lane in range(8):
         case.read(tile_base(tile) + lane)
     case.write(tile_base(tile) + 0, 0)
     case.write(tile_base(tile) + OFFSET_COMMAND, command(OP_READ, 5, 0x05))
     case.read(tile_base(tile) + 0)
     case.read(tile_base(tile) + 7)
+    case.write(tile_base(tile) + OFFSET_COMMAND, command(OP_READ, high, 0x1B))
+    case.read(tile_base(tile) + 0)
+    case.read(tile_base(tile) + 6)
 
     # Broadcast a bank word, overwrite one tile, and read every tile back.
     for lane in range(4):
@@ -352,9 +376,12 @@ def case_tables():
     case.write(BROADCAST + OFFSET_COMMAND, command(OP_READ, 5, 0x05))
     for tile in (0, 6, 7):
         case.read(tile_base(tile) + 7)
+    case.write(BROADCAST + OFFSET_COMMAND, command(OP_READ, high, 0x1B))
+    for tile in (0, 6, 7):
+        case.read(tile_base(tile) + 6)
 
     # Read a word of every table back into every staging register, over other lanes.
-    for table in range(9):
+    for table in pce.TABLES:
         address = rng.randrange(case.device.table_words(table))
         for lane in range(8):
             case.write(BROADCAST + lane, rng.getrandbits(32))
@@ -666,13 +693,15 @@ def case_groups():
     source = wide + [(0x5A5A0000, 16, 41), (0x5A5A8000, 18, 42), (0x5A5AFFFF, 32, 43), (0x5A5B0000, 16, 44)]
     builder.field([1, 0], source)
 
-    # Group sets: color 0 lets nothing through, color 1 only group 1023, color 63 everything.
-    special = {1: [1023], 2: [0, 1023], 3: [255, 256, 511, 512, 767, 768, 1023], 63: list(range(pce.GROUPS))}
+    # Group sets: color 0 lets nothing through, color 1 only the last group, color 63 everything.
+    last = pce.GROUPS - 1
+    edges = [group for sram in range(1, pce.BITMAP_SRAMS) for group in (256 * sram - 1, 256 * sram)]
+    special = {1: [last], 2: [0, last], 3: edges + [last], 63: list(range(pce.GROUPS))}
     for color in list(range(1, 15)) + [33, 34, 35, 36, 37, 38, 41, 42, 43, 44, 45, 63]:
         if color in special:
             groups = special[color]
         else:
-            groups = [group for group in range(32) if rng.random() < 0.6] + ([1023] if rng.random() < 0.5 else [])
+            groups = [group for group in range(32) if rng.random() < 0.6] + ([last] if rng.random() < 0.5 else [])
         for tile in range(TILES):
             pce.set_bitmap(target, tile, color, groups)
 
@@ -766,14 +795,29 @@ def case_groups():
 
 # group select run
 
-DIGIT_LSB = {7: 8, 6: 6, 5: 4, 4: 2, 2: 0, 0: 0}
+# Groups are five digits: four of two bits, and a top digit (bits [10:8]) that counts the bitmap SRAMs.
+TILE_DIGIT = {7: 4, 6: 3, 5: 2, 4: 1, 2: 0, 0: 0}
+DIGIT_VALUES = [4, 4, 4, 4, pce.BITMAP_SRAMS]
 SELECT_ROOTS = {7: 3, 6: 12, 5: 33, 4: 60, 3: 21, 1: 45}
 SELECT_CHAIN = [7, 9, 11]
 HANDOFF_NODE = {2: 40, 0: 50}
-BOUNDS = [0, 1, 2, 3, 4, 5, 30, 31, 32, 33, 62, 63, 64, 95, 96, 127, 128, 255, 256, 257, 319, 320, 383, 384, 403, 404,
-          405, 406, 511, 512, 513, 639, 640, 767, 768, 769, 895, 896, 897, 927, 928, 959, 960, 1000, 1021, 1022]
-THRESHOLDS = BOUNDS[1:] + [1023, 700]
-UPPERS = BOUNDS[:-1] + [1022, 1023, 700]
+TOP_NODES = [20, 21]
+EDGES = [group for sram in range(1, pce.BITMAP_SRAMS) for group in (256 * sram - 1, 256 * sram, 256 * sram + 1)]
+INSIDE = [320, 383, 384, 404, 405, 639, 640, 896, 927, 928, 960, 1151, 1152, 1200]
+BOUNDS = sorted(set([0, 1, 2, 3, 4, 5, 30, 31, 32, 33, 62, 63, 64, 95, 96, 127, 128] + EDGES
+                    + [bound for bound in INSIDE if bound < pce.GROUPS - 3] + [pce.GROUPS - 3, pce.GROUPS - 2]))
+THRESHOLDS = BOUNDS[1:] + [pce.GROUPS - 1, 700]
+UPPERS = BOUNDS[:-1] + [pce.GROUPS - 2, pce.GROUPS - 1, 700]
+
+
+def digit_of(group, digit):
+    return group >> 8 if digit == 4 else (group >> (2 * digit)) & 3
+
+
+def with_digit(group, digit, value):
+    if digit == 4:
+        return (group & 0xFF) | (value << 8)
+    return (group & ~(3 << (2 * digit))) | (value << (2 * digit))
 
 
 def set_entry(tables, tile, level, node, nibble, entry):
@@ -790,9 +834,17 @@ def select_tables(rng):
         target.root[tile] = node
 
     # Field-start tiles end at level 0 with the nibble as the color.
-    for tile in (7, 6, 5, 4):
+    for tile in (6, 5, 4):
         for nibble in range(16):
             set_entry(target, tile, 0, SELECT_ROOTS[tile], nibble, pce.trie_entry(0, rng.getrandbits(6), nibble))
+
+    # Tile 7 needs 32 colors for five top-digit values, so chunk bits [12:8] give its color at level 1.
+    for nibble in range(16):
+        entry = pce.trie_entry(1, TOP_NODES[nibble], 0) if nibble < 2 else pce.trie_entry(0, rng.getrandbits(6), nibble)
+        set_entry(target, 7, 0, SELECT_ROOTS[7], nibble, entry)
+    for high, node in enumerate(TOP_NODES):
+        for low in range(16):
+            set_entry(target, 7, 1, node, low, pce.trie_entry(0, rng.getrandbits(6), 16 * high + low))
 
     # Tiles 3 and 1 walk all four levels and hand a node west, where chunk bits [13:8] give the color.
     for east, west in pce.HANDOFF:
@@ -807,10 +859,10 @@ def select_tables(rng):
             for low in range(16):
                 set_entry(target, west, 1, high, low, pce.trie_entry(0, rng.getrandbits(6), 16 * high + low))
 
-    # Colors 0 to 15 allow the groups whose 2-bit digit is in the color's mask.
-    for tile, lsb in DIGIT_LSB.items():
-        for mask in range(16):
-            pce.set_bitmap(target, tile, mask, [g for g in range(pce.GROUPS) if mask >> ((g >> lsb) & 3) & 1])
+    # Low colors allow the groups whose digit is in the color's mask.
+    for tile, digit in TILE_DIGIT.items():
+        for mask in range(1 << DIGIT_VALUES[digit]):
+            pce.set_bitmap(target, tile, mask, [g for g in range(pce.GROUPS) if mask >> digit_of(g, digit) & 1])
 
     # Tile 0's upper colors are lower bounds on the group, tile 2's upper bounds.
     for number, bound in enumerate(THRESHOLDS):
@@ -822,9 +874,9 @@ def select_tables(rng):
 
 def select_key(rng, slot_colors):
     fields = {tile: rng.getrandbits(16) for tile in range(TILES)}
-    for tile in (7, 6, 5, 4):
+    for tile in (6, 5, 4):
         fields[tile] = (slot_colors[tile] << 12) | rng.getrandbits(12)
-    for tile in (2, 0):
+    for tile in (7, 2, 0):
         color = slot_colors[tile]
         fields[tile] = ((color >> 4) << 12) | ((color & 15) << 8) | rng.getrandbits(8)
     return make_key(fields)
@@ -834,11 +886,11 @@ def digit_masks(rng, group, changed=None, second=None, extra=True):
     """Digit masks whose product set has `group` lowest; digit `changed` also allows value `second`."""
     masks = {}
     for digit in range(5):
-        value = (group >> (2 * digit)) & 3
+        value = digit_of(group, digit)
         mask = 1 << value
         if changed is None or digit > changed or (digit == changed):
             if extra:
-                for above in range(value + 1, 4):
+                for above in range(value + 1, DIGIT_VALUES[digit]):
                     if rng.random() < 0.4:
                         mask |= 1 << above
         if changed is not None and digit < changed:
@@ -851,7 +903,7 @@ def digit_masks(rng, group, changed=None, second=None, extra=True):
         masks[digit] = mask
     if changed is None:
         for digit in range(5):
-            masks[digit] = 1 << ((group >> (2 * digit)) & 3) if rng.random() < 0.85 else masks[digit]
+            masks[digit] = 1 << digit_of(group, digit) if rng.random() < 0.85 else masks[digit]
     return masks
 
 
@@ -957,19 +1009,20 @@ def select_groups(rng, placer):
                 candidates.append(slots_from_masks(rng, masks))
             elif shape < 0.35:
                 low = max(bound for bound in THRESHOLDS if bound <= group) if group else None
-                masks = digit_masks(rng, group, rng.randrange(5), 3)
+                digit = rng.randrange(5)
+                masks = digit_masks(rng, group, digit, DIGIT_VALUES[digit] - 1)
                 slots = slots_from_masks(rng, masks)
                 if low is not None:
                     slots[0] = 16 + THRESHOLDS.index(low)
                 candidates.append(slots)
             else:
-                digits = [digit for digit in range(5) if (group >> (2 * digit)) & 3 != 3]
+                digits = [digit for digit in range(5) if digit_of(group, digit) < DIGIT_VALUES[digit] - 1]
                 if not digits:
                     candidates.append(slots_from_masks(rng, digit_masks(rng, group)))
                     continue
                 digit = rng.choice(digits)
-                value = (group >> (2 * digit)) & 3
-                second = rng.randrange(value + 1, 4)
+                value = digit_of(group, digit)
+                second = rng.randrange(value + 1, DIGIT_VALUES[digit])
                 candidates.append(slots_from_masks(rng, digit_masks(rng, group, digit, second)))
         slots = placer.place(candidates, 0, [group])
         require(slots is not None, f"no bucket for first group {group}")
@@ -991,14 +1044,17 @@ def select_groups(rng, placer):
             pairs.append((first, digit, values[1]))
     for _ in range(64):
         digit = rng.choice((2, 3, 3, 4, 4))
-        group = rng.randrange(pce.GROUPS)
-        value = rng.randrange(3)
-        group = (group & ~(3 << (2 * digit))) | (value << (2 * digit))
-        pairs.append((group, digit, rng.randrange(value + 1, 4)))
+        value = rng.randrange(DIGIT_VALUES[digit] - 1)
+        group = with_digit(rng.randrange(pce.GROUPS), digit, value)
+        pairs.append((group, digit, rng.randrange(value + 1, DIGIT_VALUES[digit])))
+    for value in range(DIGIT_VALUES[4] - 1):
+        for _ in range(8):
+            group = with_digit(rng.randrange(pce.GROUPS), 4, value)
+            pairs.append((group, 4, rng.randrange(value + 1, DIGIT_VALUES[4])))
     missed = 0
     for group, digit, second in pairs:
         candidates = [slots_from_masks(rng, digit_masks(rng, group, digit, second)) for _ in range(40)]
-        want = [group, group + ((second - ((group >> (2 * digit)) & 3)) << (2 * digit))]
+        want = [group, with_digit(group, digit, second)]
         slots = placer.place(candidates, 1, want)
         if slots is None:
             missed += 1
@@ -1039,8 +1095,8 @@ def write_bitmaps(case, target):
     """Write equal bitmap words one after another, so that they share the staging lanes."""
     broadcast = []
     for color in range(16):
-        for table in range(pce.TABLE_BITMAP, pce.TABLE_BANK):
-            word = target.bitmap[0][table - pce.TABLE_BITMAP][color]
+        for sram, table in enumerate(pce.BITMAP_TABLES):
+            word = target.bitmap[0][sram][color]
             if word:
                 broadcast.append((word, table, color))
     for word, table, color in sorted(broadcast):
@@ -1048,9 +1104,9 @@ def write_bitmaps(case, target):
     for tile in (7, 6, 5, 4, 2, 0):
         words = []
         for color in range(64):
-            for table in range(pce.TABLE_BITMAP, pce.TABLE_BANK):
-                word = target.bitmap[tile][table - pce.TABLE_BITMAP][color]
-                if word != case.device.bitmap[tile][table - pce.TABLE_BITMAP][color]:
+            for sram, table in enumerate(pce.BITMAP_TABLES):
+                word = target.bitmap[tile][sram][color]
+                if word != case.device.bitmap[tile][sram][color]:
                     words.append((word, table, color))
         for word, table, color in sorted(words):
             case.program.table_word([tile], table, color, word)
@@ -1078,7 +1134,7 @@ def case_select():
     case.write(ADDR_CONTROL, 1)
     print(f"  {len(case.program.ops)} requests, {bitmap_requests} for bitmaps, {placer.next_rule - 1} pseudorules", flush=True)
     for tile in range(TILES):
-        for table in range(9):
+        for table in pce.TABLES:
             for address in range(case.device.table_words(table)):
                 require(case.device.word(tile, table, address) == target.word(tile, table, address), "select tables")
 
@@ -1111,6 +1167,7 @@ def case_select():
     accesses = [(1, rng.randrange(16)), (0, (HANDOFF_NODE[0] << 2) | rng.randrange(4)), (1, rng.randrange(16)),
                 (4, rng.randrange(16)), (5, 16 + rng.randrange(48)), (6, rng.randrange(64)), (7, rng.randrange(64)),
                 (TABLE_BANK, rng.choice(buckets)), (0, (HANDOFF_NODE[0] << 2) | rng.randrange(4)), (1, rng.randrange(16))]
+    accesses += [(table, rng.randrange(64)) for table in pce.BITMAP_TABLES[4:]]
     for table, address in accesses:
         case.write(tile_base(0) + OFFSET_COMMAND, command(OP_READ, table, address))
         for lane in range(pce.table_lanes(table)):
@@ -1121,8 +1178,22 @@ def case_select():
     counts = summary(case)
     print(f"  result mix {counts}", flush=True)
     firsts = {pce.decode_result(expect)["rule"] for _, _, expect, _ in case.keys}
-    require(counts["hit"] >= pce.GROUPS and counts["hit_second"] >= 800, f"select mix {counts}")
-    require(len(firsts) > 800, "select rules")
+    require(counts["hit"] >= pce.GROUPS and counts["hit_second"] >= pce.GROUPS * 25 // 32, f"select mix {counts}")
+    require(len(firsts) > pce.GROUPS * 25 // 32, "select rules")
+
+    # Check that every pair of groups comes first in some key, and that every bitmap SRAM gives second groups.
+    seen = [set(), set()]
+    for _, _, _, key in case.keys:
+        _, info = target.lookup(key, True)
+        for order, group in enumerate(info["groups"]):
+            seen[order].add(group)
+    pairs = {group >> 1 for group in seen[0]}
+    require(len(pairs) == pce.GROUPS // 2, f"{pce.GROUPS // 2 - len(pairs)} pairs of groups never first")
+    for sram in range(pce.BITMAP_SRAMS):
+        count = len([group for group in seen[1] if group >> 8 == sram])
+        print(f"  bitmap SRAM {sram}: {count} second groups", flush=True)
+        require(count >= 100, f"bitmap SRAM {sram} holds only {count} second groups")
+    print(f"  {len(seen[0])} groups first, {len(seen[1])} second", flush=True)
     return case
 
 
@@ -1148,9 +1219,11 @@ def case_reset_traffic():
     case.program.registers(target)
     case.write(ADDR_CONTROL, 1)
     case.op(OP_DRAIN)
+    case.op(OP_READY, data=100)
     stream(case, flows, 200)
     case.send(200, 90)
     case.op(OP_DRAIN)
+    case.op(OP_READY, data=80)
 
     # Reset the management side mid-traffic with a table command in flight; lookups go on.
     stream(case, flows, 600)

@@ -5,12 +5,15 @@ import argparse
 import random
 import sys
 
-GROUPS = 1024
+GROUPS = 1280
 CREDITS = 40
 SEED_BITS = 56
 TILES = 8
 BITMAP_SRAMS = GROUPS // 256
 LATENCY = 33
+
+if GROUPS % 256 or not 768 <= GROUPS <= 1280:
+    raise ValueError(f"GROUPS must be a multiple of 256 from 768 to 1280, not {GROUPS}")
 
 CHUNK_LSB = {7: 16, 6: 32, 5: 48, 4: 64, 3: 96, 2: 80, 1: 128, 0: 112}
 FIELD_START = (7, 6, 5, 4, 3, 1)
@@ -20,6 +23,9 @@ HANDOFF = ((3, 2), (1, 0))
 
 TABLE_BITMAP = 4
 TABLE_BANK = 8
+TABLE_BITMAP_HIGH = 9
+BITMAP_TABLES = (4, 5, 6, 7, TABLE_BITMAP_HIGH)[:BITMAP_SRAMS]
+TABLES = (0, 1, 2, 3) + BITMAP_TABLES + (TABLE_BANK,)
 OP_WRITE = 0
 OP_READ = 1
 OP_CLEAR = 2
@@ -53,9 +59,13 @@ def command(op, table=0, word=0):
 def table_lanes(table):
     if table < TABLE_BITMAP:
         return 2
-    if table < TABLE_BANK:
-        return 8
-    return 4
+    if table == TABLE_BANK:
+        return 4
+    return 8
+
+
+def bitmap_sram(table):
+    return BITMAP_TABLES.index(table) if table in BITMAP_TABLES else None
 
 
 def chunk_of(key, tile):
@@ -149,8 +159,8 @@ class Tables:
     def word(self, tile, table, address):
         if table < TABLE_BITMAP:
             return self.trie[tile][table][address & 0xFF]
-        if table < TABLE_BANK:
-            return self.bitmap[tile][table - TABLE_BITMAP][address & 0x3F]
+        if table in BITMAP_TABLES:
+            return self.bitmap[tile][bitmap_sram(table)][address & 0x3F]
         if table == TABLE_BANK:
             return self.bank[tile][address & 0xFF]
         return None
@@ -158,13 +168,13 @@ class Tables:
     def set_word(self, tile, table, address, value):
         if table < TABLE_BITMAP:
             self.trie[tile][table][address & 0xFF] = value & ((1 << 64) - 1)
-        elif table < TABLE_BANK:
-            self.bitmap[tile][table - TABLE_BITMAP][address & 0x3F] = value & ((1 << 256) - 1)
+        elif table in BITMAP_TABLES:
+            self.bitmap[tile][bitmap_sram(table)][address & 0x3F] = value & ((1 << 256) - 1)
         elif table == TABLE_BANK:
             self.bank[tile][address & 0xFF] = value & ((1 << 128) - 1)
 
     def table_words(self, table):
-        return 64 if TABLE_BITMAP <= table < TABLE_BANK else 256
+        return 64 if table in BITMAP_TABLES else 256
 
     def clear_tile(self, tile):
         for level in range(4):
@@ -194,7 +204,7 @@ class Tables:
         if op == OP_CLEAR:
             self.clear_tile(tile)
             return
-        if table > TABLE_BANK or op == OP_NONE:
+        if table not in TABLES or op == OP_NONE:
             return
         if op == OP_WRITE:
             value = 0
@@ -509,7 +519,7 @@ class Program:
 
     def sync_tables(self, target, tracked=None):
         """Write every table word that differs, deepest trie level first."""
-        order = [8, 7, 6, 5, 4, 3, 2, 1, 0]
+        order = [TABLE_BANK] + sorted(BITMAP_TABLES, reverse=True) + [3, 2, 1, 0]
         for table in order:
             tile_order = (7, 6, 5, 4, 2, 3, 0, 1)
             for address in range(self.device.table_words(table)):

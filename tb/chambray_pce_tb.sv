@@ -10,7 +10,7 @@ module chambray_pce_tb;
   localparam int LATENCY_BOUND = 44;
   localparam int WINDOW_CYCLES = 2000;
   localparam int PROGRAM_DEPTH = 8192;
-  localparam int KEY_DEPTH = 8192;
+  localparam int KEY_DEPTH = 16384;
   localparam int ERROR_LIMIT = 20;
   localparam int CYCLE_LIMIT = 400000;
   localparam int REQUEST_LIMIT = 1000;
@@ -29,6 +29,7 @@ module chambray_pce_tb;
   localparam logic [7:0] OP_HOOK = 8'h07;
   localparam logic [7:0] OP_WINDOW = 8'h08;
   localparam logic [7:0] OP_SKIP = 8'h09;
+  localparam logic [7:0] OP_GROUPS = 8'h0A;
   localparam int HOOK_CORE_RESET = 1;
   localparam int HOOK_MGMT_RESET = 2;
   localparam int HOOK_BOTH_RESETS = 3;
@@ -40,7 +41,6 @@ module chambray_pce_tb;
   localparam logic [15:0] ADDR_CONTROL = 16'h0000;
   localparam logic [15:0] ADDR_SEED0_LOW = 16'h0002;
   localparam logic [15:0] ADDR_GROUPS = 16'h0006;
-  localparam int GROUPS = 1024;
   localparam logic [15:0] SWEEP_TILE = 16'h2600;
 
   // ports
@@ -88,8 +88,9 @@ module chambray_pce_tb;
     .scan_out     (scan_out)
   );
 
-  // run selection
+  // run selection, and the group count the cases were generated for
   string test_name;
+  int groups = 0;
   int unsigned seed = 1;
   real period_ns = 1.0;
   logic [127:0] program_records [PROGRAM_DEPTH];
@@ -461,12 +462,19 @@ module chambray_pce_tb;
       end
       else begin
         if (gap_count > 1) fail($sformatf("%0d key_ready gaps for one table command", gap_count));
-        if (gap_visible && gap_count == 0 && request_data[31:30] <= 2'd1 && request_data[11:8] <= 4'd8) begin
+        if (gap_visible && gap_count == 0 && request_data[31:30] <= 2'd1 && table_present(request_data[11:8])) begin
           fail("no key_ready gap for a table command under traffic");
         end
       end
     end
   endtask
+
+  // Tell whether a COMMAND table number names a table at this group count
+  function automatic bit table_present(logic [3:0] table_number);
+    if (table_number <= 4'd3 || table_number == 4'd8) return 1'b1;
+    if (table_number >= 4'd4 && table_number <= 4'd7) return int'(table_number) - 4 < groups / 256;
+    return table_number == 4'd9 && groups / 256 == 5;
+  endfunction
 
   task automatic register_access(bit is_write, logic [15:0] address, logic [31:0] data, output logic [31:0] rdata);
     bit aborted;
@@ -700,7 +708,7 @@ module chambray_pce_tb;
           fail($sformatf("request raised %0d mgmt_clk edges after a reset's release acknowledged after %0d, under %0d",
                          request_raise_edge - release_edge, request_ack_edge - release_edge, earliest - release_edge));
         end
-        else if (rdata !== 32'(GROUPS)) begin
+        else if (rdata !== 32'(groups)) begin
           fail($sformatf("GROUPS read %0d after a reset", rdata));
         end
       end
@@ -770,6 +778,10 @@ module chambray_pce_tb;
           tracked_end = -1;
           valid_percent = int'(data);
           send_limit += argument;
+          if (send_limit > KEY_DEPTH) begin
+            fail($sformatf("%0d keys sent, over the depth of %0d", send_limit, KEY_DEPTH));
+            finish_run();
+          end
         end
         OP_DRAIN: begin
           drain();
@@ -777,6 +789,11 @@ module chambray_pce_tb;
         end
         OP_WAIT: wait_core(argument);
         OP_READY: ready_percent = int'(data);
+        OP_GROUPS: begin
+          groups = int'(data);
+          $display("cases generated for %0d groups", groups);
+          register_check(ADDR_GROUPS, data);
+        end
         OP_SKIP: begin
           skip_keys = 1'b1;
           @(posedge clk);
@@ -838,6 +855,7 @@ module chambray_pce_tb;
     wait_core(20);
 
     run_program();
+    if (groups == 0) fail("the program gives no group count");
     drain();
     if (bounded_keys == 0 && checked_keys != 0) fail("no key had its latency bounded");
     $display("worst latency %0d cycles overall, %0d without backpressure in flight", max_latency, max_latency_bounded);
