@@ -61,15 +61,19 @@ module pce_tile #(
   logic [BITMAPS-1:0][255:0] bitmap_rdata;
   logic [127:0]              bank_rdata;
 
-  // Decode the role from the strap
-  assign field_start = tile_id[2] | tile_id[0];
-  assign chain_start = tile_id == 3'd7;
-  assign slot_select[5] = tile_id == 3'd7;
-  assign slot_select[4] = tile_id == 3'd6;
-  assign slot_select[3] = tile_id == 3'd5;
-  assign slot_select[2] = tile_id == 3'd4;
-  assign slot_select[1] = tile_id == 3'd2;
-  assign slot_select[0] = tile_id == 3'd0;
+  // Register the role decoded from the strap
+  // The role flags each reach over a thousand gates, so they start from flops
+  // that reload every cycle rather than from the strap pins through a decoder.
+  always_ff @(posedge clk) begin
+    field_start <= tile_id[2] | tile_id[0];
+    chain_start <= tile_id == 3'd7;
+    slot_select[5] <= tile_id == 3'd7;
+    slot_select[4] <= tile_id == 3'd6;
+    slot_select[3] <= tile_id == 3'd5;
+    slot_select[2] <= tile_id == 3'd4;
+    slot_select[1] <= tile_id == 3'd2;
+    slot_select[0] <= tile_id == 3'd0;
+  end
 
   pce_tile_cfg #(
     .GROUPS (GROUPS)
