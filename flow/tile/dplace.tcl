@@ -1,0 +1,52 @@
+# Tile repair and detailed placement
+source flow/common/open.tcl
+source flow/common/checks.tcl
+read_sdc_strict $::env(SDC)
+set_routing_layers -signal M2-M5 -clock M2-M5
+
+# Give each tie pin its own tie cell next to it
+foreach tie [list $::env(TIE_LO) $::env(TIE_HI)] {
+  repair_tie_fanout [join $tie /]
+}
+
+# Buffer the ports, then repair slew, capacitance and fanout. Functional
+# mode holds scan_en at 0, so it is freed for the repair, to get its tree
+# to every scan flop buffered.
+buffer_ports -inputs -outputs
+estimate_parasitics -placement
+unset_case_analysis [get_ports scan_en]
+repair_design
+set_case_analysis 0 [get_ports scan_en]
+
+# Legalize. The hop registers and port buffers crowd the bitmap channel,
+# so cells may move farther than the default search reaches.
+detailed_placement -max_displacement {60 30}
+optimize_mirroring
+check_placement -verbose
+
+# Connect the new cells' supply pins
+global_connect
+check_supply_pins
+check_macros
+check_constraints
+
+write_db $::env(OUTPUT)
+
+# Report placed timing at SS with ideal clocks
+estimate_parasitics -placement
+utl::teeFileBegin $::env(REPORTS)/6_dplace_timing.txt
+puts "6_dplace, mode func, SS, ideal clock, placement parasitics, 5% OCV, 30 ps setup uncertainty"
+report_tile_utilization
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -fields {slew cap fanout} -digits 1
+utl::teeFileEnd
+
+# Estimate congestion with a global route
+set_global_routing_layer_adjustment M2-M5 0.25
+utl::teeFileBegin $::env(REPORTS)/6_dplace_congestion.txt
+global_route -allow_congestion -congestion_iterations 10 -verbose \
+  -congestion_report_file $::env(REPORTS)/6_dplace_congestion.rpt
+utl::teeFileEnd

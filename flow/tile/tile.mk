@@ -1,0 +1,100 @@
+# Tile stages
+
+# The group count is the package's, so that the tile and the top always agree
+GROUPS   := $(shell sed -n 's/.*localparam int GROUPS = \([0-9]*\);.*/\1/p' rtl/pce_pkg.sv)
+TILE_RTL ?= $(filter-out rtl/chambray_pce.sv,$(wildcard rtl/*.sv))
+
+TILE_BUILD   := build/pce_tile
+TILE_LOGS    := $(TILE_BUILD)/logs
+TILE_REPORTS := $(TILE_BUILD)/reports
+TILE_SDC     := constraints/pce_tile.func.sdc
+TILE_SHIFT_SDC := constraints/pce_tile.shift.sdc
+
+FLOORPLAN_SCRIPTS := $(addprefix flow/scripts/,session.py macros.py pins.py trace.py)
+TILE_PLATFORM := flow/common/platform.mk flow/tile/tile.mk
+
+tile_env = DESIGN=pce_tile REPORTS=$(TILE_REPORTS) PYTHONPATH=flow/scripts
+openroad_tcl = $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit
+openroad_py  = $(OPENROAD) -python -no_splash -threads $(THREADS) -exit
+
+# Floorplan
+export TILE_UTILIZATION := 0.48
+export MACRO_HALO       := 1.0
+export PIN_CHANNEL      := 6.0
+export HOP_CHANNEL      := 10.0
+export EDGE_BAND        := 3.0
+export LOGIC_BAND_MIN   := 6.0
+export CORE_MARGIN      := 0.54
+export HOP_COLUMNS      := 4
+
+# Power grid: M5 straps at a pitch that the top can land vias on
+export STRAP_WIDTH   := 0.12
+export STRAP_SPACING := 0.072
+export STRAP_PITCH   := 5.4
+export STRAP_OFFSET  := 1.0
+export TAP_DISTANCE  := 25
+
+# Scan: instance name patterns of synchronizer first stages, which stay
+# plain flops. The tile has one clock and no synchronizer.
+SCAN_EXCLUDE ?=
+
+# Placement
+export PLACE_DENSITY := 0.60
+export PLACE_BINS    := 64
+
+.PHONY: tile-synth tile-floorplan tile-pdn tile-scan tile-gplace tile-place tile-views
+
+tile-synth:
+	@[[ -n "$(TILE_RTL)" ]] || { echo "error: no tile RTL under rtl/" >&2; exit 1; }
+	@mkdir -p $(TILE_LOGS) $(TILE_REPORTS)
+	$(STAMP) -q $(TILE_BUILD)/1_synth.v $(TILE_LOGS)/1_synth.log "GROUPS=$(GROUPS)" $(TILE_RTL) flow/common/synth.tcl flow/common/platform.mk -- \
+	  env $(tile_env) NETLIST=$(TILE_BUILD)/1_synth.v DESIGN_GROUPS=$(GROUPS) CLOCK_PS=1000 \
+	  RTL_FILES="$(TILE_RTL)" $(YOSYS) -c flow/common/synth.tcl
+	@grep -A3 "cells$$" $(TILE_REPORTS)/synth_stat.txt | head -1
+
+tile-floorplan: tile-synth
+	$(STAMP) $(TILE_BUILD)/2_floorplan.odb $(TILE_LOGS)/2_floorplan.log "" $(TILE_BUILD)/1_synth.v flow/tile/floorplan.py $(FLOORPLAN_SCRIPTS) $(TILE_PLATFORM) -- \
+	  env $(tile_env) NETLIST=$(TILE_BUILD)/1_synth.v OUTPUT=$(TILE_BUILD)/2_floorplan.odb \
+	  $(openroad_py) flow/tile/floorplan.py
+
+tile-pdn: tile-floorplan
+	$(STAMP) $(TILE_BUILD)/3_pdn.odb $(TILE_LOGS)/3_pdn.log "" $(TILE_BUILD)/2_floorplan.odb flow/tile/pdn.tcl flow/common/open.tcl flow/common/checks.tcl $(TILE_PLATFORM) -- \
+	  env $(tile_env) INPUT=$(TILE_BUILD)/2_floorplan.odb OUTPUT=$(TILE_BUILD)/3_pdn.odb \
+	  $(openroad_tcl) flow/tile/pdn.tcl
+
+tile-scan: tile-pdn
+	$(STAMP) $(TILE_BUILD)/4_scan.odb $(TILE_LOGS)/4_scan.log "$(SCAN_EXCLUDE)" $(TILE_BUILD)/3_pdn.odb flow/scripts/scan_swap.py $(TILE_PLATFORM) -- \
+	  env $(tile_env) INPUT=$(TILE_BUILD)/3_pdn.odb OUTPUT=$(TILE_BUILD)/4_scan.odb SCAN_EXCLUDE="$(SCAN_EXCLUDE)" \
+	  $(openroad_py) flow/scripts/scan_swap.py
+
+tile-gplace: tile-scan
+	$(STAMP) $(TILE_BUILD)/5_1_gplace.odb $(TILE_LOGS)/5_1_gplace.log "" $(TILE_BUILD)/4_scan.odb flow/tile/gplace.tcl flow/common/open.tcl $(TILE_SDC) $(TILE_PLATFORM) -- \
+	  env $(tile_env) INPUT=$(TILE_BUILD)/4_scan.odb OUTPUT=$(TILE_BUILD)/5_1_gplace.odb SDC=$(TILE_SDC) \
+	  $(openroad_tcl) flow/tile/gplace.tcl
+	$(STAMP) $(TILE_BUILD)/5_gplace.odb $(TILE_LOGS)/5_2_stitch.log "" $(TILE_BUILD)/5_1_gplace.odb flow/scripts/scan_stitch.py $(TILE_PLATFORM) -- \
+	  env $(tile_env) INPUT=$(TILE_BUILD)/5_1_gplace.odb OUTPUT=$(TILE_BUILD)/5_gplace.odb SCAN_CHAINS=4 \
+	  $(openroad_py) flow/scripts/scan_stitch.py
+	$(STAMP) $(TILE_REPORTS)/5_gplace_func.txt $(TILE_LOGS)/5_3_check_func.log "" $(TILE_BUILD)/5_gplace.odb flow/tile/check.tcl flow/common/open.tcl flow/common/checks.tcl $(TILE_SDC) -- \
+	  env $(tile_env) INPUT=$(TILE_BUILD)/5_gplace.odb SDC=$(TILE_SDC) STAGE=5_gplace MODE=func \
+	  $(openroad_tcl) flow/tile/check.tcl
+	$(STAMP) $(TILE_REPORTS)/5_gplace_shift.txt $(TILE_LOGS)/5_4_check_shift.log "" $(TILE_BUILD)/5_gplace.odb flow/tile/check.tcl flow/common/open.tcl flow/common/checks.tcl $(TILE_SHIFT_SDC) -- \
+	  env $(tile_env) INPUT=$(TILE_BUILD)/5_gplace.odb SDC=$(TILE_SHIFT_SDC) STAGE=5_gplace MODE=shift \
+	  $(openroad_tcl) flow/tile/check.tcl
+
+tile-place: tile-gplace
+	$(STAMP) $(TILE_BUILD)/6_dplace.odb $(TILE_LOGS)/6_dplace.log "" $(TILE_BUILD)/5_gplace.odb flow/tile/dplace.tcl flow/common/open.tcl flow/common/checks.tcl $(TILE_SDC) $(TILE_PLATFORM) -- \
+	  env $(tile_env) INPUT=$(TILE_BUILD)/5_gplace.odb OUTPUT=$(TILE_BUILD)/6_dplace.odb SDC=$(TILE_SDC) \
+	  $(openroad_tcl) flow/tile/dplace.tcl
+
+TILE_VIEWS := $(TILE_BUILD)/views
+tile-views: tile-place
+	@mkdir -p $(TILE_VIEWS)
+	$(STAMP) $(TILE_VIEWS)/pce_tile.lef $(TILE_LOGS)/7_views_lef.log "" $(TILE_BUILD)/6_dplace.odb flow/tile/views.tcl flow/common/open.tcl $(TILE_SDC) -- \
+	  env $(tile_env) INPUT=$(TILE_BUILD)/6_dplace.odb SDC=$(TILE_SDC) VIEWS=$(TILE_VIEWS) CORNER=lef \
+	  $(openroad_tcl) flow/tile/views.tcl
+	$(STAMP) $(TILE_VIEWS)/pce_tile_ss.lib $(TILE_LOGS)/7_views_ss.log "" $(TILE_BUILD)/6_dplace.odb flow/tile/views.tcl flow/common/open.tcl $(TILE_SDC) -- \
+	  env $(tile_env) INPUT=$(TILE_BUILD)/6_dplace.odb SDC=$(TILE_SDC) VIEWS=$(TILE_VIEWS) CORNER=ss \
+	  $(openroad_tcl) flow/tile/views.tcl
+	$(STAMP) $(TILE_VIEWS)/pce_tile_ff.lib $(TILE_LOGS)/7_views_ff.log "" $(TILE_BUILD)/6_dplace.odb flow/tile/views.tcl flow/common/open.tcl $(TILE_SDC) -- \
+	  env $(tile_env) INPUT=$(TILE_BUILD)/6_dplace.odb SDC=$(TILE_SDC) VIEWS=$(TILE_VIEWS) CORNER=ff \
+	  $(openroad_tcl) flow/tile/views.tcl

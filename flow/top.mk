@@ -1,0 +1,88 @@
+# Top-level stages (chambray_pce)
+
+TOP_BUILD   := build/chambray_pce
+TOP_LOGS    := $(TOP_BUILD)/logs
+TOP_REPORTS := $(TOP_BUILD)/reports
+TOP_SDC       := constraints/chambray_pce.func.sdc
+TOP_PLATFORM  := flow/common/platform.mk flow/top.mk
+
+# Tile views: the tile flow's once written, else an estimate from the planned outline
+TILE_VIEW_DIR := build/pce_tile/views
+TILE_ESTIMATE := $(TOP_BUILD)/estimate
+TILE_WIDTH_UM  ?= 102.6
+TILE_HEIGHT_UM ?= 150.93
+ifneq ($(wildcard $(TILE_VIEW_DIR)/pce_tile.lef $(TILE_VIEW_DIR)/pce_tile_ss.lib),)
+TILE_LEF := $(TILE_VIEW_DIR)/pce_tile.lef
+TILE_LIB := $(TILE_VIEW_DIR)/pce_tile_ss.lib
+else
+TILE_LEF := $(TILE_ESTIMATE)/pce_tile.lef
+TILE_LIB := $(TILE_ESTIMATE)/pce_tile_ss.lib
+endif
+
+# Top RTL, or a stand-in until it is written. The tile is read for its interface only.
+ifneq ($(wildcard rtl/chambray_pce.sv),)
+TOP_RTL := $(wildcard rtl/*.sv)
+else
+TOP_RTL := $(TOP_BUILD)/stub/chambray_pce.sv
+endif
+
+# Floorplan: channels and ends are set, the bands follow from the aspect ratio
+export TOP_CHANNEL_UM := 10.0
+export TOP_END_UM     := 17.28
+export TOP_ASPECT     := 5.0
+export TOP_HALO_UM    := 1.08
+
+# Scan: synchronizer first stages stay plain flops
+TOP_SCAN_EXCLUDE := *first_stage*
+
+# Placement
+export TOP_PLACE_DENSITY := 0.60
+
+top_env = DESIGN=chambray_pce REPORTS=$(TOP_REPORTS) PYTHONPATH=flow/scripts TOP_SCRIPTS=flow/top \
+  TILE_LEF=$(TILE_LEF) TILE_LIB=$(TILE_LIB)
+top_tcl = $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit
+top_py  = $(OPENROAD) -python -no_splash -threads $(THREADS) -exit
+TOP_VIEW_SCRIPTS := flow/top/read_views.tcl $(TILE_LEF) $(TILE_LIB)
+
+.PHONY: top-estimate top-synth top-floorplan top-gplace top-place
+
+top-estimate:
+	$(STAMP) $(TILE_ESTIMATE)/pce_tile.lef $(TOP_LOGS)/0_estimate.log "$(TILE_WIDTH_UM) $(TILE_HEIGHT_UM)" flow/top/tile_estimate.py -- \
+	  python3 flow/top/tile_estimate.py --width $(TILE_WIDTH_UM) --height $(TILE_HEIGHT_UM) --out $(TILE_ESTIMATE)
+
+top-synth: top-estimate
+	@mkdir -p $(TOP_REPORTS)
+	$(STAMP) -q $(TOP_BUILD)/1_synth.v $(TOP_LOGS)/1_synth.log "" $(TOP_RTL) $(TILE_LIB) flow/top/synth.tcl flow/top/abc.constr $(TOP_PLATFORM) -- \
+	  env $(top_env) TOP_NETLIST=$(TOP_BUILD)/1_synth.v TOP_RTL="$(TOP_RTL)" TOP_ABC_CONSTR=flow/top/abc.constr \
+	  $(YOSYS) -c flow/top/synth.tcl
+	@cat $(TOP_REPORTS)/synth_vt.txt
+
+top-floorplan: top-synth
+	$(STAMP) $(TOP_BUILD)/2_1_floorplan.odb $(TOP_LOGS)/2_1_floorplan.log "" $(TOP_BUILD)/1_synth.v flow/top/floorplan.py flow/scripts/pins.py $(TILE_LEF) $(TILE_LIB) $(TOP_PLATFORM) -- \
+	  env $(top_env) TOP_NETLIST=$(TOP_BUILD)/1_synth.v TOP_OUT=$(TOP_BUILD)/2_1_floorplan.odb \
+	  $(top_py) flow/top/floorplan.py
+	$(STAMP) $(TOP_BUILD)/2_2_pdn.odb $(TOP_LOGS)/2_2_pdn.log "" $(TOP_BUILD)/2_1_floorplan.odb flow/top/pdn.tcl $(TOP_VIEW_SCRIPTS) $(TOP_PLATFORM) -- \
+	  env $(top_env) TOP_IN=$(TOP_BUILD)/2_1_floorplan.odb TOP_OUT=$(TOP_BUILD)/2_2_pdn.odb \
+	  $(top_tcl) flow/top/pdn.tcl
+	$(STAMP) $(TOP_BUILD)/2_3_scan.odb $(TOP_LOGS)/2_3_scan.log "$(TOP_SCAN_EXCLUDE)" $(TOP_BUILD)/2_2_pdn.odb flow/scripts/scan_swap.py $(TOP_PLATFORM) -- \
+	  env $(top_env) INPUT=$(TOP_BUILD)/2_2_pdn.odb OUTPUT=$(TOP_BUILD)/2_3_scan.odb SCAN_EXCLUDE="$(TOP_SCAN_EXCLUDE)" \
+	  $(top_py) flow/scripts/scan_swap.py
+
+top-gplace: top-floorplan
+	$(STAMP) $(TOP_BUILD)/3_1_gplace.odb $(TOP_LOGS)/3_1_gplace.log "" $(TOP_BUILD)/2_3_scan.odb $(TOP_SDC) flow/top/gplace.tcl $(TOP_VIEW_SCRIPTS) $(TOP_PLATFORM) -- \
+	  env $(top_env) TOP_IN=$(TOP_BUILD)/2_3_scan.odb TOP_OUT=$(TOP_BUILD)/3_1_gplace.odb SDC=$(TOP_SDC) \
+	  $(top_tcl) flow/top/gplace.tcl
+	$(STAMP) $(TOP_BUILD)/3_2_stitch.odb $(TOP_LOGS)/3_2_stitch.log "" $(TOP_BUILD)/3_1_gplace.odb flow/top/scan_stitch.py $(TOP_PLATFORM) -- \
+	  env $(top_env) TOP_IN=$(TOP_BUILD)/3_1_gplace.odb TOP_OUT=$(TOP_BUILD)/3_2_stitch.odb \
+	  $(top_py) flow/top/scan_stitch.py
+	$(STAMP) $(TOP_REPORTS)/3_2_check_setup.txt $(TOP_LOGS)/3_2_check.log "" $(TOP_BUILD)/3_2_stitch.odb $(TOP_SDC) flow/top/check.tcl $(TOP_VIEW_SCRIPTS) -- \
+	  env $(top_env) TOP_IN=$(TOP_BUILD)/3_2_stitch.odb SDC=$(TOP_SDC) \
+	  $(top_tcl) flow/top/check.tcl
+
+top-place: top-gplace
+	$(STAMP) $(TOP_BUILD)/3_3_place.odb $(TOP_LOGS)/3_3_place.log "" $(TOP_BUILD)/3_2_stitch.odb $(TOP_SDC) flow/top/place.tcl $(TOP_VIEW_SCRIPTS) $(TOP_PLATFORM) -- \
+	  env $(top_env) TOP_IN=$(TOP_BUILD)/3_2_stitch.odb TOP_OUT=$(TOP_BUILD)/3_3_place.odb SDC=$(TOP_SDC) \
+	  $(top_tcl) flow/top/place.tcl
+	$(STAMP) $(TOP_REPORTS)/3_4_congestion.rpt $(TOP_LOGS)/3_4_congestion.log "" $(TOP_BUILD)/3_3_place.odb flow/top/congestion.tcl $(TOP_VIEW_SCRIPTS) -- \
+	  env $(top_env) TOP_IN=$(TOP_BUILD)/3_3_place.odb \
+	  $(top_tcl) flow/top/congestion.tcl

@@ -1,0 +1,34 @@
+# Deliberate test damage: a tile database with a turned macro and a moved pin
+#
+# Run with: openroad -python -exit tests/faults/damage_floorplan.py -- INPUT OUTPUT
+
+import sys
+
+import odb
+
+arguments = [word for word in sys.argv[1:] if word != "--"]
+source, target = arguments
+
+db = odb.dbDatabase.create()
+odb.read_db(db, source)
+block = db.getChip().getBlock()
+
+# Turn the first trie SRAM upside down
+macro = next(inst for inst in block.getInsts() if inst.getMaster().getName() == "fakeram_256x64")
+macro.setPlacementStatus("PLACED")
+macro.setOrient("MX")
+macro.setPlacementStatus("FIRM")
+print(f"turned {macro.getName()} to MX")
+
+# Move the clock pin from the north edge to the south edge
+bterm = block.findBTerm("clk")
+box = bterm.getBBox()
+bpin = bterm.getBPins()[0]
+layer = bpin.getBoxes()[0].getTechLayer()
+odb.dbBPin.destroy(bpin)
+bpin = odb.dbBPin.create(bterm)
+odb.dbBox.create(bpin, layer, box.xMin(), 0, box.xMax(), box.yMax() - box.yMin())
+bpin.setPlacementStatus("FIRM")
+print("moved clk to the south edge")
+
+odb.write_db(db, target)
