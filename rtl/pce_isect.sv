@@ -31,7 +31,6 @@ module pce_isect #(
   logic                   next_valid;
   logic                   vector_load;
   logic [35:0]            next_color;
-  logic [GROUPS-1:0]      vector;
   logic [BITMAPS-1:0]     vector_clk;
   logic                   color_clk;
 
@@ -69,15 +68,25 @@ module pce_isect #(
       .gated_clk (vector_clk[bitmap])
     );
 
+    // Start the vector from all ones in tile 7
     always_ff @(posedge vector_clk[bitmap]) begin
-      segment <= isect_in[256*bitmap +: 256];
+      segment <= isect_in[256*bitmap +: 256] | {256{chain_start}};
     end
 
-    assign vector[256*bitmap +: 256] = segment;
+    // Keep a copy of the role flag for each segment
+    // One flag would reach every AND gate of the strip-high stack through a long
+    // buffer tree within the output budget; a copy a segment keeps each tree local.
+    (* keep *) logic bypass;
+
+    always_ff @(posedge clk) begin
+      bypass <= ~field_end;
+    end
+
+    // AND the bitmap into the vector, one gate a bit
+    assign isect_out[256*bitmap +: 256] = segment & (table_rdata[bitmap] | {256{bypass}});
   end
 
-  // Tile 7 never loads the vector, because its output forces it to ones
-  assign vector_load = isect_in_valid & ~chain_start;
+  assign vector_load = next_valid;
 
   // Start or take the valid bit
   assign next_valid = chain_start ? walk_valid : isect_in_valid;
@@ -107,8 +116,5 @@ module pce_isect #(
   always_ff @(posedge color_clk) begin
     color_out <= next_color;
   end
-
-  // AND the bitmap into the vector, one OA22 gate a bit
-  assign isect_out = (vector | {GROUPS{chain_start}}) & (table_rdata | {GROUPS{~field_end}});
 
 endmodule

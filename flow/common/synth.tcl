@@ -28,6 +28,12 @@ hierarchy -check -top $design
 # Keep the clock gates that the RTL instantiates
 setattr -set keep 1 t:ICG*
 
+# Keep registers whose outputs the RTL marks keep, which opt_merge would fold
+# together: the tile's per-segment copies of its role flag.
+yosys proc
+yosys flatten
+setattr -set keep 1 a:keep %ci1 t:\$dff %i
+
 # Generic synthesis, flat
 synth -top $design -flatten -noabc
 opt_clean -purge
