@@ -367,6 +367,10 @@ The block has two resets, ``rst_n`` for the core clock ``clk`` and ``mgmt_rst_n`
 Each is synchronized into its own domain and into the other by a two-flop reset
 synchronizer that asserts at once and releases after two edges of the receiving
 clock.
+In the core domain the west end, the east end and each tile have a synchronizer of
+their own, because one synchronized reset cannot reach registers across the whole
+strip within a cycle.
+They release within one cycle of each other.
 Control flops are reset synchronously from the synchronizer's output, because no
 ASAP7 scan flop has an asynchronous reset.
 Data flops have no reset.
@@ -476,3 +480,24 @@ The intersection and walk hand-off are flop-to-flop paths between neighbouring
 tiles, clocked from different leaves.
 Hold therefore binds on them under OCV, and their hold buffers are placed in the
 launching tile, whose utilization leaves room for them.
+
+Power
+-----
+
+The block has one supply, VDD, with ground VSS.
+A tile's grid has M1 and M2 rails under the rows and M5 straps at a regular 5.4 um
+pitch, which also cross the SRAMs' M4 supply stripes.
+The tile's supply pins are its M5 straps.
+The top has a mesh on M8 and M9 and reaches each tile's M5 straps through M6 and M7
+via stacks placed outside the hop's M6 rows, where no power via may stand.
+
+The static IR-drop limit of 3% of the supply per rail is shared as 1% inside a tile
+and 2% at the top, because the drops of the two levels add.
+The analysis takes 1.5 mW for each ``fakeram_256x64`` and ``fakeram7_64x256`` and
+2.5 mW for each ``fakeram_256x128`` on top of the cells' power from the workload.
+The top is fed from a bump pattern on M9.
+A tile is fed only at the places where the top's via stacks land on its M5 straps,
+never along every strap.
+Fed along every strap, a tile would show almost no drop along the straps under the
+hop rows, where the bitmap SRAMs draw most of its current, and the two levels could
+each pass while their sum exceeds 3%.

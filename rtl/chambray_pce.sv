@@ -30,6 +30,8 @@ module chambray_pce #(
 
   // Resets
   logic                     core_reset_n;
+  logic                     east_reset_n;
+  logic [7:0]               tile_reset_n;
   logic                     core_mgmt_reset_n;
   logic                     mgmt_reset_n;
   logic                     mgmt_core_reset_n;
@@ -103,6 +105,26 @@ module chambray_pce #(
     .test_mode (test_mode),
     .rst_n     (core_reset_n)
   );
+
+  // Give the east end and each tile a core reset synchronizer of its own
+  // One synchronizer cannot reach registers across the whole strip within a
+  // cycle, so each region releases from its own, within a cycle of the others.
+  pce_reset_sync u_east_reset_sync (
+    .clk       (clk),
+    .arst_n    (rst_n),
+    .test_mode (test_mode),
+    .rst_n     (east_reset_n)
+  );
+
+  genvar tile;
+  for (tile = 0; tile < 8; tile++) begin : g_tile_reset
+    pce_reset_sync u_sync (
+      .clk       (clk),
+      .arst_n    (rst_n),
+      .test_mode (test_mode),
+      .rst_n     (tile_reset_n[tile])
+    );
+  end
 
   pce_reset_sync u_core_mgmt_reset_sync (
     .clk       (clk),
@@ -228,7 +250,7 @@ module chambray_pce #(
 
   pce_tile u_tile_0 (
     .clk             (clk),
-    .rst_n           (core_reset_n),
+    .rst_n           (tile_reset_n[0]),
     .tile_id         (3'd0),
     .chunk_valid     (chunk_valid[0]),
     .chunk           (chunk[0]),
@@ -265,7 +287,7 @@ module chambray_pce #(
 
   pce_tile u_tile_1 (
     .clk             (clk),
-    .rst_n           (core_reset_n),
+    .rst_n           (tile_reset_n[1]),
     .tile_id         (3'd1),
     .chunk_valid     (chunk_valid[1]),
     .chunk           (chunk[1]),
@@ -302,7 +324,7 @@ module chambray_pce #(
 
   pce_tile u_tile_2 (
     .clk             (clk),
-    .rst_n           (core_reset_n),
+    .rst_n           (tile_reset_n[2]),
     .tile_id         (3'd2),
     .chunk_valid     (chunk_valid[2]),
     .chunk           (chunk[2]),
@@ -339,7 +361,7 @@ module chambray_pce #(
 
   pce_tile u_tile_3 (
     .clk             (clk),
-    .rst_n           (core_reset_n),
+    .rst_n           (tile_reset_n[3]),
     .tile_id         (3'd3),
     .chunk_valid     (chunk_valid[3]),
     .chunk           (chunk[3]),
@@ -376,7 +398,7 @@ module chambray_pce #(
 
   pce_tile u_tile_4 (
     .clk             (clk),
-    .rst_n           (core_reset_n),
+    .rst_n           (tile_reset_n[4]),
     .tile_id         (3'd4),
     .chunk_valid     (chunk_valid[4]),
     .chunk           (chunk[4]),
@@ -413,7 +435,7 @@ module chambray_pce #(
 
   pce_tile u_tile_5 (
     .clk             (clk),
-    .rst_n           (core_reset_n),
+    .rst_n           (tile_reset_n[5]),
     .tile_id         (3'd5),
     .chunk_valid     (chunk_valid[5]),
     .chunk           (chunk[5]),
@@ -450,7 +472,7 @@ module chambray_pce #(
 
   pce_tile u_tile_6 (
     .clk             (clk),
-    .rst_n           (core_reset_n),
+    .rst_n           (tile_reset_n[6]),
     .tile_id         (3'd6),
     .chunk_valid     (chunk_valid[6]),
     .chunk           (chunk[6]),
@@ -487,7 +509,7 @@ module chambray_pce #(
 
   pce_tile u_tile_7 (
     .clk             (clk),
-    .rst_n           (core_reset_n),
+    .rst_n           (tile_reset_n[7]),
     .tile_id         (3'd7),
     .chunk_valid     (chunk_valid[7]),
     .chunk           (chunk[7]),
@@ -527,7 +549,7 @@ module chambray_pce #(
     .CREDITS (CREDITS)
   ) u_key_in (
     .clk         (clk),
-    .rst_n       (core_reset_n),
+    .rst_n       (east_reset_n),
     .key_valid   (key_valid),
     .key_ready   (key_ready),
     .key_data    (key_data),
@@ -546,7 +568,7 @@ module chambray_pce #(
     .CREDITS (CREDITS)
   ) u_result (
     .clk             (clk),
-    .rst_n           (core_reset_n),
+    .rst_n           (east_reset_n),
     .scan_en         (scan_en),
     .accepted        (accepted),
     .handle          (handle),
