@@ -39,6 +39,10 @@ TARGETS = {
 
 EDGE_TOLERANCE_UM = 0.5
 
+# Widest pin channel between facing SRAMs: the bitmap channel holds the hop's
+# registers, gates and pins, and the read and write data of every bitmap level
+CHANNEL_UM = 30
+
 
 def um(value):
     return value / 1000.0
@@ -131,13 +135,29 @@ def check_macros(block, report, halo_um):
             other_pin_x = other_box.xMax() if other.getOrient() == "MY" else other_box.xMin()
             facing = (other_pin_x < pin_x) if not mirrored else (other_pin_x > pin_x)
             overlap = min(box.yMax(), other_box.yMax()) - max(box.yMin(), other_box.yMin())
-            if facing and overlap > 0 and abs(other_pin_x - pin_x) <= 12000:
+            if facing and overlap > 0 and abs(other_pin_x - pin_x) <= CHANNEL_UM * 1000:
                 partner = other
         if partner is None:
             unpaired.append(inst.getName())
-    lone = [name for name in unpaired if "u_bank" not in name]
+    # The bank stands alone, and so does the last bitmap SRAM of an odd count,
+    # which must face a channel that the bitmap pairs below it use
+    paired = [inst for inst in macros if inst.getName() not in unpaired]
+    channel_x = {(inst.getBBox().xMax() if inst.getOrient() == "MY" else inst.getBBox().xMin())
+                 for inst in paired if inst.getMaster().getName() == "fakeram7_64x256"}
+    lone = []
+    for inst in macros:
+        if inst.getName() not in unpaired or "u_bank" in inst.getName():
+            continue
+        box = inst.getBBox()
+        pin_x = box.xMax() if inst.getOrient() == "MY" else box.xMin()
+        single_bitmap = (inst.getMaster().getName() == "fakeram7_64x256"
+                         and any(abs(pin_x - x) <= CHANNEL_UM * 1000 for x in channel_x)
+                         and sum(1 for name in unpaired if "bitmap" in name) == 1)
+        if not single_bitmap:
+            lone.append(inst.getName())
     report.item("macro_pairs", not lone,
-                f"{len(macros) - len(unpaired)} macros face a partner across a pin channel; without one: {', '.join(lone) or 'bank only'}")
+                f"{len(paired)} macros face a partner across a pin channel; others alone: "
+                f"{', '.join(name for name in unpaired if name not in lone) or 'none'}; misplaced: {', '.join(lone) or 'none'}")
 
     orients = {inst.getOrient() for inst in macros}
     report.item("macro_orient", orients <= {"R0", "MY"}, f"orientations {sorted(orients)}")

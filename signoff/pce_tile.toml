@@ -32,3 +32,51 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched by the flow after synthesis"
+
+# Port budgets, derived in the tile budget guide so that one constraint set holds
+# in all eight places of the strip
+[[timing.port]]
+name = "isect_*"
+input_ns = [-0.005, 0.56]
+output_ns = [-0.03, 0.47]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 22
+
+[[timing.port]]
+name = "color_*"
+input_ns = [-0.005, 0.56]
+output_ns = [-0.03, 0.47]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 22
+
+[[timing.port]]
+name = "walk_*"
+input_ns = [-0.01, 0.4]
+output_ns = [-0.03, 0.65]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 2
+
+[[timing.port]]
+name = "rst_n"
+input_ns = [-0.025, 0.4]
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = "scan_en"
+input_ns = [-0.025, 0.4]
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [-0.025, 5.0]
+output_ns = [-0.03, 5.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 2
+
+[[timing.port]]
+name = "*"
+input_ns = [-0.025, 0.2]
+output_ns = [-0.03, 0.6]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 2

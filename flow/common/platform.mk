@@ -10,6 +10,7 @@ export THREADS
 OPENROAD ?= openroad
 YOSYS    ?= yosys
 STAMP    := flow/common/stamp.sh
+PYTHON_EXE ?= python3
 
 # Libraries in flavour order: the first gives flops, ties and taps
 VT_TAGS := L R SL

@@ -9,20 +9,50 @@ foreach tie [list $::env(TIE_LO) $::env(TIE_HI)] {
   repair_tie_fanout [join $tie /]
 }
 
-# Buffer the ports, then repair slew, capacitance and fanout. Functional
-# mode holds scan_en at 0, so it is freed for the repair, to get its tree
-# to every scan flop buffered.
+# Mark the nets of the ports whose names match, or do not match, a pattern
+proc mark_port_nets {pattern match flag} {
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[regexp $pattern [$bterm getName]] == $match && [$bterm getNet] ne "NULL"} {
+      [$bterm getNet] setDoNotTouch $flag
+    }
+  }
+}
+
+# Drive each hop output from a strong buffer at its pin. The hop's 22 fF
+# must switch within 80 ps, which no AND-OR cell reaches, and repair_design
+# checks no limit on a port.
+set hop_outputs {^(isect_out|color_out)}
+mark_port_nets $hop_outputs 0 1
+buffer_ports -outputs -buffer_cell BUFx6f_ASAP7_75t_L
+mark_port_nets $hop_outputs 0 0
+
+# Buffer the other ports. A hop input reaches one gate, so a buffer there
+# would only add a cell to the crowded bitmap channel.
+set hop_ports {^(isect|color)_}
+mark_port_nets $hop_ports 1 1
 buffer_ports -inputs -outputs
-estimate_parasitics -placement
+mark_port_nets $hop_ports 1 0
+
+# Repair slew, capacitance and fanout. Functional mode holds scan_en at 0,
+# so it is freed for the repair, to get its tree to every scan flop buffered.
+# The fanout limit gives chain_start, scan_en and the bypass flags trees.
 unset_case_analysis [get_ports scan_en]
+set_max_fanout 24 [current_design]
+estimate_parasitics -placement
 repair_design
 set_case_analysis 0 [get_ports scan_en]
 
-# Legalize. The hop registers and port buffers crowd the bitmap channel,
+# Legalize the repair, then repair setup on the legal placement
+detailed_placement -max_displacement {60 30}
+estimate_parasitics -placement
+repair_timing -setup -repair_tns 100 -max_passes $::env(SETUP_PASSES)
+
+# Legalize. The hop registers crowd the bitmap channel,
 # so cells may move farther than the default search reaches.
 detailed_placement -max_displacement {60 30}
 optimize_mirroring
 check_placement -verbose
+write_def $::env(OUTPUT_DEF)
 
 # Connect the new cells' supply pins
 global_connect

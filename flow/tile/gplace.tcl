@@ -14,4 +14,8 @@ set_routing_layers -signal M2-M5 -clock M2-M5
 global_placement -timing_driven -density $::env(PLACE_DENSITY) \
   -bin_grid_count $::env(PLACE_BINS) -keep_resize_below_overflow 0
 
+# Legalize, so that chains are stitched by final places and no cell is
+# left over an SRAM or in its halo
+detailed_placement -max_displacement {60 30}
+
 write_db $::env(OUTPUT)

@@ -4,7 +4,7 @@
 GROUPS   := $(shell sed -n 's/.*localparam int GROUPS = \([0-9]*\);.*/\1/p' rtl/pce_pkg.sv)
 TILE_RTL ?= $(filter-out rtl/chambray_pce.sv,$(wildcard rtl/*.sv))
 
-TILE_BUILD   := build/pce_tile
+TILE_BUILD   ?= build/pce_tile
 TILE_LOGS    := $(TILE_BUILD)/logs
 TILE_REPORTS := $(TILE_BUILD)/reports
 TILE_SDC     := constraints/pce_tile.func.sdc
@@ -19,13 +19,16 @@ openroad_py  = $(OPENROAD) -python -no_splash -threads $(THREADS) -exit
 
 # Floorplan
 export TILE_UTILIZATION := 0.48
-export MACRO_HALO       := 1.0
-export PIN_CHANNEL      := 6.0
-export HOP_CHANNEL      := 10.0
-export EDGE_BAND        := 3.0
-export LOGIC_BAND_MIN   := 6.0
+export MACRO_HALO       ?= 1.0
+export PIN_CHANNEL      ?= 8.0
+export HOP_CHANNEL      ?= 25.0
+export EDGE_BAND        ?= 3.0
+# The gaps between bitmap levels hold the cells of the hop bits whose M6
+# rows lie below a level's read data pins
+export LEVEL_GAP        ?= 10.0
+export LOGIC_BAND_MIN   ?= 18.0
 export CORE_MARGIN      := 0.54
-export HOP_COLUMNS      := 4
+export HOP_COLUMNS      ?= 8
 
 # Power grid: M5 straps at a pitch that the top can land vias on
 export STRAP_WIDTH   := 0.12
@@ -33,14 +36,20 @@ export STRAP_SPACING := 0.072
 export STRAP_PITCH   := 5.4
 export STRAP_OFFSET  := 1.0
 export TAP_DISTANCE  := 25
+export STRAP_PIN_CLEARANCE := 0.3
 
 # Scan: instance name patterns of synchronizer first stages, which stay
 # plain flops. The tile has one clock and no synchronizer.
 SCAN_EXCLUDE ?=
 
 # Placement
-export PLACE_DENSITY := 0.60
-export PLACE_BINS    := 64
+export PLACE_DENSITY ?= 0.60
+export PLACE_BINS    ?= 64
+export SETUP_PASSES  ?= 5
+
+# Settings that a command-line override can change, so that they rebuild
+floorplan_settings = $(HOP_COLUMNS) $(MACRO_HALO) $(PIN_CHANNEL) $(HOP_CHANNEL) $(EDGE_BAND) $(LEVEL_GAP) $(LOGIC_BAND_MIN)
+place_settings = $(PLACE_DENSITY) $(PLACE_BINS) $(SETUP_PASSES)
 
 .PHONY: tile-synth tile-floorplan tile-pdn tile-scan tile-gplace tile-place tile-views
 
@@ -53,7 +62,7 @@ tile-synth:
 	@grep -A3 "cells$$" $(TILE_REPORTS)/synth_stat.txt | head -1
 
 tile-floorplan: tile-synth
-	$(STAMP) $(TILE_BUILD)/2_floorplan.odb $(TILE_LOGS)/2_floorplan.log "" $(TILE_BUILD)/1_synth.v flow/tile/floorplan.py $(FLOORPLAN_SCRIPTS) $(TILE_PLATFORM) -- \
+	$(STAMP) $(TILE_BUILD)/2_floorplan.odb $(TILE_LOGS)/2_floorplan.log "$(floorplan_settings)" $(TILE_BUILD)/1_synth.v flow/tile/floorplan.py $(FLOORPLAN_SCRIPTS) $(TILE_PLATFORM) -- \
 	  env $(tile_env) NETLIST=$(TILE_BUILD)/1_synth.v OUTPUT=$(TILE_BUILD)/2_floorplan.odb \
 	  $(openroad_py) flow/tile/floorplan.py
 
@@ -68,7 +77,7 @@ tile-scan: tile-pdn
 	  $(openroad_py) flow/scripts/scan_swap.py
 
 tile-gplace: tile-scan
-	$(STAMP) $(TILE_BUILD)/5_1_gplace.odb $(TILE_LOGS)/5_1_gplace.log "" $(TILE_BUILD)/4_scan.odb flow/tile/gplace.tcl flow/common/open.tcl $(TILE_SDC) $(TILE_PLATFORM) -- \
+	$(STAMP) $(TILE_BUILD)/5_1_gplace.odb $(TILE_LOGS)/5_1_gplace.log "$(place_settings)" $(TILE_BUILD)/4_scan.odb flow/tile/gplace.tcl flow/common/open.tcl $(TILE_SDC) $(TILE_PLATFORM) -- \
 	  env $(tile_env) INPUT=$(TILE_BUILD)/4_scan.odb OUTPUT=$(TILE_BUILD)/5_1_gplace.odb SDC=$(TILE_SDC) \
 	  $(openroad_tcl) flow/tile/gplace.tcl
 	$(STAMP) $(TILE_BUILD)/5_gplace.odb $(TILE_LOGS)/5_2_stitch.log "" $(TILE_BUILD)/5_1_gplace.odb flow/scripts/scan_stitch.py $(TILE_PLATFORM) -- \
@@ -82,9 +91,12 @@ tile-gplace: tile-scan
 	  $(openroad_tcl) flow/tile/check.tcl
 
 tile-place: tile-gplace
-	$(STAMP) $(TILE_BUILD)/6_dplace.odb $(TILE_LOGS)/6_dplace.log "" $(TILE_BUILD)/5_gplace.odb flow/tile/dplace.tcl flow/common/open.tcl flow/common/checks.tcl $(TILE_SDC) $(TILE_PLATFORM) -- \
-	  env $(tile_env) INPUT=$(TILE_BUILD)/5_gplace.odb OUTPUT=$(TILE_BUILD)/6_dplace.odb SDC=$(TILE_SDC) \
+	$(STAMP) $(TILE_BUILD)/6_dplace.odb $(TILE_LOGS)/6_dplace.log "$(place_settings)" $(TILE_BUILD)/5_gplace.odb flow/tile/dplace.tcl flow/common/open.tcl flow/common/checks.tcl $(TILE_SDC) $(TILE_PLATFORM) -- \
+	  env $(tile_env) INPUT=$(TILE_BUILD)/5_gplace.odb OUTPUT=$(TILE_BUILD)/6_dplace.odb OUTPUT_DEF=$(TILE_BUILD)/6_dplace.def SDC=$(TILE_SDC) \
 	  $(openroad_tcl) flow/tile/dplace.tcl
+	python3 flow/scripts/congestion_map.py $(TILE_REPORTS)/6_dplace_congestion.rpt $(TILE_BUILD)/6_dplace.def \
+	  $(TILE_REPORTS)/6_dplace_congestion_map.txt | head -3
+	$(PYTHON_EXE) flow/scripts/layout_picture.py $(TILE_BUILD)/6_dplace.def $(TILE_REPORTS)/tile_place.png 800
 
 TILE_VIEWS := $(TILE_BUILD)/views
 tile-views: tile-place
