@@ -501,3 +501,52 @@ never along every strap.
 Fed along every strap, a tile would show almost no drop along the straps under the
 hop rows, where the bitmap SRAMs draw most of its current, and the two levels could
 each pass while their sum exceeds 3%.
+
+Floorplan
+---------
+
+The block is a strip about five times as wide as it is tall, between the header
+parser to the north and the queue manager to the south.
+Eight tiles stand in a row, tile 0 at the west, between a west end and an east end
+of equal width, so that the tile array and its clock tree are centred on the clock
+pin.
+The west end holds the register port, the crossing, the configuration master, the
+group select and the hashes.
+The east end holds the key handshake, the credits and the output FIFO, with the
+result pins on the south edge near the south-east corner.
+A north band above the tiles holds the key registers, the chunk delays and the
+configuration bus, and each tile's chunk pins lie on the north edge above it.
+A south band below the tiles holds the probe buses and the result bus.
+Channels between tiles are 10 um wide, within the 12 um limit.
+Tiles route on M1 to M5 and the top on M1 to M7; M8 and M9 carry power.
+
+Tile
+~~~~
+
+Every ASAP7 SRAM blocks M1 to M4 over its whole area and has its pins on M4 at its
+west edge, so M5, which runs north to south, is the only layer that crosses a macro.
+The tile's SRAMs therefore stand in facing pairs, one mirrored (MY), that share a
+pin channel.
+
+* The four trie SRAMs form a row under the north edge, where the chunks enter, in
+  two pairs, levels 3 and 2 to the west and levels 1 and 0 to the east, beside the
+  walk hand-off pins.
+* The five bitmap SRAMs stack in three levels, two pairs and one single SRAM, with
+  their pin channels one above the other.
+  The channel is 25 um wide and the levels stand 10 um apart, because the channel
+  carries the hop's registers, gates and pins and also the write data and read-back
+  of every bitmap level.
+* The bank SRAM stands at the south edge, east of the stack, where the probes enter.
+
+The intersection hop runs over the tiles on the top's M6, one straight track a bit.
+Its pins are M5 squares inside the tile over the bitmap channel, each input on the
+same M6 track as its output and east of it, in a block of adjacent tracks centred on
+the read-data pins of the bitmap level that drives the bit.
+
+The outline follows from the packing: a core of 124.0 x 226.5 um (die 125.1 x
+227.6 um) for 11,994 um2 of SRAMs.
+The synthesized cells take 1,325 um2, so utilization is 8.2% of the free core at the
+floorplan and 11.6% after placement, far below the 48% target.
+No packing of ten SRAMs with their pin channels leaves less free area, so the miss
+is listed.
+The figures come from run R10 of the tile placement record.
