@@ -11,7 +11,7 @@ import pce_model as pce  # noqa: E402
 from pce_model import (  # noqa: E402
     ADDR_CONTROL, ADDR_GROUPS, ADDR_SEED0_HIGH, ADDR_SEED0_LOW, ADDR_SEED1_HIGH, ADDR_SEED1_LOW,
     ADDR_STATUS, BROADCAST, MASK32, OFFSET_COMMAND, OFFSET_ROOT, OP_CLEAR, OP_NONE, OP_READ,
-    OP_WRITE, TABLE_BANK, TILES, Tables, command, tile_base,
+    OP_WRITE, TABLE_BANK, TABLE_BITMAP, TILES, Tables, command, tile_base,
 )
 
 CASES = os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))), "tests", "cases")
@@ -40,12 +40,14 @@ HOOK_MGMT_RESET = 2
 HOOK_BOTH_RESETS = 3
 HOOK_TRANSFER_SWEEP = 4
 HOOK_RESET_RELEASE = 5
+HOOK_COMMAND_RESET = 6
 
 # key record flags
 FLAG_TRACKED = 1
 FLAG_SEED = 2
 
 SHARED_ROOT = 5
+COMMAND_SWEEP_KEYS = 12000
 ROOT_COLORS = [0, 1, 2, 3, 4, 5, 6, 7, 0, 1, 2, 3, 8, 9, 10, 11]
 
 
@@ -1235,6 +1237,23 @@ def case_reset_traffic():
     case.read(tile_base(6) + 0)
     case.write(tile_base(6) + 1, 0x89ABCDEF)
     case.read(tile_base(6) + 1)
+    case.op(OP_DRAIN)
+
+    # Lose table writes to tile 7 to management resets under full traffic.
+    # The words are a level-0 node and a bitmap color that no walk reads, so lookups never see them.
+    root = case.device.root[7]
+    node = max(node for node in range(64) if node != root)
+    colors = {(word >> (16 * slot)) & 0x3F for level in case.device.trie[7] for word in level for slot in range(4)}
+    color = max(color for color in range(64) if color not in colors)
+    stream(case, flows, COMMAND_SWEEP_KEYS)
+    case.send(COMMAND_SWEEP_KEYS, 100)
+    case.op(OP_HOOK, HOOK_COMMAND_RESET, tile_base(7), command(OP_WRITE, 0, node << 2 | 1),
+            command(OP_WRITE, TABLE_BITMAP, color), root)
+
+    # The sweep leaves tile 7's staging register and both words in a state that only the testbench knows.
+    case.device.stage[7] = [-1] * 8
+    case.read(tile_base(7) + OFFSET_ROOT)
+    case.read(ADDR_CONTROL)
     case.op(OP_DRAIN)
     return case
 

@@ -35,6 +35,7 @@ module chambray_pce_tb;
   localparam int HOOK_BOTH_RESETS = 3;
   localparam int HOOK_TRANSFER_SWEEP = 4;
   localparam int HOOK_RESET_RELEASE = 5;
+  localparam int HOOK_COMMAND_RESET = 6;
   localparam int FLAG_TRACKED = 1;
   localparam int FLAG_SEED = 2;
 
@@ -42,6 +43,12 @@ module chambray_pce_tb;
   localparam logic [15:0] ADDR_SEED0_LOW = 16'h0002;
   localparam logic [15:0] ADDR_GROUPS = 16'h0006;
   localparam logic [15:0] SWEEP_TILE = 16'h2600;
+
+  localparam int TRAFFIC_LEAD = 40;
+
+  // Under full traffic tile 7's level-0 and bitmap SRAMs are idle only 3 and 8 cycles after a key_ready gap.
+  localparam int TILE7_TRIE_SLOT = 3;
+  localparam int TILE7_BITMAP_SLOT = 8;
 
   // ports
   logic          clk = 1'b0;
@@ -182,6 +189,11 @@ module chambray_pce_tb;
   longint       gap_allowed_until = -1;
   longint       reset_seen_cycle = -1000;
 
+  // A command lost to a management reset may still make its gap after the loss.
+  bit           orphan_gap = 1'b0;
+  longint       gap_watch_from = -1;
+  longint       gap_cycles [$];
+
   // tracked table write: keys done before it see old words, keys after its acknowledge new ones
   longint       tracked_start = -1;
   longint       tracked_end = -1;
@@ -260,6 +272,7 @@ module chambray_pce_tb;
       if (enable_state == 1 && outstanding < CREDITS && !key_ready && cycle > reset_seen_cycle + 4) begin
         if (command_open || cycle <= gap_allowed_until) begin
           gap_count++;
+          if (gap_watch_from >= 0 && cycle >= gap_watch_from) gap_cycles.push_back(cycle);
         end
         else begin
           fail($sformatf("key_ready low with %0d keys in flight and no table command", outstanding));
@@ -459,9 +472,13 @@ module chambray_pce_tb;
       command_open = 1'b0;
       if (aborted) begin
         gap_allowed_until = cycle + 400;
+        orphan_gap = gap_count == 0;
       end
       else begin
-        if (gap_count > 1) fail($sformatf("%0d key_ready gaps for one table command", gap_count));
+        if (gap_count > (orphan_gap && request_start <= gap_allowed_until ? 2 : 1)) begin
+          fail($sformatf("%0d key_ready gaps for one table command", gap_count));
+        end
+        orphan_gap = 1'b0;
         if (gap_visible && gap_count == 0 && request_data[31:30] <= 2'd1 && table_present(request_data[11:8])) begin
           fail("no key_ready gap for a table command under traffic");
         end
@@ -715,6 +732,193 @@ module chambray_pce_tb;
     end
   endtask
 
+  // Lose a table write to tile 7 to a management reset at each offset under full traffic, then check every later answer.
+  task automatic hook_command_reset(logic [15:0] tile, logic [31:0] trie_command, logic [31:0] bitmap_command, logic [15:0] root);
+    logic [31:0] stage [8];
+    logic [31:0] word [2][8];
+    logic [31:0] written [8];
+    logic [31:0] rdata;
+    logic [31:0] first_rdata;
+    logic [31:0] filler;
+    logic [31:0] command;
+    bit          aborted;
+    bit          done_before;
+    bit          landed;
+    int          lanes;
+    int          length [2];
+    int          gap_offset [2];
+    int          quiet;
+    int          answer;
+    int          reset_at;
+    int          gap_at;
+    bit          old_gap;
+    longint      raised;
+    int          kind;
+    int          saved_valid;
+    int          saved_ready;
+    int          tally_acknowledged = 0;
+    int          tally_landed = 0;
+    int          tally_unsent = 0;
+    int          tally_waiting = 0;
+    int          tally_gap_kept = 0;
+    int          tally_offsets = 0;
+    string       outcome;
+    saved_valid = valid_percent;
+    saved_ready = ready_percent;
+    valid_percent = 0;
+    ready_percent = 100;
+
+    // Give each table word and staging lane a known value.
+    for (int lane = 0; lane < 8; lane++) begin
+      stage[lane] = random_next();
+      register_write(tile + 16'(lane), stage[lane]);
+    end
+    for (int target = 0; target < 2; target++) begin
+      register_write(tile + 16'h09, target == 0 ? trie_command : bitmap_command);
+      for (int lane = 0; lane < 8; lane++) word[target][lane] = stage[lane];
+    end
+    register_check(tile + 16'h08, 32'(root));
+    register_check(tile + 16'h02, stage[2]);
+    quiet = int'(request_ack_edge - request_raise_edge);
+    $display("a tile 7 register read in a quiet block takes %0d mgmt_clk cycles", quiet);
+
+    // Measure each table write undisturbed under full traffic.
+    for (int target = 0; target < 2; target++) begin
+      valid_percent = 100;
+      wait_core(TRAFFIC_LEAD);
+      gap_cycles.delete();
+      gap_watch_from = cycle;
+      register_write(tile + 16'h09, target == 0 ? trie_command : bitmap_command);
+      gap_watch_from = -1;
+      valid_percent = 0;
+      length[target] = int'(request_end - request_start);
+      if (gap_cycles.size() != 1) fail($sformatf("%0d key_ready gaps for a tile 7 table write under full traffic", gap_cycles.size()));
+      gap_offset[target] = gap_cycles.size() == 0 ? 0 : int'(gap_cycles[0] - request_start);
+      $display("tile 7 %s write under full traffic: gap %0d and acknowledge %0d cycles after the request",
+               target == 0 ? "trie" : "bitmap", gap_offset[target], length[target]);
+    end
+
+    for (int target = 0; target < 2; target++) begin
+      lanes = target == 0 ? 2 : 8;
+      command = target == 0 ? trie_command : bitmap_command;
+      for (int offset = 0; offset <= length[target] + 4;
+           offset += (offset >= gap_offset[target] - 6 && offset <= gap_offset[target] + TILE7_BITMAP_SLOT + 2) ? 1 : 3) begin
+        tally_offsets++;
+        kind = tally_offsets % 4;
+
+        // Stage a new word that differs from the table word in every lane.
+        for (int lane = 0; lane < lanes; lane++) begin
+          do written[lane] = random_next(); while (written[lane] === word[target][lane]);
+          stage[lane] = written[lane];
+          register_write(tile + 16'(lane), stage[lane]);
+        end
+
+        // Send the write under full traffic and reset the management side at the offset.
+        if (send_limit - key_pointer < 400) begin
+          fail("too few keys left for the table write sweep");
+          finish_run();
+        end
+        valid_percent = 100;
+        wait_core(TRAFFIC_LEAD);
+        gap_watch_from = -1;
+        gap_cycles.delete();
+        request_begin(1'b1, tile + 16'h09, command);
+        wait (request_busy);
+        raised = request_start;
+        gap_watch_from = raised;
+        wait_core(offset);
+        reset_at = int'(cycle - raised);
+        assert_resets(1'b0, 1'b1, RESET_MINIMUM + 0.05 * real'(offset % 8));
+        done_before = done_at_reset;
+        request_wait(rdata, aborted);
+        if (aborted == done_before) fail("management reset: acknowledge and abort disagree");
+
+        // Send the first request of tile 7 after the reset; its answer must be its own.
+        case (kind)
+          0: request_begin(1'b0, tile + 16'(lanes - 1), 32'h0);
+          1: request_begin(1'b0, tile + 16'h08, 32'h0);
+          2: request_begin(1'b1, tile + 16'h09, {2'b01, command[29:0]});
+          default: begin
+            stage[lanes - 1] = random_next();
+            request_begin(1'b1, tile + 16'(lanes - 1), stage[lanes - 1]);
+          end
+        endcase
+        request_wait(first_rdata, aborted);
+        answer = int'(request_ack_edge - request_raise_edge);
+
+        // Take the lost write's gap, which comes before the gap of a command read that follows it.
+        gap_watch_from = -1;
+        old_gap = gap_cycles.size() > (kind == 2 ? 1 : 0);
+        gap_at = old_gap ? int'(gap_cycles[0] - raised) : 0;
+        if (aborted) begin
+          fail("request after a management reset aborted");
+        end
+        else if (answer < quiet) begin
+          fail($sformatf("offset %0d: first request after a management reset acknowledged after %0d mgmt_clk cycles, under %0d",
+                         offset, answer, quiet));
+        end
+        case (kind)
+          0: if (first_rdata !== stage[lanes - 1]) begin
+            fail($sformatf("offset %0d: STAGE%0d read %08h after a management reset, expected %08h",
+                           offset, lanes - 1, first_rdata, stage[lanes - 1]));
+          end
+          1: if (first_rdata !== 32'(root)) begin
+            fail($sformatf("offset %0d: ROOT read %08h after a management reset, expected %08h", offset, first_rdata, root));
+          end
+          2: register_access(1'b0, tile + 16'h00, 32'h0, first_rdata);
+          default: register_check(tile + 16'(lanes - 1), stage[lanes - 1]);
+        endcase
+        valid_percent = 0;
+
+        // Read the table word back through a filled lane; it is the old or the lost word, whole.
+        do filler = random_next(); while (filler === word[target][0] || filler === written[0]);
+        register_write(tile + 16'h00, filler);
+        register_write(tile + 16'h09, {2'b01, command[29:0]});
+        register_access(1'b0, tile + 16'h00, 32'h0, rdata);
+        landed = rdata === written[0];
+        if (!landed && rdata !== word[target][0]) begin
+          fail($sformatf("offset %0d: table word lane 0 reads %08h, neither the old %08h nor the lost %08h",
+                         offset, rdata, word[target][0], written[0]));
+        end
+        if (kind == 2 && first_rdata !== rdata) begin
+          fail($sformatf("offset %0d: command read after a management reset gave lane 0 %08h, later %08h", offset, first_rdata, rdata));
+        end
+        if (landed) begin
+          for (int lane = 0; lane < lanes; lane++) word[target][lane] = written[lane];
+        end
+        for (int lane = 1; lane < lanes; lane++) register_check(tile + 16'(lane), word[target][lane]);
+        for (int lane = 0; lane < lanes; lane++) stage[lane] = word[target][lane];
+        if (kind != 1) register_check(tile + 16'h08, 32'(root));
+        if (target == 0) register_check(tile + 16'(2 + offset % 6), stage[2 + offset % 6]);
+
+        // Check that a landed write made its gap, and tell where the reset fell.
+        if (landed && !old_gap) fail($sformatf("offset %0d: lost table write landed without a key_ready gap", offset));
+        if (done_before) begin
+          tally_acknowledged++;
+          outcome = "acknowledged before the reset";
+        end
+        else if (!old_gap) begin
+          tally_unsent++;
+          outcome = "lost before the command was sent";
+        end
+        else begin
+          outcome = reset_at < gap_at ? $sformatf("lost %0d cycles before its gap", gap_at - reset_at)
+                                      : $sformatf("lost %0d cycles after its gap", reset_at - gap_at);
+          if (reset_at >= gap_at && reset_at < gap_at + (target == 0 ? TILE7_TRIE_SLOT : TILE7_BITMAP_SLOT)) tally_waiting++;
+        end
+        if (landed) tally_landed++;
+        if (!done_before && !landed && old_gap) tally_gap_kept++;
+        $display("offset %0d: %s write %s, landed %0d, first request %0d answered after %0d mgmt_clk cycles",
+                 offset, target == 0 ? "trie" : "bitmap", outcome, landed, kind, answer);
+      end
+    end
+    $display("table write sweep: %0d offsets, %0d acknowledged, %0d lost unsent, %0d lost while waiting in tile 7, %0d landed, %0d sent but not landed",
+             tally_offsets, tally_acknowledged, tally_unsent, tally_waiting, tally_landed, tally_gap_kept);
+    gap_watch_from = -1;
+    valid_percent = saved_valid;
+    ready_percent = saved_ready;
+  endtask
+
   // program sequencer
   task automatic drain();
     longint start;
@@ -820,6 +1024,7 @@ module chambray_pce_tb;
             HOOK_BOTH_RESETS: hook_both_resets(address, data);
             HOOK_TRANSFER_SWEEP: hook_transfer_sweep();
             HOOK_RESET_RELEASE: hook_reset_release();
+            HOOK_COMMAND_RESET: hook_command_reset(address, data, mask, aux);
             default: fail($sformatf("unknown hook %0d", argument));
           endcase
         end
