@@ -76,7 +76,7 @@ Rows DR-1 to DR-9 come from the first review and DR-10 to DR-14 from the second.
      - medium
      - Seeded hashes and a stated load of 128 pseudorules, with software changing a
        seed when a bucket would overflow.
-     - Model statistic of placing random sets; bench run ``tables``
+     - Model statistic of placing random sets; bench runs ``tables`` and ``select``
    * - DR-9
      - Clock gates took their test enable from ``scan_en`` but the plan said
        ``test_mode`` held them open, and the tile has no ``test_mode`` pin.
@@ -99,7 +99,8 @@ Rows DR-1 to DR-9 come from the first review and DR-10 to DR-14 from the second.
      - high
      - On a management reset the core side finishes a started request, discards
        the answer and holds its acknowledge high until then.
-     - Bench run ``reset_transfer``
+     - Bench run ``reset_traffic`` (a management reset at 60 offsets of a tile 7
+       table write under full traffic) and ``reset_transfer``
    * - DR-12
      - With an XOR fold, or a CRC with a seeded start, a new seed moves colliding keys
        together, so three keys that share a bucket never fit.
