@@ -9,8 +9,8 @@ TOP_PLATFORM  := flow/common/platform.mk flow/top.mk
 # Tile views: the tile flow's once written, else an estimate from the planned outline
 TILE_VIEW_DIR := build/pce_tile/views
 TILE_ESTIMATE := $(TOP_BUILD)/estimate
-TILE_WIDTH_UM  ?= 102.6
-TILE_HEIGHT_UM ?= 150.93
+TILE_WIDTH_UM  ?= 117.0
+TILE_HEIGHT_UM ?= 211.0
 ifneq ($(wildcard $(TILE_VIEW_DIR)/pce_tile.lef $(TILE_VIEW_DIR)/pce_tile_ss.lib),)
 TILE_LEF := $(TILE_VIEW_DIR)/pce_tile.lef
 TILE_LIB := $(TILE_VIEW_DIR)/pce_tile_ss.lib
@@ -19,17 +19,15 @@ TILE_LEF := $(TILE_ESTIMATE)/pce_tile.lef
 TILE_LIB := $(TILE_ESTIMATE)/pce_tile_ss.lib
 endif
 
-# Top RTL, or a stand-in until it is written. The tile is read for its interface only.
-ifneq ($(wildcard rtl/chambray_pce.sv),)
-TOP_RTL := $(wildcard rtl/*.sv)
-else
-TOP_RTL := $(TOP_BUILD)/stub/chambray_pce.sv
-endif
+# RTL: the tile is read from its Liberty view
+TOP_RTL := $(filter-out rtl/pce_tile.sv,$(wildcard rtl/*.sv))
 
-# Floorplan: channels and ends are set, the bands follow from the aspect ratio
-export TOP_CHANNEL_UM := 10.0
-export TOP_END_UM     := 17.28
-export TOP_ASPECT     := 5.0
+# Floorplan: channels and bands are set, the ends follow from the aspect ratio
+export TOP_CHANNEL_UM    := 10.0
+export TOP_SOUTH_BAND_UM := 17.28
+export TOP_NORTH_BAND_UM := 17.28
+export TOP_END_MIN_UM    := 17.28
+export TOP_ASPECT        := 5.0
 export TOP_HALO_UM    := 1.08
 
 # Scan: synchronizer first stages stay plain flops
@@ -38,17 +36,19 @@ TOP_SCAN_EXCLUDE := *first_stage*
 # Placement
 export TOP_PLACE_DENSITY := 0.60
 
+CLEAN_DIRS += $(TOP_BUILD)
+
 top_env = DESIGN=chambray_pce REPORTS=$(TOP_REPORTS) PYTHONPATH=flow/scripts TOP_SCRIPTS=flow/top \
   TILE_LEF=$(TILE_LEF) TILE_LIB=$(TILE_LIB)
 top_tcl = $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit
 top_py  = $(OPENROAD) -python -no_splash -threads $(THREADS) -exit
 TOP_VIEW_SCRIPTS := flow/top/read_views.tcl $(TILE_LEF) $(TILE_LIB)
 
-.PHONY: top-estimate top-synth top-floorplan top-gplace top-place
+.PHONY: top-estimate top-synth top-floorplan top-gplace top-place top-picture
 
 top-estimate:
-	$(STAMP) $(TILE_ESTIMATE)/pce_tile.lef $(TOP_LOGS)/0_estimate.log "$(TILE_WIDTH_UM) $(TILE_HEIGHT_UM)" flow/top/tile_estimate.py -- \
-	  python3 flow/top/tile_estimate.py --width $(TILE_WIDTH_UM) --height $(TILE_HEIGHT_UM) --out $(TILE_ESTIMATE)
+	$(STAMP) $(TILE_ESTIMATE)/pce_tile.lef $(TOP_LOGS)/0_estimate.log "$(TILE_WIDTH_UM) $(TILE_HEIGHT_UM) $(GROUPS)" flow/top/tile_estimate.py -- \
+	  python3 flow/top/tile_estimate.py --width $(TILE_WIDTH_UM) --height $(TILE_HEIGHT_UM) --groups $(GROUPS) --out $(TILE_ESTIMATE)
 
 top-synth: top-estimate
 	@mkdir -p $(TOP_REPORTS)
@@ -86,3 +86,7 @@ top-place: top-gplace
 	$(STAMP) $(TOP_REPORTS)/3_4_congestion.rpt $(TOP_LOGS)/3_4_congestion.log "" $(TOP_BUILD)/3_3_place.odb flow/top/congestion.tcl $(TOP_VIEW_SCRIPTS) -- \
 	  env $(top_env) TOP_IN=$(TOP_BUILD)/3_3_place.odb \
 	  $(top_tcl) flow/top/congestion.tcl
+
+# Picture of the placed top
+top-picture: top-place
+	env MACRO_LEFS="$(MACRO_LEFS) $(TILE_LEF)" $(PYTHON_EXE) flow/scripts/layout_picture.py $(TOP_BUILD)/3_3_place.def $(TOP_REPORTS)/top_place.png 1000

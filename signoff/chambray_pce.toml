@@ -32,7 +32,7 @@ model = ["tb/sram/fakeram_256x128.sv"]
 name = "pce_tile"
 lef = "build/pce_tile/views/pce_tile.lef"
 gds = "build/pce_tile/final.gds"
-lib = { slow = "build/pce_tile/views/pce_tile_ss.lib", fast = "build/pce_tile/views/pce_tile_ff.lib" }
+lib = { slow = "build/pce_tile/views/pce_tile_ss.lib", typical = "build/pce_tile/views/pce_tile_tt.lib", fast = "build/pce_tile/views/pce_tile_ff.lib" }
 
 [[crossing]]
 scheme = "synchroniser"
@@ -44,3 +44,25 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched by the flow after synthesis"
+
+# Drivers and loads of every port, and the scan ports' budgets by mode
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 2
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 2
+
+[[timing.port]]
+name = "*"
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 2

@@ -3,7 +3,7 @@ suppress_message STA 1212
 
 # Read one corner's Liberty, SS unless CORNER says otherwise
 set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "ss"}]
-set corner_libs [expr {$corner eq "ff" ? $::env(FF_LIBS) : $::env(SS_LIBS)}]
+set corner_libs [dict get [dict create ss $::env(SS_LIBS) ff $::env(FF_LIBS) tt $::env(TT_LIBS) lef $::env(SS_LIBS)] $corner]
 foreach lib [concat $corner_libs $::env(MACRO_LIBS)] {
   read_liberty $lib
 }

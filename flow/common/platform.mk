@@ -24,9 +24,10 @@ vt_libs = $(LIB_DIR)/asap7sc7p5t_AO_$(1)VT_$(2)_nldm_211120.lib.gz \
           $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(1)VT_$(2)_nldm_211120.lib.gz \
           $(LIB_DIR)/asap7sc7p5t_SEQ_$(1)VT_$(2)_nldm_220123.lib
 
-# Corners: SS (0.63 V, 100 C) for setup, FF (0.77 V, 25 C) for hold
+# Corners: SS (0.63 V, 100 C) for setup, FF (0.77 V, 25 C) for hold, TT for power
 export SS_LIBS := $(foreach vt,$(VT_TAGS),$(call vt_libs,$(vt),SS))
 export FF_LIBS := $(foreach vt,$(VT_TAGS),$(call vt_libs,$(vt),FF))
+export TT_LIBS := $(foreach vt,$(VT_TAGS),$(call vt_libs,$(vt),TT))
 export SEQ_SS_LIB := $(LIB_DIR)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib
 
 # SRAM macros, typical view only

@@ -110,3 +110,6 @@ tile-views: tile-place
 	$(STAMP) $(TILE_VIEWS)/pce_tile_ff.lib $(TILE_LOGS)/7_views_ff.log "" $(TILE_BUILD)/6_dplace.odb flow/tile/views.tcl flow/common/open.tcl $(TILE_SDC) -- \
 	  env $(tile_env) INPUT=$(TILE_BUILD)/6_dplace.odb SDC=$(TILE_SDC) VIEWS=$(TILE_VIEWS) CORNER=ff \
 	  $(openroad_tcl) flow/tile/views.tcl
+	$(STAMP) $(TILE_VIEWS)/pce_tile_tt.lib $(TILE_LOGS)/7_views_tt.log "" $(TILE_BUILD)/6_dplace.odb flow/tile/views.tcl flow/common/open.tcl $(TILE_SDC) -- \
+	  env $(tile_env) INPUT=$(TILE_BUILD)/6_dplace.odb SDC=$(TILE_SDC) VIEWS=$(TILE_VIEWS) CORNER=tt \
+	  $(openroad_tcl) flow/tile/views.tcl

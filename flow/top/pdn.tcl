@@ -1,0 +1,149 @@
+# Top power grid
+
+source $::env(TOP_SCRIPTS)/read_views.tcl
+read_db $::env(TOP_IN)
+
+# Cut rows around the tiles and place taps
+set halo $::env(TOP_HALO_UM)
+tapcell -distance 25 -tapcell_master $::env(TAP_CELL) -endcap_master $::env(TAP_CELL) \
+  -halo_width_x $halo -halo_width_y $halo
+
+# Move taps off the clock buffer sites, just west of each site, since tapcell ignores
+# placement blockages
+set block [ord::get_db_block]
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+foreach blockage [$block getBlockages] {
+  set site [$blockage getBBox]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] ne "CORE_WELLTAP"} {
+      continue
+    }
+    set box [$inst getBBox]
+    if {[$box xMax] > [$site xMin] && [$box xMin] < [$site xMax] && [$box yMax] > [$site yMin] && [$box yMin] < [$site yMax]} {
+      set x [expr {([$site xMin] - [$box getDX]) / $site_width * $site_width}]
+      $inst setPlacementStatus PLACED
+      $inst setLocation $x [$box yMin]
+      $inst setPlacementStatus LOCKED
+    }
+  }
+}
+
+# Find the hop rows from the tile's own pins, as bands of M6 rows in tile coordinates
+set tiles {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "pce_tile"} {
+    lappend tiles $inst
+  }
+}
+set tile [lindex $tiles 0]
+set tile_y [ord::dbu_to_microns [lindex [$tile getLocation] 1]]
+set rows {}
+foreach iterm [$tile getITerms] {
+  if {[regexp {^(isect|color)_(in|out)} [[$iterm getMTerm] getName]]} {
+    set box [$iterm getBBox]
+    lappend rows [list [expr {[ord::dbu_to_microns [$box yMin]] - $tile_y}] \
+      [expr {[ord::dbu_to_microns [$box yMax]] - $tile_y}]]
+  }
+}
+set hop_bands {}
+foreach row [lsort -real -index 0 $rows] {
+  lassign $row low high
+  if {[llength $hop_bands] > 0 && $low - [lindex $hop_bands end 1] < 1.0} {
+    lset hop_bands end 1 [expr {max($high, [lindex $hop_bands end 1])}]
+  } else {
+    lappend hop_bands [list $low $high]
+  }
+}
+foreach band $hop_bands {
+  puts [format "Hop rows from %.3f to %.3f um in the tile" {*}$band]
+}
+
+# Supplies
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -power VDD -ground VSS
+
+# Rails in the bands and ends, with M5 straps to lift them
+define_pdn_grid -name top -voltage_domains CORE -pins M9
+add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 1.5
+
+# M8 strap pairs every 10.8 um, except where a pair and its margin would cross a hop band,
+# so that no via stack down to a tile stands on a hop track. The pairs are spread over the
+# whole tile height, because the tile's IR drop is taken from its feed points.
+set m8_pitch 10.8
+set m8_width 0.96
+set m8_margin 1.0
+set die_height [ord::dbu_to_microns [[$block getDieArea] yMax]]
+set core_bottom [ord::dbu_to_microns [[$block getCoreArea] yMin]]
+set strap_count 0
+for {set y 2.0} {$y + 2.5 * $m8_width < $die_height - 0.5} {set y [expr {$y + $m8_pitch}]} {
+  foreach band $hop_bands {
+    set low [expr {$y - 0.5 * $m8_width - $m8_margin - $tile_y}]
+    set high [expr {$y + 2.5 * $m8_width + $m8_margin - $tile_y}]
+    if {$low < [lindex $band 1] && [lindex $band 0] < $high} {
+      set y [expr {[lindex $band 1] + $tile_y + $m8_margin + 0.5 * $m8_width}]
+    }
+  }
+  if {$y + 2.5 * $m8_width >= $die_height - 0.5} {
+    break
+  }
+  add_pdn_stripe -grid top -layer M8 -width $m8_width -spacing $m8_width -pitch $m8_pitch \
+    -offset [expr {$y - $core_bottom}] -number_of_straps 1
+  incr strap_count
+}
+puts "M8 strap pairs: $strap_count"
+add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 4.0
+
+# Via pitches follow the deck's cut spacing, which the default arrays break above M6.
+add_pdn_connect -grid top -layers {M1 M2}
+add_pdn_connect -grid top -layers {M2 M5}
+add_pdn_connect -grid top -layers {M5 M8} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid top -layers {M8 M9} -cut_pitch {0.114 0.114}
+
+# Tiles: their M5 straps join the M8 straps through M6 and M7 stacks
+define_pdn_grid -macro -cells pce_tile -name tile -voltage_domains CORE -halo [list $halo $halo $halo $halo]
+add_pdn_connect -grid tile -layers {M5 M8} -cut_pitch {0.078 0.078}
+
+pdngen
+global_connect
+
+# Report where the via stacks land on tile 0's M5 straps, in tile coordinates
+set tile_box [$tile getBBox]
+set points {}
+foreach net {VDD VSS} {
+  foreach swire [[$block findNet $net] getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia]} {
+        continue
+      }
+      set via [$box getBlockVia]
+      if {$via eq "NULL"} {
+        set layer [[[$box getTechVia] getBottomLayer] getName]
+      } else {
+        set layer [[$via getBottomLayer] getName]
+      }
+      set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2}]
+      if {$layer eq "M5" && [$tile_box xMin] < $x && $x < [$tile_box xMax] && [$tile_box yMin] < $y && $y < [$tile_box yMax]} {
+        lappend points [list $net [ord::dbu_to_microns [expr {$x - [$tile_box xMin]}]] \
+          [ord::dbu_to_microns [expr {$y - [$tile_box yMin]}]]]
+      }
+    }
+  }
+}
+if {[llength $points] == 0} {
+  error "no via stack lands on a tile's M5 straps"
+}
+set report [open $::env(REPORTS)/tile_feed_points.txt w]
+puts $report "# pce_tile feed points from the top's M5 to M8 via stacks, written by flow/top/pdn.tcl"
+puts $report "# net x_um y_um layer (tile coordinates, the same in every tile)"
+foreach point [lsort -real -index 2 [lsort -real -index 1 $points]] {
+  puts $report [format "%s %.3f %.3f M5" {*}$point]
+}
+close $report
+puts "Tile feed points: [llength $points]"
+
+write_db $::env(TOP_OUT)
