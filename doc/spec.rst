@@ -550,3 +550,19 @@ floorplan and 11.6% after placement, far below the 48% target.
 No packing of ten SRAMs with their pin channels leaves less free area, so the miss
 is listed.
 The figures come from run R10 of the tile placement record.
+
+Top
+~~~
+
+The top's outline follows from the tile and the 5:1 ratio.
+Eight tiles of 125.1 x 227.6 um at a 135.1 um pitch leave 10 um channels.
+The bands are 17.3 um high, enough for the key and chunk registers in the north and
+the two probe buses and the result bus in the south, which makes the die 262.2 um
+high.
+The ends then take the width that a 5:1 die needs, 120.1 um each, so the die is
+1310.9 x 262.2 um.
+Each tile's intersection inputs lie on the same M6 tracks as its east neighbour's
+outputs, so the hop runs straight along the strip.
+The top's M8 straps stand outside the hop's rows, so its via stacks land on the
+tiles' M5 straps in 14 rows between the hop levels and above them.
+The figures come from run P2 of the top placement record.

@@ -1,8 +1,8 @@
 # Layout picture from a DEF
 #
 # python3 layout_picture.py DEF OUTPUT.png [WIDTH_PX]
-# Reads the kit's LEFs named by TECH_LEF, SC_LEFS and MACRO_LEFS, and draws
-# cell outlines, SRAMs, pins and the M5 power straps without KLayout's GUI.
+# Reads the LEFs named by TECH_LEF, SC_LEFS and MACRO_LEFS, and draws cell
+# outlines, SRAMs and tiles, pins and the M5 power straps without KLayout's GUI.
 import os
 import sys
 
@@ -17,7 +17,9 @@ def main():
     width_px = int(sys.argv[3]) if len(sys.argv) == 4 else 800
 
     # Read the DEF with the kit's LEFs
-    lefs = [os.environ["TECH_LEF"]] + os.environ["SC_LEFS"].split() + os.environ["MACRO_LEFS"].split()
+    # KLayout takes relative LEF paths from the DEF's folder, so make them absolute
+    lefs = [os.path.abspath(path) for path in
+            [os.environ["TECH_LEF"]] + os.environ["SC_LEFS"].split() + os.environ["MACRO_LEFS"].split()]
     options = kdb.LoadLayoutOptions()
     config = options.lefdef_config
     config.lef_files = lefs
@@ -53,7 +55,7 @@ def main():
     srams = cells = 0
     for instance in top.each_inst():
         name = instance.cell.name
-        if name.startswith("fakeram"):
+        if name.startswith("fakeram") or name == "pce_tile":
             canvas.shapes(layers["sram"][0]).insert(instance.bbox())
             srams += 1
         elif "_ASAP7_" in name:

@@ -1,0 +1,32 @@
+Runs
+====
+
+Each row is a run that decided something.
+Timing is setup (WNS, TNS) and hold at SS with ideal clocks, placement parasitics,
+5% OCV and 30 ps of setup uncertainty, with scan flops in, except where the stage
+says otherwise.
+Overflow is the global router's estimate after detailed placement.
+No run has reached detailed routing, so no DRC count exists yet.
+The records beside this table give the causes and fixes.
+The commit is the one that holds the run's RTL and flow; F0 ran on a flow that was
+not yet committed.
+
+=======  ==========  ==================  ========  ===========  ========  ==========  =====  ============  ==========
+Run      Level       Stage reached       WNS (ps)  TNS (ps)     Hold      Overflow    DRC    Cell area     Commit
+=======  ==========  ==================  ========  ===========  ========  ==========  =====  ============  ==========
+S1       both        synthesis           --        --           --        --          --     see sizing    ``f7b1edb``
+R2       tile        detailed placement  -1,511    -905,272     -21.7     61,442      --     1,778 um2     ``318f534``
+T4       tile        detailed placement  -160      -17,827      -12.7     163,376     --     --            ``318f534``
+R5       tile        detailed placement  -0.3      --           -19.0     175,100     --     --            ``bdfdd3a``
+R7       tile        detailed placement  -5.6      -32.2        -19.4     133,250     --     1,834 um2     ``bdfdd3a``
+R10      tile        detailed placement  +1.0      0            -18.7     9,290       --     1,871 um2     ``09af816``
+F0       top         detailed placement  -175      -17,772      --        255,281     --     --            ``f7b1edb``
+P1       top         detailed placement  -50.8     -50.8        --        350,964     --     --            ``dea31d4``
+P2       top         detailed placement  -0.4      -0.4         +11.2     349,663     --     3,574 um2     ``dea31d4``
+=======  ==========  ==================  ========  ===========  ========  ==========  =====  ============  ==========
+
+Records:
+
+* ``sizing.rst``: the group count from the first synthesis (S1)
+* ``tile_placement.rst``: the tile's placement runs (R2 to R10)
+* ``top_placement.rst``: the top's placement runs
