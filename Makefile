@@ -12,6 +12,7 @@ include flow/common/platform.mk
 include flow/tile/tile.mk
 include flow/top.mk
 include flow/ci.mk
+include flow/checks.mk
 
 .PHONY: clean
 clean:

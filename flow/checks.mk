@@ -1,0 +1,38 @@
+# Simulation checks
+
+RESET_X_FAULT = build/reset_x/fault
+
+.PHONY: check-reset-x check-reset-x-fault
+
+# No control output unknown after reset
+check-reset-x:
+	scripts/reset_x_check.sh
+
+# The same check on a copy of the RTL with a faulty clock gate, which must fail
+check-reset-x-fault:
+	rm -rf $(RESET_X_FAULT)
+	mkdir -p $(RESET_X_FAULT)
+	cp -r rtl $(RESET_X_FAULT)/rtl
+	patch -s -p1 -d $(RESET_X_FAULT) < tests/faults/reset_x_gate.patch
+	@if scripts/reset_x_check.sh --rtl $(RESET_X_FAULT)/rtl --work $(RESET_X_FAULT)/run > $(RESET_X_FAULT)/check.txt 2>&1; then \
+	  cat $(RESET_X_FAULT)/check.txt; echo "error: the reset check passed a faulty clock gate" >&2; exit 1; fi
+	@cat $(RESET_X_FAULT)/check.txt
+	@grep -q "^RESET-X FAIL: key_ready is x" $(RESET_X_FAULT)/check.txt
+
+SCAN_FAULT = build/scan_shift/faults
+SCAN_FAULT_SOURCE = $(firstword $(wildcard build/pce_tile/6_dplace.odb build/pce_tile/5_gplace.odb))
+
+.PHONY: check-scan check-scan-fault
+
+# Shift a pattern through every chain of the placed tile and top
+check-scan:
+	scripts/scan_shift_check.sh
+
+# The same check on a tile with one scan input cut, which must fail
+check-scan-fault:
+	mkdir -p $(SCAN_FAULT)
+	$(OPENROAD) -python -no_splash -threads $(THREADS) -exit tests/faults/break_scan_chain.py -- $(SCAN_FAULT_SOURCE) $(SCAN_FAULT)/broken_chain.odb
+	@if scripts/scan_shift_check.sh pce_tile=$(SCAN_FAULT)/broken_chain.odb > $(SCAN_FAULT)/check.txt 2>&1; then \
+	  cat $(SCAN_FAULT)/check.txt; echo "error: the scan check passed a broken chain" >&2; exit 1; fi
+	@cat $(SCAN_FAULT)/check.txt
+	@grep -q "^SCAN FAIL: pce_tile 1 chain(s) failed" $(SCAN_FAULT)/check.txt
