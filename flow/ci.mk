@@ -4,9 +4,9 @@ SIGNOFF ?= signoff
 CI_JOBS ?= 6
 FLOORPLAN_CHECK = $(OPENROAD) -python -no_splash -exit scripts/check_floorplan.py --
 
-.PHONY: ci ci-function ci-tile-flow ci-floorplan ci-early check-floorplan
+.PHONY: ci ci-function ci-tile-flow ci-floorplan ci-early ci-simulation check-floorplan
 
-ci: ci-function ci-tile-flow ci-floorplan ci-early
+ci: ci-function ci-tile-flow ci-floorplan ci-simulation ci-early
 	@echo "CI PASS"
 
 # Bench, coverage and mutants on the RTL at both levels
@@ -39,3 +39,11 @@ ci-early: tile-gplace top-synth
 	$(SIGNOFF) run signoff/pce_tile.toml --early $(TILE_BUILD)/5_gplace.odb
 	@echo "== early sign-off: top"
 	$(SIGNOFF) run signoff/chambray_pce.toml --early $(TOP_BUILD)/1_synth.v
+
+# Four-state reset and scan shift simulations, each also seen to fail on a fault
+ci-simulation: tile-gplace
+	@echo "== four-state reset simulation"
+	$(MAKE) check-reset-x check-reset-x-fault
+	@echo "== scan shift through the placed tile's chains"
+	scripts/scan_shift_check.sh pce_tile=$(TILE_BUILD)/5_gplace.odb
+	$(MAKE) check-scan-fault SCAN_FAULT_SOURCE=$(TILE_BUILD)/5_gplace.odb
