@@ -22,7 +22,10 @@ The design is not signed off: no level has been through `signoff run` in full.
 Both levels are placed at full size (1,280 groups, 80 SRAMs) on their designed
 floorplans, with scan chains stitched, and the bench passes at the RTL with
 coverage and mutants.
-The clock trees, routing, GDS and hand-off views are not built yet.
+The four-state reset simulation passes on the RTL, and the scan shift simulation
+passes through every chain of the placed tile and of the top.
+The clock trees, routing, GDS and hand-off views are not built yet, and the
+project's flat timing, skew, hold-buffer and IR scripts are not written yet.
 What stands open:
 
 - Tile utilization is 11.6% after placement against 48%, because the ten SRAMs
@@ -76,6 +79,9 @@ The project needs these installed tools:
 | `make tile-place` | The tile through detailed placement, in `build/pce_tile/` |
 | `make tile-views` | The placed tile's LEF and SS and FF Liberty, marked as estimates |
 | `make top-place` | The top through detailed placement, in `build/chambray_pce/` |
+| `make check-reset-x` | Four-state reset simulation of the RTL in Icarus |
+| `make check-scan` | Scan shift through every chain of the placed tile and top |
+| `openroad -python -exit scripts/check_floorplan.py -- pce_tile DATABASE` | The floorplan and scan targets of a placed tile |
 | `python3 model/make_cases.py` | Regenerates the bench's cases in `tests/cases/` from the reference model |
 | `python3 model/pce_model.py stats` | The bank load statistic |
 
