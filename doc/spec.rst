@@ -422,7 +422,9 @@ Clock gating
 ------------
 
 Registers that load only with a valid bit or a management write sit behind a clock
-gate (``pce_clock_gate``, an ``ICGx1`` cell).
+gate (``pce_clock_gate``, an ``ICGx1`` cell of the low threshold voltage flavour,
+as the clock buffers are, so that gated and free branches of a clock tree scale
+alike between the corners).
 Every gate's enable includes the reset of its registers, so a synchronous reset
 reaches gated control flops.
 Gates of data registers without a reset, such as the staging register, leave the

@@ -8,7 +8,11 @@ SIGNOFF_LOG := build/signoff_runs
 # Build both levels to GDS, then run the sign-off command and every own check.
 # Each step runs even when an earlier one fails, and the target fails at the end
 # if any did.
-signoff: tile-gds tile-views top-gds
+# The tile's views are built in a make of their own first: the top reads them
+# only if they exist when its make starts (see TILE_VIEW_DIR in flow/top.mk).
+signoff:
+	$(MAKE) --no-print-directory tile-gds tile-views
+	$(MAKE) --no-print-directory top-gds
 	@mkdir -p $(SIGNOFF_LOG)
 	@failed=""; \
 	for step in signoff-tile signoff-top signoff-checks; do \

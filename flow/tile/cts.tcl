@@ -22,14 +22,40 @@ puts "clock: [expr {[llength $sram_pins] / 2}] SRAM clock pins held off the tree
 # Build the register tree
 clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFFERS) \
   -sink_clustering_enable -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
-  -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) -balance_levels
+  -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER)
 
-# Give each SRAM clock pin a buffer of its own beside it, fed from the net
-# that feeds the nearest leaf buffer of the register tree, so that the SRAM
-# is clocked with the flops around it. Hung straight on a leaf net, the
-# 25 fF pins slowed those leaves by up to 140 ps. The tree builder splits the
-# clock net into a tree for the clock gates, whose leaves come early by the
-# gated subtrees' delay, and one for the registers (NET_regs).
+# Drive the tree from a buffer at the clock pin. The port's own net otherwise
+# runs from the pin to both roots of the tree (gates and registers), and the
+# slew on that wire added 70 to 125 ps before the first buffer. The buffer
+# adds the same delay to every sink, so the builder's balance holds.
+set clk_bterm [$block findBTerm clk]
+set clk_net [$clk_bterm getNet]
+set port_buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(CTS_PORT_BUFFER)] clkbuf_port]
+set port_net [odb::dbNet_create $block clk_port]
+$port_net setSigType CLOCK
+foreach iterm [$clk_net getITerms] {
+  $iterm disconnect
+  $iterm connect $port_net
+}
+[$port_buffer findITerm A] connect $clk_net
+[$port_buffer findITerm Y] connect $port_net
+set pin_box [$clk_bterm getBBox]
+set core [$block getCoreArea]
+set px [expr {max([$core xMin], min([$core xMax], ([$pin_box xMin] + [$pin_box xMax]) / 2))}]
+set py [expr {max([$core yMin], min([$core yMax] - [[$port_buffer getMaster] getHeight], ([$pin_box yMin] + [$pin_box yMax]) / 2))}]
+$port_buffer setLocation $px $py
+$port_buffer setPlacementStatus PLACED
+puts "clock: port buffer $::env(CTS_PORT_BUFFER) at ([expr {$px / 1000.0}], [expr {$py / 1000.0}])"
+
+# Give each SRAM clock pin a buffer of its own, fed from the net that feeds
+# the nearest leaf buffer of the register tree and placed beside that leaf,
+# so that the SRAM is clocked with the flops around it. Hung straight on a
+# leaf net, the 25 fF pins slowed those leaves by up to 140 ps; with the
+# buffer at the SRAM pin instead, its input wire loaded the net above the
+# leaves, which then spread by 100 ps, and the SRAMs came 75 ps late. The
+# tree builder splits the clock net into a tree for the clock gates, whose
+# leaves come early by the gated subtrees' delay, and one for the registers
+# (NET_regs).
 proc leaf_buffers {net} {
   set leaves {}
   foreach iterm [$net getITerms] {
@@ -76,19 +102,71 @@ foreach {iterm root} $sram_pins {
   [$buffer findITerm A] connect [[$best findITerm A] getNet]
   [$buffer findITerm Y] connect $net
   $iterm connect $net
-  $buffer setLocation $x $y
+  set leaf_box [$best getBBox]
+  $buffer setLocation [$leaf_box xMin] [$leaf_box yMin]
   $buffer setPlacementStatus PLACED
   puts [format "clock: %s by %s from %s, %.1f um from the leaf" $sram $name \
     [[[$best findITerm A] getNet] getName] [expr {$best_distance / double($dbu)}]]
 }
 
+detailed_placement -max_displacement {60 30}
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# An SRAM's clock pin (25 fF) at the end of its wire came 60 to 100 ps after
+# the registers' mean when its buffer was fed beside a leaf. Move each SRAM
+# buffer's input up the register tree, one level at a time, while that brings
+# the SRAM closer to the mean arrival of the registers at SS.
+proc clock_arrival {pin} {
+  return [get_property [get_pins $pin] arrival_max_rise]
+}
+proc register_mean {} {
+  set total 0.0
+  set count 0
+  foreach pin [get_pins -hierarchical */CLK] {
+    if {[string match ICG* [get_property [get_cells -of_objects $pin] ref_name]]} continue
+    set total [expr {$total + [get_property $pin arrival_max_rise]}]
+    incr count
+  }
+  return [expr {$total / $count}]
+}
+set mean [register_mean]
+foreach {iterm root} $sram_pins {
+  set sram [[$iterm getInst] getName]
+  set buffer [[[$iterm getNet] get1stITerm] getInst]
+  foreach candidate [[$iterm getNet] getITerms] {
+    if {[$candidate isOutputSignal]} { set buffer [$candidate getInst] }
+  }
+  while {1} {
+    set early [expr {[clock_arrival "$sram/clk"] - $mean}]
+    set source [[$buffer findITerm A] getNet]
+    set driver ""
+    foreach candidate [$source getITerms] {
+      if {[$candidate isOutputSignal]} { set driver [$candidate getInst] }
+    }
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]] || [$driver getName] eq "clkbuf_port"} break
+    set parent [[$driver findITerm A] getNet]
+    [$buffer findITerm A] disconnect
+    [$buffer findITerm A] connect $parent
+    estimate_parasitics -placement
+    set moved [expr {[clock_arrival "$sram/clk"] - $mean}]
+    if {abs($moved) >= abs($early)} {
+      [$buffer findITerm A] disconnect
+      [$buffer findITerm A] connect $source
+      estimate_parasitics -placement
+      break
+    }
+  }
+  puts [format "clock: %s fed from %s, %+.1f ps from the registers' mean at SS" $sram \
+    [[[$buffer findITerm A] getNet] getName] [expr {[clock_arrival "$sram/clk"] - $mean}]]
+}
+
 # Read the constraints again, so that the port budgets count from the
-# registers' mean arrival on the built tree
+# registers' mean arrival on the built tree. The parasitics come first,
+# since the budgets refer to the register nearest the mean as the SDC is read.
 set ::clock_tree_built 1
 read_sdc_strict $::env(SDC)
 set_propagated_clock [all_clocks]
-detailed_placement -max_displacement {60 30}
-estimate_parasitics -placement
 
 # Report the tree before repair
 utl::teeFileBegin $::env(REPORTS)/7_cts_clock.txt
@@ -102,7 +180,12 @@ report_checks -path_delay min -group_path_count 2 -fields {slew cap} -digits 1
 utl::teeFileEnd
 
 # Repair hold at every loaded corner, then setup, then legalize
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
+# One call leaves a few endpoints short (RSZ-0064); a second and third take
+# them up where they can.
+for {set round 0} {$round < 3} {incr round} {
+  repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
+  if {[sta::worst_slack_cmd min] >= 0} break
+}
 repair_timing -setup -repair_tns 100 -max_passes $::env(SETUP_PASSES)
 detailed_placement -max_displacement {60 30}
 optimize_mirroring

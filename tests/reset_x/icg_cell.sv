@@ -15,7 +15,7 @@ package icg_watch;
 
 endpackage
 
-module ICGx1_ASAP7_75t_R
+module ICGx1_ASAP7_75t_L
   import icg_watch::*;
 (
   output logic GCLK,
