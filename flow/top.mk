@@ -105,7 +105,12 @@ top-hop: top-cts
 	  $(top_py) flow/top/hop_route.py
 
 # Routing on M2 to M7; M8 and M9 carry power
-top_route_env = SIGNAL_LAYERS=M2-M7 CLOCK_LAYERS=M4-M7 ROUTE_STAGE=5_route LAYER_ADJUSTMENTS="M6 0"
+# The top keeps its own capacity margin and routes to the end, unlike the tile,
+# whose iteration count is bounded
+TOP_ROUTE_ADJUSTMENT ?= 0.25
+TOP_ROUTE_ITERATIONS ?= 64
+top_route_env = SIGNAL_LAYERS=M2-M7 CLOCK_LAYERS=M4-M7 ROUTE_STAGE=5_route LAYER_ADJUSTMENTS="M6 0" \
+  ROUTE_ADJUSTMENT=$(TOP_ROUTE_ADJUSTMENT) ROUTE_ITERATIONS=$(TOP_ROUTE_ITERATIONS)
 top-route: top-hop
 	$(STAMP) $(TOP_BUILD)/5_route.odb $(TOP_LOGS)/5_route.log "$(route_settings)" $(TOP_BUILD)/4_hop.odb $(TOP_SDC) flow/top/route.tcl flow/common/route.tcl $(TOP_VIEW_SCRIPTS) $(TOP_PLATFORM) -- \
 	  env $(top_env) $(top_route_env) CORNERS="ss ff" TOP_IN=$(TOP_BUILD)/4_hop.odb OUTPUT=$(TOP_BUILD)/5_route.odb SDC=$(TOP_SDC) \

@@ -56,32 +56,148 @@ set die_top [[$block getDieArea] yMax]
 set clock_pin [[$block findBTerm clk] getBBox]
 set clock_net [[$block findBTerm clk] getNet]
 
-# Sort the clk sinks by region: each tile's column, with the west end on tile 0, and the
-# east end, which holds the port registers
+# Sort a sink by place: the tile column it lies in, split at the midpoints between tiles
+# with the west end on tile 0, or the east end (port), and the part of the column: the
+# north band, the south band, or the side of the tile
+set tile_bottom [[[lindex $tiles 0] getBBox] yMin]
 set column_edges {}
 for {set index 0} {$index < 7} {incr index} {
   lappend column_edges [expr {([[[lindex $tiles $index] getBBox] xMax] + [[[lindex $tiles [expr {$index + 1}]] getBBox] xMin]) / 2}]
 }
 set east_edge [[[lindex $tiles 7] getBBox] xMax]
-set column_sinks [lrepeat 8 {}]
-set port_sinks {}
+
+proc centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc place_group {inst} {
+  lassign [centre $inst] x y
+  if {$x > $::east_edge} {
+    set column port
+  } else {
+    set column 0
+    while {$column < 7 && $x > [lindex $::column_edges $column]} {
+      incr column
+    }
+  }
+  if {$y > $::tile_top} {
+    set region north
+  } elseif {$y < $::tile_bottom} {
+    set region south
+  } elseif {$column eq "port"} {
+    set region end
+  } elseif {$x < [lindex $::tap_x $column]} {
+    set region west
+  } else {
+    set region east
+  }
+  return [list $column $region]
+}
+
+proc centroid {insts} {
+  set x 0.0
+  set y 0.0
+  foreach inst $insts {
+    lassign [centre $inst] u v
+    set x [expr {$x + $u}]
+    set y [expr {$y + $v}]
+  }
+  return [list [expr {round($x / [llength $insts])}] [expr {round($y / [llength $insts])}]]
+}
+
+proc move_to {inst x y} {
+  set master [$inst getMaster]
+  $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+  $inst setPlacementStatus PLACED
+}
+
+proc add_clock_net {name} {
+  set net [odb::dbNet_create [ord::get_db_block] $name]
+  $net setSigType CLOCK
+  return $net
+}
+
+# Split every clk gate by place group, and groups beyond max_gated registers into even
+# clusters, so that each gate drives one compact cluster. Clones share the gate's enable
+# and test enable, and each gate moves to the middle of its cluster.
+set max_gated 160
+set gate_group [dict create]
+set clone_count 0
+foreach iterm [$clock_net getITerms] {
+  if {![$iterm isInputSignal]} continue
+  set gate [$iterm getInst]
+  if {![string match ICG* [[$gate getMaster] getName]]} continue
+  set gated_net [[$gate findITerm GCLK] getNet]
+  if {$gated_net eq "NULL"} continue
+  set groups [dict create]
+  foreach load [$gated_net getITerms] {
+    if {![$load isInputSignal]} continue
+    dict lappend groups [place_group [$load getInst]] $load
+  }
+  set clusters {}
+  dict for {group loads} $groups {
+    set count [expr {int(ceil([llength $loads] / double($max_gated)))}]
+    set size [expr {int(ceil([llength $loads] / double($count)))}]
+    set places [lmap load $loads {concat [centre [$load getInst]] [list $load]}]
+    set xs [lmap place $places {lindex $place 0}]
+    set ys [lmap place $places {lindex $place 1}]
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
+      [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+    set sorted [lmap place [lsort -integer -index $axis $places] {lindex $place 2}]
+    for {set part 0} {$part < $count} {incr part} {
+      lappend clusters [list $group [lrange $sorted [expr {$part * $size}] [expr {($part + 1) * $size - 1}]]]
+    }
+  }
+  set part 0
+  foreach cluster $clusters {
+    lassign $cluster group loads
+    if {$part > 0} {
+      set name "[$gate getName]_split_$part"
+      set clone [odb::dbInst_create $block [$gate getMaster] $name]
+      foreach pin {CLK ENA SE VDD VSS} {
+        set net [[$gate findITerm $pin] getNet]
+        if {$net ne "NULL"} {
+          [$clone findITerm $pin] connect $net
+        }
+      }
+      set split_net [add_clock_net "[$gated_net getName]_split_$part"]
+      [$clone findITerm GCLK] connect $split_net
+      foreach load $loads {
+        $load disconnect
+        $load connect $split_net
+      }
+      set inst $clone
+      incr clone_count
+    } else {
+      set inst $gate
+    }
+    move_to $inst {*}[centroid [lmap load $loads {$load getInst}]]
+    dict set gate_group [$inst getName] $group
+    incr part
+  }
+}
+puts "clock: [dict size $gate_group] gates after splitting, $clone_count of them clones"
+
+# Collect the top's clk sinks by group and kind: free registers, and gates
+set sink_groups [dict create]
 foreach iterm [$clock_net getITerms] {
   if {![$iterm isInputSignal]} continue
   set inst [$iterm getInst]
   if {[[$inst getMaster] getName] eq "pce_tile"} continue
-  set box [$inst getBBox]
-  set x [expr {([$box xMin] + [$box xMax]) / 2}]
-  if {$x > $east_edge} {
-    lappend port_sinks $iterm
-    continue
+  if {[dict exists $gate_group [$inst getName]]} {
+    lassign [dict get $gate_group [$inst getName]] column region
+    set kind gated
+  } else {
+    lassign [place_group $inst] column region
+    set kind free
   }
-  set column 0
-  while {$column < 7 && $x > [lindex $column_edges $column]} {
-    incr column
-  }
-  lset column_sinks $column [concat [lindex $column_sinks $column] [list $iterm]]
+  dict lappend sink_groups "${column}_${region}_$kind" $iterm
 }
-puts "clock: [llength $port_sinks] east end sinks, column sinks [lmap sinks $column_sinks {llength $sinks}]"
+puts "clock: [dict size $sink_groups] sink groups"
+dict for {key sinks} $sink_groups {
+  puts "clock:   $key [llength $sinks]"
+}
 
 # Place a buffer centred at a point and tie it between two nets
 proc add_buffer {name master_name x y input_net output_net} {
@@ -95,16 +211,10 @@ proc add_buffer {name master_name x y input_net output_net} {
   return $inst
 }
 
-proc add_clock_net {name} {
-  set net [odb::dbNet_create [ord::get_db_block] $name]
-  $net setSigType CLOCK
-  return $net
-}
-
 # Lay out the trunk: the root at the middle of the tile array, under the pin, and a binary
 # tree of branch buffers at the midpoints of their subtrees. Branches longer than
 # max_segment get evenly spaced repeaters, so that every path sees the same wire.
-set max_segment [expr {150 * $dbu}]
+set max_segment [expr {100 * $dbu}]
 set trunk_y [expr {$die_top - 4 * $dbu}]
 set leaf_y [expr {$tile_top + 2 * $dbu}]
 set trunk_nets [list $clock_net]
@@ -147,11 +257,12 @@ for {set level 1} {$level <= 3} {incr level} {
   set branches $next
 }
 
-# Put a leaf buffer above each tile's clock pin. It drives the root of the tile's register
-# subtree, into which the matching delay goes later, and the pin through a tap buffer of its
-# own, so that the pin's load does not slow the registers.
+# Put a leaf buffer above each tile's clock pin. It drives the pin through a tap buffer and
+# the column's branches through a column buffer, so that every leaf sees the same load and
+# the pin's load does not slow the registers.
 set leaf_nets {}
-set subtree_nets {}
+set column_nets [dict create]
+set column_x [dict create]
 foreach branch $branches tile $tiles x $tap_x {
   lassign $branch - trunk_net index
   set leaf_net [add_clock_net clk_leaf_$index]
@@ -160,23 +271,18 @@ foreach branch $branches tile $tiles x $tap_x {
   lappend trunk_insts [add_buffer clk_tap_$index $leaf_buffer $x $leaf_y $leaf_net $tap_net]
   [$tile findITerm clk] disconnect
   [$tile findITerm clk] connect $tap_net
-  set subtree_net [add_clock_net clk_tile_$index]
-  add_buffer clk_tile_root_$index $delay_buffer $x $leaf_y $leaf_net $subtree_net
+  set column_net [add_clock_net clk_column_$index]
+  add_buffer clk_column_$index $trunk_buffer $x $leaf_y $leaf_net $column_net
   lappend leaf_nets $leaf_net
-  lappend subtree_nets $subtree_net
-  foreach iterm [lindex $column_sinks $index] {
-    $iterm disconnect
-    $iterm connect $subtree_net
-  }
+  dict set column_nets $index $column_net
+  dict set column_x $index $x
 }
 
-# Hang the east end on its own branch of the east leaf
+# Hang the east end on its own branch of the east column
 set port_net [add_clock_net clk_port]
-set port_root [add_buffer clk_port_root $delay_buffer [lindex $tap_x 7] $leaf_y [lindex $leaf_nets 7] $port_net]
-foreach iterm $port_sinks {
-  $iterm disconnect
-  $iterm connect $port_net
-}
+add_buffer clk_port_root $trunk_buffer [lindex $tap_x 7] $leaf_y [dict get $column_nets 7] $port_net
+dict set column_nets port $port_net
+dict set column_x port [lindex $tap_x 7]
 puts "clock: trunk of [llength $trunk_insts] buffers, [expr {[llength $trunk_nets] - 1}] nets"
 
 # Give the trunk double width and spacing
@@ -192,14 +298,87 @@ foreach net [lrange $trunk_nets 1 end] {
   assign_ndr -ndr clock_trunk -net [$net getName]
 }
 
-# Legalize the trunk and hold it in place
+# Route each sink group from its column buffer to the group's middle with repeaters at
+# most max_route apart, and end it on a branch root that the tree builder grows the
+# group's subtree from. Routes to the south band run down the nearer channel.
+proc channel_x {column side} {
+  if {$column eq "port" || ($column == 7 && $side eq "east")} {
+    return [expr {$::east_edge + 2 * $::dbu}]
+  }
+  if {$side eq "east"} {
+    return [lindex $::column_edges $column]
+  }
+  if {$column == 0} {
+    return [expr {[[[lindex $::tiles 0] getBBox] xMin] - 2 * $::dbu}]
+  }
+  return [lindex $::column_edges [expr {$column - 1}]]
+}
+
+proc route_point {points distance} {
+  foreach from [lrange $points 0 end-1] to [lrange $points 1 end] {
+    lassign $from x0 y0
+    lassign $to x1 y1
+    set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+    if {$distance <= $length} {
+      set fraction [expr {$length == 0 ? 0.0 : $distance / double($length)}]
+      return [list [expr {round($x0 + ($x1 - $x0) * $fraction)}] [expr {round($y0 + ($y1 - $y0) * $fraction)}]]
+    }
+    set distance [expr {$distance - $length}]
+  }
+  return [lindex $points end]
+}
+
+set max_route [expr {100 * $dbu}]
+set branch_info [dict create]
+set route_count 0
+dict for {key sinks} $sink_groups {
+  lassign [split $key _] column region kind
+  lassign [centroid [lmap sink $sinks {$sink getInst}]] x y
+  set start_x [dict get $column_x $column]
+  set points [list [list $start_x $leaf_y]]
+  if {$region eq "south" && $column ne "port"} {
+    set west [channel_x $column west]
+    set east [channel_x $column east]
+    set channel [expr {abs($x - $west) < abs($x - $east) ? $west : $east}]
+    lappend points [list $channel $leaf_y] [list $channel $y]
+  } else {
+    lappend points [list $x $leaf_y]
+  }
+  lappend points [list $x $y]
+  set length 0
+  foreach from [lrange $points 0 end-1] to [lrange $points 1 end] {
+    set length [expr {$length + abs([lindex $to 0] - [lindex $from 0]) + abs([lindex $to 1] - [lindex $from 1])}]
+  }
+  set count [expr {max(1, int(ceil($length / double($max_route))))}]
+  set net [dict get $column_nets $column]
+  for {set step 0} {$step < $count} {incr step} {
+    set name clk_route_${key}_$step
+    set out [add_clock_net $name]
+    set inst [add_buffer $name $trunk_buffer {*}[route_point $points [expr {$length * $step / double($count)}]] $net $out]
+    if {$step == 0} {
+      set head [$inst getName]
+    }
+    set net $out
+    incr route_count
+  }
+  set branch_net [add_clock_net clk_branch_$key]
+  add_buffer clk_branch_$key $trunk_buffer $x $y $net $branch_net
+  foreach sink $sinks {
+    $sink disconnect
+    $sink connect $branch_net
+  }
+  dict set branch_info $key [list $column $kind $head $branch_net]
+}
+puts "clock: [dict size $branch_info] branches, $route_count route repeaters"
+
+# Legalize the trunk, routes and gates, and hold the trunk in place
 detailed_placement
 foreach inst $trunk_insts {
   $inst setPlacementStatus FIRM
 }
 
-# Collect the nets to build: the subtrees, the east end and every gated branch below them,
-# then mgmt_clk with its own gates
+# Collect the nets to build: the branches and every gated net below them, then mgmt_clk
+# with its own gates
 proc gated_nets {net} {
   set found {}
   foreach iterm [$net getITerms] {
@@ -215,7 +394,8 @@ proc gated_nets {net} {
 }
 
 set build_nets {}
-foreach net [concat $subtree_nets [list $port_net]] {
+dict for {key info} $branch_info {
+  set net [lindex $info 3]
   lappend build_nets [$net getName] {*}[gated_nets $net]
 }
 set mgmt_net [[$block findBTerm mgmt_clk] getNet]
@@ -223,11 +403,12 @@ lappend build_nets [$mgmt_net getName] {*}[gated_nets $mgmt_net]
 puts "clock: building [llength $build_nets] nets"
 
 # Build the subtrees. The builder's insertion delays stay off, because it takes the clock
-# gates for macros and would delay every ungated register to the gated ones.
+# gates for macros and would delay every ungated register to the gated ones. Dummy loads
+# stay off too, since the spines balance the branches.
 clock_tree_synthesis -clk_nets [join $build_nets] -root_buf BUFx12f_ASAP7_75t_L \
   -buf_list {BUFx4f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
   -sink_clustering_enable -sink_clustering_size 24 -sink_clustering_max_diameter 40 \
-  -apply_ndr none -no_insertion_delay
+  -apply_ndr none -no_insertion_delay -dont_use_dummy_load
 
 # Legalize the subtrees before matching them
 set_propagated_clock [all_clocks]
@@ -266,95 +447,185 @@ proc mean_arrival {pins} {
   return [expr {$total / [llength $pins]}]
 }
 
-# Loads of a leaf other than its tap and the east end's branch: the subtree roots, which
-# the tree builder may have cloned
-proc subtree_loads {leaf_net} {
-  set loads {}
-  foreach iterm [$leaf_net getITerms] {
+# Gates below a net, through buffers
+proc gates_below {net} {
+  set gates {}
+  foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} continue
-    set name [[$iterm getInst] getName]
-    if {[string match clk_tap_* $name] || $name eq "clk_port_root"} continue
-    lappend loads $name/[[$iterm getMTerm] getName]
-  }
-  return $loads
-}
-
-# Put a delay buffer between a leaf and its other loads
-proc insert_delay {index leaf_net cell} {
-  set location [list [expr {[lindex $::tap_x $index] / double($::dbu)}] [expr {$::leaf_y / double($::dbu)}]]
-  set inst [insert_buffer -buffer_cell $cell -load_pins [lmap pin [subtree_loads $leaf_net] {sta::find_pin $pin}] \
-    -location $location -buffer_name clk_delay_${index} -net_name clk_delay_${index}]
-  return [get_full_name $inst]
-}
-
-# Match each subtree to its tile: delay buffers go between the leaf and the subtree roots
-# until the registers' mean arrival meets the tap arrival plus the tile's insertion delay.
-# Every leaf gets at least one, so that every leaf drives the same load, and the first one
-# inserted, which drives the spread subtree roots, is a strong one.
-set chains {}
-set tile_registers {}
-foreach tile $tiles leaf_net $leaf_nets index {0 1 2 3 4 5 6 7} {
-  set registers {}
-  foreach load [subtree_loads $leaf_net] {
-    set inst [$block findInst [lindex [split $load /] 0]]
-    lappend registers {*}[sink_pins [[$inst getFirstOutput] getNet]]
-  }
-  lappend tile_registers $registers
-  set chain {}
-  set step 0.0
-  set latency [mean_arrival $registers]
-  while {[llength $chain] == 0 || $latency + $step / 2 < [arrival [$tile getName]/clk] + $tile_latency} {
-    if {[llength $chain] >= 64} {
-      error "clock: tile $index needs more than 64 delay buffers"
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    set output [$inst getFirstOutput]
+    if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+    if {[string match ICG* $master]} {
+      if {[llength [sink_pins [$output getNet]]] > 0} {
+        lappend gates $inst
+      }
+    } elseif {[regexp {^(BUF|INV)} $master]} {
+      lappend gates {*}[gates_below [$output getNet]]
     }
-    set cell [expr {[llength $chain] == 0 ? $trunk_buffer : $delay_buffer}]
-    set chain [linsert $chain 0 [insert_delay $index $leaf_net $cell]]
-    set step [expr {[mean_arrival $registers] - $latency}]
-    set latency [expr {$latency + $step}]
   }
-  lappend chains $chain
-  set tap [arrival [$tile getName]/clk]
-  puts [format "clock: tile %d tap %.1f ps, %d delay buffers, %d registers at tap + %.1f ps" \
-    $index $tap [llength $chain] [llength $registers] [expr {$latency - $tap}]]
+  return $gates
 }
 
-# Tap the east end off the east leaf's chain, at the first buffer that brings it within
-# port_step of the tile-facing registers
-set port_step 40.0
-set port_registers [sink_pins $port_net]
-foreach name [lindex $chains 7] {
-  [$port_root findITerm A] disconnect
-  [$port_root findITerm A] connect [[[$block findInst $name] findITerm Y] getNet]
-  estimate_parasitics -placement
-  set port_latency [mean_arrival $port_registers]
-  set tile_facing [mean_arrival [lindex $tile_registers 7]]
-  if {$port_latency >= $tile_facing - $port_step} break
+proc gate_latency {gate} {
+  return [mean_arrival [sink_pins [[$gate findITerm GCLK] getNet]]]
 }
-puts [format "clock: east end on %s at %.1f ps, tile-facing registers at %.1f ps" \
-  [[[$port_root findITerm A] getNet] getName] $port_latency $tile_facing]
 
-# Legalize, then trim each chain by whole buffers to what the legal placement gives. A
-# buffer that the east end hangs behind stays.
-detailed_placement
-estimate_parasitics -placement
-foreach tile $tiles leaf_net $leaf_nets registers $tile_registers index {0 1 2 3 4 5 6 7} {
-  set chain [lindex $chains $index]
-  set error [expr {[mean_arrival $registers] - [arrival [$tile getName]/clk] - $tile_latency}]
-  while {$error > 10.0 && [llength $chain] > 1} {
-    set head [$block findInst [lindex $chain 0]]
-    if {[[$port_root findITerm A] getNet] eq [[$head findITerm Y] getNet]} break
-    remove_buffers [lindex $chain 0]
-    set chain [lrange $chain 1 end]
+# Latency of a branch: the mean of its registers, or for gated branches the middle of a
+# window of gate_window below the latest gate, since earlier gates are padded up to it
+set gate_window 30.0
+proc branch_latency {key} {
+  lassign [dict get $::branch_info $key] column kind head net
+  if {$kind eq "free"} {
+    return [mean_arrival [sink_pins $net]]
+  }
+  set latencies [lmap gate [gates_below $net] {gate_latency $gate}]
+  set latest [tcl::mathfunc::max {*}$latencies]
+  set earliest [expr {max([tcl::mathfunc::min {*}$latencies], $latest - $::gate_window)}]
+  return [expr {($latest + $earliest) / 2.0}]
+}
+
+# Aim target_offset above the match at SS. The top's branches are mostly cell delay and
+# speed up more than the tile's tree at FF, so this centres both corners on the match.
+set target_offset 8.0
+proc target {column} {
+  set tile [expr {$column eq "port" ? 7 : $column}]
+  return [expr {[arrival u_tile_$tile/clk] + $::tile_latency + $::target_offset}]
+}
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  error "clock: net [$net getName] has no driver"
+}
+
+proc node_time {net} {
+  set driver [net_driver $net]
+  return [arrival "[[$driver getInst] getName]/[[$driver getMTerm] getName]"]
+}
+
+# Lay a spine of delay buffers beside each column buffer, long enough for the branch that
+# needs the most delay
+set spines [dict create]
+dict for {column column_net} $column_nets {
+  set need 0.0
+  dict for {key info} $branch_info {
+    if {[lindex $info 0] ne $column} continue
+    set need [expr {max($need, [target $column] - [branch_latency $key])}]
+  }
+  set nodes [list $column_net]
+  set start [node_time $column_net]
+  set x [dict get $column_x $column]
+  while {[node_time [lindex $nodes end]] - $start < $need} {
+    if {[llength $nodes] > 64} {
+      error "clock: column $column needs more than 64 delay buffers"
+    }
+    set name clk_spine_${column}_[llength $nodes]
+    set out [add_clock_net $name]
+    add_buffer $name $delay_buffer $x $leaf_y [lindex $nodes end] $out
+    lappend nodes $out
+  }
+  dict set spines $column $nodes
+}
+
+# Hang each branch at the spine node that brings it closest to the match, then move branches
+# by a node at a time until none is off by more than half a node
+proc hang_branch {key node} {
+  lassign [dict get $::branch_info $key] column kind head net
+  set pin [[$::block findInst $head] findITerm A]
+  $pin disconnect
+  $pin connect [lindex [dict get $::spines $column] $node]
+  dict set ::branch_node $key $node
+}
+
+set branch_node [dict create]
+dict for {key info} $branch_info {
+  set column [lindex $info 0]
+  set nodes [dict get $spines $column]
+  set start [node_time [lindex $nodes 0]]
+  set error [expr {[branch_latency $key] - [target $column]}]
+  set best 0
+  for {set node 1} {$node < [llength $nodes]} {incr node} {
+    if {abs($error + [node_time [lindex $nodes $node]] - $start) < abs($error + [node_time [lindex $nodes $best]] - $start)} {
+      set best $node
+    }
+  }
+  hang_branch $key $best
+}
+
+proc settle_branches {rounds} {
+  for {set round 0} {$round < $rounds} {incr round} {
     estimate_parasitics -placement
-    set error [expr {[mean_arrival $registers] - [arrival [$tile getName]/clk] - $tile_latency}]
+    set moved 0
+    dict for {key info} $::branch_info {
+      set column [lindex $info 0]
+      set nodes [dict get $::spines $column]
+      set node [dict get $::branch_node $key]
+      set error [expr {[branch_latency $key] - [target $column]}]
+      set step [expr {$node + 1 < [llength $nodes] ? [node_time [lindex $nodes [expr {$node + 1}]]] - [node_time [lindex $nodes $node]] : 20.0}]
+      if {$error > $step / 2 && $node > 0} {
+        hang_branch $key [expr {$node - 1}]
+        incr moved
+      } elseif {$error < -$step / 2 && $node + 1 < [llength $nodes]} {
+        hang_branch $key [expr {$node + 1}]
+        incr moved
+      }
+    }
+    if {$moved == 0} break
   }
-  while {$error < -10.0 && [llength $chain] < 64} {
-    set chain [linsert $chain 0 [insert_delay $index $leaf_net $delay_buffer]]
-    set error [expr {[mean_arrival $registers] - [arrival [$tile getName]/clk] - $tile_latency}]
+}
+settle_branches 4
+
+# Pad gates that come early against their branch with delay buffers at the gate
+set pad_floor 12.0
+set pad_count 0
+dict for {key info} $branch_info {
+  lassign $info column kind head net
+  if {$kind ne "gated"} continue
+  set floor [expr {[target $column] - $pad_floor}]
+  foreach gate [gates_below $net] {
+    set pads 0
+    while {[gate_latency $gate] < $floor && $pads < 16} {
+      set box [$gate getBBox]
+      insert_buffer -buffer_cell $delay_buffer -load_pins [sta::find_pin [$gate getName]/CLK] \
+        -location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]] \
+        -buffer_name clk_pad_[incr pad_count] -net_name clk_pad_$pad_count
+      incr pads
+    }
   }
-  lset chains $index $chain
-  puts [format "clock: tile %d legalized, %d delay buffers, registers %+.1f ps from the match" \
-    $index [llength $chain] $error]
+}
+puts "clock: $pad_count gate pads"
+
+# Legalize, then settle the branches again on what the legal placement gives
+detailed_placement
+settle_branches 4
+
+# Drop spine buffers below the last node in use
+dict for {column nodes} $spines {
+  set last 0
+  dict for {key node} $branch_node {
+    if {[lindex [dict get $branch_info $key] 0] eq $column} {
+      set last [expr {max($last, $node)}]
+    }
+  }
+  foreach net [lrange $nodes [expr {$last + 1}] end] {
+    set inst [[net_driver $net] getInst]
+    foreach iterm [$inst getITerms] {
+      $iterm disconnect
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+  }
+  dict set spines $column [lrange $nodes 0 $last]
+}
+estimate_parasitics -placement
+dict for {key info} $branch_info {
+  set column [lindex $info 0]
+  puts [format "clock: branch %-18s node %2d, %4d registers at match %+6.1f ps" $key [dict get $branch_node $key] \
+    [llength [sink_pins [lindex $info 3]]] [expr {[branch_latency $key] - [target $column]}]]
 }
 
 # Legalize
