@@ -102,6 +102,7 @@ tile-place: tile-gplace
 export CTS_ROOT_BUFFER   := BUFx12f_ASAP7_75t_L
 export CTS_BUFFERS       := BUFx4f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 export CTS_SRAM_BUFFER   := BUFx8_ASAP7_75t_L
+export CTS_PORT_BUFFER   := BUFx12f_ASAP7_75t_L
 export CTS_CLUSTER_SIZE  ?= 24
 export CTS_CLUSTER_DIAMETER ?= 40
 export HOLD_MARGIN       ?= 10
@@ -109,8 +110,16 @@ export HOLD_BUFFER_PERCENT ?= 40
 cts_settings = $(HOLD_BUFFER_PERCENT) $(CTS_CLUSTER_SIZE) $(CTS_CLUSTER_DIAMETER) $(HOLD_MARGIN) $(SETUP_PASSES)
 
 # Routing
-export ROUTE_ADJUSTMENT ?= 0.25
-export ROUTE_ITERATIONS ?= 64
+# Global-route capacity kept back on every layer. The tile's average usage is
+# 30%, and its overflow lies only where the bitmap SRAMs' read and write pins
+# meet in the hop channel. At 0.25 the global router reported 3,768 congested
+# cells after the clock tree, at 0.10 705, and detours there cost up to 700 ps.
+export ROUTE_ADJUSTMENT ?= 0.10
+# Detailed-route iterations. The bitmap channel leaves about 50,000 violations
+# after the first iteration and the count did not fall in the second (about
+# 15 minutes each at 8 threads), so the stage stops after a few and hands a
+# layout with its violations counted to the later stages.
+export ROUTE_ITERATIONS ?= 3
 export ROUTE_CONGESTION_ITERATIONS ?= 10
 tile_route_env = SIGNAL_LAYERS=M2-M5 CLOCK_LAYERS=M2-M5 ROUTE_STAGE=8_route
 route_settings = $(ROUTE_ADJUSTMENT) $(ROUTE_ITERATIONS) $(ROUTE_CONGESTION_ITERATIONS) $(HOLD_BUFFER_PERCENT) $(HOLD_MARGIN) $(SETUP_PASSES)
