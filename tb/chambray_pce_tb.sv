@@ -52,7 +52,7 @@ module chambray_pce_tb;
 
   // ports
   logic          clk = 1'b0;
-  logic          rst_n = 1'b0;
+  logic          rst_n = 1'b1;
   logic          key_valid = 1'b0;
   logic          key_ready;
   logic [143:0]  key_data = '0;
@@ -60,7 +60,7 @@ module chambray_pce_tb;
   logic          result_ready = 1'b0;
   logic [34:0]   result_data;
   logic          mgmt_clk = 1'b0;
-  logic          mgmt_rst_n = 1'b0;
+  logic          mgmt_rst_n = 1'b1;
   logic          reg_req = 1'b0;
   logic          reg_write = 1'b0;
   logic [15:0]   reg_addr = '0;
@@ -1052,7 +1052,12 @@ module chambray_pce_tb;
       finish_run();
     end
 
-    // Start from both resets, at their minimum length for the reset runs.
+    // Start from both resets, at their minimum length for the reset runs. The
+    // resets fall just after time zero, so that registers with an asynchronous
+    // reset see the edge from any start state, as the level would clear them.
+    #(0.001);
+    rst_n = 1'b0;
+    mgmt_rst_n = 1'b0;
     reset_length = test_name == "reset_both" ? RESET_MINIMUM + 0.01 * real'(random_below(50)) : 3 * RESET_MINIMUM;
     #(reset_length);
     rst_n = 1'b1;

@@ -1,9 +1,12 @@
 # Layout picture from a DEF
 #
-# python3 layout_picture.py DEF OUTPUT.png [WIDTH_PX]
+# python3 layout_picture.py DEF OUTPUT.png [WIDTH_PX] [DRC_REPORT]
 # Reads the LEFs named by TECH_LEF, SC_LEFS and MACRO_LEFS, and draws cell
 # outlines, SRAMs and tiles, pins and the M5 power straps without KLayout's GUI.
+# Fill, decap and tap cells are left out. With the detailed router's report,
+# each violation is drawn as a black mark.
 import os
+import re
 import sys
 
 import klayout.db as kdb
@@ -11,10 +14,11 @@ import klayout.lay as klay
 
 
 def main():
-    if len(sys.argv) not in (3, 4):
-        sys.exit("usage: layout_picture.py DEF OUTPUT.png [WIDTH_PX]")
+    if len(sys.argv) not in (3, 4, 5):
+        sys.exit("usage: layout_picture.py DEF OUTPUT.png [WIDTH_PX] [DRC_REPORT]")
     def_file, output = sys.argv[1:3]
-    width_px = int(sys.argv[3]) if len(sys.argv) == 4 else 800
+    width_px = int(sys.argv[3]) if len(sys.argv) >= 4 else 800
+    drc_report = sys.argv[4] if len(sys.argv) == 5 else None
 
     # Read the DEF with the kit's LEFs
     # KLayout takes relative LEF paths from the DEF's folder, so make them absolute
@@ -50,6 +54,7 @@ def main():
         "pin": (picture.layer(3, 0), "#d02020", 0),
         "strap": (picture.layer(4, 0), "#b0b0b0", 0),
         "die": (picture.layer(5, 0), "#000000", 1),
+        "drc": (picture.layer(6, 0), "#000000", 0),
     }
     canvas.shapes(layers["die"][0]).insert(top.bbox())
     srams = cells = 0
@@ -58,7 +63,7 @@ def main():
         if name.startswith("fakeram") or name == "pce_tile":
             canvas.shapes(layers["sram"][0]).insert(instance.bbox())
             srams += 1
-        elif "_ASAP7_" in name:
+        elif "_ASAP7_" in name and not name.startswith(("FILLER", "DECAP", "TAPCELL")):
             canvas.shapes(layers["cell"][0]).insert(instance.bbox())
             cells += 1
     for info in layout.layer_infos():
@@ -76,13 +81,27 @@ def main():
                     canvas.shapes(layers["strap"][0]).insert(shape.bbox())
     print(f"picture: {srams} SRAMs, {cells} cells", flush=True)
 
+    # Mark the router's violations
+    if drc_report:
+        marks = 0
+        corners = re.compile(r"bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)")
+        with open(drc_report) as report:
+            for line in report:
+                found = corners.search(line)
+                if found:
+                    x0, y0, x1, y1 = (float(value) for value in found.groups())
+                    box = kdb.DBox(x0, y0, x1, y1).enlarged(0.2, 0.2)
+                    canvas.shapes(layers["drc"][0]).insert(box.to_itype(picture.dbu))
+                    marks += 1
+        print(f"picture: {marks} violations from {drc_report}", flush=True)
+
     view = klay.LayoutView()
     view.set_config("background-color", "#ffffff")
     view.set_config("grid-visible", "false")
     index = view.show_layout(picture, False)
     view.max_hier()
     view.clear_layers()
-    for key in ("strap", "sram", "cell", "pin", "die"):
+    for key in ("strap", "sram", "cell", "pin", "drc", "die"):
         layer, colour, dither = layers[key]
         props = klay.LayerPropertiesNode()
         info = picture.get_info(layer)
