@@ -4,7 +4,9 @@ PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 LIB_DIR      := $(PLATFORM_DIR)/lib/NLDM
 LEF_DIR      := $(PLATFORM_DIR)/lef
 
-THREADS ?= 4
+# Every stage's command, and so its stamp, holds the thread count, since a
+# placement or route at another count comes out different
+THREADS ?= 8
 export THREADS
 
 OPENROAD ?= openroad

@@ -112,8 +112,10 @@ proc move_to {inst x y} {
   $inst setPlacementStatus PLACED
 }
 
+# Nets take a suffix, since a net and a cell of one name stop Yosys from reading
+# the netlist
 proc add_clock_net {name} {
-  set net [odb::dbNet_create [ord::get_db_block] $name]
+  set net [odb::dbNet_create [ord::get_db_block] ${name}_net]
   $net setSigType CLOCK
   return $net
 }
@@ -627,6 +629,16 @@ dict for {key info} $branch_info {
   puts [format "clock: branch %-18s node %2d, %4d registers at match %+6.1f ps" $key [dict get $branch_node $key] \
     [llength [sink_pins [lindex $info 3]]] [expr {[branch_latency $key] - [target $column]}]]
 }
+
+# Buffer the gate enables, which now fan out to clones across the bands, then
+# repair setup and hold on the built tree
+estimate_parasitics -placement
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+repair_design
+repair_timing -setup -max_passes 5 -repair_tns 100
+repair_timing -hold -hold_margin 10
 
 # Legalize
 detailed_placement

@@ -91,7 +91,7 @@ set east_facing {}
 for {set index 0} {$index < 8} {incr index} {
   set tap [arrival u_tile_$index/clk]
   lappend taps $tap
-  lassign [latency [sink_pins [find_net clk_leaf_$index]]] low mean high
+  lassign [latency [sink_pins [find_net clk_leaf_${index}_net]]] low mean high
   puts [format "%-4d  %6.1f   %6.1f / %6.1f / %6.1f         %+6.1f" $index $tap $low $mean $high \
     [expr {$mean - $tap - $tile_latency}]]
   set east_facing $mean
@@ -103,7 +103,7 @@ if {$spread > 20.0} {
 }
 
 # Port registers on the east leaf, one stage ahead of the tile-facing registers
-lassign [latency [sink_pins [find_net clk_port]]] low mean high
+lassign [latency [sink_pins [find_net clk_port_net]]] low mean high
 set step [expr {$east_facing - $mean}]
 puts [format "East end (port registers) %6.1f / %6.1f / %6.1f, %.1f ahead of tile 7's registers, limit 100.0" \
   $low $mean $high $step]
