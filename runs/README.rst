@@ -5,7 +5,10 @@ Each row is a run that decided something.
 Timing is setup (WNS, TNS) and hold at SS with ideal clocks, placement parasitics,
 5% OCV and 30 ps of setup uncertainty, with scan flops in, except where the stage
 says otherwise.
-Overflow is the global router's estimate after detailed placement.
+Clock tree rows give propagated clocks after repair, at SS and FF.
+Routed rows give sign-off's extracted figures where it ran (D2, T2) and the global
+route's estimate otherwise (T2a); their overflow is the global route's after the tree.
+Overflow is otherwise the global router's estimate after detailed placement.
 DRC is the detailed router's violation count at the end of the run.
 The records beside this table give the causes and fixes.
 The commit is the one that holds the run's RTL and flow; F0 ran on a flow that was
@@ -27,6 +30,10 @@ R13      tile        detailed placement  +0.1      0            -21.1     1,554 
 C1       tile        clock tree          -35.7     -44.3        -8.0      --          --     2,571 um2     ``83ac8ce``
 D1       tile        detailed route      -674      -242,774     -738.6    7,861       45193  --            ``83ac8ce``
 T1       top         detailed route      -471.7    -49,333      -520.5    890         2      --            ``83ac8ce``
+C2       tile        clock tree          -10.3     --           -11.6     --          --     --            ``097e965``
+D2       tile        detailed route      -533      --           -146      1,317       48297  2,556 um2     ``f93d690``
+T2a      top         detailed route      -720.7    -102,174     -121.7    --          0      --            ``b927fa0``
+T2       top         detailed route      -276      --           -83       1,017       1      4,371 um2     ``68312d9``
 =======  ==========  ==================  ========  ===========  ========  ==========  =====  ============  ==========
 
 Records:
@@ -36,3 +43,9 @@ Records:
 * ``top_placement.rst``: the top's placement runs
 * ``first_pass.rst``: the bitmap channel (R11 to R13), the clock trees and the first
   routing of both levels (C1, D1, T1)
+* ``second_pass.rst``: the balanced clock trees (C2, C3), the routed tile (D2) and top
+  (T2a, T2), and the first sign-off runs of both levels
+* ``signoff.csv``: the main figures of the last whole sign-off runs, written by
+  ``signoff run --record``, which the sign-off check ``record`` compares against
+* ``tile_route.png``, ``top_route.png``: the routed levels, without fill, with the
+  tile's detailed-route violations marked in black

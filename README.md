@@ -9,7 +9,7 @@ on its south edge.
 Tables load through a request/acknowledge register port on a 200 MHz management
 clock.
 
-![Placed block: eight tiles between the west and east ends](runs/top_place.png)
+![Routed block: eight tiles between the west and east ends, fill left out](runs/top_route.png)
 
 The specification is in `doc/spec.rst`, the ports and registers in
 `doc/interface.rst`, the tile's port budgets in `doc/tile_budgets.rst` and the
@@ -18,48 +18,64 @@ Runs and their records are in `runs/`.
 
 ## Status
 
-The design is not signed off: no level has been through `signoff run` in full, and
-neither level has a GDS yet.
-Both levels are placed at full size (1,280 groups, 80 SRAMs) with scan chains
-stitched, the bench passes at the RTL with coverage and mutants, and the four-state
-reset simulation and the scan shift simulation pass.
-The flow now reaches detailed routing at both levels (`runs/first_pass.rst`):
+The design is not signed off.
+Both levels now go through every stage to GDS, and `signoff run` has run on each
+(`runs/second_pass.rst`):
 
-- The tile's clock tree leaves the gated registers about 60 ps ahead of the ungated
-  ones at FF, so hold repair inserts 7,144 buffers, which crowd the bitmap channel.
-  Its detailed route stood at 45,193 violations after three iterations (run D1).
-- The top, with the hop laid as straight M6 wires by script, routed to 2 violations
-  (run T1), but on the tile's estimated views, and its tree matches an untimed tile,
-  so insertion reaches 1,076 ps against 595 ps.
+- The tile (run D2) ends SIGNOFF FAIL. Its detailed route stops with 48,297
+  violations where the bitmap SRAMs' pin walls meet the hop logic, so routing, DRC
+  and LVS fail, and the table read-back path, whose wires detour round that block,
+  misses setup by 533 ps. Hold misses by 146 ps, port registers' clock skew is
+  139 ps against 50, and one gated clock wire has a 665 ps slew. The failures are
+  listed in `signoff/pending`.
+- The top (run T2) routes to one violation, an M6 short between two pre-routed hop
+  wires. Its sign-off run was stopped by the kernel for memory before routing, DRC
+  and LVS reported, so it has no verdict. Of its other checks, crossings (109
+  unlisted after the clock gates were split), electrical (unbuffered test enables of
+  the split gates), slack (setup -276 ps, hold -92 ps), clocks (port skew 64 ps
+  against 50) and IR drop (10.8% against 2%) fail; they are listed in
+  `signoff/pending`.
+- Flat timing of both levels misses setup by 533.5 ps and hold by 146.3 ps, with a
+  clock skew of 390.5 ps and an insertion delay of 942.3 ps at SS, at tile registers
+  whose clock wire detours round the congested block.
+- The clock trees are balanced across corners at both levels: the top's registers
+  lie within 12.3 ps of the tile registers beside them and its taps within 3.3 ps.
+  The tile still holds 6,948 hold buffers (19.8% of its cell area), driven by the
+  SRAMs' 50 ps hold and the band inputs' -25 ps budget.
 - Tile utilization is 10.2% after placement against 48%, because the ten SRAMs and
   their pin channels fix the outline (listed in `signoff/pending`).
 
-`make signoff` builds both levels to GDS and runs the sign-off command, flat timing,
-the cell mix, the reset, scan and floorplan checks and the tap report, but it has not
-yet run through.
-RTL freeze is not declared.
+The next changes are a table read-back and write path that selects a 32-bit lane
+at each bitmap SRAM, and a floorplan that gives each SRAM's pin edge a channel of
+its own.
+RTL freeze is not declared, because those changes touch the RTL.
 
 ## Targets
 
-Measured figures come from placement with ideal clocks at SS unless stated; each
-names its run in `runs/` and the commit that made it.
+Routed figures come from `signoff run` on each level (runs D2 and T2), from the flat
+timing of both levels on sign-off's extracted outputs, and from the cell mix of the
+final databases; each row names its run in `runs/` and the commit of its flow.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 1.0 GHz | WNS tile +1.0 ps, top -0.4 ps | R10 `09af816`, P2 `dea31d4` |
-| Management clock | 200 MHz, asynchronous | constrained, bounded crossings | P2 `dea31d4` |
-| Uncertainty | 30 ps setup, 8 ps hold | in both levels' constraints | early sign-off in CI |
-| Port delays | 400 ps keys and results, 2.5 ns register port | in the top's constraints | early sign-off in CI |
-| Sustained throughput | one key a cycle | 1,000 keys per 1,000 cycles | bench `workload`, `c4edf91` |
+| Core clock at SS, 0.63 V, 100 C | 1.0 GHz | setup WNS tile -533 ps, top -276 ps, flat -533.5 ps (miss) | D2 `f93d690`, T2 `68312d9` |
+| Hold at every corner | no miss | tile -146 ps, top -92 ps at FF, flat -146.3 ps (miss) | D2, T2 |
+| Management clock | 200 MHz, asynchronous | constrained, bounded crossings; 109 crossings unlisted at the top (miss) | T2 `68312d9` |
+| Uncertainty | 30 ps setup, 8 ps hold | in both levels' constraints | sign-off `sdc` passes, D2, T2 |
+| Port delays | 400 ps keys and results, 2.5 ns register port | in the top's constraints | sign-off `sdc` passes, T2 |
+| Sustained throughput | one key a cycle | 1,000 keys per 1,000 cycles, RTL and both netlists | sign-off `bench`, `gatesim`, T2 |
 | Latency, key to result | at most 44 cycles | 33, and 39 after backpressure | bench `workload`, `backpressure`, `c4edf91` |
 | Tile utilization | 48% | 10.2% placed, 6.8% at the floorplan (miss) | R13 `f66d142` |
-| Channels between tiles | at most 12 um | 10.0 um | T1 `83ac8ce` |
-| Die aspect ratio | 4.9 to 5.1 | 5.000 (1370.4 x 274.1 um) | T1 `83ac8ce` |
-| SLVT share of cells | at most 28% | tile 1.5%, top 5.3% | R10 `09af816`, P2 `dea31d4` |
-| Tap spread, skew, insertion | 20 ps, 100 ps, 595 ps | spread 2.1 ps; insertion 1,076 ps at the top's registers (miss); placement parasitics, estimated tile view | T1 `83ac8ce` |
-| Hold buffers | under 10% of cell area | tile 7,144 buffers after its tree (miss expected, not yet counted by area) | C1 `83ac8ce` |
-| Static IR drop | 3% a rail (1% tile, 2% top) | not run | |
-| Size | about 176,000 cells, 72 SRAMs | 139,285 placed cells (8 x 14,247 + 25,309), 80 SRAMs at 1,280 groups | R10, P2; `runs/sizing.rst` |
+| Channels between tiles | at most 12 um | 10.0 um | T2 `68312d9` |
+| Die aspect ratio | 4.9 to 5.1 | 5.000 (1370.4 x 274.1 um) | T2 `68312d9` |
+| SLVT share of cells | at most 28% | tile 1.6%, top 2.8% | `make cell-mix` on D2, T2 |
+| Tap spread | 20 ps | 3.3 ps at SS, 2.7 ps at FF, placement parasitics | T2 `68312d9` |
+| Skew, flat | 100 ps | 390.5 ps at SS, 325.2 ps at FF (miss) | `make flat-timing` on D2, T2 |
+| Insertion delay, flat | 595 ps | 942.3 ps at SS, 698.6 ps at FF, at a tile register whose clock wire detours (miss) | `make flat-timing` on D2, T2 |
+| Hold buffers | under 10% of cell area | tile 19.8% (6,948 buffers), top 1.7%, block 16.6% (miss) | `make cell-mix` on D2, T2 |
+| Static IR drop | 3% a rail (1% tile, 2% top) | tile 0.81%, top 10.8% (miss) | D2, T2 |
+| Routing and DRC | clean | tile 48,297 router violations, sign-off routing, DRC and LVS fail; top 1 router violation, sign-off's layout checks not reported (miss) | D2, T2 |
+| Size | about 176,000 cells, 72 SRAMs | 210,470 routed standard cells (8 x 23,025 + 26,270), 80 SRAMs at 1,280 groups | `make cell-mix`; `runs/sizing.rst` |
 
 ## Tools
 
