@@ -192,7 +192,7 @@ The first top run (T2a) stopped in every netlist check on the clock net names.
 The second (T2) ran with the fixed names and the tree-stage repairs:
 
 The run was stopped by the kernel for memory twice (at 8 and 10 cores, with the
-flat timing or the top route beside it), after 16 minutes, with routing, DRC, LVS
+flat timing or the top route beside it), after 14 and 16 minutes, with routing, DRC, LVS
 and antennas not yet reported, so it has no verdict and wrote no figures.
 Its finished checks::
 
@@ -206,8 +206,13 @@ Its finished checks::
   FAIL  clocks       port skew 64 ps against 50 at SS, clock slew 99 ps at TT
   FAIL  ir           drop 10.8% on VDD and 10.2% on VSS against 2%
 
-The layout checks were started again alone (``--only routing,drc,lvs``, 3 cores)
-after the session's other runs; see the README for whether they reported.
+Run again alone (``--only routing,drc,lvs``, 3 cores), the layout checks were killed
+as well, after 13 minutes, with sign-off's process at 48 GB, the machine's memory::
+
+  Out of memory: Killed process 9312 (python3) total-vm:49476708kB, anon-rss:48157552kB
+
+The top holds the tile's 48,297 router violations eight times, so these checks
+wait for a clean tile.
 
 Flat timing (``make flat-timing``, both levels from sign-off's extracted outputs,
 each tile copy with its own parasitics)::

@@ -29,8 +29,8 @@ Both levels now go through every stage to GDS, and `signoff run` has run on each
   139 ps against 50, and one gated clock wire has a 665 ps slew. The failures are
   listed in `signoff/pending`.
 - The top (run T2) routes to one violation, an M6 short between two pre-routed hop
-  wires. Its sign-off run was stopped by the kernel for memory before routing, DRC
-  and LVS reported, so it has no verdict. Of its other checks, crossings (109
+  wires. Its sign-off run has no verdict: its routing, DRC and LVS steps ran out of the
+  machine's 48 GB three times on a top that holds the tile's violations eight times. Of its other checks, crossings (109
   unlisted after the clock gates were split), electrical (unbuffered test enables of
   the split gates), slack (setup -276 ps, hold -92 ps), clocks (port skew 64 ps
   against 50) and IR drop (10.8% against 2%) fail; they are listed in
