@@ -304,6 +304,21 @@ A table command moves one word between the staging register and a table:
 
 A trie word takes lanes 0 and 1, a bank word lanes 0 to 3, and a bitmap word all
 eight lanes.
+A trie or bank word read is copied into the staging register in the cycle after its
+slot.
+A bitmap word read is held in a 256-bit register beside its SRAM and then moves into
+the staging register one lane a cycle over a 32-bit bus, so the ``read`` is
+acknowledged eight cycles later than a trie or bank read.
+This keeps a 256-bit read-back out of the bitmap stack, whose height it would
+otherwise run.
+
+The SRAM write data come straight from the staging register.
+The staging register never changes in a cycle in which a table word is written,
+because the top sends one request at a time and a ``clear`` keeps its zero data
+for one cycle after its last word, even when a reset ends it.
+The constraints therefore take the hold check off the paths from the staging
+register to the SRAM data pins, and an assertion in the tile checks the rule in
+every RTL simulation.
 A write to the broadcast window reaches all eight tiles.
 
 Configuration bus
@@ -392,7 +407,8 @@ A register request in progress is abandoned.
 The management side keeps ``reg_ack`` low, and when the core has left reset it sends
 the request again if ``reg_req`` is still high.
 The request is then carried out and acknowledged once.
-Whether the abandoned attempt changed a table before the reset is not defined.
+Whether the abandoned attempt changed a table or the staging register before the
+reset is not defined.
 
 Management reset alone
 ~~~~~~~~~~~~~~~~~~~~~~

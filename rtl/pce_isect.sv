@@ -20,8 +20,11 @@ module pce_isect #(
   input  logic                      table_write,
   input  logic [5:0]                table_address,
   input  logic [255:0]              table_wdata,
+  input  logic [GROUPS/256-1:0]     table_capture,
+  input  logic [GROUPS/256-1:0]     table_target,
+  input  logic [2:0]                table_lane,
   output logic                      table_idle,
-  output logic [GROUPS/256-1:0][255:0] table_rdata
+  output logic [31:0]               table_rdata
 );
 
   localparam int BITMAPS = GROUPS / 256;
@@ -32,6 +35,8 @@ module pce_isect #(
   logic                   vector_load;
   logic [35:0]            next_color;
   logic [BITMAPS-1:0]     vector_clk;
+  logic [BITMAPS-1:0]     read_clk;
+  logic [BITMAPS-1:0][31:0] read_lane;
   logic                   color_clk;
 
   assign field_end = |slot_select;
@@ -46,6 +51,8 @@ module pce_isect #(
     logic [5:0]   address;
     logic         write;
     logic [255:0] segment;
+    logic [255:0] rdata;
+    logic [255:0] read_word;
 
     assign enable = table_select[bitmap] | lookup_enable;
     assign address = table_select[bitmap] ? table_address : walk_color;
@@ -57,8 +64,22 @@ module pce_isect #(
       .write   (write),
       .address (address),
       .wdata   (table_wdata),
-      .rdata   (table_rdata[bitmap])
+      .rdata   (rdata)
     );
+
+    // Hold a word read for the table beside its SRAM
+    pce_clock_gate u_read_gate (
+      .clk       (clk),
+      .enable    (table_capture[bitmap]),
+      .scan_en   (scan_en),
+      .gated_clk (read_clk[bitmap])
+    );
+
+    always_ff @(posedge read_clk[bitmap]) begin
+      read_word <= rdata;
+    end
+
+    assign read_lane[bitmap] = read_word[32*table_lane +: 32] & {32{table_target[bitmap]}};
 
     // Gate one vector segment a bitmap SRAM
     pce_clock_gate u_gate (
@@ -83,7 +104,15 @@ module pce_isect #(
     end
 
     // AND the bitmap into the vector, one gate a bit
-    assign isect_out[256*bitmap +: 256] = segment & (table_rdata[bitmap] | {256{bypass}});
+    assign isect_out[256*bitmap +: 256] = segment & (rdata | {256{bypass}});
+  end
+
+  // Return the lane of the target's word
+  always_comb begin
+    table_rdata = '0;
+    for (int index = 0; index < BITMAPS; index++) begin
+      table_rdata = table_rdata | read_lane[index];
+    end
   end
 
   assign vector_load = next_valid;

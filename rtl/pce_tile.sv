@@ -58,7 +58,10 @@ module pce_tile #(
   logic                      bitmap_idle;
   logic                      bank_idle;
   logic [3:0][63:0]          trie_rdata;
-  logic [BITMAPS-1:0][255:0] bitmap_rdata;
+  logic [BITMAPS-1:0]        bitmap_capture;
+  logic [BITMAPS-1:0]        bitmap_target;
+  logic [2:0]                bitmap_lane;
+  logic [31:0]               bitmap_rdata;
   logic [127:0]              bank_rdata;
 
   // Register the role decoded from the strap
@@ -78,28 +81,31 @@ module pce_tile #(
   pce_tile_cfg #(
     .GROUPS (GROUPS)
   ) u_cfg (
-    .clk           (clk),
-    .rst_n         (rst_n),
-    .scan_en       (scan_en),
-    .cfg_valid     (cfg_valid),
-    .cfg_write     (cfg_write),
-    .cfg_addr      (cfg_addr),
-    .cfg_wdata     (cfg_wdata),
-    .cfg_ack       (cfg_ack),
-    .cfg_rdata     (cfg_rdata),
-    .root          (root),
-    .trie_select   (trie_select),
-    .bitmap_select (bitmap_select),
-    .bank_select   (bank_select),
-    .table_write   (table_write),
-    .table_address (table_address),
-    .table_wdata   (table_wdata),
-    .trie_idle     (trie_idle),
-    .bitmap_idle   (bitmap_idle),
-    .bank_idle     (bank_idle),
-    .trie_rdata    (trie_rdata),
-    .bitmap_rdata  (bitmap_rdata),
-    .bank_rdata    (bank_rdata)
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .scan_en        (scan_en),
+    .cfg_valid      (cfg_valid),
+    .cfg_write      (cfg_write),
+    .cfg_addr       (cfg_addr),
+    .cfg_wdata      (cfg_wdata),
+    .cfg_ack        (cfg_ack),
+    .cfg_rdata      (cfg_rdata),
+    .root           (root),
+    .trie_select    (trie_select),
+    .bitmap_select  (bitmap_select),
+    .bank_select    (bank_select),
+    .table_write    (table_write),
+    .table_address  (table_address),
+    .table_wdata    (table_wdata),
+    .bitmap_capture (bitmap_capture),
+    .bitmap_target  (bitmap_target),
+    .bitmap_lane    (bitmap_lane),
+    .trie_idle      (trie_idle),
+    .bitmap_idle    (bitmap_idle),
+    .bank_idle      (bank_idle),
+    .trie_rdata     (trie_rdata),
+    .bitmap_rdata   (bitmap_rdata),
+    .bank_rdata     (bank_rdata)
   );
 
   pce_trie_walk u_walk (
@@ -145,6 +151,9 @@ module pce_tile #(
     .table_write     (table_write),
     .table_address   (table_address[5:0]),
     .table_wdata     (table_wdata),
+    .table_capture   (bitmap_capture),
+    .table_target    (bitmap_target),
+    .table_lane      (bitmap_lane),
     .table_idle      (bitmap_idle),
     .table_rdata     (bitmap_rdata)
   );

@@ -19,11 +19,14 @@ module pce_tile_cfg #(
   output logic                         table_write,
   output logic [7:0]                   table_address,
   output logic [255:0]                 table_wdata,
+  output logic [GROUPS/256-1:0]        bitmap_capture,
+  output logic [GROUPS/256-1:0]        bitmap_target,
+  output logic [2:0]                   bitmap_lane,
   input  logic [3:0]                   trie_idle,
   input  logic                         bitmap_idle,
   input  logic                         bank_idle,
   input  logic [3:0][63:0]             trie_rdata,
-  input  logic [GROUPS/256-1:0][255:0] bitmap_rdata,
+  input  logic [31:0]                  bitmap_rdata,
   input  logic [127:0]                 bank_rdata
 );
 
@@ -45,12 +48,18 @@ module pce_tile_cfg #(
   logic               access_read;
   logic               pending;
   logic               clearing;
+  logic               wipe;
+  logic               wipe_next;
   logic               capture;
+  logic               moving;
+  logic               last_lane;
+  logic [2:0]         lane_count;
+  logic [7:0]         staging_load;
   logic               last_word;
   logic [TABLES-1:0]  idle;
   logic [TABLES-1:0]  select;
   logic               slot_taken;
-  logic [255:0]       read_word;
+  logic [127:0]       read_word;
   logic [7:0]         capture_lane;
   logic [255:0]       staging;
   logic [7:0]         staging_clk;
@@ -139,58 +148,95 @@ module pce_tile_cfg #(
   assign bitmap_select = select[BANK-1:4];
   assign bank_select = select[BANK];
   assign table_write = ~access_read;
-  assign table_wdata = staging & {256{~clearing}};
+  assign table_wdata = staging & {256{~wipe}};
+  assign bitmap_target = target[BANK-1:4];
+  assign bitmap_capture = {BITMAPS{capture}} & bitmap_target;
+  assign bitmap_lane = lane_count;
 
   // Sequence the access
+  // A bitmap word is captured beside its SRAM and then moves into the staging
+  // register one lane a cycle, so that no 256-bit read-back runs the stack's height.
+  assign target_bitmap = |target[BANK-1:4];
+  assign last_lane = lane_count == 3'd7;
+
+  // Keep the zero write data for a cycle after the last clear write, in a reset too
+  assign wipe_next = rst_n ? start_clear | clearing : clearing;
+
+  always_ff @(posedge clk) begin
+    wipe <= wipe_next;
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       pending <= 1'b0;
       clearing <= 1'b0;
       capture <= 1'b0;
+      moving <= 1'b0;
+      lane_count <= '0;
       cfg_ack <= 1'b0;
     end
     else begin
       pending <= start_access | (pending & ~slot_taken);
       clearing <= start_clear | (clearing & ~last_word);
       capture <= slot_taken & access_read;
-      cfg_ack <= register_done | (slot_taken & ~access_read) | capture | last_word;
+      moving <= (capture & target_bitmap) | (moving & ~last_lane);
+      lane_count <= moving ? lane_count + 3'd1 : 3'd0;
+      cfg_ack <= register_done | (slot_taken & ~access_read) | (capture & ~target_bitmap) | (moving & last_lane) | last_word;
     end
   end
 
-  // Pick the word read in the slot
+  // Pick the trie or bank word read in the slot
   always_comb begin
     read_word = '0;
     for (int level = 0; level < 4; level++) begin
       read_word[63:0] = read_word[63:0] | (trie_rdata[level] & {64{target[level]}});
     end
-    for (int bitmap = 0; bitmap < BITMAPS; bitmap++) begin
-      read_word = read_word | (bitmap_rdata[bitmap] & {256{target[4+bitmap]}});
-    end
-    read_word[127:0] = read_word[127:0] | (bank_rdata & {128{target[BANK]}});
+    read_word = read_word | (bank_rdata & {128{target[BANK]}});
   end
 
-  // A read fills lanes 0 and 1 from a trie, 0 to 3 from the bank, all from a bitmap
-  assign target_bitmap = |target[BANK-1:4];
-  assign capture_lane[1:0] = {2{capture}};
-  assign capture_lane[3:2] = {2{capture & (target[BANK] | target_bitmap)}};
-  assign capture_lane[7:4] = {4{capture & target_bitmap}};
+  // Capture lanes 0 and 1 from a trie, 0 to 3 from the bank
+  assign capture_lane[1:0] = {2{capture & ~target_bitmap}};
+  assign capture_lane[3:2] = {2{capture & target[BANK]}};
+  assign capture_lane[7:4] = '0;
 
   // Staging lanes keep their contents through a reset, so their gates leave the reset out.
   for (lane = 0; lane < 8; lane++) begin : g_staging
     logic [31:0] lane_word;
+    logic [31:0] lane_next;
+
+    assign staging_load[lane] = stage_write[lane] | capture_lane[lane] | (moving & (lane_count == 3'(lane)));
 
     pce_clock_gate u_gate (
       .clk       (clk),
-      .enable    (stage_write[lane] | capture_lane[lane]),
+      .enable    (staging_load[lane]),
       .scan_en   (scan_en),
       .gated_clk (staging_clk[lane])
     );
 
+    if (lane < 4) begin : g_read
+      assign lane_next = moving ? bitmap_rdata : capture ? read_word[32*lane +: 32] : cfg_wdata;
+    end
+    else begin : g_bitmap_only
+      assign lane_next = moving ? bitmap_rdata : cfg_wdata;
+    end
+
     always_ff @(posedge staging_clk[lane]) begin
-      lane_word <= capture ? read_word[32*lane +: 32] : cfg_wdata;
+      lane_word <= lane_next;
     end
 
     assign staging[32*lane +: 32] = lane_word;
+  end
+
+  // Check the write data hold exception
+  // The constraints take the hold check off the paths from the staging lanes and
+  // the wipe flag to the SRAM data pins. Those registers must therefore never
+  // change at the clock edge that writes a table word. Cycles in reset are left
+  // out, because registers start from random values in simulation.
+  always_ff @(posedge clk) begin
+    if (rst_n && table_write && (|select)) begin
+      assert (staging_load == '0 && wipe_next == wipe)
+        else $error("staging register or wipe flag changes in a table write slot");
+    end
   end
 
   // Root register

@@ -54,6 +54,16 @@ set ::clock_tree_built 1
 read_sdc $::env(FLAT_SDC)
 set_propagated_clock [all_clocks]
 
+# Repeat the tile's write data hold exception in every copy
+foreach tile $tiles {
+  set name [get_full_name $tile]
+  set sources [get_cells [list $name/u_cfg.g_staging*lane_word* $name/u_cfg.wipe_reg]]
+  if {[llength $sources] < 257} {
+    error "the write data registers of $name are not found"
+  }
+  set_false_path -hold -from $sources -to [get_pins $name/*u_macro/wd_in*]
+}
+
 # Count nets without parasitics. A driver with no net at all, such as a
 # dummy load of the clock tree, is counted apart.
 report_parasitic_annotation -report_unannotated > $out/annotation.txt

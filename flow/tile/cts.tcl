@@ -62,7 +62,10 @@ proc leaf_buffers {net} {
     if {![$iterm isInputSignal]} continue
     set inst [$iterm getInst]
     if {![string match BUF* [[$inst getMaster] getName]]} continue
-    set below [leaf_buffers [[$inst findITerm Y] getNet]]
+    # Skip the builder's dummy loads, whose outputs drive nothing
+    set output [[$inst findITerm Y] getNet]
+    if {$output eq "NULL"} continue
+    set below [leaf_buffers $output]
     if {[llength $below]} {
       lappend leaves {*}$below
     } else {

@@ -72,8 +72,8 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -fields {slew cap fanout} -digits 1
 utl::teeFileEnd
 
-# Estimate congestion with a global route
-set_global_routing_layer_adjustment M2-M5 0.25
+# Estimate congestion with a global route at the route stage's margin
+set_global_routing_layer_adjustment M2-M5 $::env(ROUTE_ADJUSTMENT)
 utl::teeFileBegin $::env(REPORTS)/6_dplace_congestion.txt
 global_route -allow_congestion -congestion_iterations 10 -verbose \
   -congestion_report_file $::env(REPORTS)/6_dplace_congestion.rpt

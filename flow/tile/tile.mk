@@ -49,7 +49,7 @@ export SETUP_PASSES  ?= 5
 
 # Settings that a command-line override can change, so that they rebuild
 floorplan_settings = $(HOP_COLUMNS) $(MACRO_HALO) $(PIN_CHANNEL) $(HOP_CHANNEL) $(EDGE_BAND) $(LEVEL_GAP) $(LOGIC_BAND_MIN)
-place_settings = $(PLACE_DENSITY) $(PLACE_BINS) $(SETUP_PASSES)
+place_settings = $(PLACE_DENSITY) $(PLACE_BINS) $(SETUP_PASSES) $(ROUTE_ADJUSTMENT)
 
 .PHONY: tile-synth tile-floorplan tile-pdn tile-scan tile-gplace tile-place tile-views
 
@@ -111,15 +111,11 @@ cts_settings = $(HOLD_BUFFER_PERCENT) $(CTS_CLUSTER_SIZE) $(CTS_CLUSTER_DIAMETER
 
 # Routing
 # Global-route capacity kept back on every layer. The tile's average usage is
-# 30%, and its overflow lies only where the bitmap SRAMs' read and write pins
-# meet in the hop channel. At 0.25 the global router reported 3,768 congested
-# cells after the clock tree, at 0.10 705, and detours there cost up to 700 ps.
+# under 20%, and what overflow there is lies where the bitmap SRAMs' pins meet
+# the hop logic in the level 1 block of the channel.
 export ROUTE_ADJUSTMENT ?= 0.10
-# Detailed-route iterations. The bitmap channel leaves about 50,000 violations
-# after the first iteration and the count did not fall in the second (about
-# 15 minutes each at 8 threads), so the stage stops after a few and hands a
-# layout with its violations counted to the later stages.
-export ROUTE_ITERATIONS ?= 3
+# Detailed-route iterations. The router stops early once no violation is left.
+export ROUTE_ITERATIONS ?= 20
 export ROUTE_CONGESTION_ITERATIONS ?= 10
 tile_route_env = SIGNAL_LAYERS=M2-M5 CLOCK_LAYERS=M2-M5 ROUTE_STAGE=8_route
 route_settings = $(ROUTE_ADJUSTMENT) $(ROUTE_ITERATIONS) $(ROUTE_CONGESTION_ITERATIONS) $(HOLD_BUFFER_PERCENT) $(HOLD_MARGIN) $(SETUP_PASSES)
