@@ -38,11 +38,11 @@ set_input_delay {*}$outside -min -25 [get_ports {rst_n scan_en}]
 
 # Walk hand-off from the east neighbour's registers
 set_input_delay {*}$outside -max 400 [get_ports {walk_in_*}]
-set_input_delay {*}$outside -min -10 [get_ports {walk_in_*}]
+set_input_delay {*}$outside -min 10 [get_ports {walk_in_*}]
 
 # Intersection from the east neighbour's AND gates over the M6 hop
 set_input_delay {*}$outside -max 560 [get_ports {isect_in_valid isect_in[*] color_in[*]}]
-set_input_delay {*}$outside -min -5 [get_ports {isect_in_valid isect_in[*] color_in[*]}]
+set_input_delay {*}$outside -min 15 [get_ports {isect_in_valid isect_in[*] color_in[*]}]
 
 # Outputs to the top's band registers
 set band_outputs [get_ports {cfg_ack cfg_rdata[*] bank_valid bank_hit bank_rule[*] bank_action[*]

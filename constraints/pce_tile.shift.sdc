@@ -36,9 +36,9 @@ set_input_delay {*}$outside -min -25 $band_inputs
 set_input_delay {*}$outside -max 400 [get_ports rst_n]
 set_input_delay {*}$outside -min -25 [get_ports rst_n]
 set_input_delay {*}$outside -max 400 [get_ports {walk_in_*}]
-set_input_delay {*}$outside -min -10 [get_ports {walk_in_*}]
+set_input_delay {*}$outside -min 10 [get_ports {walk_in_*}]
 set_input_delay {*}$outside -max 560 [get_ports {isect_in_valid isect_in[*] color_in[*]}]
-set_input_delay {*}$outside -min -5 [get_ports {isect_in_valid isect_in[*] color_in[*]}]
+set_input_delay {*}$outside -min 15 [get_ports {isect_in_valid isect_in[*] color_in[*]}]
 
 set band_outputs [get_ports {cfg_ack cfg_rdata[*] bank_valid bank_hit bank_rule[*] bank_action[*]}]
 set_output_delay {*}$outside -max 600 $band_outputs

@@ -496,8 +496,8 @@ Insertion delay to a flop or SRAM   595 ps
 
 The intersection and walk hand-off are flop-to-flop paths between neighbouring
 tiles, clocked from different leaves.
-Hold therefore binds on them under OCV, and their hold buffers are placed in the
-launching tile, whose utilization leaves room for them.
+The tile's port budgets allow 10 ps of tap spread, half the target, so that the
+1,317 hop inputs need few hold buffers (see the tile budget guide).
 
 Power
 -----

@@ -21,7 +21,7 @@ Allowance                       Value      Origin
 ==============================  =========  ==============================================
 Period *T*                      1000       Core clock
 Setup uncertainty *U*           30         Specification
-Tile to tile, Δ\ :sub:`t`       40         20 tap arrival spread, and 5% of the unshared
+Tile to tile, Δ\ :sub:`t`       20         10 tap arrival spread, and 5% of the unshared
                                            part of the top's trunk (about 200 at SS)
 Tile to top band, Δ\ :sub:`b`   50         Band registers balanced to the tile's mean
 Walk wire *w*                   10         Across the 10 um channel between tiles
@@ -46,17 +46,22 @@ Ports                                 Input max   Input min   Output max   Outpu
 ``chunk*``, ``tile_id``, ``cfg_*``    200         −25
 ``probe_*``, ``scan_in``              200         −25
 ``rst_n``, ``scan_en``                400         −25
-``walk_in_*``                         400         −10
-``isect_in*``, ``color_in``           560         −5
+``walk_in_*``                         400         10
+``isect_in*``, ``color_in``           560         15
 ``cfg_ack``, ``cfg_rdata``,                                   600          −30
 ``bank_*``, ``scan_out``
 ``walk_out_*``                                                650          −30
 ``isect_out*``, ``color_out``                                 470          −30
 ====================================  ==========  ==========  ===========  ===========
 
-The walk hand-off gives 400 + 650 = 1050 against the 1020 that setup needs, and
-−10 against the −8 that hold allows.
-The intersection hop gives 560 + 470 = 1030 against 1025, and −5 against −5.
+The walk hand-off gives 400 + 650 = 1050 against the 1000 that setup needs, and
+10 against the 12 that hold allows.
+The intersection hop gives 560 + 470 = 1030 against 1005, and 15 against 15.
+The hop's minimum budget matters most, because all 1,317 hop inputs are
+registered at once.
+At −5 (with a tile-to-tile allowance of 40) the tile's hold repair put about 4,100
+of its 6,400 hold buffers on them, since the hop registers' gated clock comes
+about 30 ps after the tile's mean at FF.
 Inside the tile, the launching side has 320 ps from its clock to ``walk_out``
 and 500 ps to ``isect_out``, which covers the bitmap SRAM's 240 ps derated
 access, the AND gate and the drive into the hop.
@@ -92,7 +97,7 @@ Requirements on the top level
 -----------------------------
 
 * Balance the band registers next to each tile to within 50 ps of that tile's mean
-  register arrival, and keep the spread of the tile taps within 20 ps.
+  register arrival, and keep the spread of the tile taps within 10 ps.
 * Reach each tile input from its band register within 150 ps, and each band
   register from a tile output within 520 ps, including the register's setup.
 * Place the registers at the west end that capture tile 0's intersection no

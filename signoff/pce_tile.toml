@@ -37,21 +37,21 @@ reason = "scan flops are swapped in and stitched by the flow after synthesis"
 # in all eight places of the strip
 [[timing.port]]
 name = "isect_*"
-input_ns = [-0.005, 0.56]
+input_ns = [0.015, 0.56]
 output_ns = [-0.03, 0.47]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 22
 
 [[timing.port]]
 name = "color_*"
-input_ns = [-0.005, 0.56]
+input_ns = [0.015, 0.56]
 output_ns = [-0.03, 0.47]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 22
 
 [[timing.port]]
 name = "walk_*"
-input_ns = [-0.01, 0.4]
+input_ns = [0.01, 0.4]
 output_ns = [-0.03, 0.65]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 2

@@ -97,9 +97,9 @@ for {set index 0} {$index < 8} {incr index} {
   set east_facing $mean
 }
 set spread [expr {[tcl::mathfunc::max {*}$taps] - [tcl::mathfunc::min {*}$taps]}]
-puts [format "\nTap spread %.1f, limit 20.0" $spread]
-if {$spread > 20.0} {
-  lappend failures [format "tap spread %.1f ps over 20 ps" $spread]
+puts [format "\nTap spread %.1f, limit 10.0" $spread]
+if {$spread > 10.0} {
+  lappend failures [format "tap spread %.1f ps over 10 ps" $spread]
 }
 
 # Port registers on the east leaf, one stage ahead of the tile-facing registers
