@@ -34,10 +34,30 @@ lef = "build/pce_tile/views/pce_tile.lef"
 gds = "build/pce_tile/final.gds"
 lib = { slow = "build/pce_tile/views/pce_tile_ss.lib", typical = "build/pce_tile/views/pce_tile_tt.lib", fast = "build/pce_tile/views/pce_tile_ff.lib" }
 
+# Crossings, named by their registers so that buffers added by repair leave them valid
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "mgmt_rst_n"]
+to = ["*_reset_sync.*_stage_n_reg", "g_tile_reset[*].u_sync.*_stage_n_reg"]
+reason = "each reset asserts at once and is released through a two-flop reset synchronizer in each domain that it reaches"
+
 [[crossing]]
 scheme = "synchroniser"
-from = ["mgmt_rst_n", "rst_n"]
-reason = "each reset asserts at once and is released through a two-flop synchronizer in each domain"
+from = ["u_mgmt.request_q_reg", "u_mgmt.core_ack_q_reg"]
+to = ["u_mgmt.u_request_sync.first_stage*", "u_mgmt.u_ack_sync.first_stage*"]
+reason = "four-phase register handshake, with the request and the acknowledge each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_mgmt.request_write_q_reg", "u_mgmt.request_addr_q[*]_reg", "u_mgmt.request_wdata_q[*]_reg"]
+to = ["u_mgmt.core_write_q_reg", "u_mgmt.core_addr_q[*]_reg", "u_mgmt.core_wdata_q[*]_reg"]
+reason = "request fields, held by the management side while its request is high and captured through a clock gate enabled from the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_mgmt.core_rdata_q[*]_reg"]
+to = ["reg_rdata[*]_reg"]
+reason = "read data, held by the core while its acknowledge is high and captured through a clock gate enabled from the synchronized acknowledge"
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

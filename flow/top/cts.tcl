@@ -630,15 +630,29 @@ dict for {key info} $branch_info {
     [llength [sink_pins [lindex $info 3]]] [expr {[branch_latency $key] - [target $column]}]]
 }
 
-# Buffer the gate enables, which now fan out to clones across the bands, then
-# repair setup and hold on the built tree
+# Repair slew and capacitance with scan_en and test_mode released from case analysis,
+# since repair leaves constant nets alone and the clones hang on both enables. The
+# margins cover the detours that routing adds to the placement's wires.
+proc repair_electrical {} {
+  unset_case_analysis [get_ports {scan_en test_mode}]
+  repair_design -slew_margin 20 -cap_margin 20
+  set_case_analysis 0 [get_ports {scan_en test_mode}]
+}
+
+# Buffer the enables, which now fan out to clones across the bands, then repair setup
+# and hold on the built tree
 estimate_parasitics -placement
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
-repair_design
+set_max_fanout 32 [current_design]
+repair_electrical
 repair_timing -setup -max_passes 5 -repair_tns 100
 repair_timing -hold -hold_margin 10
+
+# Repair again where setup repair took buffers out or hold buffers added load
+estimate_parasitics -placement
+repair_electrical
 
 # Legalize
 detailed_placement
@@ -652,6 +666,12 @@ puts "4_cts, SS, propagated clocks, placement parasitics"
 report_clock_skew -digits 1
 report_clock_latency -digits 1
 report_cell_usage -verbose
+utl::teeFileEnd
+
+# Report slew and capacitance misses
+utl::teeFileBegin $::env(REPORTS)/4_cts_electrical.txt
+puts "4_cts, SS, placement parasitics, slew and capacitance violators"
+report_check_types -max_slew -max_capacitance -violators
 utl::teeFileEnd
 
 write_db $::env(TOP_OUT)
