@@ -8,6 +8,7 @@ import odb
 from openroad import Design, Tech
 
 BUMP_PITCH = 50.0
+PAD_SIZE = 16.0
 
 top_database, feed_points, output_dir = sys.argv[-3:]
 for path in (top_database, feed_points):
@@ -38,7 +39,9 @@ def write(path, title, points):
 write(os.path.join(output_dir, "pce_tile.power.toml"),
       "pce_tile supply feed points: where the top's via stacks land on the M5 straps", sources)
 
-# Top: a checkerboard of bumps at a 50 um pitch, each on the nearest M9 strap of its net
+# Top: a checkerboard of bumps at a 50 um pitch. Each bump lands on a square pad, which
+# feeds every M9 strap of its net under it along the pad's height. A source point is a
+# square as wide as its strap, so the points are set a strap width apart to abut.
 tech = Tech()
 design = Design(tech)
 design.readDb(top_database)
@@ -49,7 +52,8 @@ for net in ("VDD", "VSS"):
     for swire in block.findNet(net).getSWires():
         for box in swire.getWires():
             if not box.isVia() and box.getTechLayer().getName() == "M9":
-                straps[net].append(((box.xMin() + box.xMax()) / 2 / dbu, box.yMin() / dbu, box.yMax() / dbu))
+                straps[net].append(((box.xMin() + box.xMax()) / 2 / dbu, box.yMin() / dbu, box.yMax() / dbu,
+                                    (box.xMax() - box.xMin()) / dbu))
     if not straps[net]:
         sys.exit(f"power sources: no M9 strap on {net} in {top_database}")
 
@@ -57,20 +61,28 @@ die = block.getDieArea()
 width = die.xMax() / dbu
 height = die.yMax() / dbu
 bumps = {"VDD": [], "VSS": []}
+pads = 0
 row = 0
 y = BUMP_PITCH / 2
-while y < height:
+while y + PAD_SIZE / 2 <= height:
     column = 0
     x = BUMP_PITCH / 2
-    while x < width:
+    while x + PAD_SIZE / 2 <= width:
         net = "VDD" if (row + column) % 2 == 0 else "VSS"
-        candidates = [s for s in straps[net] if s[1] <= y <= s[2]]
-        if candidates:
-            strap_x = min(candidates, key=lambda s: abs(s[0] - x))[0]
-            bumps[net].append(("M9", strap_x, y))
+        under = [s for s in straps[net] if abs(s[0] - x) <= PAD_SIZE / 2]
+        points = [(strap_x, y + (step + 0.5 - PAD_SIZE // width / 2) * width)
+                  for strap_x, low, high, width in under for step in range(int(PAD_SIZE // width))]
+        points = [(px, py) for px, py in points
+                  if any(s[0] == px and s[1] <= py <= s[2] for s in under)]
+        if not points:
+            sys.exit(f"power sources: no {net} strap under the bump pad at {x:.1f} {y:.1f}")
+        bumps[net] += [("M9", px, py) for px, py in points]
+        pads += 1
         column += 1
         x += BUMP_PITCH
     row += 1
     y += BUMP_PITCH
+print(f"power sources: {pads} bump pads")
 write(os.path.join(output_dir, "chambray_pce.power.toml"),
-      "chambray_pce supply bumps: a 50 um checkerboard on the M9 straps", bumps)
+      f"chambray_pce supply bumps: a {BUMP_PITCH:g} um checkerboard of {PAD_SIZE:g} um pads on the M9 straps",
+      bumps)

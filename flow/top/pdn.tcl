@@ -70,17 +70,55 @@ add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpin
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 1.5
 
-# M8 strap pairs every 10.8 um, except where a pair and its margin would cross a hop band,
-# so that no via stack down to a tile stands on a hop track. The pairs are spread over the
-# whole tile height, because the tile's IR drop is taken from its feed points.
+# The drop analysis feeds a hardened block at the middle of each of its supply pin
+# shapes. A dense band of narrow M8 straps therefore lies on the tiles' middle line,
+# with a strap of each net beside it, to keep the current off the thin M5 there.
+# Find the line from the pins.
+set pin_centers {}
+foreach net {VDD VSS} {
+  foreach mpin [[[$tile getMaster] findMTerm $net] getMPins] {
+    foreach box [$mpin getGeometry] {
+      lappend pin_centers [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+  }
+}
+set tile_center [expr {([tcl::mathfunc::min {*}$pin_centers] + [tcl::mathfunc::max {*}$pin_centers]) / 2.0}]
+set center_band {}
+set previous 0.0
+foreach band [concat $hop_bands [list [list [ord::dbu_to_microns [[$tile getMaster] getHeight]] inf]]] {
+  if {$previous < $tile_center && $tile_center < [lindex $band 0]} {
+    set center_band [list $previous [lindex $band 0]]
+  }
+  set previous [lindex $band 1]
+}
+if {$center_band eq ""} {
+  error "the middle of the tile's straps lies in a hop band"
+}
+puts [format "Tile strap middle at %.3f um, dense M8 from %.3f to %.3f um in the tile" $tile_center {*}$center_band]
+
+# Place the dense pairs from the bottom of the band up, so that the pair on the
+# middle has its VSS strap just below it and its VDD strap just above it
+set m8_margin 1.0
+set dense_width 0.48
+set dense_spacing 0.08
+set dense_pitch [expr {2 * ($dense_width + $dense_spacing)}]
+set middle_vss [expr {$tile_center - 0.5 * ($dense_width + $dense_spacing)}]
+set lowest [expr {[lindex $center_band 0] + $m8_margin + 0.5 * $dense_width}]
+set first [expr {$middle_vss - floor(($middle_vss - $lowest) / $dense_pitch) * $dense_pitch}]
+set dense_count [expr {int(floor(([lindex $center_band 1] - $m8_margin - 1.5 * $dense_width - $dense_spacing - $first) / $dense_pitch)) + 1}]
+set m8_straps [list [list [expr {$first + $tile_y}] $dense_width $dense_spacing $dense_pitch $dense_count]]
+
+# Spread M8 strap pairs every 10.8 um over the rest of the die, except where a pair and
+# its margin would cross a hop band or the dense band, so that no via stack down to a
+# tile stands on a hop track. They reach the whole tile height, since the tile's own
+# IR drop is taken from its feed points.
 set m8_pitch 10.8
 set m8_width 0.96
-set m8_margin 1.0
 set die_height [ord::dbu_to_microns [[$block getDieArea] yMax]]
 set core_bottom [ord::dbu_to_microns [[$block getCoreArea] yMin]]
-set strap_count 0
+set keep_out [concat $hop_bands [list [list [expr {[lindex $center_band 0] + $m8_margin}] [expr {[lindex $center_band 1] - $m8_margin}]]]]
 for {set y 2.0} {$y + 2.5 * $m8_width < $die_height - 0.5} {set y [expr {$y + $m8_pitch}]} {
-  foreach band $hop_bands {
+  foreach band [lsort -real -index 0 $keep_out] {
     set low [expr {$y - 0.5 * $m8_width - $m8_margin - $tile_y}]
     set high [expr {$y + 2.5 * $m8_width + $m8_margin - $tile_y}]
     if {$low < [lindex $band 1] && [lindex $band 0] < $high} {
@@ -90,12 +128,17 @@ for {set y 2.0} {$y + 2.5 * $m8_width < $die_height - 0.5} {set y [expr {$y + $m
   if {$y + 2.5 * $m8_width >= $die_height - 0.5} {
     break
   }
-  add_pdn_stripe -grid top -layer M8 -width $m8_width -spacing $m8_width -pitch $m8_pitch \
-    -offset [expr {$y - $core_bottom}] -number_of_straps 1
-  incr strap_count
+  lappend m8_straps [list $y $m8_width $m8_width $m8_pitch 1]
 }
-puts "M8 strap pairs: $strap_count"
-add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 4.0
+foreach pattern $m8_straps {
+  lassign $pattern y width spacing pitch count
+  add_pdn_stripe -grid top -layer M8 -width $width -spacing $spacing -pitch $pitch \
+    -offset [expr {$y - $core_bottom}] -number_of_straps $count
+}
+puts "M8 strap pairs: $dense_count dense, [expr {[llength $m8_straps] - 1}] spread"
+
+# M9 straps closer than a bump pad, so that each pad covers several of its own net
+add_pdn_stripe -grid top -layer M9 -width 0.96 -spacing 0.6 -pitch 3.12 -offset 1.0
 
 # Via pitches follow the deck's cut spacing, which the default arrays break above M6.
 add_pdn_connect -grid top -layers {M1 M2}
@@ -103,8 +146,12 @@ add_pdn_connect -grid top -layers {M2 M5}
 add_pdn_connect -grid top -layers {M5 M8} -cut_pitch {0.078 0.078}
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch {0.114 0.114}
 
-# Tiles: their M5 straps join the M8 straps through M6 and M7 stacks
-define_pdn_grid -macro -cells pce_tile -name tile -voltage_domains CORE -halo [list $halo $halo $halo $halo]
+# Tiles: their M5 straps join the M8 straps through M6 and M7 stacks. Keep the core
+# straps only 0.5 um off the tiles, inside the row halo, because the rail on the
+# halo's edge otherwise gets no via and feeds its row over 0.018 um of M2.
+set strap_halo 0.5
+define_pdn_grid -macro -cells pce_tile -name tile -voltage_domains CORE \
+  -halo [list $strap_halo $strap_halo $strap_halo $strap_halo]
 add_pdn_connect -grid tile -layers {M5 M8} -cut_pitch {0.078 0.078}
 
 pdngen
