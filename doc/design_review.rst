@@ -6,6 +6,8 @@ requirements and the plan, and again later from the plan alone.
 Each row gives a failing case that was shown, its severity, the fix now in the
 specification, and the test or run that covers it.
 Rows DR-1 to DR-9 come from the first review and DR-10 to DR-14 from the second.
+Rows DR-15 and DR-16 come from a review of the lane-by-lane table read-back and the
+hold exception on the table write data, made with the RTL of that change.
 
 .. list-table::
    :header-rows: 1
@@ -127,3 +129,20 @@ Rows DR-1 to DR-9 come from the first review and DR-10 to DR-14 from the second.
        on M5. Those places are fixed in the tile floorplan and checked in the placed
        top.
      - Not built yet: the tile's IR run with those sources
+   * - DR-15
+     - A core reset during a ``clear`` let the wipe flag fall at the same edge as the
+       last word written before the reset, so the write data moved under a write
+       while their hold check was taken off.
+     - low
+     - The wipe flag takes the ``clearing`` flag's value in reset, so it falls one
+       cycle after any clear write, completed or abandoned.
+     - By construction; no bench run resets the core during a ``clear``
+   * - DR-16
+     - The assertion meant to guard the write data exception compared the wipe flag
+       with a copy of its own input expression, so a wipe flag that fell with the
+       last write passed it.
+     - medium
+     - The flag's next value is one signal that feeds both the flag and the
+       assertion.
+     - The assertion fired in the bench on two deliberate faults: a staging load in
+       a write slot, and a wipe flag that falls with the last clear write
