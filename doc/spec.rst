@@ -385,6 +385,8 @@ clock.
 In the core domain the west end, the east end and each tile have a synchronizer of
 their own, because one synchronized reset cannot reach registers across the whole
 strip within a cycle.
+A tile's synchronizer also resets the probe and result bus stages in the band
+beside it.
 They release within one cycle of each other.
 Control flops are reset synchronously from the synchronizer's output, because no
 ASAP7 scan flop has an asynchronous reset.

@@ -214,6 +214,7 @@ module chambray_pce #(
   pce_xbar u_xbar (
     .clk             (clk),
     .rst_n           (core_reset_n),
+    .stage_rst_n     (tile_reset_n),
     .scan_en         (scan_en),
     .select_valid    (select_valid),
     .no_group        (no_group),

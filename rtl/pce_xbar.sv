@@ -3,6 +3,7 @@
 module pce_xbar (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic [7:0]       stage_rst_n,
   input  logic             scan_en,
   input  logic             select_valid,
   input  logic             no_group,
@@ -146,6 +147,8 @@ module pce_xbar (
   assign colors_bus[0] = launch_colors_q;
 
   // Carry the probes east one stage a tile pitch, the first bus ending at bank 6
+  // Each stage resets from the synchronizer of the tile below it, because the west
+  // end's reset cannot reach the gate enables at the east end within a cycle.
   for (genvar p = 0; p < 8; p++) begin : g_probe
     logic        stage_clk;
     logic        stage_enable;
@@ -163,7 +166,7 @@ module pce_xbar (
       assign stage_enable = first_valid[p] | second_valid[p];
 
       always_ff @(posedge clk) begin
-        if (!rst_n) begin
+        if (!stage_rst_n[p]) begin
           second_valid_q <= 1'b0;
         end else begin
           second_valid_q <= second_valid[p];
@@ -190,7 +193,7 @@ module pce_xbar (
       logic [1:0] first_bank_q;
 
       always_ff @(posedge clk) begin
-        if (!rst_n) begin
+        if (!stage_rst_n[p]) begin
           first_valid_q <= 1'b0;
         end else begin
           first_valid_q <= first_valid[p];
@@ -207,7 +210,7 @@ module pce_xbar (
 
     pce_clock_gate u_gate (
       .clk       (clk),
-      .enable    (stage_enable | ~rst_n),
+      .enable    (stage_enable | ~stage_rst_n[p]),
       .scan_en   (scan_en),
       .gated_clk (stage_clk)
     );
@@ -225,7 +228,7 @@ module pce_xbar (
     // Select the bank port, first probe at even banks and second at odd
     if (p % 2 == 0) begin : g_even
       always_ff @(posedge clk) begin
-        if (!rst_n) begin
+        if (!stage_rst_n[p]) begin
           tile_valid_q <= 1'b0;
         end else begin
           tile_valid_q <= first_valid[p] & (first_bank[p] == 2'(p / 2));
@@ -236,7 +239,7 @@ module pce_xbar (
       assign probe_group[p] = first_group_bus[p+1];
     end else begin : g_odd
       always_ff @(posedge clk) begin
-        if (!rst_n) begin
+        if (!stage_rst_n[p]) begin
           tile_valid_q <= 1'b0;
         end else begin
           tile_valid_q <= second_valid[p] & (second_bank[p] == 2'(p / 2));
@@ -292,13 +295,13 @@ module pce_xbar (
 
     pce_clock_gate u_gate (
       .clk       (clk),
-      .enable    (result_valid[p] | ~rst_n),
+      .enable    (result_valid[p] | ~stage_rst_n[p]),
       .scan_en   (scan_en),
       .gated_clk (stage_clk)
     );
 
     always_ff @(posedge clk) begin
-      if (!rst_n) begin
+      if (!stage_rst_n[p]) begin
         valid_q <= 1'b0;
       end else begin
         valid_q <= result_valid[p];
