@@ -396,6 +396,21 @@ def case_tables():
             for lane in lanes:
                 case.read(tile_base(tile) + lane)
 
+    # Read a bitmap word back in every tile twice, the second time inverted, so that
+    # every bit of every tile's read-back lanes is seen at 0 and at 1.
+    for tile in range(TILES):
+        table = pce.BITMAP_TABLES[tile % len(pce.BITMAP_TABLES)]
+        words = [rng.getrandbits(32) for _ in range(8)]
+        for pattern in (words, [word ^ 0xFFFFFFFF for word in words]):
+            for lane in range(8):
+                case.write(tile_base(tile) + lane, pattern[lane])
+            case.write(tile_base(tile) + OFFSET_COMMAND, command(OP_WRITE, table, 0x2A))
+            for lane in range(8):
+                case.write(tile_base(tile) + lane, 0)
+            case.write(tile_base(tile) + OFFSET_COMMAND, command(OP_READ, table, 0x2A))
+            for lane in range(8):
+                case.read(tile_base(tile) + lane)
+
     # Separate three colliding pseudorules with a new seed.
     case.write(BROADCAST + OFFSET_COMMAND, command(OP_CLEAR))
     target, flows, pseudorules = base_tables(rng, flows=4)
