@@ -92,7 +92,7 @@ top-picture: top-place
 	env MACRO_LEFS="$(MACRO_LEFS) $(TILE_LEF)" $(PYTHON_EXE) flow/scripts/layout_picture.py $(TOP_BUILD)/3_3_place.def $(TOP_REPORTS)/top_place.png 1000
 
 # Clock trees: the scripted clk tree over the tiles and a stock mgmt_clk tree
-.PHONY: top-cts top-route top-final top-gds
+.PHONY: top-cts top-route top-eco top-final top-gds
 top-cts: top-place
 	$(STAMP) $(TOP_BUILD)/4_cts.odb $(TOP_LOGS)/4_cts.log "" $(TOP_BUILD)/3_3_place.odb $(TOP_SDC) flow/top/cts.tcl $(TOP_VIEW_SCRIPTS) $(TOP_PLATFORM) -- \
 	  env $(top_env) TOP_IN=$(TOP_BUILD)/3_3_place.odb TOP_OUT=$(TOP_BUILD)/4_cts.odb SDC=$(TOP_SDC) \
@@ -116,9 +116,18 @@ top-route: top-hop
 	  env $(top_env) $(top_route_env) CORNERS="ss ff" TOP_IN=$(TOP_BUILD)/4_hop.odb OUTPUT=$(TOP_BUILD)/5_route.odb SDC=$(TOP_SDC) \
 	  $(top_tcl) flow/top/route.tcl
 
-top-final: top-route
-	$(STAMP) $(TOP_BUILD)/final.odb $(TOP_LOGS)/6_final.log "" $(TOP_BUILD)/5_route.odb flow/top/finish.tcl flow/common/finish.tcl $(TOP_VIEW_SCRIPTS) $(TOP_PLATFORM) -- \
-	  env $(top_env) TOP_IN=$(TOP_BUILD)/5_route.odb OUTPUT=$(TOP_BUILD)/final.odb OUTPUT_DEF=$(TOP_BUILD)/final.def \
+# ECO: design-rule, setup and hold repair on the routed top, then routing of the
+# edits, antenna repair and fill
+TOP_ECO_ROUTE_ITERATIONS ?= 3
+top-eco: top-route
+	$(STAMP) $(TOP_BUILD)/5_eco.odb $(TOP_LOGS)/5_eco.log "$(route_settings) $(TOP_ECO_ROUTE_ITERATIONS)" $(TOP_BUILD)/5_route.odb $(TOP_SDC) flow/top/eco.tcl flow/common/eco.tcl flow/common/checks.tcl $(TOP_VIEW_SCRIPTS) $(TOP_PLATFORM) -- \
+	  env $(top_env) $(top_route_env) ECO_STAGE=5_eco ECO_ROUTE_ITERATIONS=$(TOP_ECO_ROUTE_ITERATIONS) CORNERS="ss ff" \
+	  TOP_IN=$(TOP_BUILD)/5_route.odb OUTPUT=$(TOP_BUILD)/5_eco.odb SDC=$(TOP_SDC) \
+	  $(top_tcl) flow/top/eco.tcl
+
+top-final: top-eco
+	$(STAMP) $(TOP_BUILD)/final.odb $(TOP_LOGS)/6_final.log "" $(TOP_BUILD)/5_eco.odb flow/top/finish.tcl flow/common/finish.tcl $(TOP_VIEW_SCRIPTS) $(TOP_PLATFORM) -- \
+	  env $(top_env) TOP_IN=$(TOP_BUILD)/5_eco.odb OUTPUT=$(TOP_BUILD)/final.odb OUTPUT_DEF=$(TOP_BUILD)/final.def \
 	  OUTPUT_NETLIST=$(TOP_BUILD)/final.v OUTPUT_SPEF=$(TOP_BUILD)/final.spef \
 	  $(top_tcl) flow/top/finish.tcl
 

@@ -42,6 +42,15 @@ if [[ -f $output && -f $output.hash && $(cat "$output.hash") == "$hash" ]]; then
   exit 0
 fi
 
+# With STAMP_ACCEPT=1, take an existing output as built from the present inputs,
+# like make -t. This serves after an edit to a makefile that changes no command.
+if [[ ${STAMP_ACCEPT:-0} == 1 ]]; then
+  [[ -f $output ]] || { echo "stamp.sh: $output does not exist to accept" >&2; exit 1; }
+  echo "$hash" > "$output.hash"
+  echo "== $output accepted as built"
+  exit 0
+fi
+
 # Run the stage, and stamp its output only on success
 echo "== building $output (log $log)"
 rm -f "$output.hash"

@@ -114,13 +114,19 @@ cts_settings = $(HOLD_BUFFER_PERCENT) $(CTS_CLUSTER_SIZE) $(CTS_CLUSTER_DIAMETER
 # under 20%, and what overflow there is lies where the bitmap SRAMs' pins meet
 # the hop logic in the level 1 block of the channel.
 export ROUTE_ADJUSTMENT ?= 0.10
-# Detailed-route iterations. The router stops early once no violation is left.
-export ROUTE_ITERATIONS ?= 20
+# Detailed-route iterations. With the lane-by-lane read-back the router went
+# from 19,607 violations after iteration 0 to 7,597 after iteration 4, about
+# 8 minutes an iteration at 8 threads, so the stage stops after iteration 3
+# and the ECO stage routes on.
+export ROUTE_ITERATIONS ?= 3
+# ECO: design-rule, setup and hold repair on the routed tile, then routing
+# of the edits, antenna repair and fill
+export ECO_ROUTE_ITERATIONS ?= 3
 export ROUTE_CONGESTION_ITERATIONS ?= 10
 tile_route_env = SIGNAL_LAYERS=M2-M5 CLOCK_LAYERS=M2-M5 ROUTE_STAGE=8_route
 route_settings = $(ROUTE_ADJUSTMENT) $(ROUTE_ITERATIONS) $(ROUTE_CONGESTION_ITERATIONS) $(HOLD_BUFFER_PERCENT) $(HOLD_MARGIN) $(SETUP_PASSES)
 
-.PHONY: tile-cts tile-route tile-final tile-gds
+.PHONY: tile-cts tile-route tile-eco tile-final tile-gds
 
 tile-cts: tile-place
 	$(STAMP) $(TILE_BUILD)/7_cts.odb $(TILE_LOGS)/7_cts.log "$(cts_settings)" $(TILE_BUILD)/6_dplace.odb flow/tile/cts.tcl flow/common/open.tcl flow/common/checks.tcl $(TILE_SDC) $(TILE_PLATFORM) -- \
@@ -132,9 +138,14 @@ tile-route: tile-cts
 	  env $(tile_env) $(tile_route_env) CORNERS="ss ff" INPUT=$(TILE_BUILD)/7_cts.odb OUTPUT=$(TILE_BUILD)/8_route.odb SDC=$(TILE_SDC) \
 	  $(openroad_tcl) flow/tile/route.tcl
 
-tile-final: tile-route
-	$(STAMP) $(TILE_BUILD)/final.odb $(TILE_LOGS)/9_final.log "" $(TILE_BUILD)/8_route.odb flow/tile/finish.tcl flow/common/finish.tcl flow/common/open.tcl flow/common/checks.tcl $(TILE_PLATFORM) -- \
-	  env $(tile_env) INPUT=$(TILE_BUILD)/8_route.odb OUTPUT=$(TILE_BUILD)/final.odb OUTPUT_DEF=$(TILE_BUILD)/final.def \
+tile-eco: tile-route
+	$(STAMP) $(TILE_BUILD)/8_eco.odb $(TILE_LOGS)/8_eco.log "$(route_settings) $(ECO_ROUTE_ITERATIONS)" $(TILE_BUILD)/8_route.odb flow/tile/eco.tcl flow/common/eco.tcl flow/common/open.tcl flow/common/checks.tcl $(TILE_SDC) $(TILE_PLATFORM) -- \
+	  env $(tile_env) $(tile_route_env) ECO_STAGE=8_eco CORNERS="ss ff" INPUT=$(TILE_BUILD)/8_route.odb OUTPUT=$(TILE_BUILD)/8_eco.odb SDC=$(TILE_SDC) \
+	  $(openroad_tcl) flow/tile/eco.tcl
+
+tile-final: tile-eco
+	$(STAMP) $(TILE_BUILD)/final.odb $(TILE_LOGS)/9_final.log "" $(TILE_BUILD)/8_eco.odb flow/tile/finish.tcl flow/common/finish.tcl flow/common/open.tcl flow/common/checks.tcl $(TILE_PLATFORM) -- \
+	  env $(tile_env) INPUT=$(TILE_BUILD)/8_eco.odb OUTPUT=$(TILE_BUILD)/final.odb OUTPUT_DEF=$(TILE_BUILD)/final.def \
 	  OUTPUT_NETLIST=$(TILE_BUILD)/final.v OUTPUT_SPEF=$(TILE_BUILD)/final.spef \
 	  $(openroad_tcl) flow/tile/finish.tcl
 

@@ -1,0 +1,264 @@
+# Post-route ECO of an opened, routed design
+set reports $::env(REPORTS)
+set stage $::env(ECO_STAGE)
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set start_time [clock seconds]
+set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
+set_global_routing_layer_adjustment $::env(SIGNAL_LAYERS) $::env(ROUTE_ADJUSTMENT)
+foreach {layer adjustment} [expr {[info exists ::env(LAYER_ADJUSTMENTS)] ? $::env(LAYER_ADJUSTMENTS) : ""}] {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
+proc elapsed {} {
+  set seconds [expr {[clock seconds] - $::start_time}]
+  return [format "%d:%02d" [expr {$seconds / 60}] [expr {$seconds % 60}]]
+}
+
+# Extract a written database in a session of its own, and load the result at
+# every corner. Extraction rewrites the wires that it reads, after which the
+# detailed router no longer takes them as routed (over 400,000 violations on
+# the unchanged top), so this session's own database is never extracted.
+set spef [file rootname $::env(OUTPUT)].spef
+proc load_parasitics {odb} {
+  set commands [join [list "read_db $odb" \
+    "define_process_corner -ext_model_index 0 X" \
+    "extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules" \
+    "write_spef $::spef"] \n]
+  file delete -force $::spef
+  exec openroad -no_init -no_splash -threads $::env(THREADS) << $commands >@ stdout 2>@ stderr
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $::spef
+  }
+  puts "eco: parasitics of $odb extracted at [elapsed]"
+}
+
+# Slack, TNS and design-rule violators at each corner
+proc report_corners {title file} {
+  set rows {}
+  set lists {}
+  foreach corner $::env(CORNERS) {
+    utl::redirectStringBegin
+    report_check_types -scenes $corner -max_slew -max_capacitance -max_fanout -violators -digits 1
+    set checks [utl::redirectStringEnd]
+    set counts {slew 0 capacitance 0 fanout 0}
+    set kind ""
+    foreach line [split $checks \n] {
+      if {[regexp {^max (slew|capacitance|fanout)} $line -> found]} {
+        set kind $found
+      } elseif {$kind ne "" && [string match *VIOLATED* $line]} {
+        dict incr counts $kind
+      }
+    }
+    lappend rows [format "%-6s %10.1f %12.1f %10.1f %12.1f %8d %8d %8d" $corner \
+      [sta::worst_slack -max -scene $corner] [sta::total_negative_slack -max -scene $corner] \
+      [sta::worst_slack -min -scene $corner] [sta::total_negative_slack -min -scene $corner] \
+      [dict get $counts slew] [dict get $counts capacitance] [dict get $counts fanout]]
+    lappend lists "$corner violators" $checks
+  }
+
+  utl::teeFileBegin $file
+  puts "$title, mode func, propagated clock, extracted parasitics"
+  puts [format "%-6s %10s %12s %10s %12s %8s %8s %8s" corner setup_wns setup_tns hold_wns hold_tns slew cap fanout]
+  foreach row $rows {
+    puts $row
+  }
+  report_checks -path_delay max -group_path_count 3 -format end -digits 1
+  report_checks -path_delay min -group_path_count 3 -format end -digits 1
+  utl::teeFileEnd
+
+  # Keep the violator lists out of the log
+  set stream [open $file a]
+  foreach {heading checks} $lists {
+    puts $stream "\n$heading\n$checks"
+  }
+  close $stream
+}
+
+# Route in detail. A pin that has lost its access to wires left around it
+# stops the router (DRT-1231), also on nets that were not edited, so the
+# wires of that pin's net are destroyed and the router is run again.
+proc route_in_detail {} {
+  for {set attempt 1} {1} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {
+      detailed_route -output_drc $::reports/${::stage}_drc.rpt -verbose 1 \
+        -droute_end_iter $::env(ECO_ROUTE_ITERATIONS)
+    } message]
+    set log [utl::teeStringEnd]
+    if {!$failed} {
+      set counts [regexp -all -inline {Number of violations = (\d+)} $log]
+      set ::router_violations [expr {[llength $counts] ? [lindex $counts end] : 0}]
+      puts "eco: detailed route done at [elapsed], $::router_violations violations"
+      return
+    }
+    set pins [regexp -all -inline {Pin (\S+) does not have access point} $log]
+    if {![llength $pins] || $attempt >= 4} {
+      error "eco: detailed route failed: $message"
+    }
+    foreach {line pin} $pins {
+      set iterm [$::block findITerm $pin]
+      set net [expr {$iterm eq "NULL" ? "NULL" : [$iterm getNet]}]
+      if {$net eq "NULL" || [$net isDoNotTouch]} {
+        error "eco: $pin has no access point and no wire to clear"
+      }
+      destroy_wire $net
+      puts "eco: [$net getName] rerouted from scratch for $pin (DRT-1231)"
+    }
+  }
+}
+
+proc destroy_wire {net} {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    return 1
+  }
+  return 0
+}
+
+# Load parasitics, then the constraints, whose port budgets refer to the
+# register nearest the mean clock arrival as the SDC is read
+load_parasitics $eco_input
+set ::clock_tree_built 1
+read_sdc_strict $::env(SDC)
+set_propagated_clock [all_clocks]
+report_corners "$stage before repair" $reports/${stage}_before.txt
+
+# Record the placement and the pin count of every net
+set masters {}
+set locations {}
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+  dict set locations [$inst getName] [$inst getLocation]
+}
+set pin_counts {}
+foreach net [$block getNets] {
+  dict set pin_counts [$net getName] [expr {[$net getITermCount] + [$net getBTermCount]}]
+}
+
+# Repair with the fill taken out, the global router recording the edits
+remove_fillers
+global_route -start_incremental
+repair_design
+puts "eco: design rules repaired at [elapsed]"
+repair_timing -setup -repair_tns 100 -max_passes $::env(SETUP_PASSES)
+puts "eco: setup repaired at [elapsed]"
+# Stop at the buffer budget (RSZ-0060) and go on with what was inserted
+for {set round 0} {$round < 3} {incr round} {
+  if {[catch {repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)} message]} {
+    if {$message ne "RSZ-0060"} {
+      error $message
+    }
+    puts "eco: hold repair stopped at $::env(HOLD_BUFFER_PERCENT)% buffers"
+    break
+  }
+  if {[sta::worst_slack_cmd min] >= 0} break
+}
+
+# Pad the hold endpoints that repair gave up on (RSZ-0064), a buffer at each load pin
+set pad_cell [lindex $::env(BUFFER) 0]
+set pads 0
+foreach path_end [find_timing_paths -path_delay min -slack_max 0 -group_path_count 50 -endpoint_path_count 1] {
+  set pin [$path_end pin]
+  set iterm [lindex [sta::sta_to_db_pin $pin] 0]
+  if {![string match *dbITerm $iterm] || [[$iterm getNet] isDoNotTouch]} continue
+  set box [[$iterm getInst] getBBox]
+  incr pads
+  insert_buffer -buffer_cell $pad_cell -load_pins $pin -buffer_name eco_hold_pad_$pads -net_name eco_hold_pad_$pads \
+    -location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]]
+}
+puts "eco: timing repaired at [elapsed], $pads hold pads"
+
+# Legalize the new and resized cells around the others, which are locked
+set locked {}
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  } else {
+    lappend changed $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# Connect the new cells' supplies
+global_connect
+puts "eco: [llength $changed] cells new or resized, [llength $locked] held in place"
+
+# Collect the nets whose pins were added, removed, resized or moved
+set touched {}
+foreach inst $changed {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $locations $name] || [dict get $locations $name] eq [$inst getLocation]} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$net isSpecial]} continue
+  if {![dict exists $pin_counts $name]
+      || [dict get $pin_counts $name] != [$net getITermCount] + [$net getBTermCount]} {
+    dict set touched $name $net
+  }
+}
+
+# Route the edits globally. The global router clears the wires of the nets
+# that it routes again, and the rest of the touched nets are cleared here.
+global_route -end_incremental
+set cleared 0
+dict for {name net} $touched {
+  if {[$net isDoNotTouch] || [$net getWireType] eq "FIXED"} continue
+  incr cleared [destroy_wire $net]
+}
+puts "eco: [dict size $touched] nets touched, $cleared wires cleared by hand at [elapsed]"
+
+route_in_detail
+
+# Repair antennas, then route again, while violations remain
+for {set round 0} {$round < 3} {incr round} {
+  set antennas [check_antennas]
+  if {!$antennas} break
+  if {![repair_antennas -iterations 1]} {
+    puts "eco: $antennas antenna violations, no diode inserted"
+    break
+  }
+  route_in_detail
+}
+check_antennas -report_file $reports/${stage}_antenna.txt
+
+# Fill and connect the supplies
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_supply_pins
+
+write_db $::env(OUTPUT)
+puts "eco: $::env(OUTPUT) written at [elapsed]"
+
+# Report on the wires as routed
+load_parasitics $::env(OUTPUT)
+report_corners "$stage after repair" $reports/${stage}_after.txt
+utl::teeFileAppendBegin $reports/${stage}_after.txt
+puts "router violations $::router_violations"
+puts "run time [elapsed]"
+utl::teeFileEnd
