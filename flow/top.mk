@@ -117,7 +117,9 @@ top-route: top-hop
 	  $(top_tcl) flow/top/route.tcl
 
 # ECO: design-rule, setup and hold repair on the routed top, then routing of the
-# edits, antenna repair and fill
+# edits, antenna repair and fill. The final stage does not read it yet: on run
+# T2's top its first trial made setup worse (-276.3 to -314.4 ps) and left the
+# router 2,453 violations after one iteration.
 TOP_ECO_ROUTE_ITERATIONS ?= 3
 top-eco: top-route
 	$(STAMP) $(TOP_BUILD)/5_eco.odb $(TOP_LOGS)/5_eco.log "$(route_settings) $(TOP_ECO_ROUTE_ITERATIONS)" $(TOP_BUILD)/5_route.odb $(TOP_SDC) flow/top/eco.tcl flow/common/eco.tcl flow/common/checks.tcl $(TOP_VIEW_SCRIPTS) $(TOP_PLATFORM) -- \
@@ -125,9 +127,9 @@ top-eco: top-route
 	  TOP_IN=$(TOP_BUILD)/5_route.odb OUTPUT=$(TOP_BUILD)/5_eco.odb SDC=$(TOP_SDC) \
 	  $(top_tcl) flow/top/eco.tcl
 
-top-final: top-eco
-	$(STAMP) $(TOP_BUILD)/final.odb $(TOP_LOGS)/6_final.log "" $(TOP_BUILD)/5_eco.odb flow/top/finish.tcl flow/common/finish.tcl $(TOP_VIEW_SCRIPTS) $(TOP_PLATFORM) -- \
-	  env $(top_env) TOP_IN=$(TOP_BUILD)/5_eco.odb OUTPUT=$(TOP_BUILD)/final.odb OUTPUT_DEF=$(TOP_BUILD)/final.def \
+top-final: top-route
+	$(STAMP) $(TOP_BUILD)/final.odb $(TOP_LOGS)/6_final.log "" $(TOP_BUILD)/5_route.odb flow/top/finish.tcl flow/common/finish.tcl $(TOP_VIEW_SCRIPTS) $(TOP_PLATFORM) -- \
+	  env $(top_env) TOP_IN=$(TOP_BUILD)/5_route.odb OUTPUT=$(TOP_BUILD)/final.odb OUTPUT_DEF=$(TOP_BUILD)/final.def \
 	  OUTPUT_NETLIST=$(TOP_BUILD)/final.v OUTPUT_SPEF=$(TOP_BUILD)/final.spef \
 	  $(top_tcl) flow/top/finish.tcl
 
