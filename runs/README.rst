@@ -6,8 +6,11 @@ Timing is setup (WNS, TNS) and hold at SS with ideal clocks, placement parasitic
 5% OCV and 30 ps of setup uncertainty, with scan flops in, except where the stage
 says otherwise.
 Clock tree rows give propagated clocks after repair, at SS and FF.
-Routed rows give sign-off's extracted figures where it ran (D2, T2) and the global
-route's estimate otherwise (T2a); their overflow is the global route's after the tree.
+Routed rows give sign-off's extracted figures where it ran (D2, T2, D4) and the global
+route's estimate otherwise (T2a, D3, which was stopped after router iteration 4);
+their overflow is the global route's after the tree.
+C4's hold buffers are counted in ``third_pass.rst``; E1 gives its ECO stage's own
+figures.
 Overflow is otherwise the global router's estimate after detailed placement.
 DRC is the detailed router's violation count at the end of the run.
 The records beside this table give the causes and fixes.
@@ -34,6 +37,12 @@ C2       tile        clock tree          -10.3     --           -11.6     --    
 D2       tile        detailed route      -533      --           -146      1,317       48297  2,556 um2     ``f93d690``
 T2a      top         detailed route      -720.7    -102,174     -121.7    --          0      --            ``b927fa0``
 T2       top         detailed route      -276      --           -83       1,017       1      4,371 um2     ``68312d9``
+R14      tile        detailed placement  +3.3      0            -21.0     0           --     2,636 um2     ``9e7ef6b``
+C4       tile        clock tree          --        --           --        --          --     --            ``6ee0349``
+C5       tile        clock tree          +5.1      --           +8.2      --          --     --            ``9e7ef6b``
+D3       tile        detailed route      -58.9     --           -15.7     10          7597   --            ``9e7ef6b``
+D4       tile        detailed route      -82.6     --           -24.2     10          16033  3,011 um2     ``975f7be``
+E1       top         ECO trial           -314.4    -157,235     -62.0     --          2453   --            ``975f7be``
 =======  ==========  ==================  ========  ===========  ========  ==========  =====  ============  ==========
 
 Records:
@@ -45,6 +54,9 @@ Records:
   routing of both levels (C1, D1, T1)
 * ``second_pass.rst``: the balanced clock trees (C2, C3), the routed tile (D2) and top
   (T2a, T2), and the first sign-off runs of both levels
+* ``third_pass.rst``: the lane-by-lane read-back (R14), the hold budgets (C4, C5),
+  the tile route and its ECO stage (D3, D4), the top's tree stage, grid and RTL
+  fixes and the top ECO trial (E1)
 * ``signoff.csv``: the main figures of the last whole sign-off runs, written by
   ``signoff run --record``, which the sign-off check ``record`` compares against
 * ``tile_route.png``, ``top_route.png``: the routed levels, without fill, with the

@@ -1,15 +1,15 @@
 name,figure,value
 pce_tile,bench_max_latency_cycles,33
 pce_tile,bench_sustained_keys_per_kcycle,1000
-pce_tile,cell_area_um2,2555.73
+pce_tile,cell_area_um2,3011.19
 pce_tile,core_area_um2,31618.9
 pce_tile,die_area_um2,32020.8
-pce_tile,excepted_endpoints,0
-pce_tile,exceptions,1
-pce_tile,hold_slack_ns,-0.146247
+pce_tile,excepted_endpoints,3328
+pce_tile,exceptions,3
+pce_tile,hold_slack_ns,-0.024191
 pce_tile,period_ns,1
-pce_tile,power_mw,46.0426
-pce_tile,setup_slack_ns,-0.533451
-pce_tile,synth_cells,9830
-pce_tile,timed_endpoints,15417
-pce_tile,wire_length_um,384552
+pce_tile,power_mw,45.8387
+pce_tile,setup_slack_ns,-0.082612
+pce_tile,synth_cells,12239
+pce_tile,timed_endpoints,21857
+pce_tile,wire_length_um,291262

@@ -96,7 +96,8 @@ The project needs these installed tools:
 |---|---|
 | `make ci` | The test command: bench, coverage and mutants at both levels, the tile through global placement, the floorplan check, and early sign-off of both levels |
 | `make tile-place` | The tile through detailed placement, in `build/pce_tile/` |
-| `make tile-route`, `make tile-gds` | The tile through the clock tree and routing, and its GDS |
+| `make tile-route`, `make tile-gds` | The tile through the clock tree, routing and its ECO stage, and its GDS |
+| `make tile-eco`, `make top-eco` | Design-rule, setup and hold repair on a routed level, with its edits routed; the top's final stage does not read it yet |
 | `make tile-views` | The routed tile's LEF and SS, FF and TT Liberty, a corner a session |
 | `make top-route`, `make top-gds` | The top through its scripted clock tree, the pre-routed hop and routing, and its GDS |
 | `make signoff` | Both levels to GDS, then `signoff run` on each and every own check below |
@@ -111,4 +112,6 @@ The project needs these installed tools:
 
 Every stage keeps its database in `build/` and is rebuilt when the content of one
 of its inputs changes.
+After an edit to a makefile that changes no stage's command, `STAMP_ACCEPT=1 make
+TARGET` takes the existing outputs up to `TARGET` as built, as `make -t` would.
 `build/` may be a link to a cache folder.
