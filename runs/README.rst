@@ -7,7 +7,7 @@ Timing is setup (WNS, TNS) and hold at SS with ideal clocks, placement parasitic
 says otherwise.
 Clock tree rows give propagated clocks after repair, at SS and FF.
 Routed rows give sign-off's extracted figures where it ran (D2, T2, D4) and the global
-route's estimate otherwise (T2a, D3, which was stopped after router iteration 4);
+route's estimate otherwise (T2a; D3 and T3, which were stopped in detailed route);
 their overflow is the global route's after the tree.
 C4's hold buffers are counted in ``third_pass.rst``; E1 gives its ECO stage's own
 figures.
@@ -43,6 +43,7 @@ C5       tile        clock tree          +5.1      --           +8.2      --    
 D3       tile        detailed route      -58.9     --           -15.7     10          7597   --            ``9e7ef6b``
 D4       tile        detailed route      -82.6     --           -24.2     10          16033  3,011 um2     ``975f7be``
 E1       top         ECO trial           -314.4    -157,235     -62.0     --          2453   --            ``975f7be``
+T3       top         detailed route      -356.6    --           -27.0     1,954       2067   --            ``7a39cbf``
 =======  ==========  ==================  ========  ===========  ========  ==========  =====  ============  ==========
 
 Records:
@@ -56,7 +57,7 @@ Records:
   (T2a, T2), and the first sign-off runs of both levels
 * ``third_pass.rst``: the lane-by-lane read-back (R14), the hold budgets (C4, C5),
   the tile route and its ECO stage (D3, D4), the top's tree stage, grid and RTL
-  fixes and the top ECO trial (E1)
+  fixes, the top ECO trial (E1) and the top on the new tile (T3)
 * ``signoff.csv``: the main figures of the last whole sign-off runs, written by
   ``signoff run --record``, which the sign-off check ``record`` compares against
 * ``tile_route.png``, ``top_route.png``: the routed levels, without fill, with the

@@ -185,3 +185,42 @@ After    -314.4      -29.0       -62.0       548         2,453
 
 Setup worsened because repair judged new nets without wires, so the top's final
 stage does not read the ECO stage yet.
+
+Top on the new tile (T3)
+------------------------
+
+The top was rebuilt from synthesis on D4's views with the new tree stage, grid and
+RTL (``make top-gds``).
+Its placement read -53.2 ps, and the tree stage ended at -209.6 ps after setup
+repair, with no slew or capacitance miss left at placement parasitics.
+The taps spread 3.1 ps at SS and 2.6 ps at FF.
+Clock insertion to the tile's registers was 616.9 ps at SS (taps at 335 ps, the
+tile's view 281.0 ps, 417.1 in D2) and 700.1 ps to a top register, against 595.
+
+The worst path ran from a north band register to tile 3::
+
+  Startpoint: chunk_valid[3]_reg (rising edge-triggered flip-flop clocked by clk)
+  Endpoint: u_tile_3 (rising edge-triggered flip-flop clocked by clk)
+     1   23.2   23.0   85.8 1029.8 v place6302/Y (BUFx12f_ASAP7_75t_SL)
+     ...
+                            -271.6   slack (VIOLATED)
+
+The path's buffers run west from the east end (``place6302`` at x = 1,153 um) to
+tile 3 (546 to 680 um), so the register stands about 500 um from its tile; why
+the placer put it there was not traced.
+Its wire takes 523 ps against the 150 ps that the band budget leaves the top.
+Each tile's chunk registers are to be anchored above their tile, as the reset
+synchronizers are.
+
+Global route read -356.6 ps setup and -27.0 ps hold, with 1,954 overflow, 1,466
+of it on M6 (T2: 1,017 in all).
+The new grid's dense M8 band lands via stacks on M6 across the whole die, the
+ends and channels included.
+The detailed router did not converge in the time left::
+
+  12867 3663 3214 2709 2561 2439 2339 2316 2261 2256 2194 2120 2101 2067
+
+The run was stopped after iteration 14, so T3 has no routed database, GDS or
+sign-off run; T2 remains the last signed-off top.
+The dense band is to be kept over the tiles only, where M6 carries the hop
+alone, and the chunk registers anchored.
