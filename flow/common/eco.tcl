@@ -195,18 +195,15 @@ global_connect
 puts "eco: [llength $changed] cells new or resized, [llength $locked] held in place"
 
 # Collect the nets whose pins were added, removed, resized or moved
-set touched {}
-foreach inst $changed {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set touched [$net getName] $net
-    }
-  }
-}
+set edited $changed
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {![dict exists $locations $name] || [dict get $locations $name] eq [$inst getLocation]} continue
+  if {[dict exists $locations $name] && [dict get $locations $name] ne [$inst getLocation]} {
+    lappend edited $inst
+  }
+}
+set touched {}
+foreach inst $edited {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && ![$net isSpecial]} {
