@@ -555,6 +555,7 @@ module chambray_pce #(
   ) u_key_in (
     .clk         (clk),
     .rst_n       (east_reset_n),
+    .stage_rst_n (tile_reset_n),
     .key_valid   (key_valid),
     .key_ready   (key_ready),
     .key_data    (key_data),

@@ -5,6 +5,7 @@ module pce_key_in #(
 ) (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic [7:0]       stage_rst_n,
   input  logic             key_valid,
   output logic             key_ready,
   input  logic [143:0]     key_data,
@@ -100,20 +101,32 @@ module pce_key_in #(
   end
 
   // Carry the valid west one tile a cycle for the field-end tiles
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      spine_valid_q <= '0;
-    end else begin
-      spine_valid_q <= {accepted, spine_valid_q[7:1]};
+  logic [7:0] spine_next;
+  logic [3:1] address_next;
+
+  assign spine_next = {accepted, spine_valid_q[7:1]};
+  assign address_next = {accepted, address_valid_q[3:2]};
+
+  // Each stage stands above its tile and resets from that tile's synchronizer,
+  // because the east reset would have to cross the strip in one cycle.
+  for (genvar p = 0; p < 8; p++) begin : g_spine
+    always_ff @(posedge clk) begin
+      if (!stage_rst_n[p]) begin
+        spine_valid_q[p] <= 1'b0;
+      end else begin
+        spine_valid_q[p] <= spine_next[p];
+      end
     end
   end
 
   // Start tiles 3 and 1 from their own chain, which first crosses half the strip
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      address_valid_q <= '0;
-    end else begin
-      address_valid_q <= {accepted, address_valid_q[3:2]};
+  for (genvar p = 1; p < 4; p++) begin : g_address
+    always_ff @(posedge clk) begin
+      if (!stage_rst_n[p]) begin
+        address_valid_q[p] <= 1'b0;
+      end else begin
+        address_valid_q[p] <= address_next[p];
+      end
     end
   end
 

@@ -25,10 +25,14 @@ read_slang -D SYNTHESIS --ignore-assertions --top chambray_pce {*}$::env(TOP_RTL
 hierarchy -check -top chambray_pce
 setattr -unset init
 
-# Keep every reset synchronizer. Their flops share clock, data and reset, so opt_merge
-# would fold the west, east and tile synchronizers into one that drives the whole strip.
+# Keep every register. The top's registers are copies placed along the strip, one for
+# each tile or stage, and opt_merge folds copies that share clock, data and reset into
+# one that drives the whole strip: the reset synchronizers, the chain that starts tiles
+# 3 and 1 (merged with the spine chain, so that one register at the east end drove
+# tiles 7 and 3, -356.6 ps at global route in run T3), and 28 stage copies of the
+# configuration masks.
 yosys proc
-setattr -set keep 1 t:\$adff t:\$aldff
+setattr -set keep 1 t:\$dff t:\$adff t:\$aldff
 
 # Generic synthesis, flat below the top
 synth -top chambray_pce -flatten
