@@ -105,10 +105,11 @@ top-hop: top-cts
 	  $(top_py) flow/top/hop_route.py
 
 # Routing on M2 to M7; M8 and M9 carry power
-# The top keeps its own capacity margin and routes to the end, unlike the tile,
-# whose iteration count is bounded
+# The top keeps its own capacity margin. Its detailed route stops after iteration
+# 20: in run T3 the router still held 2,067 violations at iteration 14, about
+# 2 minutes an iteration, and the stage's report then shows where they lie.
 TOP_ROUTE_ADJUSTMENT ?= 0.25
-TOP_ROUTE_ITERATIONS ?= 64
+TOP_ROUTE_ITERATIONS ?= 20
 top_route_env = SIGNAL_LAYERS=M2-M7 CLOCK_LAYERS=M4-M7 ROUTE_STAGE=5_route LAYER_ADJUSTMENTS="M6 0" \
   ROUTE_ADJUSTMENT=$(TOP_ROUTE_ADJUSTMENT) ROUTE_ITERATIONS=$(TOP_ROUTE_ITERATIONS)
 top-route: top-hop

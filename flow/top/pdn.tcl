@@ -106,7 +106,8 @@ set middle_vss [expr {$tile_center - 0.5 * ($dense_width + $dense_spacing)}]
 set lowest [expr {[lindex $center_band 0] + $m8_margin + 0.5 * $dense_width}]
 set first [expr {$middle_vss - floor(($middle_vss - $lowest) / $dense_pitch) * $dense_pitch}]
 set dense_count [expr {int(floor(([lindex $center_band 1] - $m8_margin - 1.5 * $dense_width - $dense_spacing - $first) / $dense_pitch)) + 1}]
-set m8_straps [list [list [expr {$first + $tile_y}] $dense_width $dense_spacing $dense_pitch $dense_count]]
+set dense_band [list $first $dense_width $dense_spacing $dense_pitch $dense_count]
+set m8_straps {}
 
 # Spread M8 strap pairs every 10.8 um over the rest of the die, except where a pair and
 # its margin would cross a hop band or the dense band, so that no via stack down to a
@@ -135,7 +136,7 @@ foreach pattern $m8_straps {
   add_pdn_stripe -grid top -layer M8 -width $width -spacing $spacing -pitch $pitch \
     -offset [expr {$y - $core_bottom}] -number_of_straps $count
 }
-puts "M8 strap pairs: $dense_count dense, [expr {[llength $m8_straps] - 1}] spread"
+puts "M8 strap pairs: $dense_count dense over each tile, [llength $m8_straps] spread"
 
 # M9 straps closer than a bump pad, so that each pad covers several of its own net
 add_pdn_stripe -grid top -layer M9 -width 0.96 -spacing 0.6 -pitch 3.12 -offset 1.0
@@ -152,7 +153,28 @@ add_pdn_connect -grid top -layers {M8 M9} -cut_pitch {0.114 0.114}
 set strap_halo 0.5
 define_pdn_grid -macro -cells pce_tile -name tile -voltage_domains CORE \
   -halo [list $strap_halo $strap_halo $strap_halo $strap_halo]
+# The dense band belongs to the tiles' grid, so that it stands over the tiles only. Over
+# the channels and the ends its via stacks down to the core's M5 straps took the M6
+# and M7 tracks that the top's own wiring needs there (run T3: 1,466 of 1,954 overflow
+# on M6, and 2,067 router violations on M6, V6 and M7). The offset counts from the
+# tile's lower edge. pdngen cuts the core grid's M8 out of the tiles' grid, so the spread
+# pairs that cross a tile are laid again in the tiles' grid.
+set tile_height [ord::dbu_to_microns [[$tile getMaster] getHeight]]
+set tile_straps [list $dense_band]
+foreach pattern $m8_straps {
+  lassign $pattern y width spacing pitch count
+  if {$y - 0.5 * $width > $tile_y && $y + 1.5 * $width + $spacing < $tile_y + $tile_height} {
+    lappend tile_straps [list [expr {$y - $tile_y}] $width $spacing $pitch $count]
+  }
+}
+foreach pattern $tile_straps {
+  lassign $pattern y width spacing pitch count
+  add_pdn_stripe -grid tile -layer M8 -width $width -spacing $spacing -pitch $pitch \
+    -offset $y -number_of_straps $count
+}
+puts "M8 strap patterns in the tiles' grid: [llength $tile_straps]"
 add_pdn_connect -grid tile -layers {M5 M8} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid tile -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 pdngen
 global_connect
