@@ -46,6 +46,15 @@ HOOK_COMMAND_RESET = 6
 FLAG_TRACKED = 1
 FLAG_SEED = 2
 
+# write record flags
+WRITE_TRACKED = 1
+WRITE_AFTER_GAP = 2
+
+# Bank 0 reads in cycle 22 after a key's acceptance, and an acknowledge crosses two
+# synchronizer flops on mgmt_clk (10 clk cycles) before it reaches reg_ack.
+BANK_READ_CYCLE = 22
+ACK_SYNC_CYCLES = 10
+
 SHARED_ROOT = 5
 COMMAND_SWEEP_KEYS = 12000
 ROOT_COLORS = [0, 1, 2, 3, 4, 5, 6, 7, 0, 1, 2, 3, 8, 9, 10, 11]
@@ -85,6 +94,12 @@ class Case:
         self.flush()
         self.device.reg_write(address, data)
         self.records.append((OP_REG_WRITE, at_most, address, data & MASK32, at_least, 0))
+
+    def gap_write(self, address, data, at_least):
+        """Table command whose acknowledge must come at least so many cycles after its key_ready gap."""
+        self.flush()
+        self.device.reg_write(address, data)
+        self.records.append((OP_REG_WRITE, 0, address, data & MASK32, at_least, WRITE_AFTER_GAP))
 
     def read(self, address, mask=MASK32, idle=0):
         self.program.read(address, mask, idle)
@@ -1190,6 +1205,46 @@ def case_select():
         for lane in range(pce.table_lanes(table)):
             case.read(tile_base(0) + lane)
         case.write(tile_base(0) + OFFSET_COMMAND, command(OP_WRITE, table, address))
+    case.op(OP_DRAIN)
+
+    # Send a key for every group in which it alone survives.
+    lone = []
+    for group in range(pce.GROUPS):
+        slots = slots_from_masks(rng, {digit: 1 << digit_of(group, digit) for digit in range(5)})
+        key = select_key(rng, slots)
+        require(target.lookup(key, True)[1]["groups"] == [group], f"lone group {group}")
+        lone.append(key)
+    for key in lone:
+        case.key(key)
+    case.send(len(lone), 100)
+
+    # Meanwhile read and write back an unused word of the deeper trie levels that every key walks in tiles 3 and 1.
+    # A lookup that read such a word would end its walk with color 0, which allows no group.
+    for tile in (3, 1):
+        nodes = [SELECT_ROOTS[tile]] + SELECT_CHAIN
+        for level in (2, 3):
+            address = rng.choice([word for word in range(256) if word >> 2 != nodes[level]])
+            require(target.trie[tile][level][address] == 0, "unused trie word")
+            case.write(tile_base(tile) + OFFSET_COMMAND, command(OP_READ, level, address))
+            for lane in range(2):
+                case.read(tile_base(tile) + lane)
+            case.write(tile_base(tile) + OFFSET_COMMAND, command(OP_WRITE, level, address))
+    case.op(OP_DRAIN)
+
+    # Write a bank 0 word back under keys that all probe bank 0 first, so that the write waits for its gap.
+    probing = [key for key in keys if [probe[0] for probe in target.lookup(key, True)[1]["probes"]][:1] == [0]]
+    require(len(probing) >= 100, "keys probing bank 0")
+    for _ in range(800):
+        case.key(rng.choice(probing))
+    case.send(800, 100)
+    case.op(OP_WAIT, 100)
+    bucket = rng.choice([bucket for bucket in range(256) if target.bank[0][bucket]])
+    for lane in range(pce.table_lanes(TABLE_BANK)):
+        value = (target.bank[0][bucket] >> (32 * lane)) & MASK32
+        if case.device.stage[0][lane] != value:
+            case.write(tile_base(0) + lane, value)
+    case.gap_write(tile_base(0) + OFFSET_COMMAND, command(OP_WRITE, TABLE_BANK, bucket),
+                   BANK_READ_CYCLE + ACK_SYNC_CYCLES)
     case.op(OP_DRAIN)
 
     counts = summary(case)

@@ -38,6 +38,8 @@ module chambray_pce_tb;
   localparam int HOOK_COMMAND_RESET = 6;
   localparam int FLAG_TRACKED = 1;
   localparam int FLAG_SEED = 2;
+  localparam int WRITE_TRACKED = 1;
+  localparam int WRITE_AFTER_GAP = 2;
 
   localparam logic [15:0] ADDR_CONTROL = 16'h0000;
   localparam logic [15:0] ADDR_SEED0_LOW = 16'h0002;
@@ -943,6 +945,7 @@ module chambray_pce_tb;
     logic [15:0]  aux;
     logic [31:0]  rdata;
     longint       duration;
+    string        origin;
     for (int pc = 0; pc < PROGRAM_DEPTH; pc++) begin
       record = program_records[pc];
       opcode = record[127:120];
@@ -958,21 +961,39 @@ module chambray_pce_tb;
       case (opcode)
         OP_END: return;
         OP_REG_WRITE: begin
-          if (aux[0]) begin
+          if (aux & WRITE_TRACKED) begin
             tracked_start = cycle;
             tracked_end = -1;
           end
+          if (aux & WRITE_AFTER_GAP) begin
+            gap_cycles.delete();
+            gap_watch_from = cycle;
+          end
           register_write(address, data);
-          if (aux[0]) begin
+          if (aux & WRITE_TRACKED) begin
             tracked_end = request_end;
             $display("cycle %0d: tracked write %04h=%08h from cycle %0d to %0d", cycle, address, data, tracked_start, tracked_end);
           end
           duration = request_end - request_start;
+          origin = "the request";
+
+          // A table command under traffic is acknowledged only after its own gap has reached the SRAM.
+          if (aux & WRITE_AFTER_GAP) begin
+            gap_watch_from = -1;
+            if (gap_cycles.size() != 1) begin
+              fail($sformatf("write %04h=%08h made %0d key_ready gaps, expected 1", address, data, gap_cycles.size()));
+            end
+            else begin
+              duration = request_end - gap_cycles[0];
+              origin = "its key_ready gap";
+              $display("cycle %0d: write %04h=%08h acknowledged %0d cycles after its key_ready gap", cycle, address, data, duration);
+            end
+          end
           if (mask != 0 && duration < longint'(mask)) begin
-            fail($sformatf("write %04h=%08h acknowledged after %0d cycles, expected at least %0d", address, data, duration, mask));
+            fail($sformatf("write %04h=%08h acknowledged %0d cycles after %s, expected at least %0d", address, data, duration, origin, mask));
           end
           if (argument != 0 && duration > longint'(argument)) begin
-            fail($sformatf("write %04h=%08h acknowledged after %0d cycles, expected at most %0d", address, data, duration, argument));
+            fail($sformatf("write %04h=%08h acknowledged %0d cycles after %s, expected at most %0d", address, data, duration, origin, argument));
           end
         end
         OP_REG_READ: register_check(address, data, mask);
