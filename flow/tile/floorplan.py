@@ -280,13 +280,16 @@ m5_free = [t for t in pins.tracks(block, "M5")
 middle = len(m5_free) // 2
 if middle < 2 * columns:
     raise SystemExit("error: the bitmap channel has too few free M5 tracks for the hop pins")
-# Spread the output columns over the channel's west half and the input
-# columns over its east half. Columns on neighbouring tracks left the
-# pins no room to escape on M4 and took the channel's middle M5 tracks.
-west_half = m5_free[:middle]
-east_half = m5_free[middle:]
-out_columns = [west_half[(2 * k + 1) * len(west_half) // (2 * columns)] for k in range(columns)]
-in_columns = [east_half[(2 * k + 1) * len(east_half) // (2 * columns)] for k in range(columns)]
+# Spread the columns over the whole channel, each input column just east of
+# its output column. Columns on neighbouring tracks left the pins no room to
+# escape on M4. With the inputs in the channel's east half, their buffers
+# crowded the east SRAMs' pin walls (8,443 router violations after iteration
+# 3, against 5,260 with the columns interleaved).
+slots = [m5_free[(2 * k + 1) * len(m5_free) // (4 * columns)] for k in range(2 * columns)]
+out_columns = slots[0::2]
+in_columns = slots[1::2]
+print("hop columns out", [round(units.um_of(t), 2) for t in out_columns],
+      "in", [round(units.um_of(t), 2) for t in in_columns])
 
 # Centre each level's block on the median of its read data pins, above the
 # block of the level below

@@ -114,10 +114,8 @@ cts_settings = $(HOLD_BUFFER_PERCENT) $(CTS_CLUSTER_SIZE) $(CTS_CLUSTER_DIAMETER
 # under 20%, and what overflow there is lies where the bitmap SRAMs' pins meet
 # the hop logic in the level 1 block of the channel.
 export ROUTE_ADJUSTMENT ?= 0.10
-# Detailed-route iterations. With the lane-by-lane read-back the router went
-# from 19,607 violations after iteration 0 to 7,597 after iteration 4, about
-# 8 minutes an iteration at 8 threads, so the stage stops after iteration 3
-# and the ECO stage routes on.
+# Detailed-route iterations, about 8 minutes each at 8 threads while thousands
+# of violations remain, so the stage stops after iteration 3.
 export ROUTE_ITERATIONS ?= 3
 # ECO: design-rule, setup and hold repair on the routed tile, then routing
 # of the edits, antenna repair and fill
@@ -143,9 +141,13 @@ tile-eco: tile-route
 	  env $(tile_env) $(tile_route_env) ECO_STAGE=8_eco CORNERS="ss ff" INPUT=$(TILE_BUILD)/8_route.odb OUTPUT=$(TILE_BUILD)/8_eco.odb SDC=$(TILE_SDC) \
 	  $(openroad_tcl) flow/tile/eco.tcl
 
-tile-final: tile-eco
-	$(STAMP) $(TILE_BUILD)/final.odb $(TILE_LOGS)/9_final.log "" $(TILE_BUILD)/8_eco.odb flow/tile/finish.tcl flow/common/finish.tcl flow/common/open.tcl flow/common/checks.tcl $(TILE_PLATFORM) -- \
-	  env $(tile_env) INPUT=$(TILE_BUILD)/8_eco.odb OUTPUT=$(TILE_BUILD)/final.odb OUTPUT_DEF=$(TILE_BUILD)/final.def \
+# The final stage reads the route stage's database. The ECO stage's router
+# starts again from its first iteration over every region that holds a
+# violation: on run D4 it ended at 16,033 violations from the route stage's
+# 8,443, and setup went from -58.9 to -82.6 ps.
+tile-final: tile-route
+	$(STAMP) $(TILE_BUILD)/final.odb $(TILE_LOGS)/9_final.log "" $(TILE_BUILD)/8_route.odb flow/tile/finish.tcl flow/common/finish.tcl flow/common/open.tcl flow/common/checks.tcl $(TILE_PLATFORM) -- \
+	  env $(tile_env) INPUT=$(TILE_BUILD)/8_route.odb OUTPUT=$(TILE_BUILD)/final.odb OUTPUT_DEF=$(TILE_BUILD)/final.def \
 	  OUTPUT_NETLIST=$(TILE_BUILD)/final.v OUTPUT_SPEF=$(TILE_BUILD)/final.spef \
 	  $(openroad_tcl) flow/tile/finish.tcl
 
