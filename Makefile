@@ -15,6 +15,7 @@ include flow/ci.mk
 include flow/checks.mk
 include flow/flat.mk
 include flow/signoff.mk
+include flow/formal.mk
 
 .PHONY: clean
 clean:

@@ -4,9 +4,9 @@ SIGNOFF ?= signoff
 CI_JOBS ?= 6
 FLOORPLAN_CHECK = $(OPENROAD) -python -no_splash -exit scripts/check_floorplan.py --
 
-.PHONY: ci ci-function ci-tile-flow ci-floorplan ci-early ci-simulation check-floorplan
+.PHONY: ci ci-function ci-formal ci-tile-flow ci-floorplan ci-early ci-simulation check-floorplan
 
-ci: ci-function ci-tile-flow ci-floorplan ci-simulation ci-early
+ci: ci-function ci-formal ci-tile-flow ci-floorplan ci-simulation ci-early
 	@echo "CI PASS"
 
 # Bench, coverage and mutants on the RTL at both levels
@@ -15,6 +15,11 @@ ci-function:
 	$(SIGNOFF) run signoff/pce_tile.toml --only lock,design,bench,coverage,mutants -j $(CI_JOBS)
 	@echo "== function: top"
 	$(SIGNOFF) run signoff/chambray_pce.toml --only lock,design,bench,coverage,mutants -j $(CI_JOBS)
+
+# The result FIFO's proof, and its failure on a faulty copy
+ci-formal:
+	@echo "== formal: result FIFO"
+	$(MAKE) prove-fifo prove-fifo-fault
 
 # The tile through global placement, with its own checks of constraints and supplies
 ci-tile-flow:
