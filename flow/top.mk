@@ -139,7 +139,7 @@ top-gds: top-final tile-gds
 	  $(GDS_SCRIPT) chambray_pce $(TOP_BUILD)/final.def $(TOP_BUILD)/final.gds $(SC_LEFS) $(TILE_LEF) -- $(CELL_GDS) $(TILE_BUILD)/final.gds
 
 # Tap arrivals and register latencies at SS and FF, a corner a session
-taps_run = env $(top_env) CORNER=$(1) TILE_LIB=$(TILE_VIEW_DIR)/pce_tile_$(1).lib TOP_IN=$(2) SDC=$(TOP_SDC) $(top_tcl) flow/top/tap_report.tcl
+taps_run = env $(top_env) $(3) CORNER=$(1) TILE_LIB=$(TILE_VIEW_DIR)/pce_tile_$(1).lib TOP_IN=$(2) SDC=$(TOP_SDC) $(top_tcl) flow/top/tap_report.tcl
 .PHONY: top-taps check-taps-fault
 top-taps: top-cts
 	$(STAMP) $(TOP_REPORTS)/4_cts_taps_ss.txt $(TOP_LOGS)/4_taps_ss.log "" $(TOP_BUILD)/4_cts.odb $(TOP_SDC) flow/top/tap_report.tcl $(TILE_LEF) $(TILE_VIEW_DIR)/pce_tile_ss.lib $(TOP_PLATFORM) -- $(call taps_run,ss,$(TOP_BUILD)/4_cts.odb)
@@ -149,7 +149,7 @@ top-taps: top-cts
 check-taps-fault: top-cts
 	@mkdir -p build/faults
 	$(OPENROAD) -python -no_splash -exit tests/faults/move_leaf_buffer.py -- $(TOP_BUILD)/4_cts.odb build/faults/moved_leaf.odb
-	@if $(call taps_run,ss,build/faults/moved_leaf.odb) REPORTS=build/faults > build/faults/taps.txt 2>&1; then \
+	@if $(call taps_run,ss,build/faults/moved_leaf.odb,REPORTS=build/faults) > build/faults/taps.txt 2>&1; then \
 	  echo "error: the tap report passed a moved leaf" >&2; exit 1; fi
 	@grep -E "^FAIL tap spread" build/faults/4_cts_taps_ss.txt
 
