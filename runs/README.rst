@@ -6,8 +6,10 @@ Timing is setup (WNS, TNS) and hold at SS with ideal clocks, placement parasitic
 5% OCV and 30 ps of setup uncertainty, with scan flops in, except where the stage
 says otherwise.
 Clock tree rows give propagated clocks after repair, at SS and FF.
-Routed rows give sign-off's extracted figures where it ran (D2, T2, D4) and the global
-route's estimate otherwise (T2a; D3 and T3, which were stopped in detailed route);
+Routed rows give sign-off's extracted figures where it ran (D2, T2, D4, D5, T6) and
+the global route's estimate otherwise (T2a; D3 and T3, which were stopped in detailed
+route; T5, which was stopped after its global route and ran on the flow of ``32f0848``
+without the RTL change of ``9fb7b1b`` and without the idle register's fixed place);
 their overflow is the global route's after the tree.
 C4's hold buffers are counted in ``third_pass.rst``; E1 gives its ECO stage's own
 figures.
@@ -44,6 +46,9 @@ D3       tile        detailed route      -58.9     --           -15.7     10    
 D4       tile        detailed route      -82.6     --           -24.2     10          16033  3,011 um2     ``975f7be``
 E1       top         ECO trial           -314.4    -157,235     -62.0     --          2453   --            ``975f7be``
 T3       top         detailed route      -356.6    --           -27.0     1,954       2067   --            ``7a39cbf``
+D5       tile        detailed route      -87.8     -8,059       -23.3     0           5211   3,049 um2     ``68a25b4``
+T5       top         global route        -291.2    -4,534.5     -38.8     2,006       --     --            --
+T6       top         detailed route      -134.4    -2,494       -64.3     3,100       1351   4,887 um2     ``68a25b4``
 =======  ==========  ==================  ========  ===========  ========  ==========  =====  ============  ==========
 
 Records:
@@ -58,7 +63,10 @@ Records:
 * ``third_pass.rst``: the lane-by-lane read-back (R14), the hold budgets (C4, C5),
   the tile route and its ECO stage (D3, D4), the top's tree stage, grid and RTL
   fixes, the top ECO trial (E1) and the top on the new tile (T3)
+* ``fourth_pass.rst``: the interleaved hop pins and the tile without its ECO stage
+  (D5), the top's kept registers, fixed registers and grid (T5), the top on D5 (T6)
+  and the mutants caught
 * ``signoff.csv``: the main figures of the last whole sign-off runs, written by
   ``signoff run --record``, which the sign-off check ``record`` compares against
-* ``tile_route.png``, ``top_route.png``: the routed levels, without fill, with the
-  tile's detailed-route violations marked in black
+* ``tile_route.png``, ``top_route.png``: the routed levels D5 and T6, without fill,
+  with the detailed router's violations marked in black

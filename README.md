@@ -21,60 +21,59 @@ Runs and their records are in `runs/`.
 The design is not signed off.
 The RTL is frozen at `4777a0a`: from here on, an RTL change needs a reason from a
 report, a review or a failing test, and coverage runs in CI (`make ci`).
-The last RTL changes were the lane-by-lane table read-back (`6ee0349`), which the
-tile's congestion and a 533 ps setup miss called for, and per-tile resets of the
-bus stages (`4777a0a`), which a 276 ps setup miss of the top called for.
+One change has been made since, with its report in the commit: the key spine and
+address stages reset from their own tiles' synchronizers (`9fb7b1b`), because with
+each stage fixed above its tile the east reset missed by 36.5 ps across the strip.
 
-- The tile (run D4, `runs/third_pass.rst`) ends SIGNOFF OPEN with 21 checks
-  passed. Setup misses by 82.6 ps (533 in D2), hold by 24.2 ps in shift mode (146),
-  port skew is 58.4 ps against 50 (139), and IR drop is 0.76%. Its router ends at
-  16,033 violations in the east halves of two hop blocks of the bitmap channel, so
-  routing, DRC and LVS stay open. The open items are listed in `signoff/pending`.
-- The top was rebuilt on the new tile (run T3), but its detailed route was stopped
-  after 14 iterations at 2,067 violations, so it has no new GDS or sign-off run.
-  The last signed-off top is T2 (`runs/second_pass.rst`). Since then its tree stage
-  buffers the test enables, its crossing entries pass on T2's netlist, its bus
-  stages reset locally, and its grid reads 1.99% and 2.01% drop on T2's layout.
-- Flat timing was last run on D2 and T2; it was not rerun, since T3 has no routed
-  layout.
-- The tile holds 4,172 hold buffers (6,948 in D2), after the write data exception
-  and the halved tile-to-tile allowance in the port budgets.
-- Tile utilization is 15.3% routed against 48%, because the ten SRAMs and their pin
-  channels fix the outline (listed in `signoff/pending`).
+- The tile (run D5, `runs/fourth_pass.rst`) ends SIGNOFF OPEN with 21 checks
+  passed. Setup misses by 87.8 ps on the table read-back, hold by 23.3 ps at FF,
+  and 22 clock pins exceed the 60 ps slew at TT. Port skew now passes, and IR drop
+  is 0.77%. The router leaves 5,211 violations (618 DRC markers, 252 LVS shorts) in
+  the hop blocks of the bitmap channel, whose cells cover 70% to 93% of the
+  channel's area there. The open items are listed in `signoff/pending`.
+- The top (run T6) is built on D5 and routed to 1,351 violations, all between tile
+  0's hop pins and the west end, where the hop nets cross the dense M8 band's via
+  stacks over tile 0. Sign-off's run on T6 was killed by the kernel at 37 GB
+  during its layout checks, after reporting every other check: crossings pass now,
+  setup misses by 134.4 ps on the west end's reset fanout, hold by 64.3 ps on scan
+  shift paths, port skew is 89.6 ps against 50, and IR drop 3.1% against 2%.
+- Flat timing of D5 and T6 gives -134.4 ps setup and -64.3 ps hold, 239 ps of skew
+  and 752 ps of insertion delay at SS (`make signoff`, which ran as one command
+  and failed at the end on the misses above).
+- Tile utilization is 15.5% after the tree stage against 48%, because the ten SRAMs
+  and their pin channels fix the outline (listed in `signoff/pending`).
 
-The next changes are in the flow: the hop's input pins spread away from the east
-SRAMs' pin walls, the hop registers clocked at the tile's mean, the ECO stage's
-router resuming instead of restarting, the top's dense M8 band kept over the
-tiles, and each tile's chunk registers anchored above it.
+The next changes are in the floorplans: a wider bitmap channel or the read-back
+registers moved into the level gaps, and the nets from tile 0's hop outputs to the
+west end laid as straight wires clear of the dense band.
 
 ## Targets
 
-Routed figures come from `signoff run` on each level (the tile's run D4, the top's
-run T2, whose successor T3 did not finish routing), from the flat timing of both
-levels on sign-off's extracted outputs (D2 and T2, not rerun since), and from the
-cell mix of the final databases; each row names its run in `runs/` and the commit of
-its flow.
+Routed figures come from `signoff run` on each level (the tile's run D5, the top's
+run T6), from the flat timing of both levels on sign-off's extracted outputs
+(D5 and T6, `make signoff`), and from the cell mix of the final databases; each row
+names its run in `runs/` and the commit of its flow.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 1.0 GHz | setup WNS tile -82.6 ps, top -276 ps, flat -533.5 ps on D2 and T2 (miss) | D4 `975f7be`, T2 `68312d9` |
-| Hold at every corner | no miss | tile -24.2 ps at FF in shift mode, top -92 ps at FF, flat -146.3 ps on D2 and T2 (miss) | D4, T2 |
-| Management clock | 200 MHz, asynchronous | constrained, bounded crossings; the top's crossings pass on T2's netlist with the entries of `00b5c22`, not yet on a new signed-off top | T2 `68312d9` |
-| Uncertainty | 30 ps setup, 8 ps hold | in both levels' constraints | sign-off `sdc` passes, D2, T2 |
-| Port delays | 400 ps keys and results, 2.5 ns register port | in the top's constraints | sign-off `sdc` passes, T2 |
-| Sustained throughput | one key a cycle | 1,000 keys per 1,000 cycles, RTL and both netlists | sign-off `bench`, `gatesim`, T2 |
-| Latency, key to result | at most 44 cycles | 33, and 39 after backpressure | bench `workload`, `backpressure`, `c4edf91` |
-| Tile utilization | 48% | 15.3% routed, 13.4% placed, 9.7% at the floorplan (miss) | D4 `975f7be`, R14 `9e7ef6b` |
-| Channels between tiles | at most 12 um | 10.0 um | T2 `68312d9` |
-| Die aspect ratio | 4.9 to 5.1 | 5.000 (1370.4 x 274.1 um) | T2 `68312d9` |
-| SLVT share of cells | at most 28% | tile 0.9%, top 2.8% | `make cell-mix` on D4, T2 |
-| Tap spread | 20 ps (10 ps in the tile's budgets) | 3.1 ps at SS, 2.6 ps at FF, placement parasitics | T3 `7a39cbf` |
-| Skew, flat | 100 ps | 390.5 ps at SS, 325.2 ps at FF (miss) | `make flat-timing` on D2, T2 |
-| Insertion delay, flat | 595 ps | 942.3 ps at SS, 698.6 ps at FF on D2 and T2; at T3's tree, 616.9 ps to the tile's registers and 700.1 ps to a top register at SS (miss) | `make flat-timing` on D2, T2; `make top-taps` on T3 |
-| Hold buffers | under 10% of cell area | tile 10.1% (4,172 buffers), top 1.7% (miss) | `make cell-mix` on D4, T2 |
-| Static IR drop | 3% a rail (1% tile, 2% top) | tile 0.76%; top 10.8% in T2, 1.99% VDD and 2.01% VSS with the new grid on T2's layout (miss) | D4, T2 and `3bb4f2a` |
-| Routing and DRC | clean | tile 16,033 router violations, 749 DRC markers, 242 LVS shorts; top T2 1 router violation, layout checks not reported; T3 stopped at 2,067 (miss) | D4, T2, T3 |
-| Size | about 176,000 cells, 72 SRAMs | 202,534 routed standard cells (8 x 22,033 in D4 + 26,270 in T2), 80 SRAMs at 1,280 groups | `make cell-mix`; `runs/sizing.rst` |
+| Core clock at SS, 0.63 V, 100 C | 1.0 GHz | setup WNS tile -87.8 ps, top -134.4 ps, flat -134.4 ps (miss) | D5, T6 `68a25b4` |
+| Hold at every corner | no miss | tile -23.3 ps at FF, top -64.3 ps at FF, flat -48.6 ps at SS and -64.3 ps at FF (miss) | D5, T6 |
+| Management clock | 200 MHz, asynchronous | constrained, bounded crossings; sign-off's crossings check finds none unlisted on T6 | T6 `68a25b4` |
+| Uncertainty | 30 ps setup, 8 ps hold | in both levels' constraints | sign-off `sdc` passes, D5, T6 |
+| Port delays | 400 ps keys and results, 2.5 ns register port | in the top's constraints | sign-off `sdc` passes, T6 |
+| Sustained throughput | one key a cycle | 1,000 keys per 1,000 cycles, RTL and both netlists | sign-off `bench`, `gatesim`, D5, T6 |
+| Latency, key to result | at most 44 cycles | 33, and 39 after backpressure | bench `workload`, `backpressure` |
+| Tile utilization | 48% | 15.5% routed, 9.7% at the floorplan (miss) | D5 `68a25b4` |
+| Channels between tiles | at most 12 um | 10.0 um | T6 `68a25b4` |
+| Die aspect ratio | 4.9 to 5.1 | 5.000 (1370.4 x 274.1 um) | T6 `68a25b4` |
+| SLVT share of cells | at most 28% | tile 0.5%, top 4.5%, block 1.1% | `make cell-mix` on D5, T6 |
+| Tap spread | 20 ps (10 ps in the tile's budgets) | 3.1 ps at SS, 2.6 ps at FF, placement parasitics | T6 `68a25b4` |
+| Skew, flat | 100 ps | 239.0 ps at SS, 158.0 ps at FF (miss) | `make flat-timing` on D5, T6 |
+| Insertion delay, flat | 595 ps | 751.6 ps at SS, 511.2 ps at FF, at a bus stage register of the top; the tile's registers 499 to 676 ps at SS (miss) | `make flat-timing` on D5, T6 |
+| Hold buffers | under 10% of cell area | tile 11.3% (4,747 buffers), top 0.6%, block 9.6% (miss in the tile) | `make cell-mix` on D5, T6 |
+| Static IR drop | 3% a rail (1% tile, 2% top) | tile 0.77%; top 3.13% on VDD and 3.19% on VSS, at a channel between tiles 0 and 1 (miss) | D5, T6 |
+| Routing and DRC | clean | tile 5,211 router violations, 618 DRC markers, 252 LVS shorts; top 1,351 router violations, and sign-off's routing check, run by itself, 1,353 markers and 163 shorts, all over tile 0's west half; the top's DRC and LVS not reported (miss) | D5, T6 |
+| Size | about 176,000 cells, 72 SRAMs | 209,753 routed standard cells (8 x 22,602 in D5 + 28,937 in T6), 80 SRAMs at 1,280 groups | `make cell-mix`; `runs/sizing.rst` |
 
 ## Tools
 
@@ -84,7 +83,7 @@ The project needs these installed tools:
   only its SIGNOFF PASS signs a level off
 - OpenROAD with its Python, and OpenROAD flow scripts' ASAP7 platform at
   `$FLOW_HOME/platforms/asap7`
-- Yosys with `read_slang`, Verilator 5 and Icarus Verilog
+- Yosys with `read_slang`, Verilator 5, Icarus Verilog and SymbiYosys (`sby`) with its abc engine
 - KLayout with its Python module, for the layout pictures and the GDS
 - OpenSTA (`sta`), for flat timing
 - Python 3 with its standard library, for the reference model
@@ -93,10 +92,10 @@ The project needs these installed tools:
 
 | Command | Result |
 |---|---|
-| `make ci` | The test command: bench, coverage and mutants at both levels, the tile through global placement, the floorplan check, and early sign-off of both levels |
+| `make ci` | The test command: bench, coverage and mutants at both levels, the result FIFO proof, the tile through global placement, the floorplan check, and early sign-off of both levels |
 | `make tile-place` | The tile through detailed placement, in `build/pce_tile/` |
-| `make tile-route`, `make tile-gds` | The tile through the clock tree, routing and its ECO stage, and its GDS |
-| `make tile-eco`, `make top-eco` | Design-rule, setup and hold repair on a routed level, with its edits routed; the top's final stage does not read it yet |
+| `make tile-route`, `make tile-gds` | The tile through the clock tree and routing, and its GDS |
+| `make tile-eco`, `make top-eco` | Design-rule, setup and hold repair on a routed level, with its edits routed; neither final stage reads it |
 | `make tile-views` | The routed tile's LEF and SS, FF and TT Liberty, a corner a session |
 | `make top-route`, `make top-gds` | The top through its scripted clock tree, the pre-routed hop and routing, and its GDS |
 | `make signoff` | Both levels to GDS, then `signoff run` on each and every own check below |
@@ -105,6 +104,7 @@ The project needs these installed tools:
 | `make top-place` | The top through detailed placement, in `build/chambray_pce/` |
 | `make check-reset-x` | Four-state reset simulation of the RTL in Icarus |
 | `make check-scan` | Scan shift through every chain of the placed tile and top |
+| `make prove-fifo`, `make prove-fifo-fault` | The result FIFO's read select proof at 40 entries, and its failure on a faulty copy |
 | `openroad -python -exit scripts/check_floorplan.py -- pce_tile DATABASE` | The floorplan and scan targets of a placed tile |
 | `python3 model/make_cases.py` | Regenerates the bench's cases in `tests/cases/` from the reference model |
 | `python3 model/pce_model.py stats` | The bank load statistic |
