@@ -82,6 +82,26 @@ never switches; it is listed, not excepted.
 The slew misses lie on the scan enable tree at the walk's entry select registers,
 which the ECO stage used to repair.
 
+The hop blocks are overfull.
+In D5's final database the cells in the channel's level 0 and level 1 blocks
+cover 70% to 93% of the area between the SRAMs' halos, against 15% for the tile
+as a whole:
+
+==============================  ==========  ============  ===========  ============
+Box (x, y in um)                Cell area   Read words    Segments     Hold buffers
+==============================  ==========  ============  ===========  ============
+level 1 east, 54-70, 60-85      83%         237           133          557
+level 1 west, 36-54, 60-85      93%         265           223          780
+level 0 west, 36-54, 5-35       82%         268           257          836
+level 0 east, 54-70, 5-35       70%         216           174          664
+==============================  ==========  ============  ===========  ============
+
+Each level's 512 read-back registers, 256 segment registers and about 1,400 hold
+buffers stand in a channel 34 um wide between two SRAM pin walls, with M2 to M5
+only.
+A wider channel, or the read-back registers moved into the level gaps, is the
+next floorplan change; it was not tried in this pass.
+
 Register copies at the top
 --------------------------
 
@@ -126,7 +146,117 @@ the west end's group select into tile 0's input pins, on M6 rows whose every
 track the hop already holds (capacity 0).
 T2 showed the same overflow (1,017) and still routed to one violation.
 
-TOP_RESULTS
+The top on D5 (T6)
+------------------
+
+T6 was built on D5's views with ``make top-route``, and then with ``make signoff``
+through its final stage, its GDS and sign-off.
+
+=======================  ==============  ==============
+Figure                   T3              T6
+=======================  ==============  ==============
+Setup at placement       -53.2           -497.6
+Setup after the tree     -209.6          -194.5
+Setup at global route    -356.6          -183.1
+Hold at global route     -27.0           -44.8
+Overflow (M6)            1,954 (1,466)   3,100 (2,699)
+Router, last iteration   2,067 (14th)    1,351 (20th)
+Tap spread at SS         3.1             3.1
+=======================  ==============  ==============
+
+The placement figure is the hash's XOR tree from ``first_group[9]_reg``, spread
+between the south and north bands over tile 0; the tree stage's repair took it
+back to -194.5 ps.
+The router's violations all lie over tile 0's west half, in the dense M8 band
+(y from 110 to 140 um), between hop nets and the band's via stacks.
+Those nets run from tile 0's hop outputs to the group select in the west end.
+With every M6 track of the hop rows taken, the router carried them through the
+band, whose via stacks stand on each of the tile's M5 strap pairs.
+T2, with no dense band, had routed the same nets.
+The next top run lays these nets as straight wires like the rest of the hop, or
+keeps the band clear over tile 0's west half.
+
+Sign-off's run on T6 reported every check up to ``sdc`` and was then killed by the
+kernel: its own process held 37 GB, with 43 GB in use on the machine, during the
+layout checks.
+Run by themselves, ``rtl`` and ``mutants`` passed, and ``ir`` read 3.13% on VDD
+and 3.19% on VSS against 2%, at a clock buffer in the channel between tiles 0 and 1
+at the dense band's height (y 115 um).
+With the band kept to the tiles, and the spread M8 pairs kept out of the band's
+rows, the channels there have no M8 strap.
+The spread pairs belong in those rows of the channels and ends.
+The ``routing`` check by itself (``-j 5``, 16.7 GB in use on the machine at most)
+found 1,353 rule markers and 163 shorts on M6, V6 and M7, between the hop nets and
+VDD or VSS over tile 0's west half, as the router had left them; it reads the
+tiles as their abstracts.
+The ``drc`` check by itself cut the merged GDS into 773 windows and had finished 4
+of them after 8 minutes at ``-j 4``, so it was stopped; ``lvs`` was not run by
+itself.
+The checks that reported:
+
+==========  =====================================================================
+Check       T6
+==========  =====================================================================
+crossings   none unlisted (the pending row from T2 is removed)
+slack       setup -134.4 ps at SS, from the west end's core reset synchronizer to
+            ``u_select.u_block_gate``'s enable; hold -64.3 ps at FF on scan shift
+            paths between bus stage registers (424 endpoints)
+clocks      port skew 89.6 ps at SS against 50; clock slew 172.9 ps at TT on 41 pins
+electrical  141 slew misses at SS, worst 1.02 ns at ``u_select.group_node``
+            registers in the west end
+gatesim     24 of 24 runs pass
+==========  =====================================================================
+
+Flat timing (``make flat-timing``, D5 and T6):
+
+=======  =========  ==========  ==========  ==============
+Corner   Setup      Hold        Skew        Insertion
+=======  =========  ==========  ==========  ==============
+SS       -134.4     -48.6       239.0       751.6
+FF       +187.1     -64.3       158.0       511.2
+=======  =========  ==========  ==========  ==============
+
+Both modes give the same worst figures; the limits are 100 ps of skew and 595 ps
+of insertion delay.
+The largest insertion delay is at a bus stage register in the east half
+(``u_xbar.g_probe[4].second_group_q``), and the tile's registers see 499 to 676 ps
+at SS.
+
+The cell mix of D5 and T6 (``make cell-mix``): hold buffers are 11.3% of the
+tile's cell area (4,747) and 9.6% of the block's; SLVT cells are 0.5% of the
+tile's cells, 4.5% of the top's and 1.1% of the block's.
+
+``make signoff``
+---------------
+
+``make signoff`` ran as one command on the committed flow of ``68a25b4``, with both
+levels' stages up to date from ``make tile-gds tile-views`` and ``make top-route``.
+It built the top's final stage and GDS, ran ``signoff run`` on both levels and every
+own check, and failed at the end, as the open items above make it:
+
+================================  =================================================
+Step                              Result
+================================  =================================================
+signoff-tile                      SIGNOFF OPEN, 22 checks passed
+signoff-top                       killed by the kernel during the layout checks
+flat-timing                       fails on the misses above, as it should
+flat-timing-fault                 fails on 500 nets cut from the tile's SPEF (4,000 in 8 copies)
+cell-mix, cell-mix-fault          written; the fault run fails on a missing database
+check-reset-x, its fault          pass; the fault run fails (``key_ready`` unknown)
+check-scan, check-scan-fault      every chain of both levels shifts; the broken
+                                  chain fails
+check-floorplan-final             passes, with utilization open at 15.5%
+top-taps                          passes at SS and FF
+check-taps-fault                  failed to run: the make rule passed its report
+                                  folder to openroad as an argument
+================================  =================================================
+
+The tap fault rule is fixed in ``top.mk``, and the check then failed on the moved
+leaf buffer as it should (62.6 ps over 10 ps).
+The top.mk edit made the top's stages stale by their stamps, and a later make
+rebuilt the top through its tree stage; the repair and hold figures of the rebuilt
+tree equalled T6's to the last digit (-194.487 ps, 421 hold buffers), so the later
+stages were taken over with ``STAMP_ACCEPT=1``.
 
 Mutants
 -------
