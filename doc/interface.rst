@@ -160,7 +160,8 @@ Bits     Field     Meaning
 [7:0]    word      Word address (bitmap: [5:0], upper bits ignored)
 =======  ========  =============================================================
 
-At 1,280 groups the fifth bitmap SRAM is table 9.
+At 1,024 groups a tile has tables 0 to 8.
+Table 9 is a fifth bitmap SRAM, which a tile has only at 1,280 groups.
 A ``write`` or ``read`` of a table that the tile does not have is acknowledged and
 does nothing.
 ``reg_ack`` for a ``COMMAND`` write comes after the table access is done, in every

@@ -6,7 +6,7 @@ It takes one 144-bit packet header key per cycle from the header parser, finds t
 highest-priority rule that matches the key's eight 16-bit chunks, and returns a
 35-bit result to the queue manager.
 Eight identical hardened tiles (``pce_tile``) hold the tries, the group bitmaps and
-the rule banks in 80 SRAM macros.
+the rule banks in 72 SRAM macros.
 The top level (``chambray_pce``) aligns the chunks, picks the surviving groups,
 hashes them, probes the banks and queues the results.
 
@@ -20,13 +20,13 @@ Parameters
 =============  =======  =============================================================
 Name           Value    Meaning
 =============  =======  =============================================================
-``GROUPS``     1280     Rule groups, a multiple of 256 from 768 to 1280
+``GROUPS``     1024     Rule groups, a multiple of 256 from 768 to 1280
 ``CREDITS``    40       Keys in flight, and the depth of the result FIFO
 ``SEED_BITS``  56       Width of each hash seed
 =============  =======  =============================================================
 
 A group number is 11 bits wide at every ``GROUPS`` value.
-A tile has ``GROUPS``/256 bitmap SRAMs, five at 1,280.
+A tile has ``GROUPS``/256 bitmap SRAMs, four at 1,024.
 The group count is set once, in the package ``pce_pkg``, because the hardened
 tile takes no parameter from the top.
 
@@ -499,7 +499,7 @@ Insertion delay to a flop or SRAM   595 ps
 The intersection and walk hand-off are flop-to-flop paths between neighbouring
 tiles, clocked from different leaves.
 The tile's port budgets allow 10 ps of tap spread, half the target, so that the
-1,317 hop inputs need few hold buffers (see the tile budget guide).
+1,061 hop inputs need few hold buffers (see the tile budget guide).
 
 Power
 -----
@@ -551,8 +551,8 @@ pin channel.
 * The four trie SRAMs form a row under the north edge, where the chunks enter, in
   two pairs, levels 3 and 2 to the west and levels 1 and 0 to the east, beside the
   walk hand-off pins.
-* The five bitmap SRAMs stack in three levels, two pairs and one single SRAM, with
-  their pin channels one above the other.
+* The four bitmap SRAMs stack in two levels of facing pairs, with their pin
+  channels one above the other.
   The channel is 34 um wide and the levels stand 16 um apart, because the channel
   carries the hop's registers, gates and pins and also the write data and read-back
   of every bitmap level.
@@ -569,7 +569,7 @@ The synthesized cells take 1,325 um2, so utilization is 6.8% of the free core at
 floorplan and 10.2% after placement, far below the 48% target.
 No packing of ten SRAMs with their pin channels leaves less free area, so the miss
 is listed.
-The figures come from run R13 of the first-pass record.
+The figures come from run R13 of the first-pass record, at 1,280 groups.
 
 Top
 ~~~

@@ -57,7 +57,7 @@ Ports                                 Input max   Input min   Output max   Outpu
 The walk hand-off gives 400 + 650 = 1050 against the 1000 that setup needs, and
 10 against the 12 that hold allows.
 The intersection hop gives 560 + 470 = 1030 against 1005, and 15 against 15.
-The hop's minimum budget matters most, because all 1,317 hop inputs are
+The hop's minimum budget matters most, because all 1,061 hop inputs are
 registered at once.
 At −5 (with a tile-to-tile allowance of 40) the tile's hold repair put about 4,100
 of its 6,400 hold buffers on them, since the hop registers' gated clock comes

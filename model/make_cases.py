@@ -870,7 +870,7 @@ def select_tables(rng):
         for nibble in range(16):
             set_entry(target, tile, 0, SELECT_ROOTS[tile], nibble, pce.trie_entry(0, rng.getrandbits(6), nibble))
 
-    # Tile 7 needs 32 colors for five top-digit values, so chunk bits [12:8] give its color at level 1.
+    # Tile 7 needs a color for every mask of the top digit (32 at 1280 groups), so chunk bits [12:8] give its color at level 1.
     for nibble in range(16):
         entry = pce.trie_entry(1, TOP_NODES[nibble], 0) if nibble < 2 else pce.trie_entry(0, rng.getrandbits(6), nibble)
         set_entry(target, 7, 0, SELECT_ROOTS[7], nibble, entry)

@@ -5,7 +5,7 @@ import argparse
 import random
 import sys
 
-GROUPS = 1280
+GROUPS = 1024
 CREDITS = 40
 SEED_BITS = 56
 TILES = 8

@@ -60,3 +60,9 @@ figure = "strip_aspect_ratio"
 value = "die_width_um / die_height_um"
 min = 4.9
 max = 5.1
+
+# Outline at 48% tile utilization: eight tiles of 17,500 um2 in the shape that a
+# 5:1 strip needs, seven 10 um channels, and the bands and ends of the top
+[[goal]]
+figure = "die_area_um2"
+max = 230000

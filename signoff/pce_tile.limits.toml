@@ -27,3 +27,9 @@ name = "clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.030]
+
+# Outline at 48% utilization: nine SRAMs (10,438 um2) and the routed cell area of
+# the first full pass (3,049 um2) at 48%, with the core margin
+[[goal]]
+figure = "die_area_um2"
+max = 17500
