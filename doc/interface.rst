@@ -76,6 +76,8 @@ Results come out in the order of their keys.
 
 ``key_ready`` is low while ``CONTROL.enable`` is clear, while every credit is in use,
 for one cycle for each table command, and while the core is in reset.
+A write to ``CONTROL.enable`` has reached ``key_ready`` by the time its ``reg_ack``
+is high.
 With ``result_ready`` held high, the block accepts one key per cycle and offers each
 result 33 cycles after its key.
 After ``result_ready`` has been low, no key waits more than 39 cycles.

@@ -30,6 +30,7 @@ module chambray_pce #(
 
   // Resets
   logic                     core_reset_n;
+  logic                     select_reset_n;
   logic                     east_reset_n;
   logic [7:0]               tile_reset_n;
   logic                     core_mgmt_reset_n;
@@ -116,6 +117,17 @@ module chambray_pce #(
     .rst_n     (east_reset_n)
   );
 
+  // Give the group select one too, placed beside its clock gates
+  // The vector and block gates clock hundreds of registers each, so their clocks arrive early.
+  // Fed from the west end's shared synchronizer, the block gate's enable missed by 134.4 ps
+  // in run T6.
+  pce_reset_sync u_select_reset_sync (
+    .clk       (clk),
+    .arst_n    (rst_n),
+    .test_mode (test_mode),
+    .rst_n     (select_reset_n)
+  );
+
   genvar tile;
   for (tile = 0; tile < 8; tile++) begin : g_tile_reset
     pce_reset_sync u_sync (
@@ -183,7 +195,7 @@ module chambray_pce #(
     .GROUPS (GROUPS)
   ) u_select (
     .clk          (clk),
-    .rst_n        (core_reset_n),
+    .rst_n        (select_reset_n),
     .scan_en      (scan_en),
     .isect_valid  (isect_valid[0]),
     .isect        (isect[0]),

@@ -29,6 +29,7 @@ module pce_key_in #(
 
   logic                   accept;
   logic                   ready_q;
+  logic                   enable_half_q;
   logic                   enable_q;
   logic                   gap_q;
   logic [CREDIT_BITS-1:0] credits_q;
@@ -39,13 +40,24 @@ module pce_key_in #(
 
   assign accept = key_valid & key_ready;
 
+  // Bring the enable over from the west end in two steps
+  // The strip is longer than a cycle's reach, so the enable is registered halfway as well,
+  // where tile 4's synchronizer resets it.
+  always_ff @(posedge clk) begin
+    if (!stage_rst_n[4]) begin
+      enable_half_q <= 1'b0;
+    end else begin
+      enable_half_q <= enable;
+    end
+  end
+
   // Retime the enable and the gap request at the east end
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       enable_q <= 1'b0;
       gap_q <= 1'b0;
     end else begin
-      enable_q <= enable;
+      enable_q <= enable_half_q;
       gap_q <= gap_request;
     end
   end

@@ -269,13 +269,20 @@ module pce_mgmt #(
 
   // Bring the idle flag over from the east end in two steps
   // The strip is longer than a cycle's reach, so the flag is registered halfway as
-  // well. A later idle only holds a clear a cycle longer.
+  // well, where tile 4's synchronizer resets it. A later idle only holds a clear a
+  // cycle longer.
   always_ff @(posedge clk) begin
-    if (!core_reset_n) begin
+    if (!stage_reset_n[4]) begin
       idle_half_q <= 1'b1;
-      idle_q <= 1'b1;
     end else begin
       idle_half_q <= idle;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!core_reset_n) begin
+      idle_q <= 1'b1;
+    end else begin
       idle_q <= idle_half_q;
     end
   end

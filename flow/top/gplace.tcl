@@ -22,8 +22,8 @@ repair_tie_fanout -separation 0 [get_lib_pins */[lindex $::env(TIE_LO) 0]/[linde
 repair_tie_fanout -separation 0 [get_lib_pins */[lindex $::env(TIE_HI) 0]/[lindex $::env(TIE_HI) 1]]
 
 # Fix each core reset synchronizer in the region that it resets: one under each tile's rst_n
-# pin, one at the east end for the key and result ports, and one at the west end for the
-# register port, the group select and the crossbar.
+# pin, one at the east end for the key and result ports, one at the west end for the
+# register port and the crossbar, and one beside the group select's clock gates.
 set block [ord::get_db_block]
 set die [$block getDieArea]
 set tiles {}
@@ -74,6 +74,9 @@ foreach tile $tiles {
 place_synchronizer $block u_core_reset_sync [expr {$west_end - [ord::microns_to_dbu 8.0]}] $middle_y
 place_synchronizer $block u_east_reset_sync [expr {$east_end + [ord::microns_to_dbu 4.0]}] \
   [expr {([$die yMin] + [$die yMax]) / 2}]
+# The select's gates sit west of its first-stage column, which spans the tile's height
+place_synchronizer $block u_select_reset_sync [expr {$west_end - [ord::microns_to_dbu 16.0]}] \
+  [expr {([$die yMin] + [$die yMax]) / 2}]
 
 # Fix the register that starts each tile's walk (chunk_valid) above that tile's pin.
 # The valid chains run from the east end one tile a cycle, and a chain of two-pin
@@ -103,12 +106,16 @@ foreach tile $tiles {
   puts "[$driver getName] fixed above [$tile getName]/chunk_valid"
 }
 
-# Fix the idle flag's half-way register in the middle of the strip, for the same reason
-set idle_half [$block findInst u_mgmt.idle_half_q_reg]
-if {$idle_half eq "NULL"} {
-  error "no register u_mgmt.idle_half_q_reg"
+# Fix the half-way registers of the idle flag and the lookup enable in the middle of the
+# strip, for the same reason
+set x [expr {([$die xMin] + [$die xMax]) / 2}]
+foreach name {u_mgmt.idle_half_q_reg u_key_in.enable_half_q_reg} {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    error "no register $name"
+  }
+  set x [place_firm $block $inst $x $middle_y]
 }
-place_firm $block $idle_half [expr {([$die xMin] + [$die xMax]) / 2}] $middle_y
 
 # Lock the group select's first-stage registers, which take tile 0's hop outputs, in a
 # column just west of tile 0, each in the row of its net's M6 track. Left to the

@@ -24,6 +24,14 @@ report, a review or a failing test, and coverage runs in CI (`make ci`).
 One change has been made since, with its report in the commit: the key spine and
 address stages reset from their own tiles' synchronizers (`9fb7b1b`), because with
 each stage fixed above its tile the east reset missed by 36.5 ps across the strip.
+Two more follow from routed timing.
+The lookup enable is registered in the middle of the strip on its way to the east
+end, because T7's tree stage missed by 93.5 ps from `enable_reg` to
+`u_key_in.enable_q_reg`, and `key_ready` now follows a `CONTROL` write a cycle
+later, still before its acknowledge.
+The group select has a reset synchronizer of its own beside its clock gates, and the
+halfway registers in the middle of the strip reset from tile 4's, because T6 missed
+by 134.4 ps from the west end's synchronizer to the block gate's enable.
 
 - The tile (run D5, `runs/fourth_pass.rst`) ends SIGNOFF OPEN with 21 checks
   passed. Setup misses by 87.8 ps on the table read-back, hold by 23.3 ps at FF,
