@@ -8,6 +8,11 @@ specification, and the test or run that covers it.
 Rows DR-1 to DR-9 come from the first review and DR-10 to DR-14 from the second.
 Rows DR-15 and DR-16 come from a review of the lane-by-lane table read-back and the
 hold exception on the table write data, made with the RTL of that change.
+Rows DR-17 to DR-21 come from a review of the first full pass, which read the routed
+layouts, worst paths and run records against the requirements.
+Rows DR-22 to DR-27 come from a review of the specification's floorplan and clocking
+sections at 1,024 groups, made before the first full run on the new tile outline
+by a reviewer who had only those sections, the SRAM views and the requirements.
 
 .. list-table::
    :header-rows: 1
@@ -146,3 +151,90 @@ hold exception on the table write data, made with the RTL of that change.
        assertion.
      - The assertion fired in the bench on two deliberate faults: a staging load in
        a write slot, and a wipe flag that falls with the last clear write
+   * - DR-17
+     - At 1,280 groups the block held 80 SRAMs against 72, each tile stack had a
+       third bitmap level holding one SRAM, and the hop carried 1,317 bits, where
+       both levels' routing failed.
+     - high
+     - ``GROUPS`` is 1,024: four bitmap SRAMs a tile, 72 in all, a 1,061-bit hop.
+     - Bench, coverage and mutants at 1,024 in CI; the counts at 1,024 in the sizing
+       record
+   * - DR-18
+     - The tile measured 15.5% utilization against 48%. Its hop blocks ran at 70% to
+       93% while the trie row and most of the east half held almost no cells.
+     - high
+     - The tile outline is derived from the two-level bitmap stack, a hop channel
+       the whole tile high and a band sized from the signals that cross it.
+     - The floorplan trials and the routed tile in the sixth-pass record; the
+       die-area goal in sign-off
+   * - DR-19
+     - Flat insertion delay was 751.6 ps at SS against 595 ps and flat skew 239 ps,
+       with no latency budget between the top tree and the tile tree.
+     - high
+     - A latency budget in the specification's clocking section, both trees built
+       to it at SS.
+     - Flat timing on extracted parasitics at SS and FF; the tap report
+   * - DR-20
+     - The lookup enable (-93.5 ps to ``u_key_in.enable_q_reg``) and the west end's
+       core reset (-134.4 ps to ``u_select.u_block_gate``) crossed the strip in one
+       cycle.
+     - medium
+     - The enable is registered in the middle of the strip. The select has its own
+       reset synchronizer beside its gates.
+     - Top setup at SS in sign-off and flat timing; the bench's register cases
+   * - DR-21
+     - The top's LVS was listed as a fault of the command after running out of
+       memory, while the tile's own LVS still failed.
+     - medium
+     - The top's LVS runs again once the tile passes drc and lvs on the GDS that the
+       top reads.
+     - Sign-off lvs on the top, not yet rerun
+   * - DR-22
+     - The top outline was derived from a tile of 133.7 x 239.5 um. The tile at
+       1,024 groups is about 121 x 159 um, and with 17.3 um bands the row of eight
+       tiles is wider than a 5:1 die allows, so the ends came out negative.
+     - high
+     - The top floorplan takes the tile's size from its view. Where the row is too
+       wide for 5:1 at the bands' minimum, the ends take their minimum and the bands
+       grow.
+     - The top floorplan report of each run
+   * - DR-23
+     - The band between the bitmap stack and the trie row must carry the 256-bit
+       table write data to the bank and trie levels 1 and 0, and their read data, so
+       it must be 18 um high, although the register port is only 32 bits wide.
+     - high
+     - Give the bank and trie levels 1 and 0 a local copy of the staging lanes, and
+       move their read data a 32-bit lane a cycle, so that about 40 signals cross
+       the band and it can shrink to a few microns.
+     - Not done: the band stays 18 um; the RTL change is the next step
+   * - DR-24
+     - Between tiles 4 and 3 about 540 ps of clock path on each side is not shared.
+       With 5% OCV that costs about 54 ps of hold, plus 20 ps of tap spread and 8 ps
+       of uncertainty, while the tile's port budgets allow 10 ps of tap spread.
+     - high
+     - Not done: the hop and walk budgets are to be set from the unshared latency,
+       or the taps held tighter, and the hold buffers counted before the hop
+       channel's width is fixed.
+     - Flat hold at SS and FF on extracted parasitics
+   * - DR-25
+     - The trees' 570 ps budget becomes 598.5 ps with a 5% late derate, over the
+       595 ps target before any extraction error.
+     - medium
+     - The budget is 285 ps for the top tree and 255 ps for the tile tree, 567 ps
+       derated.
+     - Flat insertion delay at SS
+   * - DR-26
+     - A latency step of almost 100 ps between the top's port registers and the
+       tile-facing ones, plus the 60 ps spread of a tile-matched branch, gives
+       155 ps of skew against 100 ps.
+     - medium
+     - Not done: steps are to be limited to about 40 ps, with the port registers'
+       latency stated.
+     - Flat skew at SS
+   * - DR-27
+     - The specification gave a tile pitch of 143.7 um and bands of 17.3 um, which
+       are off the 0.144 um and 0.27 um grids and would put the hop wires off track.
+     - low
+     - The figures are the script's, which steps tiles by 0.144 um and bands by the
+       M6 pitch and the row height. The specification now quotes them exactly.
+     - The top floorplan report

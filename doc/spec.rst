@@ -374,6 +374,11 @@ SRAM contents are undefined at power-up, so software clears the tables, loads th
 and then sets the enable.
 ``key_ready`` stays low while the enable is clear.
 
+The enable bit is held at the west end and is registered in the middle of the strip
+and again at the east end on its way to ``key_ready``.
+A change of ``CONTROL.enable`` therefore reaches ``key_ready`` three cycles after
+the register changes, which is always before ``reg_ack`` for the write.
+
 Resets
 ------
 
@@ -382,11 +387,14 @@ The block has two resets, ``rst_n`` for the core clock ``clk`` and ``mgmt_rst_n`
 Each is synchronized into its own domain and into the other by a two-flop reset
 synchronizer that asserts at once and releases after two edges of the receiving
 clock.
-In the core domain the west end, the east end and each tile have a synchronizer of
-their own, because one synchronized reset cannot reach registers across the whole
-strip within a cycle.
-A tile's synchronizer also resets the probe and result bus stages in the band
-beside it.
+In the core domain the west end, the group select, the east end and each tile have a
+synchronizer of their own, because one synchronized reset cannot reach registers
+across the whole strip within a cycle.
+The group select's synchronizer is placed beside its clock gates, whose enables must
+settle early because the gates clock hundreds of registers.
+A tile's synchronizer also resets the configuration bus, chunk valid, probe bus and
+result bus stages beside it in the bands, and tile 4's resets the halfway registers
+of the lookup enable and the idle flag in the middle of the strip.
 They release within one cycle of each other.
 Control flops are reset synchronously from the synchronizer's output, because no
 ASAP7 scan flop has an asynchronous reset.
@@ -496,6 +504,26 @@ Skew, launch to capture, flat       100 ps
 Insertion delay to a flop or SRAM   595 ps
 ==================================  ==========
 
+The 595 ps insertion delay is split between the two trees, at SS on extracted
+parasitics.
+Each tree is built to its budget without derating, so that the 5% late derate of
+sign-off (27 ps on 540 ps) and extraction fit in the rest.
+
+=============================================  ========  ==========================
+Segment                                        Budget    Built by
+=============================================  ========  ==========================
+Top tree, ``clk`` pin to each tile's ``clk``   285 ps    top tree stage
+Tile tree, tile ``clk`` pin to a flop or SRAM  255 ps    tile tree stage
+Late derate, 5% of 540 ps                       27 ps
+Extraction margin                               28 ps
+Total                                          595 ps
+=============================================  ========  ==========================
+
+A top register hangs on a branch whose latency matches that of the tile registers
+it exchanges data with, so it falls inside the same 540 ps.
+The tile tree's own spread is held to 60 ps, so that with the 20 ps tap spread and
+the top's matched branches the flat skew stays within 100 ps.
+
 The intersection and walk hand-off are flop-to-flop paths between neighbouring
 tiles, clocked from different leaves.
 The tile's port budgets allow 10 ps of tap spread, half the target, so that the
@@ -545,31 +573,69 @@ Tile
 
 Every ASAP7 SRAM blocks M1 to M4 over its whole area and has its pins on M4 at its
 west edge, so M5, which runs north to south, is the only layer that crosses a macro.
-The tile's SRAMs therefore stand in facing pairs, one mirrored (MY), that share a
-pin channel.
+Logic therefore sits in channels that the SRAMs' pin edges face, and a signal that
+crosses the tile from west to east must pass a band that no SRAM covers.
 
-* The four trie SRAMs form a row under the north edge, where the chunks enter, in
-  two pairs, levels 3 and 2 to the west and levels 1 and 0 to the east, beside the
-  walk hand-off pins.
-* The four bitmap SRAMs stack in two levels of facing pairs, with their pin
-  channels one above the other.
-  The channel is 34 um wide and the levels stand 16 um apart, because the channel
-  carries the hop's registers, gates and pins and also the write data and read-back
-  of every bitmap level.
-* The bank SRAM stands at the south edge, east of the stack, where the probes enter.
+========================  ==========================================================
+Region                    Contents
+========================  ==========================================================
+Hop channel               Between the two bitmap columns, the whole tile high. The
+                          bitmap SRAMs and trie levels 3 and 2 face it. It holds the
+                          hop registers, gates and pins, the bitmap read-back
+                          registers, the staging register and the configuration
+                          logic.
+Bitmap stack              Four bitmap SRAMs in two levels, each a facing pair (west
+                          one mirrored). Level 1 is also flipped north to south, so
+                          that the read data pins of level 0 lie at the stack's
+                          south edge, those of level 1 at its north edge, and the
+                          write data pins of both meet at its middle.
+Bank channel              East of the stack, between the east bitmaps' backs and the
+                          bank SRAM's pins. It holds the bank logic, and the probe and
+                          result pins lie on the south edge below it.
+Trie row                  Under the north edge: level 3 (mirrored) west of the hop
+                          channel and level 2 east of it, both facing it, then
+                          levels 1 and 0 as a facing pair at the east edge, where the
+                          walk enters.
+Band                      Between the stack and the trie row, the full tile wide. It
+                          carries the write data, read-back and walk signals between
+                          the hop channel and the channels east of the stack, and
+                          holds the walk hand-off pins on both side edges.
+========================  ==========================================================
 
 The intersection hop runs over the tiles on the top's M6, one straight track a bit.
-Its pins are M5 squares inside the tile over the bitmap channel, each input on the
-same M6 track as its output and east of it, in a block of adjacent tracks centred on
-the read-data pins of the bitmap level that drives the bit.
+Its pins are M5 squares in the hop channel, each input on the same M6 track as its
+output and east of it.
+Level 0's 549 bits (its 512 and the valid and color bits) take rows below the
+tile's middle and level 1's 512 bits rows above it, each spread evenly over about
+half of the tracks in its span, in the order of the read data pins.
+The 16 um around the middle carry no hop bit, because the top's dense M8 band stands
+there.
 
-The outline follows from the packing: a core of 132.6 x 238.4 um (die 133.7 x
-239.5 um) for 11,994 um2 of SRAMs.
-The synthesized cells take 1,325 um2, so utilization is 6.8% of the free core at the
-floorplan and 10.2% after placement, far below the 48% target.
-No packing of ten SRAMs with their pin channels leaves less free area, so the miss
-is listed.
-The figures come from run R13 of the first-pass record, at 1,280 groups.
+The widths follow from what each region must carry.
+The hop channel holds about 2,000 um2 of cells, which at the density that routed in
+the first pass (about 55% locally) needs about 3,700 um2, that is 26 um over the
+tile's height.
+The band must carry about 500 signals (the 256-bit write data to the bank and trie
+levels 1 and 0, their read data, and the walk state) on M2 and M4 alone, about 35
+usable tracks a micron, so it is 18 um high.
+The bank and trie channels are 9.5 um wide, so that a strap pair crosses the rows
+in them.
+
+==========================  ====================  ====================
+Figure                      Value                 Source
+==========================  ====================  ====================
+SRAM area                   10,438 um2            nine macros
+Core                        120.96 x 157.68 um    floorplan report
+Die                         122.04 x 158.76 um    floorplan report
+Die area                    19,375 um2            goal 17,500 um2
+Synthesized cells           1,610 um2             with scan flops
+==========================  ====================  ====================
+
+The outline goal of 17,500 um2 (48% utilization) was tried with a 3.6 um band,
+which gave 17,243 um2 but a placed global route with 20,081 overflow, and with bands
+of 9, 12 and 16 um (overflow 11,116, 5,463 and 2,636).
+At 18 um the overflow is 9.
+The miss of the goal and of 48% utilization is listed, with the runs that show it.
 
 Top
 ~~~

@@ -121,18 +121,22 @@ def check_macros(block, report, halo_um):
     unplaced = [inst.getName() for inst in macros if inst.getPlacementStatus() not in ("FIRM", "LOCKED", "COVER")]
     report.item("macro_fixed", not unplaced, f"{len(unplaced)} macros not fixed")
 
-    # Pair each macro with the macro whose pin edge faces its own
+    # Pair each macro with the macro whose pin edge faces its own. MY and R180
+    # put an SRAM's pins on its east edge, R0 and MX on its west edge.
+    def east_pins(inst):
+        return inst.getOrient() in ("MY", "R180")
+
     unpaired = []
     for inst in macros:
         box = inst.getBBox()
-        mirrored = inst.getOrient() == "MY"
+        mirrored = east_pins(inst)
         pin_x = box.xMax() if mirrored else box.xMin()
         partner = None
         for other in macros:
-            if other is inst or (other.getOrient() == "MY") == mirrored:
+            if other is inst or east_pins(other) == mirrored:
                 continue
             other_box = other.getBBox()
-            other_pin_x = other_box.xMax() if other.getOrient() == "MY" else other_box.xMin()
+            other_pin_x = other_box.xMax() if east_pins(other) else other_box.xMin()
             facing = (other_pin_x < pin_x) if not mirrored else (other_pin_x > pin_x)
             overlap = min(box.yMax(), other_box.yMax()) - max(box.yMin(), other_box.yMin())
             if facing and overlap > 0 and abs(other_pin_x - pin_x) <= CHANNEL_UM * 1000:
@@ -142,14 +146,14 @@ def check_macros(block, report, halo_um):
     # The bank stands alone, and so does the last bitmap SRAM of an odd count,
     # which must face a channel that the bitmap pairs below it use
     paired = [inst for inst in macros if inst.getName() not in unpaired]
-    channel_x = {(inst.getBBox().xMax() if inst.getOrient() == "MY" else inst.getBBox().xMin())
+    channel_x = {(inst.getBBox().xMax() if east_pins(inst) else inst.getBBox().xMin())
                  for inst in paired if inst.getMaster().getName() == "fakeram7_64x256"}
     lone = []
     for inst in macros:
         if inst.getName() not in unpaired or "u_bank" in inst.getName():
             continue
         box = inst.getBBox()
-        pin_x = box.xMax() if inst.getOrient() == "MY" else box.xMin()
+        pin_x = box.xMax() if east_pins(inst) else box.xMin()
         single_bitmap = (inst.getMaster().getName() == "fakeram7_64x256"
                          and any(abs(pin_x - x) <= CHANNEL_UM * 1000 for x in channel_x)
                          and sum(1 for name in unpaired if "bitmap" in name) == 1)
@@ -159,8 +163,10 @@ def check_macros(block, report, halo_um):
                 f"{len(paired)} macros face a partner across a pin channel; others alone: "
                 f"{', '.join(name for name in unpaired if name not in lone) or 'none'}; misplaced: {', '.join(lone) or 'none'}")
 
+    # Every orientation keeps the pins on a side edge, on M4 tracks; a rotation
+    # would not
     orients = {inst.getOrient() for inst in macros}
-    report.item("macro_orient", orients <= {"R0", "MY"}, f"orientations {sorted(orients)}")
+    report.item("macro_orient", orients <= {"R0", "MY", "MX", "R180"}, f"orientations {sorted(orients)}")
 
     # Keep standard cells out of the halo round each macro
     halo = int(halo_um * 1000)

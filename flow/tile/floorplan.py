@@ -62,30 +62,43 @@ channel = float(setting("PIN_CHANNEL"))
 hop_channel = float(setting("HOP_CHANNEL"))
 edge_ns = float(setting("EDGE_BAND"))
 logic_band_min = float(setting("LOGIC_BAND_MIN"))
+level_gap = float(setting("LEVEL_GAP"))
 margin = float(setting("CORE_MARGIN"))
 trie_w, trie_h = (units.um_of(v) for v in macros.macro_size(block, "fakeram_256x64"))
 bitmap_w, bitmap_h = (units.um_of(v) for v in macros.macro_size(block, "fakeram7_64x256"))
 bank_w, bank_h = (units.um_of(v) for v in macros.macro_size(block, "fakeram_256x128"))
+if len(bitmaps) != 4:
+    raise SystemExit(f"error: the floorplan holds two levels of two bitmap SRAMs, not {len(bitmaps)}")
 
-bitmap_pairs = math.ceil(len(bitmaps) / 2)
-stack_w = 2 * bitmap_w + hop_channel
-trie_pair_w = 2 * trie_w + channel
-# The bank may move up to one strap pitch east to centre its channel on a strap pair
-packing_w = max(halo + stack_w + channel + float(setting("STRAP_PITCH")) + bank_w + halo,
-                2 * halo + 2 * trie_pair_w + 2 * halo)
-level_gap = float(setting("LEVEL_GAP"))
-stack_h = max(bitmap_pairs * bitmap_h + (bitmap_pairs - 1) * level_gap, bank_h)
+# M5 strap pairs of the power grid: VSS centred at the offset, VDD east of it
+strap_width = float(setting("STRAP_WIDTH"))
+strap_spacing = float(setting("STRAP_SPACING"))
+strap_pitch = float(setting("STRAP_PITCH"))
+strap_offset = float(setting("STRAP_OFFSET"))
+strap_span = 2 * strap_width + strap_spacing
+
+# Widen or narrow the hop channel by up to half a strap pitch, so that the
+# bank's pin channel is centred on a strap pair and its short rows reach the grid
+bank_centre = 2 * bitmap_w + hop_channel + channel / 2
+pair_middle = strap_offset - strap_width / 2 + strap_span / 2
+shift = (pair_middle - bank_centre) % strap_pitch
+if shift > strap_pitch / 2:
+    shift -= strap_pitch
+hop_channel += shift
+bank_centre += shift
+
+# Outline: the stack of two bitmap levels with the bank beside it, the trie row
+# above both. The west bitmaps, the bank and trie level 0 stand on the core's
+# side edges, since a row beside them would reach no strap.
+stack_h = 2 * bitmap_h + level_gap
+core_w = bank_centre + channel / 2 + bank_w
+core_w = math.ceil(core_w / 0.432) * 0.432
 fixed_h = edge_ns + stack_h + trie_h + edge_ns
-
-# Grow the band between the trie row and the bitmap stack until the cells fit
 free_needed = cell_area / utilization
-logic_band = max(logic_band_min, (free_needed + macro_area) / packing_w - fixed_h)
+logic_band = max(logic_band_min, (free_needed + macro_area) / core_w - fixed_h)
 row = 0.270
 core_h = math.ceil((fixed_h + logic_band) / row) * row
 logic_band = core_h - fixed_h
-
-core_w = packing_w
-core_w = math.ceil(core_w / 0.432) * 0.432
 free_area = core_w * core_h - macro_area
 achieved = cell_area / free_area
 
@@ -107,63 +120,47 @@ m4_tracks = pins.tracks(block, "M4")
 pin_centre = 0.060
 grid = (x0, 0.054, 0.048, units.um_of(m4_tracks[0]) - pin_centre)
 
-# M5 strap pairs of the power grid: VSS centred at the offset, VDD east of it
-strap_width = float(setting("STRAP_WIDTH"))
-strap_spacing = float(setting("STRAP_SPACING"))
-strap_pitch = float(setting("STRAP_PITCH"))
-strap_offset = float(setting("STRAP_OFFSET"))
-strap_span = 2 * strap_width + strap_spacing
 straps = []
 x = x0 + strap_offset
 while x < x1:
     straps.append(x - strap_width / 2)
     x += strap_pitch
 
-
-# Centre a pin channel on a strap pair, so that the short rows in it reach the grid
-def channel_on_strap(centre, low=None, high=None):
-    middles = [left + strap_span / 2 for left in straps]
-    middles = [m for m in middles if (low is None or m >= low) and (high is None or m <= high)]
-    if not middles:
-        raise SystemExit(f"error: no M5 strap pair for a pin channel near {centre:.2f} um")
-    return min(middles, key=lambda m: abs(m - centre))
-
-
-# Bitmap pairs, stacked from the south band up, channels one above the other.
-# The fifth bitmap is mirrored on the west side, facing the same channel.
-# The gaps between levels hold the cells of the hop bits whose M6 rows lie
-# below a level's read data pins.
+# Bitmap levels, both facing the hop channel. Level 1 is flipped (MX), so that
+# the two levels' read data pins lie at the stack's bottom and top edges and
+# their write data and address pins meet at its middle.
+level_orients = [("MY", "R0"), ("R180", "MX")]
 stack = []
 y = y0 + edge_ns
-for pair in range(bitmap_pairs):
-    west = bitmaps[2 * pair]
-    east = bitmaps[2 * pair + 1] if 2 * pair + 1 < len(bitmaps) else None
-    if east is not None:
-        macros.facing_pair(west, east, x0 + halo, y, hop_channel, units, grid)
-    else:
-        macros.place(west, x0 + halo, y, "MY", units, *grid)
+for level in range(2):
+    west, east = bitmaps[2 * level], bitmaps[2 * level + 1]
+    west_orient, east_orient = level_orients[level]
+    macros.place(west, x0, y, west_orient, units, *grid)
+    east_x = units.um_of(west.getBBox().xMax()) + hop_channel
+    macros.place(east, east_x, y, east_orient, units, *grid)
     stack.append((west, east))
     y += bitmap_h + level_gap
 stack_top = units.um_of(stack[-1][0].getBBox().yMax())
 bitmap_channel = (units.um_of(stack[0][0].getBBox().xMax()),
-                  units.um_of(stack[0][0].getBBox().xMax()) + hop_channel)
-stack_east = bitmap_channel[1] + bitmap_w
+                  units.um_of(stack[0][1].getBBox().xMin()))
+stack_east = units.um_of(stack[0][1].getBBox().xMax())
 
-# Bank beside the stack on the south band, its pins facing the stack's back
-bank_channel = channel_on_strap(stack_east + channel / 2, low=stack_east + channel / 2)
-macros.place(bank, bank_channel + channel / 2, y0 + edge_ns, "R0", units, *grid)
+# Bank on the south band east of the stack, its pins facing the stack's back
+macros.place(bank, x0 + bank_centre + channel / 2, y0 + edge_ns, "R0", units, *grid)
 
-# Trie row under the north band. Levels 3 and 2 face a channel over the hop
-# channel, where level 3's color meets the bitmap addresses; levels 1 and 0
-# face one near the east edge, where the walk enters.
+# Trie row under the north band. Levels 3 and 2 face the hop channel, where
+# level 3's color meets the bitmap addresses; levels 1 and 0 face a channel
+# at the east edge, where the walk enters.
 trie_y = y1 - edge_ns - trie_h
-west_channel = channel_on_strap(sum(bitmap_channel) / 2)
-macros.facing_pair(levels[3], levels[2], west_channel - channel / 2 - trie_w, trie_y,
-                   channel, units, grid)
-east_limit = x1 - halo - trie_w - channel / 2
-east_channel = channel_on_strap(east_limit, high=east_limit)
-macros.facing_pair(levels[1], levels[0], east_channel - channel / 2 - trie_w, trie_y,
-                   channel, units, grid)
+macros.place(levels[3], bitmap_channel[0] - trie_w, trie_y, "MY", units, *grid)
+macros.place(levels[2], bitmap_channel[1], trie_y, "R0", units, *grid)
+macros.place(levels[1], units.um_of(levels[2].getBBox().xMax()) + 0.054, trie_y, "MY", units, *grid)
+macros.place(levels[0], x1 - trie_w, trie_y, "R0", units, *grid)
+trie_channel = units.um_of(levels[0].getBBox().xMin()) - units.um_of(levels[1].getBBox().xMax())
+row_low = units.um_of(levels[1].getBBox().xMax()) + halo
+row_high = units.um_of(levels[0].getBBox().xMin()) - halo
+if not any(row_low <= left and left + strap_span <= row_high for left in straps):
+    raise SystemExit(f"error: no strap pair crosses the {trie_channel:.2f} um channel between trie levels 1 and 0")
 
 problems = macros.check_macros(block)
 if problems:
@@ -205,7 +202,8 @@ depth = units.dbu_of(pins.PIN_DEPTH)
 half = m5.width // 2
 pins.add_pin(block, "clk", "M5", clk_x - half, die.yMax() - depth, clk_x + half, die.yMax())
 
-# North edge: chunk and strap inputs east of the clock, near level 0; configuration west
+# North edge: configuration west of the clock over the hop channel, chunk and
+# strap inputs in the channel between trie levels 1 and 0, where the walk starts
 span = units.dbu_of(2.0)
 north_east = pins.bus(block, "chunk_valid") + pins.bus(block, "chunk") + pins.bus(block, "tile_id")
 north_west = []
@@ -213,13 +211,14 @@ for base in ("cfg_valid", "cfg_write", "cfg_addr", "cfg_wdata", "cfg_ack", "cfg_
     north_west += pins.bus(block, base)
 keepouts["M5"] = keepout + [(clk_x - span, clk_x + span)]
 pins.edge_pins(block, units, north_west, "north", ["M3", "M5"],
-               core.xMin(), clk_x - span, keepouts)
+               units.dbu_of(bitmap_channel[0] + halo), clk_x - span, keepouts)
 pins.edge_pins(block, units, north_east, "north", ["M3", "M5"],
-               clk_x + span, core.xMax(), keepouts)
+               levels[1].getBBox().xMax() + units.dbu_of(halo),
+               levels[0].getBBox().xMin() - units.dbu_of(halo), keepouts)
 
-# Walk hand-off at the same heights on both side edges, in the logic band
-walk_low = units.dbu_of(stack_top + 2 * halo)
-walk_high = units.dbu_of(trie_y - 2 * halo)
+# Walk hand-off at the same heights on both side edges, in the band under the trie row
+walk_low = units.dbu_of(stack_top + halo)
+walk_high = units.dbu_of(trie_y - halo)
 walk_in = pins.bus(block, "walk_in_active") + pins.bus(block, "walk_in_node") \
     + pins.bus(block, "walk_in_color")
 walk_out = pins.bus(block, "walk_out_active") + pins.bus(block, "walk_out_node") \
@@ -227,21 +226,24 @@ walk_out = pins.bus(block, "walk_out_active") + pins.bus(block, "walk_out_node")
 pins.edge_pins(block, units, walk_in, "east", ["M4", "M2"], walk_low, walk_high)
 pins.edge_pins(block, units, walk_out, "west", ["M4", "M2"], walk_low, walk_high)
 
-# South edge: test and reset under the stack, probes and bank results under the bank
+# South edge: test and reset under the hop channel, probes and bank results
+# under the bank's pin channel
 south_west = pins.bus(block, "scan_in") + pins.bus(block, "scan_out") \
     + pins.bus(block, "scan_en") + pins.bus(block, "rst_n")
 south_east = []
 for base in ("probe_valid", "probe_bucket", "probe_group", "probe_colors",
              "bank_valid", "bank_hit", "bank_rule", "bank_action"):
     south_east += pins.bus(block, base)
-split = units.dbu_of(bitmap_channel[1] + bitmap_w / 2)
-pins.edge_pins(block, units, south_west, "south", ["M3", "M5"], core.xMin(), split, keepouts)
-pins.edge_pins(block, units, south_east, "south", ["M3", "M5"], split, core.xMax(), keepouts)
+pins.edge_pins(block, units, south_west, "south", ["M3", "M5"],
+               units.dbu_of(bitmap_channel[0] + halo), units.dbu_of(bitmap_channel[1] - halo), keepouts)
+pins.edge_pins(block, units, south_east, "south", ["M3", "M5"],
+               units.dbu_of(stack_east + halo), bank.getBBox().xMin() - units.dbu_of(halo), keepouts)
 
-# Intersection hop: M5 squares over the bitmap channel, each bit's input
-# east of its output on one M6 track. A level's bits take a block of
-# adjacent M6 tracks centred on its read data pins, in the order of those
-# pins, so that few hop nets run the channel's length beside the write data.
+# Intersection hop: M5 squares over the hop channel, each bit's input east
+# of its output on one M6 track. Level 0's bits take rows below the tile's
+# middle and level 1's rows above it, each spread evenly over its span in the
+# order of its read data pins. The middle stays free for the top's dense M8
+# band, whose via stacks land on the straps there.
 hop_out = pins.bus(block, "isect_out")
 owner = {}
 for index, (west, east) in enumerate(stack):
@@ -291,19 +293,17 @@ in_columns = slots[1::2]
 print("hop columns out", [round(units.um_of(t), 2) for t in out_columns],
       "in", [round(units.um_of(t), 2) for t in in_columns])
 
-# Centre each level's block on the median of its read data pins, above the
-# block of the level below
-floor = units.dbu_of(y0 + 1.0)
-ceiling = units.dbu_of(stack_top)
+middle_gap = float(setting("HOP_MIDDLE_GAP"))
+middle_y = (y0 + y1) / 2
+spans = [(y0 + 1.0, middle_y - middle_gap / 2), (middle_y + middle_gap / 2, y1 - 1.0)]
 blocks = []
 for index, group in enumerate(groups):
-    free = [t for t in m6_tracks if floor <= t <= ceiling]
+    low, high = spans[index]
+    free = [t for t in m6_tracks if units.dbu_of(low) <= t <= units.dbu_of(high)]
     if len(group) > len(free):
-        raise SystemExit("error: too few M6 tracks over the bitmap channel for the hop bits")
-    centre = owner[group[len(group) // 2]][1]
-    nearest = min(range(len(free)), key=lambda k: abs(free[k] - centre))
-    first = min(max(nearest - len(group) // 2, 0), len(free) - len(group))
-    rows = free[first:first + len(group)]
+        raise SystemExit(f"error: {len(group)} hop bits of level {index} and only {len(free)} M6 tracks")
+    last = len(group) - 1
+    rows = [free[round(k * (len(free) - 1) / last)] for k in range(len(group))]
     for position, out_name in enumerate(group):
         in_name = out_name.replace("_out", "_in")
         column = position % columns
@@ -311,8 +311,8 @@ for index, group in enumerate(groups):
         pins.pin_at(block, units, in_name, "M5", in_columns[column], rows[position], 0.024, 0.096)
     crossing = max(sum(1 for name, row in zip(group, rows) if (owner[name][1] < cut) != (row < cut))
                    for cut in rows)
-    blocks.append((index, len(group), units.um_of(rows[0]), units.um_of(rows[-1]), crossing))
-    floor = rows[-1] + 1
+    blocks.append((index, len(group), units.um_of(rows[0]), units.um_of(rows[-1]), crossing,
+                   100 * len(group) / len(free)))
 
 unplaced = [bterm.getName() for bterm in block.getBTerms() if not bterm.getBPins()]
 if unplaced:
@@ -327,13 +327,16 @@ lines = [
     f"free core area   {free_area:.1f} um2 (core less macros)",
     f"utilization      {100 * achieved:.1f}% of the free core area (target {100 * utilization:.0f}%)",
     f"logic band       {logic_band:.2f} um between the trie row and the bitmap stack",
+    f"channels         {trie_channel:.2f} um between trie levels 1 and 0, "
+    f"{units.um_of(bank.getBBox().xMin()) - stack_east:.2f} um between the stack and the bank",
     f"pin channel      {channel:.2f} um between facing SRAMs, {hop_channel:.2f} um under the hop, "
     f"row halo {halo:.2f} um, {level_gap:.2f} um between bitmap levels",
-    f"hop              {hop_bits} bits on adjacent M6 tracks over the bitmap channel",
+    f"hop              {hop_bits} bits on M6 tracks over the hop channel, none within "
+    f"{middle_gap / 2:.1f} um of the middle ({middle_y:.2f} um)",
 ]
-for index, bits, low, high, crossing in blocks:
-    lines.append(f"hop level {index}      {bits} bits at y {low:.2f} to {high:.2f} um, "
-                 f"at most {crossing} hop nets across a row")
+for index, bits, low, high, crossing, share in blocks:
+    lines.append(f"hop level {index}      {bits} bits at y {low:.2f} to {high:.2f} um on {share:.0f}% of "
+                 f"the tracks, at most {crossing} hop nets across a row")
 if achieved < utilization - 0.005:
     lines.append(f"note             the SRAM packing alone holds utilization at {100 * achieved:.1f}%: "
                  f"the stack and trie row fix the outline at a logic band of {logic_band_min:.1f} um")

@@ -20,13 +20,17 @@ openroad_py  = $(OPENROAD) -python -no_splash -threads $(THREADS) -exit
 # Floorplan
 export TILE_UTILIZATION := 0.48
 export MACRO_HALO       ?= 1.0
-export PIN_CHANNEL      ?= 8.0
-export HOP_CHANNEL      ?= 34.0
-export EDGE_BAND        ?= 3.0
-# The gaps between bitmap levels hold the cells of the hop bits whose M6
-# rows lie below a level's read data pins
-export LEVEL_GAP        ?= 16.0
+export PIN_CHANNEL      ?= 9.5
+export HOP_CHANNEL      ?= 28.0
+export EDGE_BAND        ?= 2.0
+export LEVEL_GAP        ?= 0.0
+# The band under the trie row carries the write data and read-back between the
+# hop channel and the bank and trie channels east of the stack, and holds the
+# walk hand-off pins on both side edges. At 3.5 um the placed tile's global
+# route overflowed by 20,081, at 12 um by 5,463, at 18 um by 9.
 export LOGIC_BAND_MIN   ?= 18.0
+# Rows around the tile's middle carry no hop bit, for the top's dense M8 band
+export HOP_MIDDLE_GAP   ?= 16.0
 export CORE_MARGIN      := 0.54
 export HOP_COLUMNS      ?= 8
 
@@ -48,7 +52,7 @@ export PLACE_BINS    ?= 64
 export SETUP_PASSES  ?= 5
 
 # Settings that a command-line override can change, so that they rebuild
-floorplan_settings = $(HOP_COLUMNS) $(MACRO_HALO) $(PIN_CHANNEL) $(HOP_CHANNEL) $(EDGE_BAND) $(LEVEL_GAP) $(LOGIC_BAND_MIN)
+floorplan_settings = $(HOP_COLUMNS) $(MACRO_HALO) $(PIN_CHANNEL) $(HOP_CHANNEL) $(EDGE_BAND) $(LEVEL_GAP) $(LOGIC_BAND_MIN) $(HOP_MIDDLE_GAP)
 place_settings = $(PLACE_DENSITY) $(PLACE_BINS) $(SETUP_PASSES) $(ROUTE_ADJUSTMENT)
 
 .PHONY: tile-synth tile-floorplan tile-pdn tile-scan tile-gplace tile-place tile-views
@@ -114,9 +118,8 @@ cts_settings = $(HOLD_BUFFER_PERCENT) $(CTS_CLUSTER_SIZE) $(CTS_CLUSTER_DIAMETER
 # under 20%, and what overflow there is lies where the bitmap SRAMs' pins meet
 # the hop logic in the level 1 block of the channel.
 export ROUTE_ADJUSTMENT ?= 0.10
-# Detailed-route iterations, about 8 minutes each at 8 threads while thousands
-# of violations remain, so the stage stops after iteration 3.
-export ROUTE_ITERATIONS ?= 3
+# Detailed-route iterations; the router stops early once it has no violation
+export ROUTE_ITERATIONS ?= 12
 # ECO: design-rule, setup and hold repair on the routed tile, then routing
 # of the edits, antenna repair and fill
 export ECO_ROUTE_ITERATIONS ?= 3

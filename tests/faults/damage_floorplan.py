@@ -1,4 +1,4 @@
-# Deliberate test damage: a tile database with a turned macro and a moved pin
+# Deliberate test damage: a tile database with a rotated macro and a moved pin
 #
 # Run with: openroad -python -exit tests/faults/damage_floorplan.py -- INPUT OUTPUT
 
@@ -13,12 +13,12 @@ db = odb.dbDatabase.create()
 odb.read_db(db, source)
 block = db.getChip().getBlock()
 
-# Turn the first trie SRAM upside down
+# Turn the first trie SRAM a quarter turn
 macro = next(inst for inst in block.getInsts() if inst.getMaster().getName() == "fakeram_256x64")
 macro.setPlacementStatus("PLACED")
-macro.setOrient("MX")
+macro.setOrient("R90")
 macro.setPlacementStatus("FIRM")
-print(f"turned {macro.getName()} to MX")
+print(f"turned {macro.getName()} to R90")
 
 # Move the clock pin from the north edge to the south edge
 bterm = block.findBTerm("clk")
