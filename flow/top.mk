@@ -9,8 +9,8 @@ TOP_PLATFORM  := flow/common/platform.mk flow/top.mk
 # Tile views: the tile flow's once written, else an estimate from the planned outline
 TILE_VIEW_DIR := build/pce_tile/views
 TILE_ESTIMATE := $(TOP_BUILD)/estimate
-TILE_WIDTH_UM  ?= 117.0
-TILE_HEIGHT_UM ?= 211.0
+TILE_WIDTH_UM  ?= 121.18
+TILE_HEIGHT_UM ?= 158.76
 ifneq ($(wildcard $(TILE_VIEW_DIR)/pce_tile.lef $(TILE_VIEW_DIR)/pce_tile_ss.lib),)
 TILE_LEF := $(TILE_VIEW_DIR)/pce_tile.lef
 TILE_LIB := $(TILE_VIEW_DIR)/pce_tile_ss.lib
@@ -23,7 +23,7 @@ endif
 TOP_RTL := $(filter-out rtl/pce_tile.sv,$(wildcard rtl/*.sv))
 
 # Floorplan: channels and bands are set, the ends follow from the aspect ratio
-export TOP_CHANNEL_UM    := 10.0
+export TOP_CHANNEL_UM    := 9.0
 export TOP_SOUTH_BAND_UM := 17.28
 export TOP_NORTH_BAND_UM := 17.28
 export TOP_END_MIN_UM    := 17.28

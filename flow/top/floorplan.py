@@ -50,18 +50,23 @@ tile_width = tiles[0].getMaster().getWidth() / dbu
 tile_height = tiles[0].getMaster().getHeight() / dbu
 
 # Size the die. Tiles sit on the M3 and M5 pitches in x and on the M6 pitch and the
-# row height in y, so that their pins stay on tracks. The bands take what their logic needs and the ends take the rest of the
-# width that the aspect ratio asks for, since the tiles are not widened for it.
+# row height in y, so that their pins stay on tracks. The ends take the width that
+# the aspect ratio asks for at the bands' minimum height. Where the row of tiles is
+# too wide for that, the ends take their minimum and the bands grow instead.
 pitch = TILE_STEP * math.ceil((tile_width + float(os.environ["TOP_CHANNEL_UM"])) / TILE_STEP)
 channel = pitch - tile_width
-south_band = M6_PITCH * math.ceil(float(os.environ["TOP_SOUTH_BAND_UM"]) / M6_PITCH)
-die_height = ROW * math.ceil((south_band + tile_height + float(os.environ["TOP_NORTH_BAND_UM"])) / ROW)
-north_band = die_height - tile_height - south_band
 aspect = float(os.environ["TOP_ASPECT"])
 row_width = 8 * tile_width + 7 * channel
-end_width = TILE_STEP * round((aspect * die_height - row_width) / 2 / TILE_STEP)
+end_min = float(os.environ["TOP_END_MIN_UM"])
+bands_min = float(os.environ["TOP_SOUTH_BAND_UM"]) + float(os.environ["TOP_NORTH_BAND_UM"])
+end_width = TILE_STEP * round((aspect * (tile_height + bands_min) - row_width) / 2 / TILE_STEP)
+end_width = max(end_width, TILE_STEP * math.ceil(end_min / TILE_STEP))
 die_width = row_width + 2 * end_width
-assert end_width >= float(os.environ["TOP_END_MIN_UM"]), f"ends of {end_width:.3f} um are too narrow"
+bands = max(bands_min, die_width / aspect - tile_height)
+south_share = float(os.environ["TOP_SOUTH_BAND_UM"]) / bands_min
+south_band = M6_PITCH * math.ceil(bands * south_share / M6_PITCH)
+die_height = ROW * math.ceil((tile_height + bands) / ROW)
+north_band = die_height - tile_height - south_band
 assert 4.9 <= die_width / die_height <= 5.1, f"aspect ratio {die_width / die_height:.3f} is off"
 print(f"Die {die_width:.3f} x {die_height:.3f} um, aspect {die_width / die_height:.3f}")
 print(f"Tiles {tile_width:.3f} x {tile_height:.3f} um, channels {channel:.3f} um, "
