@@ -42,7 +42,7 @@ set_input_delay {*}$outside -min 10 [get_ports {walk_in_*}]
 
 # Intersection from the east neighbour's AND gates over the M6 hop
 set_input_delay {*}$outside -max 560 [get_ports {isect_in_valid isect_in[*] color_in[*]}]
-set_input_delay {*}$outside -min 15 [get_ports {isect_in_valid isect_in[*] color_in[*]}]
+set_input_delay {*}$outside -min 35 [get_ports {isect_in_valid isect_in[*] color_in[*]}]
 
 # Outputs to the top's band registers
 set band_outputs [get_ports {cfg_ack cfg_rdata[*] bank_valid bank_hit bank_rule[*] bank_action[*]
@@ -56,7 +56,7 @@ set_output_delay {*}$outside -min -30 [get_ports {walk_out_*}]
 
 # Intersection to the west neighbour's registers over the M6 hop
 set_output_delay {*}$outside -max 470 $hop_outputs
-set_output_delay {*}$outside -min -30 $hop_outputs
+set_output_delay {*}$outside -min -50 $hop_outputs
 
 # Table write data
 # The staging lanes and the wipe flag never change at an edge that writes a

@@ -38,7 +38,7 @@ set_input_delay {*}$outside -min -25 [get_ports rst_n]
 set_input_delay {*}$outside -max 400 [get_ports {walk_in_*}]
 set_input_delay {*}$outside -min 10 [get_ports {walk_in_*}]
 set_input_delay {*}$outside -max 560 [get_ports {isect_in_valid isect_in[*] color_in[*]}]
-set_input_delay {*}$outside -min 15 [get_ports {isect_in_valid isect_in[*] color_in[*]}]
+set_input_delay {*}$outside -min 35 [get_ports {isect_in_valid isect_in[*] color_in[*]}]
 
 set band_outputs [get_ports {cfg_ack cfg_rdata[*] bank_valid bank_hit bank_rule[*] bank_action[*]}]
 set_output_delay {*}$outside -max 600 $band_outputs
@@ -46,7 +46,7 @@ set_output_delay {*}$outside -min -30 $band_outputs
 set_output_delay {*}$outside -max 650 [get_ports {walk_out_*}]
 set_output_delay {*}$outside -min -30 [get_ports {walk_out_*}]
 set_output_delay {*}$outside -max 470 $hop_outputs
-set_output_delay {*}$outside -min -30 $hop_outputs
+set_output_delay {*}$outside -min -50 $hop_outputs
 
 # Table write data
 # The scan test does not observe the SRAMs' contents, so a word written at a

@@ -47,21 +47,30 @@ Ports                                 Input max   Input min   Output max   Outpu
 ``probe_*``, ``scan_in``              200         −25
 ``rst_n``, ``scan_en``                400         −25
 ``walk_in_*``                         400         10
-``isect_in*``, ``color_in``           560         15
+``isect_in*``, ``color_in``           560         35
 ``cfg_ack``, ``cfg_rdata``,                                   600          −30
 ``bank_*``, ``scan_out``
 ``walk_out_*``                                                650          −30
-``isect_out*``, ``color_out``                                 470          −30
+``isect_out*``, ``color_out``                                 470          −50
 ====================================  ==========  ==========  ===========  ===========
 
 The walk hand-off gives 400 + 650 = 1050 against the 1000 that setup needs, and
 10 against the 12 that hold allows.
-The intersection hop gives 560 + 470 = 1030 against 1005, and 15 against 15.
-The hop's minimum budget matters most, because all 1,061 hop inputs are
+The intersection hop gives 560 + 470 = 1030 against 1005, and 35 against 45.
+The hop's minimum budgets matter most, because all 1,061 hop inputs are
 registered at once.
-At −5 (with a tile-to-tile allowance of 40) the tile's hold repair put about 4,100
-of its 6,400 hold buffers on them, since the hop registers' gated clock comes
-about 30 ps after the tile's mean at FF.
+The hop registers' gated clock comes about 27 ps after the tile's mean at FF, so
+their launch into ``isect_out`` is late by as much and their capture of
+``isect_in`` needs the data later by as much.
+The budgets follow that: the launching tile holds ``isect_out`` for 50 ps after
+its mean, which its register, AND gate and driver give without hold buffers
+(65 ps at FF on the placed tile), and the capturing tile takes ``isect_in`` from
+35 ps.
+At 15 and −30 the tile's hold repair put one or two buffers on every hop input
+(1,060 of its 3,871 hold buffers, 11.8% of the cell area, at the tree stage of
+the first 1,024-group tile).
+At 35 and −50 the same tile's tree stage left 2,725 hold buffers, 8.6% of the
+cell area.
 Inside the tile, the launching side has 320 ps from its clock to ``walk_out``
 and 500 ps to ``isect_out``, which covers the bitmap SRAM's 240 ps derated
 access, the AND gate and the drive into the hop.

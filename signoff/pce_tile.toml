@@ -37,15 +37,15 @@ reason = "scan flops are swapped in and stitched by the flow after synthesis"
 # in all eight places of the strip
 [[timing.port]]
 name = "isect_*"
-input_ns = [0.015, 0.56]
-output_ns = [-0.03, 0.47]
+input_ns = [0.035, 0.56]
+output_ns = [-0.05, 0.47]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 22
 
 [[timing.port]]
 name = "color_*"
-input_ns = [0.015, 0.56]
-output_ns = [-0.03, 0.47]
+input_ns = [0.035, 0.56]
+output_ns = [-0.05, 0.47]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 22
 
