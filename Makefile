@@ -11,6 +11,7 @@ endif
 include flow/common/platform.mk
 include flow/tile/tile.mk
 include flow/top.mk
+include flow/views.mk
 include flow/ci.mk
 include flow/checks.mk
 include flow/flat.mk

@@ -13,6 +13,7 @@ SIGNOFF_LOG := build/signoff_runs
 signoff:
 	$(MAKE) --no-print-directory tile-gds tile-views
 	$(MAKE) --no-print-directory top-gds
+	$(MAKE) --no-print-directory views
 	@mkdir -p $(SIGNOFF_LOG)
 	@failed=""; \
 	for step in signoff-tile signoff-top signoff-checks; do \

@@ -83,6 +83,11 @@ top-place: top-gplace
 	$(STAMP) $(TOP_BUILD)/3_3_place.odb $(TOP_LOGS)/3_3_place.log "" $(TOP_BUILD)/3_2_stitch.odb $(TOP_SDC) flow/top/place.tcl $(TOP_VIEW_SCRIPTS) $(TOP_PLATFORM) -- \
 	  env $(top_env) TOP_IN=$(TOP_BUILD)/3_2_stitch.odb TOP_OUT=$(TOP_BUILD)/3_3_place.odb SDC=$(TOP_SDC) \
 	  $(top_tcl) flow/top/place.tcl
+
+# Congestion at placement, outside the chain: it takes about 9 minutes, and
+# before the hop wires and the tree are laid it shows little
+.PHONY: top-congestion
+top-congestion: top-place
 	$(STAMP) $(TOP_REPORTS)/3_4_congestion.rpt $(TOP_LOGS)/3_4_congestion.log "" $(TOP_BUILD)/3_3_place.odb flow/top/congestion.tcl $(TOP_VIEW_SCRIPTS) -- \
 	  env $(top_env) TOP_IN=$(TOP_BUILD)/3_3_place.odb \
 	  $(top_tcl) flow/top/congestion.tcl

@@ -162,13 +162,14 @@ tile-gds: tile-final
 # a session of its own, since with several loaded every view gets the slow delays
 TILE_VIEWS := $(TILE_BUILD)/views
 TILE_FINAL := $(TILE_BUILD)/final.odb $(TILE_BUILD)/final.spef
-view_rule = $(STAMP) $(TILE_VIEWS)/$(2) $(TILE_LOGS)/10_views_$(1).log "" $(TILE_FINAL) flow/tile/views.tcl flow/common/open.tcl $(TILE_SDC) -- \
-	  env $(tile_env) INPUT=$(TILE_BUILD)/final.odb SPEF=$(TILE_BUILD)/final.spef SDC=$(TILE_SDC) VIEWS=$(TILE_VIEWS) CORNER=$(1) \
-	  $(openroad_tcl) flow/tile/views.tcl
+view_rule = $(STAMP) $(TILE_VIEWS)/$(3) $(TILE_LOGS)/10_views_$(2).log "" $(TILE_FINAL) flow/common/views.tcl flow/common/open.tcl $(TILE_SDC) -- \
+	  env $(tile_env) INPUT=$(TILE_BUILD)/final.odb SPEF=$(TILE_BUILD)/final.spef SDC=$(TILE_SDC) VIEWS=$(TILE_VIEWS) \
+	  WORK=$(TILE_VIEWS) VIEW=$(1) CORNER=$(2) \
+	  $(openroad_tcl) flow/common/views.tcl
 
 tile-views: tile-final
 	@mkdir -p $(TILE_VIEWS)
-	$(call view_rule,lef,pce_tile.lef)
-	$(call view_rule,ss,pce_tile_ss.lib)
-	$(call view_rule,ff,pce_tile_ff.lib)
-	$(call view_rule,tt,pce_tile_tt.lib)
+	$(call view_rule,lef,lef,pce_tile.lef)
+	$(call view_rule,lib,ss,pce_tile_ss.lib)
+	$(call view_rule,lib,ff,pce_tile_ff.lib)
+	$(call view_rule,lib,tt,pce_tile_tt.lib)
