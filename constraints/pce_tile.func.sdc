@@ -59,12 +59,14 @@ set_output_delay {*}$outside -max 470 $hop_outputs
 set_output_delay {*}$outside -min -30 $hop_outputs
 
 # Table write data
-# The staging lanes and the wipe flag never change at an edge that writes a
-# table word, because a command waits for its acknowledge and the wipe flag
-# falls a cycle after the last clear write. Their paths to the SRAM data pins
-# therefore have no hold check. An assertion in the tile's configuration
-# logic checks this in every bench run.
-set write_data_sources [get_cells {u_cfg.g_staging*lane_word* u_cfg.wipe_reg}]
+# The staging lanes, their east copy beside the bank and trie levels 1 and 0,
+# and the wipe flag never change at an edge that writes a table word, because
+# a command waits for its acknowledge and the wipe flag falls a cycle after the
+# last clear write. Their paths to the SRAM data pins therefore have no hold
+# check. An assertion in the tile's configuration logic checks this in every
+# bench run.
+set write_data_sources [get_cells {u_cfg.g_staging*lane_word* u_cfg.g_east_staging*lane_word*
+  u_cfg.wipe_reg}]
 set_false_path -hold -from $write_data_sources -to [get_pins {*u_macro/wd_in*}]
 
 # On-chip variation: 5% on cells and nets, 10% on the SRAMs, which have

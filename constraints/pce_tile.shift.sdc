@@ -51,8 +51,10 @@ set_output_delay {*}$outside -min -30 $hop_outputs
 # Table write data
 # The scan test does not observe the SRAMs' contents, so a word written at a
 # shift or capture edge may take either value. As in functional mode, the
-# staging lanes and the wipe flag have no hold check to the SRAM data pins.
-set write_data_sources [get_cells {u_cfg.g_staging*lane_word* u_cfg.wipe_reg}]
+# staging lanes, their east copy and the wipe flag have no hold check to the
+# SRAM data pins.
+set write_data_sources [get_cells {u_cfg.g_staging*lane_word* u_cfg.g_east_staging*lane_word*
+  u_cfg.wipe_reg}]
 set_false_path -hold -from $write_data_sources -to [get_pins {*u_macro/wd_in*}]
 
 # On-chip variation: 5% on cells and nets, 10% on the SRAMs, which have

@@ -304,21 +304,38 @@ A table command moves one word between the staging register and a table:
 
 A trie word takes lanes 0 and 1, a bank word lanes 0 to 3, and a bitmap word all
 eight lanes.
-A trie or bank word read is copied into the staging register in the cycle after its
-slot.
-A bitmap word read is held in a 256-bit register beside its SRAM and then moves into
-the staging register one lane a cycle over a 32-bit bus, so the ``read`` is
-acknowledged eight cycles later than a trie or bank read.
-This keeps a 256-bit read-back out of the bitmap stack, whose height it would
-otherwise run.
+A word read for a table command is held in a register beside its SRAM in the cycle
+after its slot, and then moves into the staging register one lane a cycle over a
+32-bit bus.
+This keeps wide read data out of the bitmap stack, whose height they would
+otherwise run, and out of the band between the stack and the trie row, which every
+signal to the bank and to trie levels 1 and 0 crosses.
+A tile acknowledges a command a fixed number of cycles after the slot in which its
+SRAM is accessed.
 
-The SRAM write data come straight from the staging register.
-The staging register never changes in a cycle in which a table word is written,
-because the top sends one request at a time and a ``clear`` keeps its zero data
-for one cycle after its last word, even when a reset ends it.
+==========================  ==================================
+Command                     ``cfg_ack`` after the slot, cycles
+==========================  ==================================
+``write``                   1
+``read`` of a trie word     4
+``read`` of a bank word     6
+``read`` of a bitmap word   10
+==========================  ==================================
+
+The bitmap SRAMs and trie levels 3 and 2 take their write data straight from the
+staging register.
+The bank and trie levels 1 and 0 take theirs from a copy of lanes 0 to 3 that stands
+beside them, east of the stack.
+Each lane of the copy loads in the same cycles as its staging lane and with the
+same value, from ``cfg_wdata`` or from a word read, and a ``clear`` zeroes the
+write data of both alike.
+The staging register and its copy never change in a cycle in which a table word is
+written, because the top sends one request at a time and a ``clear`` keeps its zero
+data for one cycle after its last word, even when a reset ends it.
 The constraints therefore take the hold check off the paths from the staging
-register to the SRAM data pins, and an assertion in the tile checks the rule in
-every RTL simulation.
+register, its copy and the wipe flag to the SRAM data pins.
+Assertions in the tile check this rule in every RTL simulation, and also that the
+copy writes what the staging lanes hold.
 A write to the broadcast window reaches all eight tiles.
 
 Configuration bus
@@ -557,6 +574,13 @@ pin channel.
   carries the hop's registers, gates and pins and also the write data and read-back
   of every bitmap level.
 * The bank SRAM stands at the south edge, east of the stack, where the probes enter.
+
+The staging register is placed in the bitmap channel.
+Signals between that channel and the channels of the bank and trie levels 1 and 0
+cross one band between the stack and the trie row, because those SRAMs block M1 to
+M4 and M5 runs north to south.
+Only two 32-bit buses cross it with the table data, the lane source east and the
+read lanes west, together with the lane enables and the read controls.
 
 The intersection hop runs over the tiles on the top's M6, one straight track a bit.
 Its pins are M5 squares inside the tile over the bitmap channel, each input on the

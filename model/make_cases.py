@@ -426,6 +426,30 @@ def case_tables():
             for lane in range(8):
                 case.read(tile_base(tile) + lane)
 
+    # Write a table from the lanes that a read of another table left, then read it
+    # back, so that read words move both ways between the central lanes and the
+    # copy that the bank and trie levels 1 and 0 write from. A generator of its
+    # own keeps the rest of the case as it was.
+    carry = random.Random(131)
+    tile = 2
+    moves = ((pce.BITMAP_TABLES[0], TABLE_BANK), (3, 0), (2, 1), (TABLE_BANK, pce.BITMAP_TABLES[-1]),
+             (1, 3), (0, 2), (pce.BITMAP_TABLES[1], 1), (TABLE_BANK, 0), (3, TABLE_BANK))
+    for source, destination in moves:
+        source_address = carry.randrange(case.device.table_words(source))
+        destination_address = carry.randrange(case.device.table_words(destination))
+        for lane in range(8):
+            case.write(tile_base(tile) + lane, carry.getrandbits(32))
+        case.write(tile_base(tile) + OFFSET_COMMAND, command(OP_WRITE, source, source_address))
+        for lane in range(8):
+            case.write(tile_base(tile) + lane, carry.getrandbits(32))
+        case.write(tile_base(tile) + OFFSET_COMMAND, command(OP_READ, source, source_address))
+        case.write(tile_base(tile) + OFFSET_COMMAND, command(OP_WRITE, destination, destination_address))
+        for lane in range(8):
+            case.write(tile_base(tile) + lane, carry.getrandbits(32))
+        case.write(tile_base(tile) + OFFSET_COMMAND, command(OP_READ, destination, destination_address))
+        for lane in range(8):
+            case.read(tile_base(tile) + lane)
+
     # Separate three colliding pseudorules with a new seed.
     case.write(BROADCAST + OFFSET_COMMAND, command(OP_CLEAR))
     target, flows, pseudorules = base_tables(rng, flows=4)

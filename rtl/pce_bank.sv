@@ -16,20 +16,26 @@ module pce_bank (
   input  logic         table_write,
   input  logic [7:0]   table_address,
   input  logic [127:0] table_wdata,
+  input  logic         table_capture,
+  input  logic         table_target,
+  input  logic [1:0]   table_lane,
   output logic         table_idle,
-  output logic [127:0] table_rdata
+  output logic [31:0]  table_rdata
 );
 
-  logic        enable;
-  logic [7:0]  address;
-  logic        write;
-  logic        read_valid;
-  logic [46:0] probe_key;
-  logic        key_clk;
-  logic [63:0] entry0;
-  logic [63:0] entry1;
-  logic        hit0;
-  logic        hit1;
+  logic         enable;
+  logic [7:0]   address;
+  logic         write;
+  logic [127:0] rdata;
+  logic         read_clk;
+  logic [127:0] read_word;
+  logic         read_valid;
+  logic [46:0]  probe_key;
+  logic         key_clk;
+  logic [63:0]  entry0;
+  logic [63:0]  entry1;
+  logic         hit0;
+  logic         hit1;
 
   // Bank SRAM and table access
   assign table_idle = ~probe_valid;
@@ -43,8 +49,22 @@ module pce_bank (
     .write   (write),
     .address (address),
     .wdata   (table_wdata),
-    .rdata   (table_rdata)
+    .rdata   (rdata)
   );
+
+  // Hold a word read for the table beside the SRAM
+  pce_clock_gate u_read_gate (
+    .clk       (clk),
+    .enable    (table_capture),
+    .scan_en   (scan_en),
+    .gated_clk (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
+    read_word <= rdata;
+  end
+
+  assign table_rdata = read_word[32*table_lane +: 32] & {32{table_target}};
 
   // Hold the probe key for the compare
   always_ff @(posedge clk) begin
@@ -68,8 +88,8 @@ module pce_bank (
   end
 
   // Compare both entries, entry 0 first
-  assign entry0 = table_rdata[63:0];
-  assign entry1 = table_rdata[127:64];
+  assign entry0 = rdata[63:0];
+  assign entry1 = rdata[127:64];
   assign hit0 = read_valid & entry0[63] & (entry0[62:16] == probe_key);
   assign hit1 = read_valid & entry1[63] & (entry1[62:16] == probe_key);
 

@@ -54,15 +54,21 @@ module pce_tile #(
   logic                      table_write;
   logic [7:0]                table_address;
   logic [255:0]              table_wdata;
+  logic [127:0]              east_wdata;
   logic [3:0]                trie_idle;
   logic                      bitmap_idle;
   logic                      bank_idle;
-  logic [3:0][63:0]          trie_rdata;
+  logic [3:0]                trie_capture;
+  logic [3:0]                trie_target;
   logic [BITMAPS-1:0]        bitmap_capture;
   logic [BITMAPS-1:0]        bitmap_target;
-  logic [2:0]                bitmap_lane;
+  logic                      bank_capture;
+  logic                      bank_target;
+  logic [2:0]                table_lane;
+  logic [1:0][31:0]          trie_rdata;
   logic [31:0]               bitmap_rdata;
-  logic [127:0]              bank_rdata;
+  logic [31:0]               bank_rdata;
+  logic [31:0]               east_rdata;
 
   // Register the role decoded from the strap
   // The role flags each reach over a thousand gates, so they start from flops
@@ -97,15 +103,20 @@ module pce_tile #(
     .table_write    (table_write),
     .table_address  (table_address),
     .table_wdata    (table_wdata),
+    .east_wdata     (east_wdata),
+    .trie_capture   (trie_capture),
+    .trie_target    (trie_target),
     .bitmap_capture (bitmap_capture),
     .bitmap_target  (bitmap_target),
-    .bitmap_lane    (bitmap_lane),
+    .bank_capture   (bank_capture),
+    .bank_target    (bank_target),
+    .table_lane     (table_lane),
     .trie_idle      (trie_idle),
     .bitmap_idle    (bitmap_idle),
     .bank_idle      (bank_idle),
-    .trie_rdata     (trie_rdata),
+    .trie_rdata     (trie_rdata[1]),
     .bitmap_rdata   (bitmap_rdata),
-    .bank_rdata     (bank_rdata)
+    .east_rdata     (east_rdata)
   );
 
   pce_trie_walk u_walk (
@@ -126,7 +137,10 @@ module pce_tile #(
     .table_select    (trie_select),
     .table_write     (table_write),
     .table_address   (table_address),
-    .table_wdata     (table_wdata[63:0]),
+    .table_wdata     ({table_wdata[63:0], east_wdata[63:0]}),
+    .table_capture   (trie_capture),
+    .table_target    (trie_target),
+    .table_lane      (table_lane[0]),
     .table_idle      (trie_idle),
     .table_rdata     (trie_rdata)
   );
@@ -153,7 +167,7 @@ module pce_tile #(
     .table_wdata     (table_wdata),
     .table_capture   (bitmap_capture),
     .table_target    (bitmap_target),
-    .table_lane      (bitmap_lane),
+    .table_lane      (table_lane),
     .table_idle      (bitmap_idle),
     .table_rdata     (bitmap_rdata)
   );
@@ -173,10 +187,16 @@ module pce_tile #(
     .table_select  (bank_select),
     .table_write   (table_write),
     .table_address (table_address),
-    .table_wdata   (table_wdata[127:0]),
+    .table_wdata   (east_wdata),
+    .table_capture (bank_capture),
+    .table_target  (bank_target),
+    .table_lane    (table_lane[1:0]),
     .table_idle    (bank_idle),
     .table_rdata   (bank_rdata)
   );
+
+  // Merge the east read lanes before they cross to the central channel
+  assign east_rdata = trie_rdata[0] | bank_rdata;
 
   // Scan chains are stitched by the flow
   assign scan_out = '0;

@@ -19,15 +19,20 @@ module pce_tile_cfg #(
   output logic                         table_write,
   output logic [7:0]                   table_address,
   output logic [255:0]                 table_wdata,
+  output logic [127:0]                 east_wdata,
+  output logic [3:0]                   trie_capture,
+  output logic [3:0]                   trie_target,
   output logic [GROUPS/256-1:0]        bitmap_capture,
   output logic [GROUPS/256-1:0]        bitmap_target,
-  output logic [2:0]                   bitmap_lane,
+  output logic                         bank_capture,
+  output logic                         bank_target,
+  output logic [2:0]                   table_lane,
   input  logic [3:0]                   trie_idle,
   input  logic                         bitmap_idle,
   input  logic                         bank_idle,
-  input  logic [3:0][63:0]             trie_rdata,
+  input  logic [31:0]                  trie_rdata,
   input  logic [31:0]                  bitmap_rdata,
-  input  logic [127:0]                 bank_rdata
+  input  logic [31:0]                  east_rdata
 );
 
   localparam int BITMAPS = GROUPS / 256;
@@ -45,6 +50,7 @@ module pce_tile_cfg #(
   logic               register_done;
   logic [TABLES-1:0]  target;
   logic               target_bitmap;
+  logic               target_east;
   logic               access_read;
   logic               pending;
   logic               clearing;
@@ -52,17 +58,22 @@ module pce_tile_cfg #(
   logic               wipe_next;
   logic               capture;
   logic               moving;
+  logic               east_moving;
   logic               last_lane;
   logic [2:0]         lane_count;
   logic [7:0]         staging_load;
+  logic [3:0]         east_load;
   logic               last_word;
   logic [TABLES-1:0]  idle;
   logic [TABLES-1:0]  select;
   logic               slot_taken;
-  logic [127:0]       read_word;
-  logic [7:0]         capture_lane;
+  logic [31:0]        center_rdata;
+  logic [31:0]        center_source;
+  logic [31:0]        lane_source;
+  logic [31:0]        east_source;
   logic [255:0]       staging;
   logic [7:0]         staging_clk;
+  logic [3:0]         east_clk;
   logic               root_clk;
   logic               command_clk;
   logic               address_clk;
@@ -149,15 +160,24 @@ module pce_tile_cfg #(
   assign bank_select = select[BANK];
   assign table_write = ~access_read;
   assign table_wdata = staging & {256{~wipe}};
+  assign trie_target = target[3:0];
+  assign trie_capture = {4{capture}} & trie_target;
   assign bitmap_target = target[BANK-1:4];
   assign bitmap_capture = {BITMAPS{capture}} & bitmap_target;
-  assign bitmap_lane = lane_count;
+  assign bank_target = target[BANK];
+  assign bank_capture = capture & bank_target;
+  assign table_lane = lane_count;
 
   // Sequence the access
-  // A bitmap word is captured beside its SRAM and then moves into the staging
-  // register one lane a cycle, so that no 256-bit read-back runs the stack's height.
+  // A word read for a table command is captured beside its SRAM and then moves
+  // into the staging register one lane a cycle over a 32-bit bus, so that no wide
+  // read-back runs the bitmap stack's height or crosses to the east channels.
   assign target_bitmap = |target[BANK-1:4];
-  assign last_lane = lane_count == 3'd7;
+  assign target_east = target[BANK] | target[1] | target[0];
+  assign east_moving = moving & target_east;
+
+  // Stop after lane 1 of a trie word, lane 3 of a bank word or lane 7 of a bitmap word
+  assign last_lane = lane_count == {target_bitmap, target_bitmap | target[BANK], 1'b1};
 
   // Keep the zero write data for a cycle after the last clear write, in a reset too
   assign wipe_next = rst_n ? start_clear | clearing : clearing;
@@ -179,32 +199,26 @@ module pce_tile_cfg #(
       pending <= start_access | (pending & ~slot_taken);
       clearing <= start_clear | (clearing & ~last_word);
       capture <= slot_taken & access_read;
-      moving <= (capture & target_bitmap) | (moving & ~last_lane);
+      moving <= capture | (moving & ~last_lane);
       lane_count <= moving ? lane_count + 3'd1 : 3'd0;
-      cfg_ack <= register_done | (slot_taken & ~access_read) | (capture & ~target_bitmap) | (moving & last_lane) | last_word;
+      cfg_ack <= register_done | (slot_taken & ~access_read) | (moving & last_lane) | last_word;
     end
   end
 
-  // Pick the trie or bank word read in the slot
-  always_comb begin
-    read_word = '0;
-    for (int level = 0; level < 4; level++) begin
-      read_word[63:0] = read_word[63:0] | (trie_rdata[level] & {64{target[level]}});
-    end
-    read_word = read_word | (bank_rdata & {128{target[BANK]}});
-  end
+  // Pick the lane source, write data or a lane of the word read
+  assign center_rdata = bitmap_rdata | trie_rdata;
+  assign center_source = moving ? center_rdata : cfg_wdata;
+  assign lane_source = moving ? center_rdata | east_rdata : cfg_wdata;
 
-  // Capture lanes 0 and 1 from a trie, 0 to 3 from the bank
-  assign capture_lane[1:0] = {2{capture & ~target_bitmap}};
-  assign capture_lane[3:2] = {2{capture & target[BANK]}};
-  assign capture_lane[7:4] = '0;
+  // The east copy picks its own source, so that a bank or trie word read in the
+  // east does not cross to the central channel and back in one cycle.
+  assign east_source = east_moving ? east_rdata : center_source;
 
-  // Staging lanes keep their contents through a reset, so their gates leave the reset out.
+  // Staging lanes and their east copy keep their contents through a reset, so their gates leave the reset out.
   for (lane = 0; lane < 8; lane++) begin : g_staging
     logic [31:0] lane_word;
-    logic [31:0] lane_next;
 
-    assign staging_load[lane] = stage_write[lane] | capture_lane[lane] | (moving & (lane_count == 3'(lane)));
+    assign staging_load[lane] = stage_write[lane] | (moving & (lane_count == 3'(lane)));
 
     pce_clock_gate u_gate (
       .clk       (clk),
@@ -213,29 +227,56 @@ module pce_tile_cfg #(
       .gated_clk (staging_clk[lane])
     );
 
-    if (lane < 4) begin : g_read
-      assign lane_next = moving ? bitmap_rdata : capture ? read_word[32*lane +: 32] : cfg_wdata;
-    end
-    else begin : g_bitmap_only
-      assign lane_next = moving ? bitmap_rdata : cfg_wdata;
-    end
-
     always_ff @(posedge staging_clk[lane]) begin
-      lane_word <= lane_next;
+      lane_word <= lane_source;
     end
 
     assign staging[32*lane +: 32] = lane_word;
   end
 
+  // Copy lanes 0 to 3 beside the bank and trie levels 1 and 0
+  // Each copy lane loads in the same cycles as its central lane, with the same
+  // value, so that only a 32-bit source and the lane enables cross to the east.
+  for (lane = 0; lane < 4; lane++) begin : g_east_staging
+    logic [31:0] lane_word;
+
+    assign east_load[lane] = staging_load[lane];
+
+    pce_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (east_load[lane]),
+      .scan_en   (scan_en),
+      .gated_clk (east_clk[lane])
+    );
+
+    always_ff @(posedge east_clk[lane]) begin
+      lane_word <= east_source;
+    end
+
+    assign east_wdata[32*lane +: 32] = lane_word & {32{~wipe}};
+  end
+
   // Check the write data hold exception
-  // The constraints take the hold check off the paths from the staging lanes and
-  // the wipe flag to the SRAM data pins. Those registers must therefore never
-  // change at the clock edge that writes a table word. Cycles in reset are left
-  // out, because registers start from random values in simulation.
+  // The constraints take the hold check off the paths from the staging lanes, their
+  // east copy and the wipe flag to the SRAM data pins. Those registers must
+  // therefore never change at the clock edge that writes a table word. Cycles in
+  // reset are left out, because registers start from random values in simulation.
   always_ff @(posedge clk) begin
     if (rst_n && table_write && (|select)) begin
-      assert (staging_load == '0 && wipe_next == wipe)
-        else $error("staging register or wipe flag changes in a table write slot");
+      assert (staging_load == '0 && east_load == '0 && wipe_next == wipe)
+        else $error("staging register, east copy or wipe flag changes in a table write slot");
+    end
+  end
+
+  // Check that the east copy writes what the central lanes hold
+  always_ff @(posedge clk) begin
+    if (rst_n && table_write && select[BANK]) begin
+      assert (east_wdata == table_wdata[127:0])
+        else $error("east copy differs from staging lanes 0 to 3 in a bank write");
+    end
+    if (rst_n && table_write && (|select[1:0])) begin
+      assert (east_wdata[63:0] == table_wdata[63:0])
+        else $error("east copy differs from staging lanes 0 and 1 in a trie write");
     end
   end
 

@@ -18,13 +18,18 @@ module pce_trie_walk (
   input  logic [3:0]       table_select,
   input  logic             table_write,
   input  logic [7:0]       table_address,
-  input  logic [63:0]      table_wdata,
+  input  logic [1:0][63:0] table_wdata,
+  input  logic [3:0]       table_capture,
+  input  logic [3:0]       table_target,
+  input  logic             table_lane,
   output logic [3:0]       table_idle,
-  output logic [3:0][63:0] table_rdata
+  output logic [1:0][31:0] table_rdata
 );
 
   logic [3:0]       lookup_enable;
   logic [3:0][7:0]  lookup_address;
+  logic [3:0][63:0] rdata;
+  logic [1:0]       read_clk;
   logic [3:0][12:0] entry;
   logic [3:0]       stage_valid;
   logic [3:0]       stage_active;
@@ -37,6 +42,8 @@ module pce_trie_walk (
   logic             out_clk;
 
   // Level SRAMs and table access
+  // Levels 1 and 0 write from the east copy of the staging lanes, levels 3 and 2
+  // from the central lanes.
   genvar level;
   for (level = 0; level < 4; level++) begin : g_level
     logic       enable;
@@ -52,12 +59,31 @@ module pce_trie_walk (
       .enable  (enable),
       .write   (write),
       .address (address),
-      .wdata   (table_wdata),
-      .rdata   (table_rdata[level])
+      .wdata   (table_wdata[level/2]),
+      .rdata   (rdata[level])
     );
 
     // Select the entry by the registered low nibble bits, reserved bits aside
-    assign entry[level] = table_rdata[level][{entry_select[level], 4'b0000} +: 13];
+    assign entry[level] = rdata[level][{entry_select[level], 4'b0000} +: 13];
+  end
+
+  // Hold a word read for the table between the two SRAMs of a facing pair
+  genvar pair;
+  for (pair = 0; pair < 2; pair++) begin : g_pair
+    logic [63:0] read_word;
+
+    pce_clock_gate u_read_gate (
+      .clk       (clk),
+      .enable    (table_capture[2*pair] | table_capture[2*pair+1]),
+      .scan_en   (scan_en),
+      .gated_clk (read_clk[pair])
+    );
+
+    always_ff @(posedge read_clk[pair]) begin
+      read_word <= table_capture[2*pair+1] ? rdata[2*pair+1] : rdata[2*pair];
+    end
+
+    assign table_rdata[pair] = read_word[32*table_lane +: 32] & {32{table_target[2*pair] | table_target[2*pair+1]}};
   end
 
   // Level 0 address from the start node and nibble 0

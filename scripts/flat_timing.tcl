@@ -57,8 +57,9 @@ set_propagated_clock [all_clocks]
 # Repeat the tile's write data hold exception in every copy
 foreach tile $tiles {
   set name [get_full_name $tile]
-  set sources [get_cells [list $name/u_cfg.g_staging*lane_word* $name/u_cfg.wipe_reg]]
-  if {[llength $sources] < 257} {
+  set sources [get_cells [list $name/u_cfg.g_staging*lane_word* $name/u_cfg.g_east_staging*lane_word* \
+    $name/u_cfg.wipe_reg]]
+  if {[llength $sources] < 385} {
     error "the write data registers of $name are not found"
   }
   set_false_path -hold -from $sources -to [get_pins $name/*u_macro/wd_in*]

@@ -32,6 +32,16 @@ later, still before its acknowledge.
 The group select has a reset synchronizer of its own beside its clock gates, and the
 halfway registers in the middle of the strip reset from tile 4's, because T6 missed
 by 134.4 ps from the west end's synchronizer to the block gate's enable.
+A fourth follows from the tile's floorplan.
+About 450 table write and read data signals crossed the band between the bitmap
+stack and the trie row to reach the bank and trie levels 1 and 0, and held the band
+at 18 um.
+Those SRAMs now write from a copy of staging lanes 0 to 3 beside them
+(`u_cfg.g_east_staging[*]`), and every table read moves into the staging register
+one lane a cycle, as bitmap reads already did, so two 32-bit buses cross instead.
+A trie read is acknowledged two cycles later than before, and a bank read four.
+The floorplan still keeps the band at `LOGIC_BAND_MIN` (18 um) until a placed run
+shows how far it can shrink.
 
 - The tile (run D5, `runs/fourth_pass.rst`) ends SIGNOFF OPEN with 21 checks
   passed. Setup misses by 87.8 ps on the table read-back, hold by 23.3 ps at FF,
