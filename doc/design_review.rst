@@ -203,10 +203,12 @@ by a reviewer who had only those sections, the SRAM views and the requirements.
        table write data to the bank and trie levels 1 and 0, and their read data, so
        it must be 18 um high, although the register port is only 32 bits wide.
      - high
-     - Give the bank and trie levels 1 and 0 a local copy of the staging lanes, and
-       move their read data a 32-bit lane a cycle, so that about 40 signals cross
-       the band and it can shrink to a few microns.
-     - Not done: the band stays 18 um; the RTL change is the next step
+     - The bank and trie levels 1 and 0 write from a copy of the staging lanes beside
+       them, and every trie and bank read moves a 32-bit lane a cycle, so that two
+       32-bit buses cross the band. Scan chains take each channel in a pass of
+       their own. The band is 4 um.
+     - Placed global route of the 4 um band with 20 overflow (trial F9); the
+       tile bench's tables case, which copies words between tables
    * - DR-24
      - Between tiles 4 and 3 about 540 ps of clock path on each side is not shared.
        With 5% OCV that costs about 54 ps of hold, plus 20 ps of tap spread and 8 ps

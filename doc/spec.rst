@@ -607,16 +607,17 @@ Bitmap stack              Four bitmap SRAMs in two levels, each a facing pair (w
                           south edge, those of level 1 at its north edge, and the
                           write data pins of both meet at its middle.
 Bank channel              East of the stack, between the east bitmaps' backs and the
-                          bank SRAM's pins. It holds the bank logic, and the probe and
-                          result pins lie on the south edge below it.
+                          bank SRAM's pins. It holds the bank logic and the copy of
+                          staging lanes 0 to 3, and the probe and result pins lie on
+                          the south edge below it.
 Trie row                  Under the north edge: level 3 (mirrored) west of the hop
                           channel and level 2 east of it, both facing it, then
                           levels 1 and 0 as a facing pair at the east edge, where the
                           walk enters.
 Band                      Between the stack and the trie row, the full tile wide. It
-                          carries the write data, read-back and walk signals between
-                          the hop channel and the channels east of the stack, and
-                          holds the walk hand-off pins on both side edges.
+                          carries the table lanes, walk and scan chains between the
+                          hop channel and the channels east of the stack, and holds
+                          the walk hand-off pins on both side edges.
 ========================  ==========================================================
 
 The staging register is placed in the bitmap channel.
@@ -639,9 +640,9 @@ The widths follow from what each region must carry.
 The hop channel holds about 2,000 um2 of cells, which at the density that routed in
 the first pass (about 55% locally) needs about 3,700 um2, that is 26 um over the
 tile's height.
-The band must carry about 500 signals (the 256-bit write data to the bank and trie
-levels 1 and 0, their read data, and the walk state) on M2 and M4 alone, about 35
-usable tracks a micron, so it is 18 um high.
+The band carries the two 32-bit table lanes (write data east, read data west),
+their controls, the walk state and the scan chains, about 110 signals, on M2 and
+M4 alone, about 35 usable tracks a micron, so it is 4 um high.
 The bank and trie channels are 9.5 um wide, so that a strap pair crosses the rows
 in them.
 
@@ -649,17 +650,15 @@ in them.
 Figure                      Value                 Source
 ==========================  ====================  ====================
 SRAM area                   10,438 um2            nine macros
-Core                        120.96 x 157.68 um    floorplan report
-Die                         122.04 x 158.76 um    floorplan report
-Die area                    19,375 um2            goal 17,500 um2
-Synthesized cells           1,610 um2             with scan flops
+Core                        120.10 x 142.83 um    floorplan report
+Die                         121.18 x 143.91 um    floorplan report
+Die area                    17,438 um2            goal 17,500 um2
+Synthesized cells           1,736 um2             with scan flops
 ==========================  ====================  ====================
 
-The outline goal of 17,500 um2 (48% utilization) was tried with a 3.6 um band,
-which gave 17,243 um2 but a placed global route with 20,081 overflow, and with bands
-of 9, 12 and 16 um (overflow 11,116, 5,463 and 2,636).
-At 18 um the overflow is 9.
-The miss of the goal and of 48% utilization is listed, with the runs that show it.
+With the tables' write and read data crossing the band 128 and 64 bits wide, a
+3.6 um band gave a placed global route with 20,081 overflow and 18 um was needed.
+The lanes and chains stitched a channel at a time bring it down to 4 um.
 
 Top
 ~~~

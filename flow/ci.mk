@@ -36,7 +36,9 @@ ci-floorplan: check-floorplan
 	$(OPENROAD) -python -no_splash -exit tests/faults/damage_floorplan.py -- $(TILE_BUILD)/5_gplace.odb build/faults/damaged.odb
 	@if $(FLOORPLAN_CHECK) pce_tile build/faults/damaged.odb > build/faults/damaged.txt 2>&1; then \
 	  cat build/faults/damaged.txt; echo "error: the floorplan check passed a damaged tile" >&2; exit 1; fi
-	@grep -E "^FAIL +(macro_orient|pin_sides)" build/faults/damaged.txt
+	@grep -E "^FAIL +macro_orient" build/faults/damaged.txt
+	@grep -E "^FAIL +macro_pin_tracks" build/faults/damaged.txt
+	@grep -E "^FAIL +pin_sides" build/faults/damaged.txt
 
 # Constraints and taps before routing, at both levels
 ci-early: tile-gplace top-synth

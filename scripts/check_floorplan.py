@@ -118,6 +118,21 @@ def check_macros(block, report, halo_um):
                 if inst.getBBox().xMin() % grid or inst.getBBox().yMin() % grid]
     report.item("macro_grid", not off_grid and macros, f"{len(macros)} macros, {len(off_grid)} off the manufacturing grid")
 
+    # Every signal pin of a macro on a track of its layer, or the router cannot reach it
+    tracks = {grid.getTechLayer().getName(): set(grid.getGridY()) for grid in block.getTrackGrids()}
+    off_track = []
+    for inst in macros:
+        for iterm in inst.getITerms():
+            if iterm.getMTerm().getSigType() in ("POWER", "GROUND"):
+                continue
+            for mpin in iterm.getMTerm().getMPins():
+                layer = mpin.getGeometry()[0].getTechLayer().getName()
+                box = iterm.getBBox()
+                if (box.yMin() + box.yMax()) // 2 not in tracks.get(layer, ()):
+                    off_track.append(f"{inst.getName()}/{iterm.getMTerm().getName()}")
+                break
+    report.item("macro_pin_tracks", not off_track, f"{len(off_track)} macro pins off their layer's tracks {off_track[:3]}")
+
     unplaced = [inst.getName() for inst in macros if inst.getPlacementStatus() not in ("FIRM", "LOCKED", "COVER")]
     report.item("macro_fixed", not unplaced, f"{len(unplaced)} macros not fixed")
 

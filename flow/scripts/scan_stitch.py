@@ -3,7 +3,7 @@
 # The scan flops are split into twice as many columns as there are chains,
 # with equal counts. Chain k climbs column 2k from the south edge and comes
 # back down column 2k+1, so that it starts and ends near the scan pins on
-# the south edge. Every SDFH has only QN, so each stage inverts the shifted
+# the south edge, taking each channel of a column in a pass of its own. Every SDFH has only QN, so each stage inverts the shifted
 # data; the chain report gives each chain's parity.
 import os
 import sys
@@ -22,13 +22,31 @@ def columns_of(flops, count):
     return [ordered[round(i * size):round((i + 1) * size)] for i in range(count)]
 
 
-def order_chains(flops, chains):
+def clusters_of(column, gap):
+    """Split a column into groups of flops between which no flop lies within gap in x."""
+    ordered = sorted(column, key=lambda inst: centre(inst)[0])
+    groups = [[ordered[0]]]
+    for inst in ordered[1:]:
+        if centre(inst)[0] - centre(groups[-1][-1])[0] > gap:
+            groups.append([])
+        groups[-1].append(inst)
+    return groups
+
+
+def order_chains(flops, chains, gap):
+    # A column can hold flops of two channels with an SRAM between them. Each
+    # channel's flops are taken in one pass, alternately up and down, so that
+    # the chain crosses the SRAM once rather than at every step.
     result = []
     columns = columns_of(flops, 2 * chains)
     for k in range(chains):
-        up = sorted(columns[2 * k], key=lambda inst: centre(inst)[1])
-        down = sorted(columns[2 * k + 1], key=lambda inst: -centre(inst)[1])
-        result.append(up + down)
+        chain = []
+        upward = True
+        for column in (columns[2 * k], columns[2 * k + 1]):
+            for group in clusters_of(column, gap):
+                chain += sorted(group, key=lambda inst: centre(inst)[1] if upward else -centre(inst)[1])
+                upward = not upward
+        result.append(chain)
     return result
 
 
@@ -81,7 +99,8 @@ def main():
     print(f"stitching {len(flops)} scan flops into {chains} chains")
 
     lines = []
-    for k, chain in enumerate(order_chains(flops, chains)):
+    gap = int(float(os.environ.get("SCAN_CLUSTER_GAP", "3.0")) * block.getDbUnitsPerMicron())
+    for k, chain in enumerate(order_chains(flops, chains, gap)):
         scan_in = block.findBTerm(f"scan_in[{k}]")
         scan_out = block.findBTerm(f"scan_out[{k}]")
         if scan_in is None or scan_out is None:

@@ -119,6 +119,9 @@ y1 = units.um_of(core.yMax())
 m4_tracks = pins.tracks(block, "M4")
 pin_centre = 0.060
 grid = (x0, 0.054, 0.048, units.um_of(m4_tracks[0]) - pin_centre)
+# A macro flipped north to south has its lowest pin centre at its height less
+# pin_centre, which is half a track off for the bitmap SRAM's 46.8 um
+flipped_grid = (x0, 0.054, 0.048, units.um_of(m4_tracks[0]) - (bitmap_h - pin_centre))
 
 straps = []
 x = x0 + strap_offset
@@ -135,9 +138,10 @@ y = y0 + edge_ns
 for level in range(2):
     west, east = bitmaps[2 * level], bitmaps[2 * level + 1]
     west_orient, east_orient = level_orients[level]
-    macros.place(west, x0, y, west_orient, units, *grid)
+    level_grid = flipped_grid if level == 1 else grid
+    macros.place(west, x0, y, west_orient, units, *level_grid)
     east_x = units.um_of(west.getBBox().xMax()) + hop_channel
-    macros.place(east, east_x, y, east_orient, units, *grid)
+    macros.place(east, east_x, y, east_orient, units, *level_grid)
     stack.append((west, east))
     y += bitmap_h + level_gap
 stack_top = units.um_of(stack[-1][0].getBBox().yMax())

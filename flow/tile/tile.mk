@@ -22,13 +22,15 @@ export TILE_UTILIZATION := 0.48
 export MACRO_HALO       ?= 1.0
 export PIN_CHANNEL      ?= 9.5
 export HOP_CHANNEL      ?= 28.0
-export EDGE_BAND        ?= 2.0
+export EDGE_BAND        ?= 1.5
 export LEVEL_GAP        ?= 0.0
-# The band under the trie row carries the write data and read-back between the
-# hop channel and the bank and trie channels east of the stack, and holds the
-# walk hand-off pins on both side edges. At 3.5 um the placed tile's global
-# route overflowed by 20,081, at 12 um by 5,463, at 18 um by 9.
-export LOGIC_BAND_MIN   ?= 18.0
+# The band under the trie row carries the table lanes, the walk and the scan
+# chains between the hop channel and the bank and trie channels east of the
+# stack, and holds the walk hand-off pins on both side edges. With the tables'
+# write and read data crossing 256 bits wide it needed 18 um (placed global
+# route overflow 20,081 at 3.6 um, 9 at 18 um); with 32-bit lanes and chains
+# stitched a channel at a time, 4 um gives 20.
+export LOGIC_BAND_MIN   ?= 4.0
 # Rows around the tile's middle carry no hop bit, for the top's dense M8 band
 export HOP_MIDDLE_GAP   ?= 16.0
 export CORE_MARGIN      := 0.54

@@ -1,4 +1,4 @@
-# Deliberate test damage: a tile database with a rotated macro and a moved pin
+# Deliberate test damage: a tile database with a rotated macro, a macro off its pin tracks and a moved pin
 #
 # Run with: openroad -python -exit tests/faults/damage_floorplan.py -- INPUT OUTPUT
 
@@ -19,6 +19,14 @@ macro.setPlacementStatus("PLACED")
 macro.setOrient("R90")
 macro.setPlacementStatus("FIRM")
 print(f"turned {macro.getName()} to R90")
+
+# Lift the first bitmap SRAM by half an M4 track, off its pins' tracks
+bitmap = next(inst for inst in block.getInsts() if inst.getMaster().getName() == "fakeram7_64x256")
+bitmap.setPlacementStatus("PLACED")
+x, y = bitmap.getLocation()
+bitmap.setLocation(x, y + 24)
+bitmap.setPlacementStatus("FIRM")
+print(f"lifted {bitmap.getName()} by 0.024 um")
 
 # Move the clock pin from the north edge to the south edge
 bterm = block.findBTerm("clk")
