@@ -10,7 +10,7 @@ TOP_PLATFORM  := flow/common/platform.mk flow/top.mk
 TILE_VIEW_DIR := build/pce_tile/views
 TILE_ESTIMATE := $(TOP_BUILD)/estimate
 TILE_WIDTH_UM  ?= 121.18
-TILE_HEIGHT_UM ?= 158.76
+TILE_HEIGHT_UM ?= 143.91
 ifneq ($(wildcard $(TILE_VIEW_DIR)/pce_tile.lef $(TILE_VIEW_DIR)/pce_tile_ss.lib),)
 TILE_LEF := $(TILE_VIEW_DIR)/pce_tile.lef
 TILE_LIB := $(TILE_VIEW_DIR)/pce_tile_ss.lib

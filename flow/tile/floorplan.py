@@ -246,8 +246,9 @@ pins.edge_pins(block, units, south_east, "south", ["M3", "M5"],
 # Intersection hop: M5 squares over the hop channel, each bit's input east
 # of its output on one M6 track. Level 0's bits take rows below the tile's
 # middle and level 1's rows above it, each spread evenly over its span in the
-# order of its read data pins. The middle stays free for the top's dense M8
-# band, whose via stacks land on the straps there.
+# order of its read data pins. Rows stay out of gaps at the top's M8 strap
+# pitch, one of them on the middle, so that the top's via stacks can feed the
+# tile's straps along their whole length.
 hop_out = pins.bus(block, "isect_out")
 owner = {}
 for index, (west, east) in enumerate(stack):
@@ -297,13 +298,17 @@ in_columns = slots[1::2]
 print("hop columns out", [round(units.um_of(t), 2) for t in out_columns],
       "in", [round(units.um_of(t), 2) for t in in_columns])
 
-middle_gap = float(setting("HOP_MIDDLE_GAP"))
+gap = float(setting("HOP_GAP"))
+gap_pitch = float(setting("HOP_GAP_PITCH"))
 middle_y = (y0 + y1) / 2
-spans = [(y0 + 1.0, middle_y - middle_gap / 2), (middle_y + middle_gap / 2, y1 - 1.0)]
+gaps = [middle_y + k * gap_pitch for k in range(-int(y1 / gap_pitch) - 1, int(y1 / gap_pitch) + 2)]
+gaps = [centre for centre in gaps if y0 < centre < y1]
+spans = [(y0 + 1.0, middle_y - gap / 2), (middle_y + gap / 2, y1 - 1.0)]
 blocks = []
 for index, group in enumerate(groups):
     low, high = spans[index]
-    free = [t for t in m6_tracks if units.dbu_of(low) <= t <= units.dbu_of(high)]
+    free = [t for t in m6_tracks if units.dbu_of(low) <= t <= units.dbu_of(high)
+            and all(abs(units.um_of(t) - centre) > gap / 2 for centre in gaps)]
     if len(group) > len(free):
         raise SystemExit(f"error: {len(group)} hop bits of level {index} and only {len(free)} M6 tracks")
     last = len(group) - 1
@@ -335,8 +340,8 @@ lines = [
     f"{units.um_of(bank.getBBox().xMin()) - stack_east:.2f} um between the stack and the bank",
     f"pin channel      {channel:.2f} um between facing SRAMs, {hop_channel:.2f} um under the hop, "
     f"row halo {halo:.2f} um, {level_gap:.2f} um between bitmap levels",
-    f"hop              {hop_bits} bits on M6 tracks over the hop channel, none within "
-    f"{middle_gap / 2:.1f} um of the middle ({middle_y:.2f} um)",
+    f"hop              {hop_bits} bits on M6 tracks over the hop channel, outside {len(gaps)} gaps of "
+    f"{gap:.1f} um every {gap_pitch:.1f} um from the middle ({middle_y:.2f} um)",
 ]
 for index, bits, low, high, crossing, share in blocks:
     lines.append(f"hop level {index}      {bits} bits at y {low:.2f} to {high:.2f} um on {share:.0f}% of "

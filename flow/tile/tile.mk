@@ -31,8 +31,12 @@ export LEVEL_GAP        ?= 0.0
 # route overflow 20,081 at 3.6 um, 9 at 18 um); with 32-bit lanes and chains
 # stitched a channel at a time, 4 um gives 20.
 export LOGIC_BAND_MIN   ?= 4.0
-# Rows around the tile's middle carry no hop bit, for the top's dense M8 band
-export HOP_MIDDLE_GAP   ?= 16.0
+# Gaps in the hop rows at the top's M8 strap pitch, each wide enough for a
+# strap pair's via stacks with their margins (4.9 um), so that the top feeds
+# the tile's straps along their length. With one 16 um gap at the middle only,
+# sign-off read 16.2% drop at trie level 0, 50 um from the nearest feed.
+export HOP_GAP          ?= 5.0
+export HOP_GAP_PITCH    ?= 10.8
 export CORE_MARGIN      := 0.54
 export HOP_COLUMNS      ?= 8
 
@@ -54,7 +58,7 @@ export PLACE_BINS    ?= 64
 export SETUP_PASSES  ?= 5
 
 # Settings that a command-line override can change, so that they rebuild
-floorplan_settings = $(HOP_COLUMNS) $(MACRO_HALO) $(PIN_CHANNEL) $(HOP_CHANNEL) $(EDGE_BAND) $(LEVEL_GAP) $(LOGIC_BAND_MIN) $(HOP_MIDDLE_GAP)
+floorplan_settings = $(HOP_COLUMNS) $(MACRO_HALO) $(PIN_CHANNEL) $(HOP_CHANNEL) $(EDGE_BAND) $(LEVEL_GAP) $(LOGIC_BAND_MIN) $(HOP_GAP) $(HOP_GAP_PITCH)
 place_settings = $(PLACE_DENSITY) $(PLACE_BINS) $(SETUP_PASSES) $(ROUTE_ADJUSTMENT)
 
 .PHONY: tile-synth tile-floorplan tile-pdn tile-scan tile-gplace tile-place tile-views
@@ -120,13 +124,18 @@ cts_settings = $(HOLD_BUFFER_PERCENT) $(CTS_CLUSTER_SIZE) $(CTS_CLUSTER_DIAMETER
 # under 20%, and what overflow there is lies where the bitmap SRAMs' pins meet
 # the hop logic in the level 1 block of the channel.
 export ROUTE_ADJUSTMENT ?= 0.10
-# Detailed-route iterations; the router stops early once it has no violation
-export ROUTE_ITERATIONS ?= 12
+# Detailed-route iterations; the router stops early once it has no violation.
+# The first 4 um band tile still held 223 after 12, falling by about a tenth
+# an iteration, all where the band meets the hop channel.
+export ROUTE_ITERATIONS ?= 24
 # ECO: design-rule, setup and hold repair on the routed tile, then routing
 # of the edits, antenna repair and fill
 export ECO_ROUTE_ITERATIONS ?= 3
 export ROUTE_CONGESTION_ITERATIONS ?= 10
-tile_route_env = SIGNAL_LAYERS=M2-M5 CLOCK_LAYERS=M2-M5 ROUTE_STAGE=8_route
+# The tile's global route is nearly free of overflow, so repair runs on its
+# wires: the first 4 um band tile went from +1.0 ps at the tree stage to
+# -151.8 ps at global route, on repair buffers sized for placement wires.
+tile_route_env = SIGNAL_LAYERS=M2-M5 CLOCK_LAYERS=M2-M5 ROUTE_STAGE=8_route GROUTE_REPAIR=1
 route_settings = $(ROUTE_ADJUSTMENT) $(ROUTE_ITERATIONS) $(ROUTE_CONGESTION_ITERATIONS) $(HOLD_BUFFER_PERCENT) $(HOLD_MARGIN) $(SETUP_PASSES)
 
 .PHONY: tile-cts tile-route tile-eco tile-final tile-gds
