@@ -237,6 +237,9 @@ by a reviewer who had only those sections, the SRAM views and the requirements.
      - The specification gave a tile pitch of 143.7 um and bands of 17.3 um, which
        are off the 0.144 um and 0.27 um grids and would put the hop wires off track.
      - low
-     - The figures are the script's, which steps tiles by 0.144 um and bands by the
-       M6 pitch and the row height. The specification now quotes them exactly.
-     - The top floorplan report
+     - The figures are the script's, which steps tiles by 0.144 um in x and the south
+       band by 0.576 um, a multiple of the M2, M4 and M6 pitches. The specification
+       now quotes them exactly. The first floorplan of the grown bands stepped by
+       the M6 pitch alone, and the top's router then found no access point for a
+       tile's M4 walk pin (DRT-0073), which is how the fault was seen.
+     - The top floorplan report; the top's detailed route

@@ -631,10 +631,12 @@ The intersection hop runs over the tiles on the top's M6, one straight track a b
 Its pins are M5 squares in the hop channel, each input on the same M6 track as its
 output and east of it.
 Level 0's 549 bits (its 512 and the valid and color bits) take rows below the
-tile's middle and level 1's 512 bits rows above it, each spread evenly over about
-half of the tracks in its span, in the order of the read data pins.
-The 16 um around the middle carry no hop bit, because the top's dense M8 band stands
-there.
+tile's middle and level 1's 512 bits rows above it, each spread evenly over the
+tracks left to it, in the order of the read data pins.
+The rows leave a 5 um gap every 10.8 um, one of them on the middle, where the top
+lays a pair of M8 straps and lands their via stacks on the tile's M5 straps.
+The tile is therefore fed at 13 heights along its straps, and its static drop is
+taken from those points.
 
 The widths follow from what each region must carry.
 The hop channel holds about 2,000 um2 of cells, which at the density that routed in
@@ -664,19 +666,21 @@ Top
 ~~~
 
 The top's outline follows from the tile and the 5:1 ratio.
-Eight tiles of 133.7 x 239.5 um at a 143.7 um pitch leave 10 um channels.
+Eight tiles of 121.176 x 143.910 um stand at a 130.176 um pitch, which leaves 9 um
+channels.
 The pitch is a multiple of 0.144 um, so that the tiles' M3 and M5 edge pins fall on
 the top's tracks.
-The bands are 17.3 um high, enough for the key and chunk registers in the north and
-the two probe buses and the result bus in the south, which makes the die 274.1 um
-high.
-The ends then take the width that a 5:1 die needs, 115.3 um each, so the die is
-1370.4 x 274.1 um.
+The row of tiles is then 1,032.4 um wide, too wide for a 5:1 die at the bands'
+17.28 um minimum, so the ends take their minimum of 17.424 um and the bands grow to
+34.816 um in the south and 34.844 um in the north.
+The die is 1,067.256 x 213.570 um (227,934 um2, aspect 4.997), under the 230,000 um2
+goal.
 Each tile's intersection inputs lie on the same M6 tracks as its east neighbour's
 outputs, so the hop runs straight along the strip, laid by script as one fixed M6
 wire a bit before the router runs.
 Tile 7 ignores its intersection inputs, so they take its own outputs on the same
 tracks.
-The top's M8 straps stand outside the hop's rows, so its via stacks land on the
-tiles' M5 straps in 14 rows between the hop levels and above them.
-The figures come from run T1 of the first-pass record.
+The top's M8 straps stand in the gaps between the hop rows, so its via stacks land
+on the tiles' M5 straps at 13 heights.
+The figures come from the floorplan report of run T8.
+

@@ -31,7 +31,7 @@ if {[info exists ::env(GROUTE_REPAIR)]} {
   repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
   detailed_placement
   global_connect
-  global_route -end_incremental -congestion_report_file $reports/${stage}_congestion_repaired.rpt
+  global_route -end_incremental -allow_congestion -congestion_report_file $reports/${stage}_congestion_repaired.rpt
 }
 
 # A level's own edits of the guides, between global and detailed routing

@@ -14,10 +14,14 @@ CHUNK_LOW = [112, 128, 80, 96, 64, 48, 32, 16]
 ROW = 0.27
 M4_OFFSET, M4_PITCH = 0.012, 0.048
 M5_OFFSET, M5_PITCH = 0.012, 0.048
-M6_PITCH = 0.064
 # Tiles step by a multiple of both the M3 and the M5 pitch, so that the tile's
 # edge pins on either layer fall on the top's tracks
 TILE_STEP = 0.144
+# The south band is a multiple of the M2, M4 and M6 pitches, so that the tile's
+# side pins and hop pins fall on the top's tracks. A band on the M6 pitch alone
+# (34.816 um) left the M4 walk pins 0.016 um off track, and the top's router
+# found no access point for them (DRT-0073).
+TRACK_STEP_Y = 0.576
 
 # Read the views and the netlist
 tech = Tech()
@@ -64,7 +68,7 @@ end_width = max(end_width, TILE_STEP * math.ceil(end_min / TILE_STEP))
 die_width = row_width + 2 * end_width
 bands = max(bands_min, die_width / aspect - tile_height)
 south_share = float(os.environ["TOP_SOUTH_BAND_UM"]) / bands_min
-south_band = M6_PITCH * math.ceil(bands * south_share / M6_PITCH)
+south_band = TRACK_STEP_Y * math.ceil(bands * south_share / TRACK_STEP_Y)
 die_height = ROW * math.ceil((tile_height + bands) / ROW)
 north_band = die_height - tile_height - south_band
 assert 4.9 <= die_width / die_height <= 5.1, f"aspect ratio {die_width / die_height:.3f} is off"
