@@ -18,20 +18,22 @@ foreach net [[ord::get_db_block] getNets] {
 }
 
 # Route globally. Where the level asks for it, repair design rules, setup
-# and hold on the global route's wires, with the router following the edits.
-# The top leaves repair with its clock tree stage, because each repair here
-# reruns its congested global route incrementally.
+# and hold on the global route's wires, then route again. The top leaves
+# repair with its clock tree stage, because its global route takes minutes.
 global_route -congestion_iterations $::env(ROUTE_CONGESTION_ITERATIONS) -verbose -allow_congestion \
   -congestion_report_file $reports/${stage}_congestion.rpt
 if {[info exists ::env(GROUTE_REPAIR)]} {
   estimate_parasitics -global_routing
-  global_route -start_incremental
   repair_design
   repair_timing -setup -repair_tns 100 -max_passes $::env(SETUP_PASSES)
   repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
   detailed_placement
   global_connect
-  global_route -end_incremental -allow_congestion -congestion_report_file $reports/${stage}_congestion_repaired.rpt
+
+  # Route the repaired design again from the start. The incremental global
+  # route stops with GRT-0232 on any overflow that it is left with.
+  global_route -congestion_iterations $::env(ROUTE_CONGESTION_ITERATIONS) -verbose -allow_congestion \
+    -congestion_report_file $reports/${stage}_congestion_repaired.rpt
 }
 
 # A level's own edits of the guides, between global and detailed routing
