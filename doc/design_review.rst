@@ -238,8 +238,9 @@ by a reviewer who had only those sections, the SRAM views and the requirements.
        are off the 0.144 um and 0.27 um grids and would put the hop wires off track.
      - low
      - The figures are the script's, which steps tiles by 0.144 um in x and the south
-       band by 0.576 um, a multiple of the M2, M4 and M6 pitches. The specification
-       now quotes them exactly. The first floorplan of the grown bands stepped by
-       the M6 pitch alone, and the top's router then found no access point for a
-       tile's M4 walk pin (DRT-0073), which is how the fault was seen.
+       band by 8.64 um, a multiple of the M4 and M6 pitches and of the row height,
+       whose span the M2 track pattern repeats. The specification now quotes them
+       exactly. Floorplans of the grown bands stepped by the M6 pitch and then by
+       0.576 um, and each time the top's router found no access point for a tile's
+       walk pin (DRT-0073, on M4 and then on M2), which is how the fault was seen.
      - The top floorplan report; the top's detailed route

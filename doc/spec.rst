@@ -672,7 +672,9 @@ The pitch is a multiple of 0.144 um, so that the tiles' M3 and M5 edge pins fall
 the top's tracks.
 The row of tiles is then 1,032.4 um wide, too wide for a 5:1 die at the bands'
 17.28 um minimum, so the ends take their minimum of 17.424 um and the bands grow to
-34.816 um in the south and 34.844 um in the north.
+34.56 um in the south and 35.10 um in the north.
+The south band is a multiple of 8.64 um, so that the tiles' M2, M4 and M6 pins fall
+on the top's tracks.
 The die is 1,067.256 x 213.570 um (227,934 um2, aspect 4.997), under the 230,000 um2
 goal.
 Each tile's intersection inputs lie on the same M6 tracks as its east neighbour's
@@ -682,5 +684,5 @@ Tile 7 ignores its intersection inputs, so they take its own outputs on the same
 tracks.
 The top's M8 straps stand in the gaps between the hop rows, so its via stacks land
 on the tiles' M5 straps at 13 heights.
-The figures come from the floorplan report of run T8.
+The figures come from the floorplan report of run T9.
 

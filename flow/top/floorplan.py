@@ -17,11 +17,12 @@ M5_OFFSET, M5_PITCH = 0.012, 0.048
 # Tiles step by a multiple of both the M3 and the M5 pitch, so that the tile's
 # edge pins on either layer fall on the top's tracks
 TILE_STEP = 0.144
-# The south band is a multiple of the M2, M4 and M6 pitches, so that the tile's
-# side pins and hop pins fall on the top's tracks. A band on the M6 pitch alone
-# (34.816 um) left the M4 walk pins 0.016 um off track, and the top's router
-# found no access point for them (DRT-0073).
-TRACK_STEP_Y = 0.576
+# The south band is a multiple of the M4 and M6 pitches and of the row height,
+# whose span the M2 track pattern repeats, so that the tile's side pins and hop
+# pins fall on the top's tracks. Bands on the M6 pitch alone (34.816 um) and on
+# 0.576 um (35.136 um) left walk pins off the top's M4 and M2 tracks, and the
+# top's router found no access point for them (DRT-0073).
+TRACK_STEP_Y = 8.64
 
 # Read the views and the netlist
 tech = Tech()
@@ -68,7 +69,8 @@ end_width = max(end_width, TILE_STEP * math.ceil(end_min / TILE_STEP))
 die_width = row_width + 2 * end_width
 bands = max(bands_min, die_width / aspect - tile_height)
 south_share = float(os.environ["TOP_SOUTH_BAND_UM"]) / bands_min
-south_band = TRACK_STEP_Y * math.ceil(bands * south_share / TRACK_STEP_Y)
+south_band = TRACK_STEP_Y * max(math.ceil(float(os.environ["TOP_SOUTH_BAND_UM"]) / TRACK_STEP_Y),
+                                round(bands * south_share / TRACK_STEP_Y))
 die_height = ROW * math.ceil((tile_height + bands) / ROW)
 north_band = die_height - tile_height - south_band
 assert 4.9 <= die_width / die_height <= 5.1, f"aspect ratio {die_width / die_height:.3f} is off"
