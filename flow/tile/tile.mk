@@ -125,9 +125,10 @@ cts_settings = $(HOLD_BUFFER_PERCENT) $(CTS_CLUSTER_SIZE) $(CTS_CLUSTER_DIAMETER
 # the hop logic in the level 1 block of the channel.
 export ROUTE_ADJUSTMENT ?= 0.10
 # Detailed-route iterations; the router stops early once it has no violation.
-# The first 4 um band tile still held 223 after 12, falling by about a tenth
-# an iteration, all where the band meets the hop channel.
-export ROUTE_ITERATIONS ?= 24
+# The 4 um band tiles held about 250 after 12, all where the band meets the
+# hop channel, and from iteration 13 on each took about 10 minutes at 8
+# threads, so the stage stops after 13 and the ECO stage takes the rest.
+export ROUTE_ITERATIONS ?= 13
 # ECO: design-rule, setup and hold repair on the routed tile, then routing
 # of the edits, antenna repair and fill
 export ECO_ROUTE_ITERATIONS ?= 3
