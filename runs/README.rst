@@ -25,6 +25,17 @@ DRC is the detailed router's violation count at the end of the run.
 The records beside this table give the causes and fixes.
 The commit is the one that holds the run's RTL and flow; F0 ran on a flow that was
 not yet committed.
+F1 to F9 are the sixth pass's floorplan trials of the tile at 1,024 groups, judged
+at the placed global route, at 6 threads except F1 (8); each ran on a flow that was
+committed only with the chosen settings.
+D6 stopped in its first detailed-route iteration (``DRT-0255``), and its row gives
+the tree stage's cell area and the global route's overflow.
+D7's routed figures are sign-off's (hold at FF); its overflow is the global
+route's after the tree.
+T8 and T8b, both on D7, stopped at once in detailed route (``DRT-0073``) and give
+their global routes' timing; T8b also its tree stage's cell area.
+T9 ran with D9's abstract and D7's timing views, and gives its global route's timing
+and overflow and the detailed router's count; it has no sign-off run.
 
 =======  ==========  ==================  ========  ===========  ========  ==========  =====  ============  ==========
 Run      Level       Stage reached       WNS (ps)  TNS (ps)     Hold      Overflow    DRC    Cell area     Commit
@@ -60,6 +71,20 @@ T7a      top         global route        -98.9     -125.8       -35.6     3,420 
 T7       top         detailed route      -31.6     -142.7       -40.6     3,284       2265   --            ``9360986``
 G1       top         detailed route      --        --           --        --          1868   --            --
 H44      tile        detailed route      -94.8     -8,959.1     -14.1     0           7575   2,998 um2     ``9360986``
+F1       tile        detailed placement  +1.2      0            -27.1     20,081      --     2,054 um2     --
+F2       tile        detailed placement  +2.0      0            -26.9     5,463       --     --            --
+F3       tile        detailed placement  +4.3      0            -26.9     11,116      --     --            --
+F4       tile        detailed placement  +4.6      0            -26.9     2,636       --     --            --
+F5       tile        detailed placement  -0.4      --           -26.9     3,679       --     --            --
+F6       tile        detailed placement  +4.9      0            -26.0     9           --     --            --
+F7       tile        detailed placement  +4.9      0            -25.7     496         --     --            --
+F8       tile        detailed placement  +4.8      0            -25.7     458         --     --            --
+F9       tile        detailed placement  +4.0      0            -26.2     20          --     2,088 um2     --
+D6       tile        detailed route      --        --           --        249         --     2,308 um2     --
+D7       tile        detailed route      -243.8    -42,130      -10.2     74          223    2,373 um2     ``3a8ea6a``
+T8       top         detailed route      +24.7     0            -26.0     1,601       --     --            --
+T8b      top         detailed route      -15.5     -15.9        -24.0     --          --     4,006 um2     --
+T9       top         detailed route      +4.5      0            -30.9     261         0      --            ``13caa59``
 =======  ==========  ==================  ========  ===========  ========  ==========  =====  ============  ==========
 
 Records:
@@ -80,7 +105,9 @@ Records:
 * ``fifth_pass.rst``: the top's DRC on T6 and its LVS attempt, the grid and
   placement fixes that followed (T7a, T7), the straight guides (G1) and the
   wide-channel tile trial (H44)
+* ``sixth_pass.rst``: 1,024 groups, the tile outline trials (F1 to F9), the table
+  lanes, the tiles D6, D7 and D9, and the top on them (T8, T8b, T9)
 * ``signoff.csv``: the main figures of the last whole sign-off runs, written by
   ``signoff run --record``, which the sign-off check ``record`` compares against
-* ``tile_route.png``, ``top_route.png``: the routed levels D5 and T6, without fill,
+* ``tile_route.png``, ``top_route.png``: the routed levels D7 and T9, without fill,
   with the detailed router's violations marked in black

@@ -40,74 +40,64 @@ Those SRAMs now write from a copy of staging lanes 0 to 3 beside them
 (`u_cfg.g_east_staging[*]`), and every table read moves into the staging register
 one lane a cycle, as bitmap reads already did, so two 32-bit buses cross instead.
 A trie read is acknowledged two cycles later than before, and a bank read four.
-The floorplan still keeps the band at `LOGIC_BAND_MIN` (18 um) until a placed run
-shows how far it can shrink.
+The band is now 4 um.
 
-- The tile (run D5, `runs/fourth_pass.rst`) ends SIGNOFF OPEN with 21 checks
-  passed. Setup misses by 87.8 ps on the table read-back, hold by 23.3 ps at FF,
-  and 22 clock pins exceed the 60 ps slew at TT. Port skew now passes, and IR drop
-  is 0.77%. The router leaves 5,211 violations (618 DRC markers, 252 LVS shorts) in
-  the hop blocks of the bitmap channel, whose cells cover 70% to 93% of the
-  channel's area there. The open items are listed in `signoff/pending`.
-- The top (run T6) is built on D5 and routed to 1,351 violations, all between tile
-  0's hop pins and the west end, where the hop nets cross the dense M8 band's via
-  stacks over tile 0. Sign-off's whole run on T6 was killed by the kernel at 37 GB
-  during its layout checks, after reporting every other check: crossings pass now,
-  setup misses by 134.4 ps on the west end's reset fanout, hold by 64.3 ps on scan
-  shift paths, port skew is 89.6 ps against 50, and IR drop 3.1% against 2%.
-  Its DRC, run by itself on sign-off's sample of 773 windows, gives 3,246 markers
-  in 15 rules (`runs/fifth_pass.rst`): 1,497 from two faults of the top's grid
-  script, since fixed in the flow, 775 at the router's violations over tile 0 and
-  974 inside the tiles.
-- Sign-off's LVS cannot run on the top on this machine: by itself, at `-j 4` and
-  at `-j 1`, its process grew to 49.0 GB while reading the GDS and was killed by
-  the kernel (47 GB). It stands open as a `tool:` row in `signoff/pending`, and no
-  check of the project's own stands in for it yet.
-- The next top build (T7) locks the group select's 1,316 first-stage registers on
-  tile 0's hop tracks and carries the grid fixes: setup at global route improved
-  from -183.1 to -31.6 ps, but the global router still sees no M6 capacity over
-  tile 0's output pin columns, and the detailed router stood at 2,265 violations
-  after 15 iterations, when the run was stopped to give LVS the machine's memory.
-  T7 has no sign-off run.
-- Flat timing of D5 and T6 gives -134.4 ps setup and -64.3 ps hold, 239 ps of skew
-  and 752 ps of insertion delay at SS (`make signoff`, which ran as one command
-  and failed at the end on the misses above).
-- Tile utilization is 15.5% after the tree stage against 48%, because the ten SRAMs
-  and their pin channels fix the outline (listed in `signoff/pending`).
+The group count is 1,024, the planned value, so the block holds 72 SRAMs and the
+hop carries 1,061 bits (`runs/sizing.rst`). The tile was redesigned round one hop
+channel the tile's height, with the table lanes of the bank and trie levels 1 and 0
+crossing the band east of the stack 32 bits wide (`runs/sixth_pass.rst`).
 
-The next changes: a whole top build with straight guides for the nets from tile
-0's hop outputs (committed; in a trial of two detailed-route iterations, G1, they
-cut the router's count after iteration 1 from 4,742 to 1,868), and, in the
-tile, the read-back registers moved into the level gaps (a 44 um channel alone,
-trial H44, left the router with more violations, not fewer).
+- The tile (run D7) is 121.18 x 143.91 um, 17,438 um2, within the 17,500 um2 goal,
+  which sign-off's `goals` check passes; utilization is 35.3% after the tree stage
+  against 48%. Its sign-off run gives SIGNOFF FAIL with 21 checks passed: setup
+  misses by 243.8 ps on the table lanes, whose buffers were sized for placement
+  wires, the router leaves 223 violations where the band meets the hop channel
+  (9 DRC markers on sign-off's sample, 23 LVS shorts), and the static drop reached
+  16.2%, because the hop rows left the top room to feed the tile only at its
+  middle. Hold buffers are 8.6% of its cell area, under 10%.
+- The next tile (D9) carries the fixes: gaps in the hop rows at the top's M8 pitch,
+  so that the top feeds the tile at 13 heights, and repair on the global route.
+  Its route stage was running when this was written; it has no sign-off run here.
+- The top (run T9, with D9's abstract and D7's timing views) is 1,067.3 x 213.6 um
+  (227,934 um2, aspect 4.997) with 9 um channels, within its 230,000 um2 goal, and
+  routes clean: the detailed router reached 0 violations after iteration 6
+  (T7: 2,265 after 15). It has no sign-off run here.
+- Top LVS stands open: on T6 sign-off's process grew past the machine's memory.
+  It is to be run again once the tile passes drc and lvs on the GDS that the top
+  reads.
+- Flat timing, the cell mix and the other own checks were not run on the new
+  levels; their last figures are D5's and T6's at 1,280 groups.
 
 ## Targets
 
-Routed figures come from `signoff run` on each level (the tile's run D5, the top's
-run T6), from the flat timing of both levels on sign-off's extracted outputs
-(D5 and T6, `make signoff`), and from the cell mix of the final databases; each row
-names its run in `runs/` and the commit of its flow.
+The tile's figures come from `signoff run` on run D7 (commit `3a8ea6a`, at 1,024
+groups). The top's come from run T9 (commit `13caa59`), which routed but has no
+sign-off run yet. Flat timing, the cell mix and the IR drop of the top were last
+measured on D5 and T6 at 1,280 groups (commit `68a25b4`), and those rows say so.
+Each run has a row in `runs/README.rst`.
 
-| Target | Limit | Measured | Run, commit |
+| Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 1.0 GHz | setup WNS tile -87.8 ps, top -134.4 ps, flat -134.4 ps (miss) | D5, T6 `68a25b4` |
-| Hold at every corner | no miss | tile -23.3 ps at FF, top -64.3 ps at FF, flat -48.6 ps at SS and -64.3 ps at FF (miss) | D5, T6 |
-| Management clock | 200 MHz, asynchronous | constrained, bounded crossings; sign-off's crossings check finds none unlisted on T6 | T6 `68a25b4` |
-| Uncertainty | 30 ps setup, 8 ps hold | in both levels' constraints | sign-off `sdc` passes, D5, T6 |
-| Port delays | 400 ps keys and results, 2.5 ns register port | in the top's constraints | sign-off `sdc` passes, T6 |
-| Sustained throughput | one key a cycle | 1,000 keys per 1,000 cycles, RTL and both netlists | sign-off `bench`, `gatesim`, D5, T6 |
+| Core clock at SS, 0.63 V, 100 C | 1.0 GHz | tile setup -243.8 ps (miss); top +4.5 ps at global route, hold -30.9 ps there, not signed off; flat at 1,280: -134.4 ps | D7; T9; D5, T6 |
+| Hold at every corner | no miss | tile -10.2 ps at FF, -5.8 ps at SS (miss); flat at 1,280: -48.6 ps at SS, -64.3 ps at FF | D7; D5, T6 |
+| Management clock | 200 MHz, asynchronous | constrained, bounded crossings; sign-off's crossings check passes on the tile | D7 |
+| Uncertainty | 30 ps setup, 8 ps hold | in both levels' constraints | sign-off `sdc` passes, D7 |
+| Port delays | 400 ps keys and results, 2.5 ns register port | in the top's constraints | top `sdc` at 1,280, T6 |
+| Sustained throughput | one key a cycle | 1,000 keys per 1,000 cycles, RTL and the tile's netlist | sign-off `bench`, `gatesim`, D7 |
 | Latency, key to result | at most 44 cycles | 33, and 39 after backpressure | bench `workload`, `backpressure` |
-| Tile utilization | 48% | 15.5% routed, 9.7% at the floorplan (miss) | D5 `68a25b4` |
-| Channels between tiles | at most 12 um | 10.0 um | T6 `68a25b4` |
-| Die aspect ratio | 4.9 to 5.1 | 5.000 (1370.4 x 274.1 um) | T6 `68a25b4` |
-| SLVT share of cells | at most 28% | tile 0.5%, top 4.5%, block 1.1% | `make cell-mix` on D5, T6 |
-| Tap spread | 20 ps (10 ps in the tile's budgets) | 3.1 ps at SS, 2.6 ps at FF, placement parasitics | T6 `68a25b4` |
-| Skew, flat | 100 ps | 239.0 ps at SS, 158.0 ps at FF (miss) | `make flat-timing` on D5, T6 |
-| Insertion delay, flat | 595 ps | 751.6 ps at SS, 511.2 ps at FF, at a bus stage register of the top; the tile's registers 499 to 676 ps at SS (miss) | `make flat-timing` on D5, T6 |
-| Hold buffers | under 10% of cell area | tile 11.3% (4,747 buffers), top 0.6%, block 9.6% (miss in the tile) | `make cell-mix` on D5, T6 |
-| Static IR drop | 3% a rail (1% tile, 2% top) | tile 0.77%; top 3.13% on VDD and 3.19% on VSS, at a channel between tiles 0 and 1 (miss) | D5, T6 |
-| Routing, DRC and LVS | clean | tile 5,211 router violations, 618 DRC markers, 252 LVS shorts; top 1,351 router violations, and sign-off's routing check, run by itself, 1,353 markers and 163 shorts, all over tile 0's west half; top DRC by itself 3,246 markers in 15 rules on 773 sampled windows; top LVS cannot run here (sign-off's process killed at 49.0 GB, a `tool:` row) (miss) | D5, T6 |
-| Size | about 176,000 cells, 72 SRAMs | 209,753 routed standard cells (8 x 22,602 in D5 + 28,937 in T6), 80 SRAMs at 1,280 groups | `make cell-mix`; `runs/sizing.rst` |
+| Tile utilization | 48% | 35.3% after the tree stage, 25.8% of synthesized cells at the floorplan (miss) | D7 |
+| Tile outline (goal) | at most 17,500 um2 | 17,438 um2 (121.18 x 143.91 um) | D7, sign-off `goals` |
+| Block outline (goal) | at most 230,000 um2 | 227,934 um2 (1,067.3 x 213.6 um) | T9 |
+| Channels between tiles | at most 12 um | 9.0 um | T9 |
+| Die aspect ratio | 4.9 to 5.1 | 4.997 | T9 |
+| SLVT share of cells | at most 28% | tile 0.5% after the tree stage | D7 |
+| Tap spread | 20 ps (10 ps in the tile's budgets) | not measured on T9; 3.1 ps at SS at 1,280 | T6 |
+| Skew, flat | 100 ps | not measured at 1,024; 239.0 ps at SS at 1,280 (miss) | D5, T6 |
+| Insertion delay, flat | 595 ps | not measured at 1,024; 751.6 ps at SS at 1,280 (miss); T8b's tree stage puts the taps at 302 ps and a top register at 676 ps, SS, placement wires | D5, T6; T8b |
+| Hold buffers | under 10% of cell area | tile 8.6% (2,797 buffers) after the tree stage | D7 |
+| Static IR drop | 3% a rail (1% tile, 2% top) | tile 16.2% on VDD, 15.7% on VSS, fed at its middle only (miss; D9 feeds it at 13 heights, not measured); top 3.13% at 1,280 (miss) | D7; T6 |
+| Routing, DRC and LVS | clean | tile 223 router violations, 9 DRC markers on sign-off's sample, 23 LVS shorts (miss); top 0 router violations, no DRC or LVS run; top LVS open (`tool:` row) | D7; T9 |
+| Size | about 176,000 cells, 72 SRAMs | 72 SRAMs; 133,733 placed standard cells (8 x 14,069 + 21,181) | D7, T8b; `runs/sizing.rst` |
 
 ## Tools
 
@@ -132,6 +122,7 @@ The project needs these installed tools:
 | `make tile-route`, `make tile-gds` | The tile through the clock tree and routing, and its GDS |
 | `make tile-eco`, `make top-eco` | Design-rule, setup and hold repair on a routed level, with its edits routed; neither final stage reads it |
 | `make tile-views` | The routed tile's LEF and SS, FF and TT Liberty, a corner a session |
+| `make views` | The hand-off views of both levels in `build/views/`: GDS, LEF, netlist, SPEF and Liberty at SS, TT and FF, and the SDC of each mode |
 | `make top-route`, `make top-gds` | The top through its scripted clock tree, the pre-routed hop and routing, and its GDS |
 | `make signoff` | Both levels to GDS, then `signoff run` on each and every own check below |
 | `make flat-timing`, `make cell-mix` | Flat timing of both levels at SS and FF in both modes from the sign-off outputs, and the SLVT and hold-buffer shares |
