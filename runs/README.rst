@@ -34,8 +34,12 @@ D7's routed figures are sign-off's (hold at FF); its overflow is the global
 route's after the tree.
 T8 and T8b, both on D7, stopped at once in detailed route (``DRT-0073``) and give
 their global routes' timing; T8b also its tree stage's cell area.
+D9's routed figures are sign-off's (hold at FF in shift mode), with its route
+stage at 13 iterations as committed in ``c2e9dc9``.
 T9 ran with D9's abstract and D7's timing views, and gives its global route's timing
-and overflow and the detailed router's count; it has no sign-off run.
+and overflow and the detailed router's count; its sign-off, run without the function
+checks, drc and lvs, passes setup and misses hold by 41.5 ps at FF
+(``sixth_pass.rst``).
 
 =======  ==========  ==================  ========  ===========  ========  ==========  =====  ============  ==========
 Run      Level       Stage reached       WNS (ps)  TNS (ps)     Hold      Overflow    DRC    Cell area     Commit
@@ -84,6 +88,7 @@ D6       tile        detailed route      --        --           --        249   
 D7       tile        detailed route      -243.8    -42,130      -10.2     74          223    2,373 um2     ``3a8ea6a``
 T8       top         detailed route      +24.7     0            -26.0     1,601       --     --            --
 T8b      top         detailed route      -15.5     -15.9        -24.0     --          --     4,006 um2     --
+D9       tile        detailed route      -63.2     -4,995       -18.2     173         249    2,413 um2     ``afac0e1``
 T9       top         detailed route      +4.5      0            -30.9     261         0      --            ``13caa59``
 =======  ==========  ==================  ========  ===========  ========  ==========  =====  ============  ==========
 

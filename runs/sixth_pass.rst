@@ -151,8 +151,39 @@ D9 takes three fixes from D7:
 * The route stage runs up to 24 iterations.
 
 Its first route stopped with ``GRT-0232`` in the incremental global route after
-repair, which did not allow the overflow (60) that the first global route had
-allowed; it now does.
+repair, which stopped on the overflow (60) that the first global route had allowed,
+also with ``-allow_congestion``; the stage now routes globally a second time after
+repair.
+Repair took setup at global route from about -150 ps (D7) to -25.9 ps, and the
+second global route left 173 overflow.
+A run with 24 detailed-route iterations was stopped in iteration 15, because from
+iteration 13 on each took about 10 minutes; the stage now stops after 13.
+D9 (commit ``afac0e1`` with ``ROUTE_ITERATIONS`` 13, as in ``c2e9dc9``) ended with
+249 router violations.
+
+``signoff run`` on D9 gave SIGNOFF OPEN, with 22 checks passed and every failure on
+the pending list:
+
+==============  ========================  ==========================================
+Check           D7                        D9
+==============  ========================  ==========================================
+goals           17,438 um2, pass          17,438 um2, pass
+ir              16.2% (feed points of     0.92% on VDD, pass (299 feed points a net)
+                D7's top), fail
+slack, setup    -243.8 ps at SS           -63.2 ps at SS, same lanes (250 endpoints)
+slack, hold     -10.2 ps at FF            -18.2 ps at FF in shift mode, scan_en to
+                                          ``u_bank.read_valid_reg/SE`` (4 endpoints)
+routing         223                       232
+drc             9 markers                 13 markers, M4 at the bank channel's south
+                                          end and at the band
+lvs             23 shorts                 31 shorts
+clocks          slew 81.6 ps at TT        slew 136.3 ps at TT, port skew 65.9 ps, at
+                                          ``bank_valid_reg``
+electrical      155 slew misses           33 slew misses
+cell area       2,373 um2                 2,413 um2 (35.9% of the core less SRAMs)
+==============  ========================  ==========================================
+
+The run was made with ``--record``, so ``runs/signoff.csv`` now holds D9's figures.
 
 Hop budgets
 -----------
@@ -194,11 +225,37 @@ T7         3,284           4,742            2,265 (it. 15)
 T9         261             1,015            0 (it. 6)
 =========  ==============  ===============  ===================
 
+Sign-off of T9
+--------------
+
+T9's sign-off was run without bench, gate-level simulation, coverage, mutants,
+``drc`` and ``lvs``, with D9's routed views in place of the abstract that T9 was
+laid out with:
+
+==============  =============================================================
+Check           T9
+==============  =============================================================
+slack, setup    +75.1 ps, passes at SS, TT and FF in both modes
+slack, hold     -41.5 ps at FF, -31.6 ps at SS, from
+                ``u_xbar.g_result[1].second_rule_q`` to ``g_result[2]`` (472
+                endpoints at FF), timed by the tile's views
+clocks          every item passes (clock slew 59.5 ps at TT)
+routing         every item passes
+ir              1.05% against 2%, pass
+levels          fail: no run of the tile's own in the default folder has judged
+                its GDS (D9's ran from another checkout)
+crossings       pass
+electrical      29 slew misses at SS, worst 398 ps at ``colors[22]_reg/D``
+macros          fail: the tile's obstructions on the Vt marker layers differ
+                from the abstract T9 was laid out with (written at D9's grid
+                stage)
+==============  =============================================================
+
 Not run in this pass
 --------------------
 
-Sign-off of T9, flat timing and the cell mix on the new levels, and the top's LVS,
-which is to run again once the tile passes drc and lvs.
-D9's route was running when this record was written.
+The top's ``lvs``, which is to run again once the tile passes drc and lvs; flat
+timing, the cell mix, the tap report and the scan and reset checks on the new
+levels; ``make views`` on them.
 The route log of D9 holds lines of a route that was stopped and written to the same
 file, so its iteration counts are read from the stage's reports instead.

@@ -47,21 +47,23 @@ hop carries 1,061 bits (`runs/sizing.rst`). The tile was redesigned round one ho
 channel the tile's height, with the table lanes of the bank and trie levels 1 and 0
 crossing the band east of the stack 32 bits wide (`runs/sixth_pass.rst`).
 
-- The tile (run D7) is 121.18 x 143.91 um, 17,438 um2, within the 17,500 um2 goal,
-  which sign-off's `goals` check passes; utilization is 35.3% after the tree stage
-  against 48%. Its sign-off run gives SIGNOFF FAIL with 21 checks passed: setup
-  misses by 243.8 ps on the table lanes, whose buffers were sized for placement
-  wires, the router leaves 223 violations where the band meets the hop channel
-  (9 DRC markers on sign-off's sample, 23 LVS shorts), and the static drop reached
-  16.2%, because the hop rows left the top room to feed the tile only at its
-  middle. Hold buffers are 8.6% of its cell area, under 10%.
-- The next tile (D9) carries the fixes: gaps in the hop rows at the top's M8 pitch,
-  so that the top feeds the tile at 13 heights, and repair on the global route.
-  Its route stage was running when this was written; it has no sign-off run here.
-- The top (run T9, with D9's abstract and D7's timing views) is 1,067.3 x 213.6 um
-  (227,934 um2, aspect 4.997) with 9 um channels, within its 230,000 um2 goal, and
-  routes clean: the detailed router reached 0 violations after iteration 6
-  (T7: 2,265 after 15). It has no sign-off run here.
+- The tile (run D9, `runs/sixth_pass.rst`) is 121.18 x 143.91 um, 17,438 um2,
+  within the 17,500 um2 goal, which sign-off's `goals` check passes; utilization
+  is 35.9% of the core less the SRAMs against 48%. Sign-off gives SIGNOFF OPEN with
+  22 checks passed: static drop 0.92% (limit 1%), setup -63.2 ps on the table lanes
+  that cross the band in one cycle, hold -18.2 ps in shift mode on one scan enable,
+  249 router violations where the band meets the hop channel and at the bank
+  channel's south end (13 DRC markers on sign-off's sample, 31 LVS shorts), clock
+  slew 136 ps and port skew 65.9 ps at the bank's port registers, and 33 slew
+  misses. Run D7 before it, fed by the top only at its middle, dropped 16.2%.
+- The top (run T9, laid out with D9's abstract) is 1,067.3 x 213.6 um (227,934 um2,
+  aspect 4.997) with 9 um channels, within its 230,000 um2 goal, and the detailed
+  router reached 0 violations after iteration 6 (T7: 2,265 after 15). Sign-off,
+  run without the function checks, drc and lvs, passes setup at every corner
+  (+75 ps), static drop (1.05% against 2%), clocks and routing. Hold misses by
+  41.5 ps at FF on the result bus stages between tiles, 29 pins miss the slew
+  limit, and the tile's view differs from the abstract that T9 was laid out with
+  on the Vt marker layers. The top's DRC on T9 was started and did not finish.
 - Top LVS stands open: on T6 sign-off's process grew past the machine's memory.
   It is to be run again once the tile passes drc and lvs on the GDS that the top
   reads.
@@ -70,33 +72,34 @@ crossing the band east of the stack 32 bits wide (`runs/sixth_pass.rst`).
 
 ## Targets
 
-The tile's figures come from `signoff run` on run D7 (commit `3a8ea6a`, at 1,024
-groups). The top's come from run T9 (commit `13caa59`), which routed but has no
-sign-off run yet. Flat timing, the cell mix and the IR drop of the top were last
-measured on D5 and T6 at 1,280 groups (commit `68a25b4`), and those rows say so.
-Each run has a row in `runs/README.rst`.
+The tile's figures come from `signoff run` on run D9 (commit `afac0e1`, route
+iterations as in `c2e9dc9`, at 1,024 groups). The top's come from `signoff run`
+on run T9 (commit `13caa59`) without the function checks, drc and lvs. Flat
+timing and the cell mix were last measured on D5 and T6 at 1,280 groups (commit
+`68a25b4`), and those rows say so. Each run has a row in
+`runs/README.rst`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 1.0 GHz | tile setup -243.8 ps (miss); top +4.5 ps at global route, hold -30.9 ps there, not signed off; flat at 1,280: -134.4 ps | D7; T9; D5, T6 |
-| Hold at every corner | no miss | tile -10.2 ps at FF, -5.8 ps at SS (miss); flat at 1,280: -48.6 ps at SS, -64.3 ps at FF | D7; D5, T6 |
-| Management clock | 200 MHz, asynchronous | constrained, bounded crossings; sign-off's crossings check passes on the tile | D7 |
-| Uncertainty | 30 ps setup, 8 ps hold | in both levels' constraints | sign-off `sdc` passes, D7 |
-| Port delays | 400 ps keys and results, 2.5 ns register port | in the top's constraints | top `sdc` at 1,280, T6 |
-| Sustained throughput | one key a cycle | 1,000 keys per 1,000 cycles, RTL and the tile's netlist | sign-off `bench`, `gatesim`, D7 |
+| Core clock at SS, 0.63 V, 100 C | 1.0 GHz | tile setup -63.2 ps (miss); top passes at every corner; flat at 1,280: -134.4 ps | D9; T9; D5, T6 |
+| Hold at every corner | no miss | tile -18.2 ps at FF in shift mode; top -41.5 ps at FF, -31.6 ps at SS (miss); flat at 1,280: -64.3 ps at FF | D9; T9; D5, T6 |
+| Management clock | 200 MHz, asynchronous | constrained, bounded crossings; sign-off's crossings check passes at both levels | D9, T9 |
+| Uncertainty | 30 ps setup, 8 ps hold | in both levels' constraints | sign-off `sdc` passes, D9, T9 |
+| Port delays | 400 ps keys and results, 2.5 ns register port | in the top's constraints | sign-off `sdc` passes, T9 |
+| Sustained throughput | one key a cycle | 1,000 keys per 1,000 cycles, RTL and the tile's netlist | sign-off `bench`, `gatesim`, D9 |
 | Latency, key to result | at most 44 cycles | 33, and 39 after backpressure | bench `workload`, `backpressure` |
-| Tile utilization | 48% | 35.3% after the tree stage, 25.8% of synthesized cells at the floorplan (miss) | D7 |
-| Tile outline (goal) | at most 17,500 um2 | 17,438 um2 (121.18 x 143.91 um) | D7, sign-off `goals` |
+| Tile utilization | 48% | 35.9% of the core less the SRAMs, routed (miss) | D9 |
+| Tile outline (goal) | at most 17,500 um2 | 17,438 um2 (121.18 x 143.91 um) | D9, sign-off `goals` |
 | Block outline (goal) | at most 230,000 um2 | 227,934 um2 (1,067.3 x 213.6 um) | T9 |
 | Channels between tiles | at most 12 um | 9.0 um | T9 |
 | Die aspect ratio | 4.9 to 5.1 | 4.997 | T9 |
 | SLVT share of cells | at most 28% | tile 0.5% after the tree stage | D7 |
-| Tap spread | 20 ps (10 ps in the tile's budgets) | not measured on T9; 3.1 ps at SS at 1,280 | T6 |
+| Tap spread | 20 ps (10 ps in the tile's budgets) | not reported for T9; 3.1 ps at SS at 1,280; the top's clock checks (port skew, slew) pass on T9 | T6; T9 |
 | Skew, flat | 100 ps | not measured at 1,024; 239.0 ps at SS at 1,280 (miss) | D5, T6 |
 | Insertion delay, flat | 595 ps | not measured at 1,024; 751.6 ps at SS at 1,280 (miss); T8b's tree stage puts the taps at 302 ps and a top register at 676 ps, SS, placement wires | D5, T6; T8b |
 | Hold buffers | under 10% of cell area | tile 8.6% (2,797 buffers) after the tree stage | D7 |
-| Static IR drop | 3% a rail (1% tile, 2% top) | tile 16.2% on VDD, 15.7% on VSS, fed at its middle only (miss; D9 feeds it at 13 heights, not measured); top 3.13% at 1,280 (miss) | D7; T6 |
-| Routing, DRC and LVS | clean | tile 223 router violations, 9 DRC markers on sign-off's sample, 23 LVS shorts (miss); top 0 router violations, no DRC or LVS run; top LVS open (`tool:` row) | D7; T9 |
+| Static IR drop | 3% a rail (1% tile, 2% top) | tile 0.92%, top 1.05% | D9, T9 |
+| Routing, DRC and LVS | clean | tile 249 router violations (sign-off's routing check: 232 markers), 13 DRC markers on sign-off's sample, 31 LVS shorts (miss); top: 0 router violations and sign-off's routing check passes, DRC not complete, LVS open (`tool:` row at 1,280) | D9; T9 |
 | Size | about 176,000 cells, 72 SRAMs | 72 SRAMs; 133,733 placed standard cells (8 x 14,069 + 21,181) | D7, T8b; `runs/sizing.rst` |
 
 ## Tools
