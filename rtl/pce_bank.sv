@@ -18,7 +18,7 @@ module pce_bank (
   input  logic [127:0] table_wdata,
   input  logic         table_capture,
   input  logic         table_target,
-  input  logic [1:0]   table_lane,
+  input  logic         table_shift,
   output logic         table_idle,
   output logic [31:0]  table_rdata
 );
@@ -52,19 +52,25 @@ module pce_bank (
     .rdata   (rdata)
   );
 
-  // Hold a word read for the table beside the SRAM
+  // Hold a word read for the table beside the SRAM, and move it down a lane
+  // each cycle of the transfer, so that the read-back takes its low lane
   pce_clock_gate u_read_gate (
     .clk       (clk),
-    .enable    (table_capture),
+    .enable    (table_capture | (table_shift & table_target)),
     .scan_en   (scan_en),
     .gated_clk (read_clk)
   );
 
   always_ff @(posedge read_clk) begin
-    read_word <= rdata;
+    if (table_capture) begin
+      read_word <= rdata;
+    end
+    else begin
+      read_word <= {32'd0, read_word[127:32]};
+    end
   end
 
-  assign table_rdata = read_word[32*table_lane +: 32] & {32{table_target}};
+  assign table_rdata = read_word[31:0] & {32{table_target}};
 
   // Hold the probe key for the compare
   always_ff @(posedge clk) begin

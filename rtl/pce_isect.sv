@@ -22,7 +22,7 @@ module pce_isect #(
   input  logic [255:0]              table_wdata,
   input  logic [GROUPS/256-1:0]     table_capture,
   input  logic [GROUPS/256-1:0]     table_target,
-  input  logic [2:0]                table_lane,
+  input  logic                      table_shift,
   output logic                      table_idle,
   output logic [31:0]               table_rdata
 );
@@ -67,19 +67,25 @@ module pce_isect #(
       .rdata   (rdata)
     );
 
-    // Hold a word read for the table beside its SRAM
+    // Hold a word read for the table beside its SRAM, and move it down a
+    // lane each cycle of the transfer, so that the read-back takes its low lane
     pce_clock_gate u_read_gate (
       .clk       (clk),
-      .enable    (table_capture[bitmap]),
+      .enable    (table_capture[bitmap] | (table_shift & table_target[bitmap])),
       .scan_en   (scan_en),
       .gated_clk (read_clk[bitmap])
     );
 
     always_ff @(posedge read_clk[bitmap]) begin
-      read_word <= rdata;
+      if (table_capture[bitmap]) begin
+        read_word <= rdata;
+      end
+      else begin
+        read_word <= {32'd0, read_word[255:32]};
+      end
     end
 
-    assign read_lane[bitmap] = read_word[32*table_lane +: 32] & {32{table_target[bitmap]}};
+    assign read_lane[bitmap] = read_word[31:0] & {32{table_target[bitmap]}};
 
     // Gate one vector segment a bitmap SRAM
     pce_clock_gate u_gate (

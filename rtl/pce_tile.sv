@@ -64,7 +64,7 @@ module pce_tile #(
   logic [BITMAPS-1:0]        bitmap_target;
   logic                      bank_capture;
   logic                      bank_target;
-  logic [2:0]                table_lane;
+  logic                      table_shift;
   logic [1:0][31:0]          trie_rdata;
   logic [31:0]               bitmap_rdata;
   logic [31:0]               bank_rdata;
@@ -110,7 +110,7 @@ module pce_tile #(
     .bitmap_target  (bitmap_target),
     .bank_capture   (bank_capture),
     .bank_target    (bank_target),
-    .table_lane     (table_lane),
+    .table_shift    (table_shift),
     .trie_idle      (trie_idle),
     .bitmap_idle    (bitmap_idle),
     .bank_idle      (bank_idle),
@@ -140,7 +140,7 @@ module pce_tile #(
     .table_wdata     ({table_wdata[63:0], east_wdata[63:0]}),
     .table_capture   (trie_capture),
     .table_target    (trie_target),
-    .table_lane      (table_lane[0]),
+    .table_shift     (table_shift),
     .table_idle      (trie_idle),
     .table_rdata     (trie_rdata)
   );
@@ -167,7 +167,7 @@ module pce_tile #(
     .table_wdata     (table_wdata),
     .table_capture   (bitmap_capture),
     .table_target    (bitmap_target),
-    .table_lane      (table_lane),
+    .table_shift     (table_shift),
     .table_idle      (bitmap_idle),
     .table_rdata     (bitmap_rdata)
   );
@@ -190,7 +190,7 @@ module pce_tile #(
     .table_wdata   (east_wdata),
     .table_capture (bank_capture),
     .table_target  (bank_target),
-    .table_lane    (table_lane[1:0]),
+    .table_shift   (table_shift),
     .table_idle    (bank_idle),
     .table_rdata   (bank_rdata)
   );

@@ -26,7 +26,7 @@ module pce_tile_cfg #(
   output logic [GROUPS/256-1:0]        bitmap_target,
   output logic                         bank_capture,
   output logic                         bank_target,
-  output logic [2:0]                   table_lane,
+  output logic                         table_shift,
   input  logic [3:0]                   trie_idle,
   input  logic                         bitmap_idle,
   input  logic                         bank_idle,
@@ -166,7 +166,7 @@ module pce_tile_cfg #(
   assign bitmap_capture = {BITMAPS{capture}} & bitmap_target;
   assign bank_target = target[BANK];
   assign bank_capture = capture & bank_target;
-  assign table_lane = lane_count;
+  assign table_shift = moving;
 
   // Sequence the access
   // A word read for a table command is captured beside its SRAM and then moves

@@ -21,7 +21,7 @@ module pce_trie_walk (
   input  logic [1:0][63:0] table_wdata,
   input  logic [3:0]       table_capture,
   input  logic [3:0]       table_target,
-  input  logic             table_lane,
+  input  logic             table_shift,
   output logic [3:0]       table_idle,
   output logic [1:0][31:0] table_rdata
 );
@@ -67,23 +67,35 @@ module pce_trie_walk (
     assign entry[level] = rdata[level][{entry_select[level], 4'b0000} +: 13];
   end
 
-  // Hold a word read for the table between the two SRAMs of a facing pair
+  // Hold a word read for the table between the two SRAMs of a facing pair.
+  // The word moves down a lane each cycle of the transfer, so that the table
+  // read-back takes its low lane and no lane select fans out over the tile.
   genvar pair;
   for (pair = 0; pair < 2; pair++) begin : g_pair
     logic [63:0] read_word;
+    logic        pair_target;
+    logic        pair_capture;
+
+    assign pair_target = table_target[2*pair] | table_target[2*pair+1];
+    assign pair_capture = table_capture[2*pair] | table_capture[2*pair+1];
 
     pce_clock_gate u_read_gate (
       .clk       (clk),
-      .enable    (table_capture[2*pair] | table_capture[2*pair+1]),
+      .enable    (pair_capture | (table_shift & pair_target)),
       .scan_en   (scan_en),
       .gated_clk (read_clk[pair])
     );
 
     always_ff @(posedge read_clk[pair]) begin
-      read_word <= table_capture[2*pair+1] ? rdata[2*pair+1] : rdata[2*pair];
+      if (pair_capture) begin
+        read_word <= table_capture[2*pair+1] ? rdata[2*pair+1] : rdata[2*pair];
+      end
+      else begin
+        read_word <= {32'd0, read_word[63:32]};
+      end
     end
 
-    assign table_rdata[pair] = read_word[32*table_lane +: 32] & {32{table_target[2*pair] | table_target[2*pair+1]}};
+    assign table_rdata[pair] = read_word[31:0] & {32{pair_target}};
   end
 
   // Level 0 address from the start node and nibble 0
