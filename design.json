@@ -72,7 +72,7 @@
       "+test=reset_traffic",
       "+test=reset_transfer",
       "+test=reset_both +seed=1",
-      "+test=reset_both +seed=2"
+      "+test=reset_both +seed=2 +verilator+rand+reset+2 +verilator+seed+2"
     ]
   },
   "spec": "doc/spec.rst",

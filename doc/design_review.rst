@@ -54,8 +54,11 @@ by a reviewer who had only those sections, the SRAM views and the requirements.
      - Each reset crosses into the other domain and returns both halves of the
        handshake to idle. A new request starts only after the core's acknowledge
        is seen low.
-     - Bench run ``reset_transfer`` (each reset in each cycle of a transfer, both
-       resets at minimum length from a random start)
+     - Bench runs ``reset_transfer`` (each reset and both together at the minimum
+       length in every core cycle of a register write, and each reset in every
+       management cycle of a tile read and every second one of a table write) and
+       ``reset_both`` (both resets at the minimum length from a random start, and
+       each reset from random register contents)
    * - DR-5
      - The enable and credit registers sat behind clock gates whose enables are
        writes or handshakes, so a synchronous reset never reached them and
@@ -107,7 +110,8 @@ by a reviewer who had only those sections, the SRAM views and the requirements.
      - On a management reset the core side finishes a started request, discards
        the answer and holds its acknowledge high until then.
      - Bench run ``reset_traffic`` (a management reset at 60 offsets of a tile 7
-       table write under full traffic) and ``reset_transfer``
+       table write under full traffic) and ``reset_transfer`` (a management reset
+       during a clear, followed at once by a read)
    * - DR-12
      - With an XOR fold, or a CRC with a seeded start, a new seed moves colliding keys
        together, so three keys that share a bucket never fit.

@@ -307,6 +307,8 @@ eight lanes.
 A word read for a table command is held in a register beside its SRAM in the cycle
 after its slot, and then moves into the staging register one lane a cycle over a
 32-bit bus.
+The held word shifts down one lane each cycle, so the bus always takes its low lane
+and no lane select has to reach every SRAM's read register.
 This keeps wide read data out of the bitmap stack, whose height they would
 otherwise run, and out of the band between the stack and the trie row, which every
 signal to the bank and to trie levels 1 and 0 crosses.

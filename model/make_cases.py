@@ -41,6 +41,12 @@ HOOK_BOTH_RESETS = 3
 HOOK_TRANSFER_SWEEP = 4
 HOOK_RESET_RELEASE = 5
 HOOK_COMMAND_RESET = 6
+HOOK_CYCLE_SWEEP = 7
+HOOK_MINIMUM_RESET = 8
+
+# resets of a minimum-length hook, in its mask field
+RESET_CORE = 1
+RESET_MGMT = 2
 
 # key record flags
 FLAG_TRACKED = 1
@@ -1356,16 +1362,40 @@ def case_reset_transfer():
     case = Case("reset_transfer", 19)
     target, flows, _ = base_tables(case.rng, flows=3)
     case.op(OP_HOOK, HOOK_RESET_RELEASE)
+    case.op(OP_HOOK, HOOK_CYCLE_SWEEP)
     case.write(ADDR_SEED0_LOW, 0)
     case.op(OP_HOOK, HOOK_TRANSFER_SWEEP)
 
-    # The sweep leaves tile 6's staging register and the seeds in a state that only the testbench knows.
+    # The sweeps leave tile 6's staging register and the seeds in a state that only the testbench knows.
     case.device.core_reset()
     case.device.stage[6] = [-1] * 8
     case.device.seed = [1 << 60, 1 << 60]
+
+    # Reset each side alone while the core carries out a clear, which outlasts the
+    # reset. The next request must wait for the clear and get its own answer.
+    for kind in (RESET_MGMT, RESET_CORE):
+        case.op(OP_HOOK, HOOK_MINIMUM_RESET, BROADCAST + OFFSET_COMMAND, command(OP_CLEAR), mask=kind, aux=12)
+        case.read(ADDR_GROUPS)
+    case.device.core_reset()
+    case.device.reg_write(BROADCAST + OFFSET_COMMAND, command(OP_CLEAR))
     load(case, target)
     stream(case, flows, 100)
     case.send(100, 100)
+    case.op(OP_DRAIN)
+
+    # Offer keys through a core reset that falls before a CONTROL write's acknowledge.
+    # The registers already hold their reset values, so the keys' results are known,
+    # and the first keys go in as soon as the write is carried out after the reset.
+    case.write(ADDR_CONTROL, 0)
+    case.write(BROADCAST + OFFSET_ROOT, 0)
+    for address in (ADDR_SEED0_LOW, ADDR_SEED0_HIGH, ADDR_SEED1_LOW, ADDR_SEED1_HIGH):
+        case.write(address, 0)
+    stream(case, flows, 200)
+    case.send(200, 100)
+    case.op(OP_HOOK, HOOK_MINIMUM_RESET, ADDR_CONTROL, 1, mask=RESET_CORE, aux=3)
+    case.device.core_reset()
+    case.device.reg_write(ADDR_CONTROL, 1)
+    case.read(ADDR_CONTROL)
     case.op(OP_DRAIN)
     return case
 
@@ -1391,7 +1421,68 @@ def case_reset_both():
         stream(case, flows, 150)
         case.send(150, 100)
         case.op(OP_DRAIN)
+
+    # Reset from random register contents, each reset alone and both together.
+    for kind in (RESET_CORE, RESET_MGMT, RESET_CORE | RESET_MGMT):
+        minimum_reset(case, flows, kind)
     return case
+
+
+def minimum_reset(case, flows, kind):
+    """Give every register that a reset touches a random value, then reset mid-traffic at the minimum length."""
+    rng = case.rng
+    core = bool(kind & RESET_CORE)
+
+    # Scramble the seeds, roots, staging lanes and clear flag.
+    for address in (ADDR_SEED0_LOW, ADDR_SEED0_HIGH, ADDR_SEED1_LOW, ADDR_SEED1_HIGH):
+        case.write(address, rng.getrandbits(32))
+    for tile in range(TILES):
+        if rng.random() < 0.6:
+            case.write(tile_base(tile) + OFFSET_ROOT, rng.getrandbits(6))
+    lanes = [(tile, rng.randrange(8)) for tile in range(TILES)]
+    for tile, lane in lanes:
+        case.write(tile_base(tile) + lane, rng.getrandbits(32))
+    if rng.random() < 0.5:
+        case.write(tile_base(rng.randrange(TILES)) + OFFSET_COMMAND, command(OP_CLEAR))
+    else:
+        case.write(ADDR_STATUS, 0x2)
+
+    # Write first what the hook writes again across the reset, so that its value is
+    # known whether the hook's write is carried out, lost or cleared.
+    choice = rng.randrange(3)
+    if choice == 0:
+        address, data = rng.choice((ADDR_SEED0_HIGH, ADDR_SEED1_LOW)), rng.getrandbits(32)
+    elif choice == 1:
+        address, data = tile_base(rng.randrange(TILES)) + OFFSET_ROOT, rng.getrandbits(6)
+    else:
+        address, data = tile_base(rng.randrange(TILES)) + rng.randrange(8), rng.getrandbits(32)
+    case.write(address, data)
+    saved = case.device.copy()
+
+    # Reset in the middle of traffic with a part of the result FIFO held.
+    case.op(OP_READY, data=rng.choice((40, 70, 100)))
+    stream(case, flows, 300)
+    case.send(300, rng.choice((70, 90, 100)))
+    case.op(OP_HOOK, HOOK_MINIMUM_RESET, address, data, mask=kind)
+    if core:
+        case.device.core_reset()
+        if not kind & RESET_MGMT:
+            case.device.reg_write(address, data)
+
+    # Read every register back, then restore what the remaining keys were made for.
+    case.read(ADDR_CONTROL)
+    case.read(ADDR_STATUS, mask=MASK32 if core else 0x2, idle=1)
+    for address in (ADDR_SEED0_LOW, ADDR_SEED0_HIGH, ADDR_SEED1_LOW, ADDR_SEED1_HIGH, ADDR_GROUPS):
+        case.read(address)
+    for tile in range(TILES):
+        case.read(tile_base(tile) + OFFSET_ROOT)
+    for tile, lane in lanes:
+        case.read(tile_base(tile) + lane)
+    if core:
+        case.program.registers(saved)
+        case.write(ADDR_CONTROL, 1)
+    case.op(OP_DRAIN)
+    case.op(OP_READY, data=100)
 
 
 def main():

@@ -36,6 +36,8 @@ module chambray_pce_tb;
   localparam int HOOK_TRANSFER_SWEEP = 4;
   localparam int HOOK_RESET_RELEASE = 5;
   localparam int HOOK_COMMAND_RESET = 6;
+  localparam int HOOK_CYCLE_SWEEP = 7;
+  localparam int HOOK_MINIMUM_RESET = 8;
   localparam int FLAG_TRACKED = 1;
   localparam int FLAG_SEED = 2;
   localparam int WRITE_TRACKED = 1;
@@ -260,7 +262,7 @@ module chambray_pce_tb;
       flight.delete();
       hold_pending = 1'b0;
       backlog = 1'b0;
-      if (!(request_busy && request_is_write && request_address == ADDR_CONTROL)) enable_state = 0;
+      if (!((request_busy || request_go) && request_is_write && request_address == ADDR_CONTROL)) enable_state = 0;
       reset_seen_cycle = cycle;
     end
     else begin
@@ -282,6 +284,12 @@ module chambray_pce_tb;
       end
       if (enable_state != 1 || outstanding >= CREDITS) begin
         gap_visible = 1'b0;
+      end
+
+      // Check that the ports stay closed while the synchronizer still holds the reset.
+      if (cycle <= reset_seen_cycle + 2) begin
+        if (key_ready) fail($sformatf("key_ready high %0d cycles after rst_n rose", cycle - reset_seen_cycle));
+        if (result_valid) fail($sformatf("result_valid high %0d cycles after rst_n rose", cycle - reset_seen_cycle));
       end
 
       // Check that a held result stays.
@@ -384,6 +392,7 @@ module chambray_pce_tb;
   bit           request_busy = 1'b0;
   bit           request_done = 1'b0;
   bit           request_aborted = 1'b0;
+  bit           request_early = 1'b0;
   bit           request_is_write;
   logic [15:0]  request_address;
   logic [31:0]  request_data;
@@ -406,7 +415,7 @@ module chambray_pce_tb;
     end
     ack_previous = reg_ack;
 
-    if (!mgmt_rst_n) begin
+    if (!mgmt_rst_n && !(request_go && request_early)) begin
       // A request not yet raised is lost with the management side, as one in progress is.
       reg_req <= 1'b0;
       if (request_busy || request_go) begin
@@ -436,6 +445,7 @@ module chambray_pce_tb;
     end
     else if (request_go) begin
       request_go = 1'b0;
+      request_early = 1'b0;
       request_busy = 1'b1;
       request_age = 0;
       request_start = cycle;
@@ -582,6 +592,32 @@ module chambray_pce_tb;
     register_check(ADDR_CONTROL, 32'h0);
   endtask
 
+  // Reset from the state that the program left, at exactly the minimum length, with a
+  // write in flight for lead mgmt_clk cycles (0 for a random 0 to 7) and a key offered
+  // in every cycle around the reset.
+  task automatic hook_minimum_reset(bit core, bit mgmt, logic [15:0] address, logic [31:0] data, int lead);
+    logic [31:0] rdata;
+    bit          aborted;
+    int          saved_percent;
+    string       outcome;
+    wait_core(random_below(60));
+    saved_percent = valid_percent;
+    valid_percent = 100;
+    request_begin(1'b1, address, data);
+    wait_mgmt(lead != 0 ? lead : int'(random_below(8)));
+    assert_resets(core, mgmt, RESET_MINIMUM);
+    wait_core(4);
+    valid_percent = saved_percent;
+    request_wait(rdata, aborted);
+    if (mgmt && !aborted && !done_at_reset) fail("request acknowledged across a management reset");
+    if (!mgmt && aborted) fail("request aborted by a core reset");
+    outcome = done_at_reset ? "acknowledged before the reset" : aborted ? "lost" : "carried out after the reset";
+    $display("cycle %0d: write %04h=%08h %s", cycle, address, data, outcome);
+
+    // Repeat a write that was acknowledged before a core reset cleared it.
+    if (core && !mgmt && done_at_reset) register_write(address, data);
+  endtask
+
   // Sweep each reset over each cycle of a top write, a tile read and a table write.
   task automatic hook_transfer_sweep();
     logic [31:0] stage [8];
@@ -701,7 +737,78 @@ module chambray_pce_tb;
     end
   endtask
 
-  // Raise a request in the first edges after each reset's release, and check that it waits for the synchronizers.
+  // Sweep each reset, and both together, over every core cycle of a top register write
+  // and the return of its handshake to idle, at exactly the minimum length.
+  task automatic hook_cycle_sweep();
+    logic [31:0] seed0_low;
+    logic [31:0] value;
+    logic [31:0] rdata;
+    bit          aborted;
+    bit          done_before;
+    longint      start;
+    int          length;
+    int          tally_before;
+    int          tally_lost;
+    int          tally_landed;
+    string       which;
+
+    // Measure a write from its call, which waits for the last request's return to idle,
+    // to its acknowledge, and add four mgmt_clk cycles for its own return.
+    start = cycle;
+    seed0_low = random_next();
+    register_write(ADDR_SEED0_LOW, seed0_low);
+    length = int'(cycle - start) + 20;
+    $display("a top register write takes %0d core cycles from its call; sweeping %0d offsets", cycle - start, length + 1);
+
+    for (int kind = 0; kind < 3; kind++) begin
+      which = kind == 0 ? "core reset" : kind == 1 ? "management reset" : "both resets";
+      tally_before = 0;
+      tally_lost = 0;
+      tally_landed = 0;
+      for (int offset = 0; offset <= length; offset++) begin
+        value = random_next();
+        request_begin(1'b1, ADDR_SEED0_LOW, value);
+        wait_mgmt(offset / 5);
+        wait_core(offset % 5);
+        assert_resets(kind != 1, kind != 0, RESET_MINIMUM);
+        done_before = done_at_reset;
+        request_wait(rdata, aborted);
+        if (done_before) tally_before++;
+        if (aborted) tally_lost++;
+
+        // A core reset alone carries the write out once, after the reset unless it was
+        // acknowledged before. A management reset loses it, and with both the core
+        // reset clears whatever it did.
+        if (kind == 0) begin
+          if (aborted) fail($sformatf("offset %0d: request aborted by a core reset", offset));
+          seed0_low = done_before ? 32'h0 : value;
+        end
+        else begin
+          if (aborted == done_before) fail($sformatf("offset %0d: %s: acknowledge and abort disagree", offset, which));
+          if (kind == 2) seed0_low = 32'h0;
+          else if (done_before) seed0_low = value;
+
+          // The first request after a management reset gets its own answer.
+          register_access(1'b0, ADDR_GROUPS, 32'h0, rdata);
+          if (rdata !== 32'(groups)) fail($sformatf("offset %0d: GROUPS read %08h after a %s", offset, rdata, which));
+        end
+        register_access(1'b0, ADDR_SEED0_LOW, 32'h0, rdata);
+        if (kind == 1 && aborted && rdata === value && value !== seed0_low) begin
+          tally_landed++;
+          seed0_low = value;
+        end
+        if (rdata !== seed0_low) begin
+          fail($sformatf("offset %0d: SEED0_LOW read %08h after a %s, expected %08h", offset, rdata, which, seed0_low));
+          seed0_low = rdata;
+        end
+      end
+      $display("%s at the minimum length over %0d core cycles: %0d writes acknowledged before it, %0d lost, %0d of them landed",
+               which, length + 1, tally_before, tally_lost, tally_landed);
+    end
+  endtask
+
+  // Raise a request at the last edge inside each reset and in the first edges after its
+  // release, and check that it waits for the synchronizers.
   task automatic hook_reset_release();
     logic [31:0] rdata;
     bit          aborted;
@@ -712,12 +819,29 @@ module chambray_pce_tb;
     quiet = request_ack_edge - request_raise_edge;
     $display("a register read in a quiet block takes %0d mgmt_clk cycles", quiet);
     for (int kind = 0; kind < 3; kind++) begin
-      for (int delay = 0; delay < 3; delay++) begin
+      for (int delay = -1; delay < 3; delay++) begin
         wait_mgmt(4);
-        assert_resets(kind != 1, kind != 0, RESET_MINIMUM + 0.4 * real'(delay));
-        release_edge = mgmt_edge;
-        repeat (delay) @(negedge mgmt_clk);
-        request_begin(1'b0, ADDR_GROUPS, 32'h0);
+        if (delay < 0) begin
+          // Raise the request at the last mgmt_clk edge inside a reset of exactly the
+          // minimum length, so that the block sees it at the first edge after the release.
+          fork
+            assert_resets(kind != 1, kind != 0, RESET_MINIMUM);
+            begin
+              wait_mgmt(3);
+              @(negedge mgmt_clk);
+              request_early = 1'b1;
+              request_begin(1'b0, ADDR_GROUPS, 32'h0);
+            end
+          join
+          release_edge = mgmt_edge;
+          if (request_raise_edge != release_edge) fail("request not raised in the last cycle of the reset");
+        end
+        else begin
+          assert_resets(kind != 1, kind != 0, RESET_MINIMUM + 0.4 * real'(delay));
+          release_edge = mgmt_edge;
+          repeat (delay) @(negedge mgmt_clk);
+          request_begin(1'b0, ADDR_GROUPS, 32'h0);
+        end
         request_wait(rdata, aborted);
         earliest = (request_raise_edge > release_edge + 2 ? request_raise_edge : release_edge + 2) + quiet;
         if (aborted) begin
@@ -730,6 +854,8 @@ module chambray_pce_tb;
         else if (rdata !== 32'(groups)) begin
           fail($sformatf("GROUPS read %0d after a reset", rdata));
         end
+        $display("request raised %0d mgmt_clk edges after the release acknowledged after %0d",
+                 request_raise_edge - release_edge, request_ack_edge - release_edge);
       end
     end
   endtask
@@ -1046,6 +1172,8 @@ module chambray_pce_tb;
             HOOK_TRANSFER_SWEEP: hook_transfer_sweep();
             HOOK_RESET_RELEASE: hook_reset_release();
             HOOK_COMMAND_RESET: hook_command_reset(address, data, mask, aux);
+            HOOK_CYCLE_SWEEP: hook_cycle_sweep();
+            HOOK_MINIMUM_RESET: hook_minimum_reset(mask[0], mask[1], address, data, int'(aux));
             default: fail($sformatf("unknown hook %0d", argument));
           endcase
         end
@@ -1079,7 +1207,7 @@ module chambray_pce_tb;
     #(0.001);
     rst_n = 1'b0;
     mgmt_rst_n = 1'b0;
-    reset_length = test_name == "reset_both" ? RESET_MINIMUM + 0.01 * real'(random_below(50)) : 3 * RESET_MINIMUM;
+    reset_length = test_name == "reset_both" ? RESET_MINIMUM : 3 * RESET_MINIMUM;
     #(reset_length);
     rst_n = 1'b1;
     mgmt_rst_n = 1'b1;
