@@ -112,6 +112,71 @@ foreach {iterm root} $sram_pins {
     [[[$best findITerm A] getNet] getName] [expr {$best_distance / double($dbu)}]]
 }
 
+# Give sinks far from the buffer that drives them a buffer of their own.
+# The builder hangs registers that lie alone in a channel on a level of the
+# tree high above them: in run D9 the bank's port registers at the bank
+# channel's south end were clocked over 74 um of wire, with 136 ps of slew at
+# TT and 66 ps of port skew. Sinks of one net within half the reach of each
+# other share a buffer at their centre, which is fed like an SRAM's below.
+proc centre_of {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+set reach [expr {round($::env(CTS_SINK_REACH) * $dbu)}]
+set groups {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+  }
+  if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} continue
+  lassign [centre_of $driver] dx dy
+  set seeds {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] ne "CLK"} continue
+    # Clock gates stay where the builder balanced their subtrees
+    if {[string match ICG* [[[$iterm getInst] getMaster] getName]]} continue
+    lassign [centre_of [$iterm getInst]] x y
+    if {abs($x - $dx) + abs($y - $dy) <= $reach} continue
+    set found -1
+    for {set index 0} {$index < [llength $seeds]} {incr index} {
+      lassign [lindex $seeds $index] sx sy
+      if {abs($x - $sx) + abs($y - $sy) <= $reach / 2} { set found $index; break }
+    }
+    if {$found < 0} {
+      lappend seeds [list $x $y]
+      set found [expr {[llength $seeds] - 1}]
+    }
+    dict lappend groups "$net $found" $iterm
+  }
+}
+set local_buffers {}
+set local_master [[ord::get_db] findMaster $::env(CTS_LOCAL_BUFFER)]
+dict for {key sinks} $groups {
+  set net [lindex $key 0]
+  set name clkbuf_local_[llength $local_buffers]
+  set buffer [odb::dbInst_create $block $local_master $name]
+  set local_net [odb::dbNet_create $block ${name}_net]
+  $local_net setSigType CLOCK
+  set sx 0
+  set sy 0
+  foreach iterm $sinks {
+    lassign [centre_of [$iterm getInst]] x y
+    incr sx $x
+    incr sy $y
+    $iterm disconnect
+    $iterm connect $local_net
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $local_net
+  $buffer setLocation [expr {$sx / [llength $sinks]}] [expr {$sy / [llength $sinks]}]
+  $buffer setPlacementStatus PLACED
+  lappend local_buffers $buffer
+  puts [format "clock: %s for %d sinks of %s, first %s" $name [llength $sinks] [$net getName] \
+    [[[lindex $sinks 0] getInst] getName]]
+}
+
 detailed_placement -max_displacement {60 30}
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
@@ -119,7 +184,8 @@ estimate_parasitics -placement
 # An SRAM's clock pin (25 fF) at the end of its wire came 60 to 100 ps after
 # the registers' mean when its buffer was fed beside a leaf. Move each SRAM
 # buffer's input up the register tree, one level at a time, while that brings
-# the SRAM closer to the mean arrival of the registers at SS.
+# the SRAM closer to the mean arrival of the registers at SS. The local
+# buffers of far sinks are moved in the same way, measured at their output.
 proc clock_arrival {pin} {
   return [get_property [get_pins $pin] arrival_max_rise]
 }
@@ -133,15 +199,9 @@ proc register_mean {} {
   }
   return [expr {$total / $count}]
 }
-set mean [register_mean]
-foreach {iterm root} $sram_pins {
-  set sram [[$iterm getInst] getName]
-  set buffer [[[$iterm getNet] get1stITerm] getInst]
-  foreach candidate [[$iterm getNet] getITerms] {
-    if {[$candidate isOutputSignal]} { set buffer [$candidate getInst] }
-  }
+proc balance {buffer pin mean} {
   while {1} {
-    set early [expr {[clock_arrival "$sram/clk"] - $mean}]
+    set early [expr {[clock_arrival $pin] - $mean}]
     set source [[$buffer findITerm A] getNet]
     set driver ""
     foreach candidate [$source getITerms] {
@@ -152,7 +212,7 @@ foreach {iterm root} $sram_pins {
     [$buffer findITerm A] disconnect
     [$buffer findITerm A] connect $parent
     estimate_parasitics -placement
-    set moved [expr {[clock_arrival "$sram/clk"] - $mean}]
+    set moved [expr {[clock_arrival $pin] - $mean}]
     if {abs($moved) >= abs($early)} {
       [$buffer findITerm A] disconnect
       [$buffer findITerm A] connect $source
@@ -160,8 +220,23 @@ foreach {iterm root} $sram_pins {
       break
     }
   }
+  return [expr {[clock_arrival $pin] - $mean}]
+}
+set mean [register_mean]
+foreach {iterm root} $sram_pins {
+  set sram [[$iterm getInst] getName]
+  set buffer [[[$iterm getNet] get1stITerm] getInst]
+  foreach candidate [[$iterm getNet] getITerms] {
+    if {[$candidate isOutputSignal]} { set buffer [$candidate getInst] }
+  }
+  set offset [balance $buffer "$sram/clk" $mean]
   puts [format "clock: %s fed from %s, %+.1f ps from the registers' mean at SS" $sram \
-    [[[$buffer findITerm A] getNet] getName] [expr {[clock_arrival "$sram/clk"] - $mean}]]
+    [[[$buffer findITerm A] getNet] getName] $offset]
+}
+foreach buffer $local_buffers {
+  set offset [balance $buffer "[$buffer getName]/Y" $mean]
+  puts [format "clock: %s fed from %s, %+.1f ps at its output from the registers' mean at SS" [$buffer getName] \
+    [[[$buffer findITerm A] getNet] getName] $offset]
 }
 
 # Read the constraints again, so that the port budgets count from the

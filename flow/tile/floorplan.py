@@ -178,6 +178,46 @@ for inst in trie + bitmaps + banks:
     odb.dbBlockage_create(block, box.xMin() - units.dbu_of(halo), box.yMin() - units.dbu_of(halo),
                           box.xMax() + units.dbu_of(halo), box.yMax() + units.dbu_of(halo))
 
+# Cut the rows of the edge bands under and over the SRAMs. A row left there
+# took cells far from their logic: in run D9, 340 hold buffers of the bank's
+# inputs lay along the row under the bank, and the router left 149 violations there.
+edge_cuts = 0
+for row_obj in list(block.getRows()):
+    box = row_obj.getBBox()
+    spans = []
+    for inst in trie + bitmaps + banks:
+        macro_box = inst.getBBox()
+        below = (box.yMax() <= macro_box.yMin() and box.yMin() - core.yMin() < units.dbu_of(edge_ns)
+                 and macro_box.yMin() - box.yMax() < units.dbu_of(edge_ns))
+        above = (box.yMin() >= macro_box.yMax() and core.yMax() - box.yMax() < units.dbu_of(edge_ns)
+                 and box.yMin() - macro_box.yMax() < units.dbu_of(edge_ns))
+        if (below or above) and macro_box.xMin() < box.xMax() and macro_box.xMax() > box.xMin():
+            spans.append((macro_box.xMin() - units.dbu_of(halo), macro_box.xMax() + units.dbu_of(halo)))
+    if not spans:
+        continue
+    site = row_obj.getSite()
+    pitch = row_obj.getSpacing()
+    origin_x, origin_y = row_obj.getOrigin()
+    pieces = []
+    low = box.xMin()
+    for span_low, span_high in sorted(spans):
+        pieces.append((low, span_low))
+        low = max(low, span_high)
+    pieces.append((low, box.xMax()))
+    name = row_obj.getName()
+    orient = row_obj.getOrient()
+    direction = row_obj.getDirection()
+    odb.dbRow_destroy(row_obj)
+    for index, (piece_low, piece_high) in enumerate(pieces):
+        first = -(-(piece_low - origin_x) // pitch)
+        last = (piece_high - origin_x) // pitch
+        if last - first < 1:
+            continue
+        odb.dbRow_create(block, f"{name}_edge_{index}", site, origin_x + first * pitch, origin_y,
+                         orient, direction, last - first, pitch)
+    edge_cuts += 1
+print(f"rows: cut {edge_cuts} edge rows under and over the SRAMs")
+
 # Remove row pieces that no whole strap pair crosses, such as the slivers
 # beside the SRAMs: their rails would reach no strap.
 removed = 0

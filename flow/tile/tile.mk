@@ -113,11 +113,14 @@ export CTS_ROOT_BUFFER   := BUFx12f_ASAP7_75t_L
 export CTS_BUFFERS       := BUFx4f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 export CTS_SRAM_BUFFER   := BUFx8_ASAP7_75t_L
 export CTS_PORT_BUFFER   := BUFx12f_ASAP7_75t_L
+# Sinks farther than the reach from the buffer that drives them get a local buffer
+export CTS_LOCAL_BUFFER  := BUFx4f_ASAP7_75t_L
+export CTS_SINK_REACH    ?= 20
 export CTS_CLUSTER_SIZE  ?= 24
 export CTS_CLUSTER_DIAMETER ?= 40
 export HOLD_MARGIN       ?= 10
 export HOLD_BUFFER_PERCENT ?= 40
-cts_settings = $(HOLD_BUFFER_PERCENT) $(CTS_CLUSTER_SIZE) $(CTS_CLUSTER_DIAMETER) $(HOLD_MARGIN) $(SETUP_PASSES)
+cts_settings = $(HOLD_BUFFER_PERCENT) $(CTS_CLUSTER_SIZE) $(CTS_CLUSTER_DIAMETER) $(HOLD_MARGIN) $(SETUP_PASSES) $(CTS_SINK_REACH)
 
 # Routing
 # Global-route capacity kept back on every layer. The tile's average usage is
