@@ -116,29 +116,35 @@ top-hop: top-cts
 TOP_ROUTE_ADJUSTMENT ?= 0.25
 TOP_ROUTE_ITERATIONS ?= 20
 # The nets from tile 0's hop outputs get straight guides along their tracks between
-# global and detailed routing (flow/top/west_guides.tcl)
+# global and detailed routing (flow/top/west_guides.tcl).
+# Design rules and setup are repaired on the global route's wires, as in the tile:
+# run T9, repaired only at the tree stage, had 29 slew misses at sign-off. Hold is
+# left to the ECO stage, since on run T10 hold repair on global-route wires had not
+# finished its first pass over 1,669 endpoints after 30 minutes.
 top_route_env = SIGNAL_LAYERS=M2-M7 CLOCK_LAYERS=M4-M7 ROUTE_STAGE=5_route LAYER_ADJUSTMENTS="M6 0" \
-  GUIDE_SCRIPT=flow/top/west_guides.tcl \
+  GUIDE_SCRIPT=flow/top/west_guides.tcl GROUTE_REPAIR=1 GROUTE_HOLD=0 \
   ROUTE_ADJUSTMENT=$(TOP_ROUTE_ADJUSTMENT) ROUTE_ITERATIONS=$(TOP_ROUTE_ITERATIONS)
 top-route: top-hop
 	$(STAMP) $(TOP_BUILD)/5_route.odb $(TOP_LOGS)/5_route.log "$(route_settings)" $(TOP_BUILD)/4_hop.odb $(TOP_SDC) flow/top/route.tcl flow/common/route.tcl flow/top/west_guides.tcl $(TOP_VIEW_SCRIPTS) $(TOP_PLATFORM) -- \
 	  env $(top_env) $(top_route_env) CORNERS="ss ff" TOP_IN=$(TOP_BUILD)/4_hop.odb OUTPUT=$(TOP_BUILD)/5_route.odb SDC=$(TOP_SDC) \
 	  $(top_tcl) flow/top/route.tcl
 
-# ECO: design-rule, setup and hold repair on the routed top, then routing of the
-# edits, antenna repair and fill. The final stage does not read it yet: on run
-# T2's top its first trial made setup worse (-276.3 to -314.4 ps) and left the
-# router 2,453 violations after one iteration.
-TOP_ECO_ROUTE_ITERATIONS ?= 3
+# ECO: design-rule, setup and hold repair on the routed top with its extracted
+# parasitics, then routing of the edits, antenna repair and fill. The final stage
+# reads it. In run T9 the result bus stages between neighbouring tiles missed hold
+# by 41.5 ps at FF on routed wires, where the tree stage had met it on placement
+# wires, because routing slowed the long south branches of some columns more than
+# others (88 ps between columns 1 and 2 at FF).
+TOP_ECO_ROUTE_ITERATIONS ?= 6
 top-eco: top-route
 	$(STAMP) $(TOP_BUILD)/5_eco.odb $(TOP_LOGS)/5_eco.log "$(route_settings) $(TOP_ECO_ROUTE_ITERATIONS)" $(TOP_BUILD)/5_route.odb $(TOP_SDC) flow/top/eco.tcl flow/common/eco.tcl flow/common/checks.tcl $(TOP_VIEW_SCRIPTS) $(TOP_PLATFORM) -- \
 	  env $(top_env) $(top_route_env) ECO_STAGE=5_eco ECO_ROUTE_ITERATIONS=$(TOP_ECO_ROUTE_ITERATIONS) CORNERS="ss ff" \
 	  TOP_IN=$(TOP_BUILD)/5_route.odb OUTPUT=$(TOP_BUILD)/5_eco.odb SDC=$(TOP_SDC) \
 	  $(top_tcl) flow/top/eco.tcl
 
-top-final: top-route
-	$(STAMP) $(TOP_BUILD)/final.odb $(TOP_LOGS)/6_final.log "" $(TOP_BUILD)/5_route.odb flow/top/finish.tcl flow/common/finish.tcl $(TOP_VIEW_SCRIPTS) $(TOP_PLATFORM) -- \
-	  env $(top_env) TOP_IN=$(TOP_BUILD)/5_route.odb OUTPUT=$(TOP_BUILD)/final.odb OUTPUT_DEF=$(TOP_BUILD)/final.def \
+top-final: top-eco
+	$(STAMP) $(TOP_BUILD)/final.odb $(TOP_LOGS)/6_final.log "" $(TOP_BUILD)/5_eco.odb flow/top/finish.tcl flow/common/finish.tcl $(TOP_VIEW_SCRIPTS) $(TOP_PLATFORM) -- \
+	  env $(top_env) TOP_IN=$(TOP_BUILD)/5_eco.odb OUTPUT=$(TOP_BUILD)/final.odb OUTPUT_DEF=$(TOP_BUILD)/final.def \
 	  OUTPUT_NETLIST=$(TOP_BUILD)/final.v OUTPUT_SPEF=$(TOP_BUILD)/final.spef \
 	  $(top_tcl) flow/top/finish.tcl
 

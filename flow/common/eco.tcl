@@ -220,6 +220,22 @@ foreach net [$block getNets] {
   }
 }
 
+# Take in the nets that the route stage left with violations, so that the
+# router lays them again from their guides rather than repairing round them
+if {[info exists ::env(ROUTE_DRC)]} {
+  set stream [open $::env(ROUTE_DRC)]
+  set text [read $stream]
+  close $stream
+  set violated 0
+  foreach {match name} [regexp -all -inline {net:(\S+)} $text] {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net isSpecial] || [dict exists $touched $name]} continue
+    dict set touched $name $net
+    incr violated
+  }
+  puts "eco: $violated nets with route-stage violations added"
+}
+
 # Route the edits globally. The global router clears the wires of the nets
 # that it routes again, and the rest of the touched nets are cleared here.
 global_route -end_incremental

@@ -18,15 +18,18 @@ foreach net [[ord::get_db_block] getNets] {
 }
 
 # Route globally. Where the level asks for it, repair design rules, setup
-# and hold on the global route's wires, then route again. The top leaves
-# repair with its clock tree stage, because its global route takes minutes.
+# and hold on the global route's wires, then route again. The top leaves hold
+# to its ECO stage (GROUTE_HOLD=0), because there each inserted buffer costs an
+# incremental global route of the whole top.
 global_route -congestion_iterations $::env(ROUTE_CONGESTION_ITERATIONS) -verbose -allow_congestion \
   -congestion_report_file $reports/${stage}_congestion.rpt
 if {[info exists ::env(GROUTE_REPAIR)]} {
   estimate_parasitics -global_routing
   repair_design
   repair_timing -setup -repair_tns 100 -max_passes $::env(SETUP_PASSES)
-  repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
+  if {![info exists ::env(GROUTE_HOLD)] || $::env(GROUTE_HOLD)} {
+    repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
+  }
   detailed_placement
   global_connect
 
