@@ -36,3 +36,25 @@ check-scan-fault:
 	  cat $(SCAN_FAULT)/check.txt; echo "error: the scan check passed a broken chain" >&2; exit 1; fi
 	@cat $(SCAN_FAULT)/check.txt
 	@grep -q "^SCAN FAIL: pce_tile 1 chain(s) failed" $(SCAN_FAULT)/check.txt
+
+TOP_GDS_FAULT = build/faults/top_gds
+GDS_HIERARCHY_OPTIONS = --lef $(SC_LEFS) $(TILE_LEF) --macro pce_tile=$(TILE_BUILD)/final.gds
+
+.PHONY: check-top-gds check-top-gds-fault
+
+# Every DEF component is an instance of its cell in the top GDS, and the tile cell is the tile's GDS
+check-top-gds: top-gds
+	$(PYTHON_EXE) scripts/check_gds_hierarchy.py $(TOP_BUILD)/final.def $(TOP_BUILD)/final.gds $(GDS_HIERARCHY_OPTIONS)
+
+# The same check on a copy of the top GDS with tile 3 moved east by 1 um, which must fail
+check-top-gds-fault: top-gds
+	mkdir -p $(TOP_GDS_FAULT)
+	$(PYTHON_EXE) -c 'import sys, klayout.db as db; layout = db.Layout(); layout.read(sys.argv[1]); \
+	  tile = next(i for i in layout.top_cell().each_inst() if i.property(1) == "u_tile_3"); \
+	  tile.dtrans = db.DTrans(1.0, 0.0) * tile.dtrans; layout.write(sys.argv[2])' \
+	  $(TOP_BUILD)/final.gds $(TOP_GDS_FAULT)/moved_tile.gds
+	@if $(PYTHON_EXE) scripts/check_gds_hierarchy.py $(TOP_BUILD)/final.def $(TOP_GDS_FAULT)/moved_tile.gds \
+	    $(GDS_HIERARCHY_OPTIONS) > $(TOP_GDS_FAULT)/check.txt 2>&1; then \
+	  cat $(TOP_GDS_FAULT)/check.txt; echo "error: the GDS hierarchy check passed a moved tile" >&2; exit 1; fi
+	@cat $(TOP_GDS_FAULT)/check.txt
+	@grep -q "^FAIL placement: u_tile_3 (pce_tile) has no instance at" $(TOP_GDS_FAULT)/check.txt

@@ -64,3 +64,10 @@ views:
 	$(call top_view,lib,ss,chambray_pce_ss.lib,$(TOP_HANDOFF)/chambray_pce_ss.spef $(TOP_SDC))
 	$(call top_view,lib,tt,chambray_pce_tt.lib,$(TOP_HANDOFF)/chambray_pce_tt.spef $(TOP_SDC))
 	$(call top_view,lib,ff,chambray_pce_ff.lib,$(TOP_HANDOFF)/chambray_pce_ff.spef $(TOP_SDC))
+
+# Pictures of both routed levels for runs/, fill left out, router violations in black
+.PHONY: pictures
+pictures: tile-final top-final
+	$(PYTHON_EXE) flow/scripts/layout_picture.py $(TILE_BUILD)/final.def runs/tile_route.png 600 $(TILE_REPORTS)/8_route_drc.rpt
+	env MACRO_LEFS="$(MACRO_LEFS) $(TILE_LEF)" $(PYTHON_EXE) flow/scripts/layout_picture.py \
+	  $(TOP_BUILD)/final.def runs/top_route.png 1000 $(TOP_REPORTS)/5_eco_drc.rpt
