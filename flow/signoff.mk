@@ -33,7 +33,7 @@ signoff-top:
 signoff-checks:
 	@failed=""; \
 	for check in flat-timing flat-timing-fault cell-mix cell-mix-fault check-reset-x check-reset-x-fault \
-	    check-scan check-scan-fault check-floorplan-final top-taps check-taps-fault \
+	    check-scan check-scan-fault check-floorplan-final top-taps top-taps-final check-taps-fault \
 	    check-top-gds check-top-gds-fault; do \
 	  echo "== $$check"; \
 	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \

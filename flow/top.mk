@@ -159,6 +159,12 @@ top-taps: top-cts
 	$(STAMP) $(TOP_REPORTS)/4_cts_taps_ss.txt $(TOP_LOGS)/4_taps_ss.log "" $(TOP_BUILD)/4_cts.odb $(TOP_SDC) flow/top/tap_report.tcl $(TILE_LEF) $(TILE_VIEW_DIR)/pce_tile_ss.lib $(TOP_PLATFORM) -- $(call taps_run,ss,$(TOP_BUILD)/4_cts.odb)
 	$(STAMP) $(TOP_REPORTS)/4_cts_taps_ff.txt $(TOP_LOGS)/4_taps_ff.log "" $(TOP_BUILD)/4_cts.odb $(TOP_SDC) flow/top/tap_report.tcl $(TILE_LEF) $(TILE_VIEW_DIR)/pce_tile_ff.lib $(TOP_PLATFORM) -- $(call taps_run,ff,$(TOP_BUILD)/4_cts.odb)
 
+# The same on the final database with its extracted parasitics
+.PHONY: top-taps-final
+top-taps-final: top-final
+	$(STAMP) $(TOP_REPORTS)/6_final_taps_ss.txt $(TOP_LOGS)/6_taps_ss.log "" $(TOP_BUILD)/final.odb $(TOP_BUILD)/final.spef $(TOP_SDC) flow/top/tap_report.tcl $(TILE_LEF) $(TILE_VIEW_DIR)/pce_tile_ss.lib $(TOP_PLATFORM) -- $(call taps_run,ss,$(TOP_BUILD)/final.odb,SPEF=$(TOP_BUILD)/final.spef TAP_STAGE=6_final)
+	$(STAMP) $(TOP_REPORTS)/6_final_taps_ff.txt $(TOP_LOGS)/6_taps_ff.log "" $(TOP_BUILD)/final.odb $(TOP_BUILD)/final.spef $(TOP_SDC) flow/top/tap_report.tcl $(TILE_LEF) $(TILE_VIEW_DIR)/pce_tile_ff.lib $(TOP_PLATFORM) -- $(call taps_run,ff,$(TOP_BUILD)/final.odb,SPEF=$(TOP_BUILD)/final.spef TAP_STAGE=6_final)
+
 # The tap report on a tree with one leaf buffer moved away, which must fail
 check-taps-fault: top-cts
 	@mkdir -p build/faults

@@ -65,13 +65,14 @@ foreach tile $tiles {
   set_false_path -hold -from $sources -to [get_pins $name/*u_macro/wd_in*]
 }
 
-# Count nets without parasitics. A driver with no net at all, such as a
-# dummy load of the clock tree, is counted apart.
+# Count loaded nets without parasitics. A driver with no net at all, such as a
+# dummy load of the clock tree, or a net with no load, is counted apart.
 report_parasitic_annotation -report_unannotated > $out/annotation.txt
 set channel [open $out/annotation.txt r]
 set unannotated {}
 set partial {}
 set unconnected 0
+set unloaded 0
 set section ""
 foreach line [split [read $channel] "\n"] {
   if {[regexp {^Found \d+ unannotated} $line]} {
@@ -90,6 +91,9 @@ foreach line [split [read $channel] "\n"] {
     set net [get_nets -quiet -of_objects $driver]
     if {$net in {"" NULL}} {
       incr unconnected
+    } elseif {![llength [get_pins -quiet -of_objects $net -filter "direction == input"]]
+              && ![llength [get_ports -quiet -of_objects $net -filter "direction == output"]]} {
+      incr unloaded
     } else {
       lappend $section [get_full_name $net]
     }
@@ -99,6 +103,7 @@ close $channel
 result unannotated_nets [llength $unannotated]
 result partial_nets [llength $partial]
 result unconnected_drivers $unconnected
+result unloaded_nets $unloaded
 foreach net [lrange [concat $unannotated $partial] 0 9] {
   puts "  no parasitics: $net"
 }

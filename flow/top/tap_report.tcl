@@ -19,7 +19,17 @@ read_sdc $::env(SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_wire_rc -clock -layer M5
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
+if {[info exists ::env(SPEF)]} {
+  read_spef $::env(SPEF)
+  set wires "extracted parasitics"
+
+  # Time once, so that pin properties find a built graph (they crash without one)
+  report_worst_slack -max -digits 1
+} else {
+  estimate_parasitics -placement
+  set wires "placement parasitics"
+}
+set stage [expr {[info exists ::env(TAP_STAGE)] ? $::env(TAP_STAGE) : "4_cts"}]
 set block [ord::get_db_block]
 
 # Read the tile's insertion delay from its view, the midpoint of its clock tree paths
@@ -38,6 +48,9 @@ if {[llength $tree_paths] == 6} {
 # Clock arrival at a pin, midway between early and late
 proc arrival {name} {
   set pin [sta::find_pin $name]
+  if {$pin in {"" NULL}} {
+    error "taps: no timing pin $name"
+  }
   return [expr {([get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]) / 2.0}]
 }
 
@@ -80,8 +93,8 @@ proc find_net {name} {
 }
 
 set failures {}
-utl::teeFileBegin $::env(REPORTS)/4_cts_taps_$corner.txt
-puts "Clock taps, corner [string toupper $corner] alone, propagated clocks, placement parasitics, times in ps"
+utl::teeFileBegin $::env(REPORTS)/${stage}_taps_$corner.txt
+puts "Clock taps of $::env(TOP_IN), corner [string toupper $corner] alone, propagated clocks, $wires, times in ps"
 puts [format "Tile insertion delay from the view: %.1f" $tile_latency]
 
 # Tap arrivals at the tiles' clock pins
