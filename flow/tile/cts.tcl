@@ -239,6 +239,26 @@ foreach buffer $local_buffers {
     [[[$buffer findITerm A] getNet] getName] $offset]
 }
 
+# Remove tree buffers that drive nothing once their sinks have moved. Run D10
+# kept one a tile, whose net flat timing then found without parasitics.
+set removed 0
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_* [$inst getName]]} continue
+  set output [[$inst findITerm Y] getNet]
+  if {$output eq "NULL"} continue
+  set loads 0
+  foreach iterm [$output getITerms] {
+    if {[$iterm isInputSignal]} { incr loads }
+  }
+  if {$loads == 0} {
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+    incr removed
+  }
+}
+puts "clock: $removed tree buffers without loads removed"
+estimate_parasitics -placement
+
 # Read the constraints again, so that the port budgets count from the
 # registers' mean arrival on the built tree. The parasitics come first,
 # since the budgets refer to the register nearest the mean as the SDC is read.
