@@ -14,11 +14,10 @@ Liberty views or from its netlists and parasitics.
 The function is described in the chambray-pce specification, and the ports and
 registers in the chambray-pce interface guide.
 
-Figures that follow from the floorplan are those of the current build at 1,024
-groups: the tile of runs D7 and D9 (one outline, two route attempts) and the block of
-run T9, which routed on D9's abstract but has no sign-off run yet.
-Timing, drop and clock figures that have not been measured on that build are given
-for runs D5 and T6 at 1,280 groups, and say so.
+The figures in this guide are those of the current build at 1,024 groups, the tile
+of run D10 and the block of run T11, which was laid out on D10's routed views.
+Drop, clock and timing figures come from the sign-off runs, the hand-off views and
+the flat timing of these two runs.
 
 Outline
 -------
@@ -26,12 +25,12 @@ Outline
 ======================  ======================================  =====
 Item                    Current build                           Run
 ======================  ======================================  =====
-Block outline           1,067.256 x 213.570 um (227,934 um2)    T9
-Aspect ratio            4.997                                   T9
-Tile outline            121.176 x 143.910 um (17,438 um2)       D9
-Tile pitch              130.176 um (9.000 um channels)          T9
-West and east ends      17.424 um wide each                     T9
-South and north bands   34.560 and 35.100 um high               T9
+Block outline           1,067.256 x 213.570 um (227,934 um2)    T11
+Aspect ratio            4.997                                   T11
+Tile outline            121.176 x 143.910 um (17,438 um2)       D10
+Tile pitch              130.176 um (9.000 um channels)          T11
+West and east ends      17.424 um wide each                     T11
+South and north bands   34.560 and 35.100 um high               T11
 ======================  ======================================  =====
 
 The floorplan settings give the rest:
@@ -55,7 +54,7 @@ The abstract LEF gives the place of each pin.
 Ports                                                                Edge   Layer  Place
 ===================================================================  =====  =====  ==============================================
 ``clk``, ``rst_n``                                                   north  M5     Middle of the edge, ``rst_n`` 1 um east of
-                                                                                   ``clk`` (``clk`` at x 533.628 um in T9)
+                                                                                   ``clk`` (``clk`` at x 533.628 um in T11)
 ``key_data[143:16]``                                                 north  M5     Over each tile's chunk pins
 ``key_valid``, ``key_ready``, ``key_data[15:0]``                     north  M5     Over the east end, from 1 um east of tile 7,
                                                                                    at a 0.192 um step
@@ -78,6 +77,9 @@ M8 and M9 carry only power.
 The abstract LEF obstructs M1 to M9 and the threshold-voltage implant layers over
 the whole outline, so you route nothing over the block and reach its signal pins
 only from the edge.
+In T11's abstract the obstructions end at x 1,066.716 um, which leaves a strip
+0.54 um wide along the east edge open on every layer, so keep your routing out of
+that strip as well.
 The tile's abstract obstructs M1 to M5 in the same way, and it is needed only to
 read the block's own database or netlist.
 
@@ -86,14 +88,14 @@ Power
 
 The block has one supply, ``VDD``, with ground ``VSS``.
 Its supply pins are its M9 straps, which run north to south over the full height
-of the core (y 0.54 to 213.03 um in T9).
+of the core (y 0.531 to 213.039 um in T11).
 
 ==========  =====================================================  ======================================
 Layer       Straps                                                 Connection
 ==========  =====================================================  ======================================
 M9          0.96 um wide, ``VSS`` and ``VDD`` alternating, each    The block's supply pins
             net at a 3.12 um pitch, first ``VSS`` strap at
-            x 1.06 um (342 ``VSS`` and 341 ``VDD`` straps in T9)
+            x 1.06 um (342 ``VSS`` and 341 ``VDD`` straps in T11)
 M8          Pairs of 0.96 um straps at a 10.8 um pitch, kept off   V8 arrays at a 0.114 um cut pitch
             the tiles' hop rows, and a dense band of 0.48 um       where an M9 strap of the same net
             straps over the middle of each tile                    crosses
@@ -119,11 +121,14 @@ stacks land on its M5 straps.
 The current is the cells' power in the workload plus 1.5 mW for each
 ``fakeram_256x64`` and ``fakeram7_64x256`` and 2.5 mW for each ``fakeram_256x128``.
 The drop in the chip's grid and package above the pads is not part of the 3%.
-The tile of run D7, fed only at its middle, dropped 16.2%; the floorplan now leaves
-gaps in the hop rows so that the block feeds each tile at 13 heights (D9), which has
-not been measured.
-At 1,280 groups the block dropped 3.13% on ``VDD`` and 3.19% on ``VSS`` (T6), so it
-missed its 2%; the block at 1,024 groups has not been measured.
+The floorplan leaves gaps in the hop rows, so that the block feeds each tile at 13
+heights.
+Sign-off measured a static drop of 1.015% on ``VSS`` in the tile (D10) against its
+1%, and 3.59% on ``VDD`` and 3.84% on ``VSS`` in the block (T11) against its 2%.
+Neither level meets its share of the limit.
+The block's drop is worst at the middle of tiles 4 and 1.
+Run T9 read 1.05% on the same grid with D7's timing views, and why T11 reads more
+has not been found.
 
 Clocks
 ------
@@ -133,7 +138,7 @@ Clock         Pin                                    Frequency  Uncertainty
 ============  =====================================  =========  ===================
 ``clk``       North edge, M5, at the middle          1.0 GHz    30 ps setup, 8 ps
                                                                 hold
-``mgmt_clk``  West edge, M4 (y 193.068 um in T9)     200 MHz    30 ps setup, 8 ps
+``mgmt_clk``  West edge, M4 (y 193.068 um in T11)    200 MHz    30 ps setup, 8 ps
                                                                 hold
 ============  =====================================  =========  ===================
 
@@ -148,25 +153,28 @@ leaf.
 
 The block's Liberty views give the insertion delay from each clock pin to the
 block's registers.
-These are the figures of the block's views at 1,280 groups (T6 on D5) for a rising
-edge; the views of T9 have not been written:
+These are the figures of T11's views for a rising edge at the pin:
 
 ============  ======  ============  ============
 Clock         Corner  Minimum (ps)  Maximum (ps)
 ============  ======  ============  ============
-``clk``       SS      268.9         699.8
-``clk``       TT      404.6         560.3
-``clk``       FF      343.4         479.6
-``mgmt_clk``  SS      68.9          173.9
-``mgmt_clk``  TT      56.5          138.1
-``mgmt_clk``  FF      49.3          117.8
+``clk``       SS      498.4         617.4
+``clk``       TT      390.7         486.1
+``clk``       FF      326.9         411.6
+``mgmt_clk``  SS      31.0          116.8
+``mgmt_clk``  TT      23.7          86.5
+``mgmt_clk``  FF      19.7          69.7
 ============  ======  ============  ============
 
-The SS minimum of ``clk`` is below its TT and FF minimums, which come from the
-block's own registers, so check it against a timing report of the block before you
-balance to it.
-Flat timing of D5 and T6 gives 751.6 ps at SS and 511.2 ps at FF to the latest
-register, a bus stage register of the top level, against a 595 ps limit.
+The falling-edge arcs of ``clk`` in the same views do not follow the rising ones
+(at TT the maximum, 254.0 ps, is below the minimum, 409.7 ps), so check them
+against a timing report of the block before you use them.
+On T11's final database with its extracted parasitics, the port registers at the
+east end have a mean ``clk`` arrival of 551.0 ps at SS and 357.7 ps at FF, and the
+``mgmt_clk`` registers 119.4 and 68.9 ps.
+Flat timing of T11 with D10 gives 665.2 ps at SS to the latest register,
+``probe_colors[193]_reg`` of the top level, and 440.5 ps at FF, against a 595 ps
+limit.
 
 Port budgets
 ------------
@@ -250,14 +258,14 @@ or ends on a synchronizer's first stage.
 Chains    Ports                              Clock         Flops in the current build
 ========  =================================  ============  ============================
 0 to 31   ``scan_in[4p+3:4p]`` and           ``clk``       742, 742, 743 and 742 in the
-          ``scan_out[4p+3:4p]`` for the                    tile's chains 0 to 3 (D9)
+          ``scan_out[4p+3:4p]`` for the                    tile's chains 0 to 3 (D10)
           chains of tile *p*
-32 to 34  ``scan_in[34:32]``,                ``clk``       1,879 each (T9)
+32 to 34  ``scan_in[34:32]``,                ``clk``       1,879 each (T11)
           ``scan_out[34:32]``
-35        ``scan_in[35]``, ``scan_out[35]``  ``mgmt_clk``  84 (T9)
+35        ``scan_in[35]``, ``scan_out[35]``  ``mgmt_clk``  84 (T11)
 ========  =================================  ============  ============================
 
-The tile's chain report of D9 gives ``scan_out`` true for tile chains 0, 1 and 3
+The tile's chain report of D10 gives ``scan_out`` true for tile chains 0, 1 and 3
 and inverted for chain 2.
 
 ======================  ==========================  ==========
@@ -321,8 +329,8 @@ Take these points into account when you use the views:
 * The constraints source the sign-off tool's ``/opt/signoff/sdc.tcl`` for
   ``at_mean_arrival``, which your timing session needs in order to read them.
 * ``make views`` writes the views from the final databases of the build at hand.
-  Figures in this guide that name runs D5 and T6 come from views written at 1,280
-  groups.
+  The views in ``build/views/`` were written from D10 and T11, with each corner's
+  timing model and parasitics in a session of its own.
 
 Not signed off
 --------------
@@ -333,27 +341,28 @@ The open items of the current build are:
 ============  ===========  ===========================================================
 Level         Check        State
 ============  ===========  ===========================================================
-pce_tile      Utilization  35.3% of the core less the SRAMs after the tree stage,
-                           against 48% (D7)
-pce_tile      Routing      223 router violations where the band meets the hop
-                           channel (D7)
-pce_tile      DRC          9 markers on sign-off's sample (D7)
-pce_tile      LVS          23 shorts, from the routing violations (D7)
-pce_tile      Slack        Setup -243.8 ps at SS, hold -10.2 ps at FF (D7)
-pce_tile      Clocks       Clock slew up to 81.6 ps at TT against 60 ps on 11 clock
-                           pins (D7)
-pce_tile      Electrical   155 slew misses at SS, worst 476 ps (D7)
-pce_tile      IR drop      16.2% on ``VDD`` against 1%, fed at the middle only (D7)
-chambray_pce  Electrical   141 slew misses at SS, worst 1.02 ns (T6)
-chambray_pce  Slack        Setup -134.4 ps at SS, hold -64.3 ps at FF on scan shift
-                           paths (T6)
-chambray_pce  Clocks       Port skew 89.6 ps at SS against 50 ps, clock slew up to
-                           172.9 ps at TT on 41 clock pins (T6)
-chambray_pce  IR drop      3.13% on ``VDD`` and 3.19% on ``VSS`` against 2% (T6)
-chambray_pce  Routing      The router reached 0 violations on T9; sign-off's check
-                           has not run on it. T6 had 1,353 markers
-chambray_pce  DRC          3,246 markers in 15 rules on 773 sampled windows (T6)
-chambray_pce  LVS          Could not run, because the sign-off tool's process grew
-                           to 49.0 GB while reading the GDS, on a machine of 47 GB
-                           (T6)
+pce_tile      Utilization  36.7% of the core less the SRAMs, routed, against 48% (D10)
+pce_tile      Routing      9 router violations on three net pairs in the hop channel
+                           beside bitmap level 1 (D10)
+pce_tile      LVS          1 short, from the routing violations (D10)
+pce_tile      Slack        Setup -19.1 ps at SS on the register-port input
+                           ``cfg_addr[1]``, hold -25.8 ps at FF in shift mode on 28
+                           scan enables (D10)
+pce_tile      Clocks       Port skew 50.13 ps at SS against 50 ps on 3 port registers
+                           (D10)
+pce_tile      Electrical   2 slew misses at SS, worst 332.7 ps (D10)
+pce_tile      IR drop      1.015% on ``VSS`` against 1% (D10)
+chambray_pce  Electrical   2 slew misses at SS, worst 328.8 ps (T11)
+chambray_pce  Clocks       Clock slew up to 69.3 ps at TT against 60 ps on 11 clock
+                           pins of one gated clock in the north band (T11)
+chambray_pce  IR drop      3.59% on ``VDD`` and 3.84% on ``VSS`` against 2%, at the
+                           node where each tile's power enters; the top's own cells
+                           see at most 1.0% (T11)
+block         Flat timing  Setup -67.6 ps at SS on ``cfg_addr`` into tile 5, skew
+                           215.9 ps against 100 ps, insertion delay 665.2 ps against
+                           595 ps (T11 with D10)
+block         Tap spread   21.9 ps at SS on extracted parasitics against 20 ps (T11)
 ============  ===========  ===========================================================
+
+Setup and hold of the top alone, its routing, DRC (on sign-off's sample of windows)
+and LVS pass on T11, and the tile's DRC sample passes on D10.

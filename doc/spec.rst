@@ -504,6 +504,9 @@ A root buffer at the pin drives a symmetric binary tree on M6 and M7 with three
 levels of branches to eight leaf buffers, one above each tile's ``clk`` pin.
 Each tile builds its own tree below its pin, with the SRAM clock pins balanced
 with the flops.
+A register more than 20 um from the tree buffer that drives it (typically one that
+stands alone in a channel) gets a local buffer, fed from the tree level nearest the
+registers' mean arrival, so that its clock keeps a sharp edge.
 
 The top's own registers must meet the tiles' flops with little skew and the ports
 with little latency, and one latency cannot do both.
@@ -649,6 +652,9 @@ their controls, the walk state and the scan chains, about 110 signals, on M2 and
 M4 alone, about 35 usable tracks a micron, so it is 4 um high.
 The bank and trie channels are 9.5 um wide, so that a strap pair crosses the rows
 in them.
+The SRAMs stand 1.5 um from the core's north and south edges, and the rows in that
+margin are cut under and over each SRAM, so that no cell is placed far from the
+channel whose logic it serves.
 
 ==========================  ====================  ====================
 Figure                      Value                 Source

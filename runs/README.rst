@@ -40,6 +40,14 @@ T9 ran with D9's abstract and D7's timing views, and gives its global route's ti
 and overflow and the detailed router's count; its sign-off, run without the function
 checks, drc and lvs, passes setup and misses hold by 41.5 ps at FF
 (``sixth_pass.rst``).
+D10's routed figures are sign-off's (hold at FF in shift mode); its global route's
+overflow report was lost with its route log.
+E2 and E3 are trials of the tile's ECO stage on D9 and D10 with the route stage's
+violating nets routed again, stopped after detailed-route iterations 1 and 2; E3's
+timing is its extracted report before repair.
+T10, the top on D9's routed views, gives its ECO stage's extracted figures before
+repair (hold at FF), and was stopped in the ECO's detailed route.
+T11, the top on D10's routed views, gives sign-off's figures (``seventh_pass.rst``).
 
 =======  ==========  ==================  ========  ===========  ========  ==========  =====  ============  ==========
 Run      Level       Stage reached       WNS (ps)  TNS (ps)     Hold      Overflow    DRC    Cell area     Commit
@@ -90,6 +98,11 @@ T8       top         detailed route      +24.7     0            -26.0     1,601 
 T8b      top         detailed route      -15.5     -15.9        -24.0     --          --     4,006 um2     --
 D9       tile        detailed route      -63.2     -4,995       -18.2     173         249    2,413 um2     ``afac0e1``
 T9       top         detailed route      +4.5      0            -30.9     261         0      --            ``13caa59``
+D10      tile        detailed route      -19.1     -19.1        -25.8     --          9      2,466 um2     ``3d6ee81``
+E2       tile        ECO trial           --        --           --        --          1471   --            ``f115ee6``
+E3       tile        ECO trial           -19.4     -19.4        +5.2      --          496    --            ``f115ee6``
+T10      top         detailed route      +81.1     0            -38.9     235         0      --            ``f115ee6``
+T11      top         ECO                 +2.2      0            +6.2      231         0      4,165 um2     ``f115ee6``
 =======  ==========  ==================  ========  ===========  ========  ==========  =====  ============  ==========
 
 Records:
@@ -112,7 +125,9 @@ Records:
   wide-channel tile trial (H44)
 * ``sixth_pass.rst``: 1,024 groups, the tile outline trials (F1 to F9), the table
   lanes, the tiles D6, D7 and D9, and the top on them (T8, T8b, T9)
+* ``seventh_pass.rst``: the table read-back, the tile's edge rows and far clock
+  sinks (D10), the ECO trials (E2, E3), and hold at the top (T10, T11)
 * ``signoff.csv``: the main figures of the last whole sign-off runs, written by
   ``signoff run --record``, which the sign-off check ``record`` compares against
-* ``tile_route.png``, ``top_route.png``: the routed levels D7 and T9, without fill,
+* ``tile_route.png``, ``top_route.png``: the routed levels D10 and T11, without fill,
   with the detailed router's violations marked in black

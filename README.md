@@ -12,8 +12,9 @@ clock.
 ![Routed block: eight tiles between the west and east ends, fill left out](runs/top_route.png)
 
 The specification is in `doc/spec.rst`, the ports and registers in
-`doc/interface.rst`, the tile's port budgets in `doc/tile_budgets.rst` and the
-review of the plan in `doc/design_review.rst`.
+`doc/interface.rst`, the tile's port budgets in `doc/tile_budgets.rst`, what chip
+integration needs in `doc/integration.rst` and the review of the plan in
+`doc/design_review.rst`.
 Runs and their records are in `runs/`.
 
 ## Status
@@ -42,73 +43,82 @@ one lane a cycle, as bitmap reads already did, so two 32-bit buses cross instead
 A trie read is acknowledged two cycles later than before, and a bank read four.
 The band is now 4 um.
 
+A fifth follows from the tile's timing.
+Every word held for a table read now shifts down a lane in each cycle of its
+transfer, and the read-back takes its low lane (`fb44153`), because the lane count
+had to select a lane in every SRAM's read register and set the tile's worst setup
+path (-63.2 ps on run D9).
+
 The group count is 1,024, the planned value, so the block holds 72 SRAMs and the
-hop carries 1,061 bits (`runs/sizing.rst`). The tile was redesigned round one hop
+hop carries 1,061 bits (`runs/sizing.rst`). The tile is built round one hop
 channel the tile's height, with the table lanes of the bank and trie levels 1 and 0
 crossing the band east of the stack 32 bits wide (`runs/sixth_pass.rst`).
 
-- The tile (run D9, `runs/sixth_pass.rst`) is 121.18 x 143.91 um, 17,438 um2,
-  within the 17,500 um2 goal, which sign-off's `goals` check passes; utilization
-  is 35.9% of the core less the SRAMs against 48%. Sign-off gives SIGNOFF OPEN with
-  22 checks passed: static drop 0.92% (limit 1%), setup -63.2 ps on the table lanes
-  that cross the band in one cycle, hold -18.2 ps in shift mode on one scan enable,
-  249 router violations where the band meets the hop channel and at the bank
-  channel's south end (13 DRC markers on sign-off's sample, 31 LVS shorts), clock
-  slew 136 ps and port skew 65.9 ps at the bank's port registers, and 33 slew
-  misses. Run D7 before it, fed by the top only at its middle, dropped 16.2%.
-- The top (run T9, laid out with D9's abstract) is 1,067.3 x 213.6 um (227,934 um2,
-  aspect 4.997) with 9 um channels, within its 230,000 um2 goal, and the detailed
-  router reached 0 violations after iteration 6 (T7: 2,265 after 15). Sign-off,
-  run without the function checks, drc and lvs, passes setup at every corner
-  (+75 ps), static drop (1.05% against 2%), clocks and routing. Hold misses by
-  41.5 ps at FF on the result bus stages between tiles, 29 pins miss the slew
-  limit, and the tile's view differs from the abstract that T9 was laid out with
-  on the Vt marker layers. The top's DRC on T9 was started and did not finish.
-- Top LVS stands open: on T6 sign-off's process grew past the machine's memory.
-  It is to be run again once the tile passes drc and lvs on the GDS that the top
-  reads.
-- Flat timing, the cell mix and the other own checks were not run on the new
-  levels; their last figures are D5's and T6's at 1,280 groups.
+- The tile (run D10, `runs/seventh_pass.rst`) is 121.18 x 143.91 um, 17,438 um2,
+  within the 17,500 um2 goal; utilization is 36.7% of the core less the SRAMs
+  against 48%. Sign-off gives SIGNOFF OPEN with 22 checks passed, among them drc
+  on sign-off's sample of windows. Still open: setup -19.1 ps at SS on one
+  register-port input, hold -25.8 ps at FF in shift mode on 28 scan enables, 9
+  router violations in the hop channel and the one LVS short that they make, port
+  skew 50.13 ps against 50, 2 slew misses, and a VSS drop of 1.015% against 1%.
+- The top (run T11, on D10's routed views) is 1,067.3 x 213.6 um (227,934 um2,
+  aspect 4.997) with 9 um channels, and routes with no violation. Sign-off gives
+  SIGNOFF OPEN with 25 checks passed: setup (+2.2 ps at SS) and hold (+6.2 ps at
+  FF) in both modes at every corner, routing, drc, lvs, the macro views and the
+  goals among them. Still open: static drop 3.59% on VDD and 3.84% on VSS against
+  2% (at the one node in each tile's middle where the analysis injects the tile's
+  power; the top's own cells see at most 1.0%), clock slew 69.3 ps at TT on 11
+  registers of one gated clock in the north band, and 2 slew misses. Its `levels`
+  check stays open while the tile is.
+- The top's DRC on T11 passes on sign-off's sample of 471 of the die's 2,354
+  windows (28 minutes and 21 GB when run by itself at 8 jobs), and its LVS passes
+  (4.5 minutes, 10.6 GB), with the tiles traced to their pins and not checked
+  inside. On T6 the same LVS had grown past the machine's 47 GB.
+- Flat timing of T11 with D10 misses setup by 67.6 ps at SS on the same
+  register-port input of tile 5, and its skew (215.9 ps) and insertion delay
+  (665.2 ps) exceed 100 and 595 ps; hold passes. Hold buffers are 9.1% of the
+  tile's cell area and 8.4% of the block's.
 
 ## Targets
 
-The tile's figures come from `signoff run` on run D9 (commit `afac0e1`, route
-iterations as in `c2e9dc9`, at 1,024 groups). The top's come from `signoff run`
-on run T9 (commit `13caa59`) without the function checks, drc and lvs. Flat
-timing and the cell mix were last measured on D5 and T6 at 1,280 groups (commit
-`68a25b4`), and those rows say so. Each run has a row in
-`runs/README.rst`.
+The tile's figures come from `signoff run` on run D10 (commit `3d6ee81`, at 1,024
+groups) and the top's from `signoff run` on run T11 (commit `f115ee6`), both whole
+runs with `--record`. Flat timing and the cell mix are
+`make flat-timing` and `make cell-mix` on T11 with D10. Each run has a row in
+`runs/README.rst`, and `runs/seventh_pass.rst` has the records.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 1.0 GHz | tile setup -63.2 ps (miss); top passes at every corner; flat at 1,280: -134.4 ps | D9; T9; D5, T6 |
-| Hold at every corner | no miss | tile -18.2 ps at FF in shift mode; top -41.5 ps at FF, -31.6 ps at SS (miss); flat at 1,280: -64.3 ps at FF | D9; T9; D5, T6 |
-| Management clock | 200 MHz, asynchronous | constrained, bounded crossings; sign-off's crossings check passes at both levels | D9, T9 |
-| Uncertainty | 30 ps setup, 8 ps hold | in both levels' constraints | sign-off `sdc` passes, D9, T9 |
-| Port delays | 400 ps keys and results, 2.5 ns register port | in the top's constraints | sign-off `sdc` passes, T9 |
-| Sustained throughput | one key a cycle | 1,000 keys per 1,000 cycles, RTL and the tile's netlist | sign-off `bench`, `gatesim`, D9 |
+| Core clock at SS, 0.63 V, 100 C | 1.0 GHz | tile setup -19.1 ps on one register-port input (miss); top +2.2 ps; flat -67.6 ps at the same input of tile 5 (miss) | D10; T11; flat |
+| Hold at every corner | no miss | tile -25.8 ps at FF in shift mode on scan enables (miss); top +6.2 ps at FF; flat +5.2 ps at FF | D10; T11; flat |
+| Management clock | 200 MHz, asynchronous | constrained, bounded crossings; sign-off's crossings check passes at both levels | D10, T11 |
+| Uncertainty | 30 ps setup, 8 ps hold | in both levels' constraints | sign-off `sdc` passes, D10, T11 |
+| Port delays | 400 ps keys and results, 2.5 ns register port | in the top's constraints | sign-off `sdc` passes, T11 |
+| Sustained throughput | one key a cycle | 1,000 keys per 1,000 cycles, RTL and both levels' netlists | sign-off `bench`, `gatesim`, D10, T11 |
 | Latency, key to result | at most 44 cycles | 33, and 39 after backpressure | bench `workload`, `backpressure` |
-| Tile utilization | 48% | 35.9% of the core less the SRAMs, routed (miss) | D9 |
-| Tile outline (goal) | at most 17,500 um2 | 17,438 um2 (121.18 x 143.91 um) | D9, sign-off `goals` |
-| Block outline (goal) | at most 230,000 um2 | 227,934 um2 (1,067.3 x 213.6 um) | T9 |
-| Channels between tiles | at most 12 um | 9.0 um | T9 |
-| Die aspect ratio | 4.9 to 5.1 | 4.997 | T9 |
-| SLVT share of cells | at most 28% | tile 0.5% after the tree stage | D7 |
-| Tap spread | 20 ps (10 ps in the tile's budgets) | not reported for T9; 3.1 ps at SS at 1,280; the top's clock checks (port skew, slew) pass on T9 | T6; T9 |
-| Skew, flat | 100 ps | not measured at 1,024; 239.0 ps at SS at 1,280 (miss) | D5, T6 |
-| Insertion delay, flat | 595 ps | not measured at 1,024; 751.6 ps at SS at 1,280 (miss); T8b's tree stage puts the taps at 302 ps and a top register at 676 ps, SS, placement wires | D5, T6; T8b |
-| Hold buffers | under 10% of cell area | tile 8.6% (2,797 buffers) after the tree stage | D7 |
-| Static IR drop | 3% a rail (1% tile, 2% top) | tile 0.92%, top 1.05% | D9, T9 |
-| Routing, DRC and LVS | clean | tile 249 router violations (sign-off's routing check: 232 markers), 13 DRC markers on sign-off's sample, 31 LVS shorts (miss); top: 0 router violations and sign-off's routing check passes, DRC not complete, LVS open (`tool:` row at 1,280) | D9; T9 |
-| Size | about 176,000 cells, 72 SRAMs | 72 SRAMs; 133,733 placed standard cells (8 x 14,069 + 21,181) | D7, T8b; `runs/sizing.rst` |
+| Tile utilization | 48% | 36.7% of the core less the SRAMs, routed (miss) | D10 |
+| Tile outline (goal) | at most 17,500 um2 | 17,438 um2 (121.18 x 143.91 um) | D10, sign-off `goals` |
+| Block outline (goal) | at most 230,000 um2 | 227,934 um2 (1,067.3 x 213.6 um) | T11, sign-off `goals` |
+| Channels between tiles | at most 12 um | 9.0 um | T11 |
+| Die aspect ratio | 4.9 to 5.1 | 4.997 | T11 |
+| SLVT share of cells | at most 28% | 0.5% of the block's cells (tile 0.2%, top 2.1%) | cell mix |
+| Tap spread | 20 ps (10 ps in the tile's budgets) | 21.9 ps at SS, 16.9 ps at FF on extracted parasitics, tiles 4 and 5 latest (miss); 2.9 ps at the tree stage | T11, `make top-taps-final`, `runs/taps_T11.txt` |
+| Skew, flat | 100 ps | 215.9 ps at SS, 138.8 ps at FF (miss) | flat, `runs/flat_timing_T11.txt` |
+| Insertion delay, flat | 595 ps | 665.2 ps at SS (miss) | flat |
+| Hold buffers | under 10% of cell area | tile 9.1%, top 5.2%, block 8.4% | cell mix |
+| Static IR drop | 3% a rail (1% tile, 2% top) | tile 1.015% on VSS (miss); top 3.84% on VSS, 3.59% on VDD (miss) | D10, T11 |
+| Routing, DRC and LVS | clean | tile 9 router violations, DRC sample clean, 1 LVS short (miss); top 0 router violations, DRC sample clean, LVS passes | D10; T11 |
+| Size | about 176,000 cells, 72 SRAMs | 72 SRAMs; 174,443 routed standard cells (8 x 18,567 + 25,907) | cell mix; `runs/sizing.rst` |
 
 ## Tools
 
 The project needs these installed tools:
 
 - `signoff`, the sign-off command, configured in `signoff/` for each level;
-  only its SIGNOFF PASS signs a level off. Its LVS of the top needs more than
-  this machine's 47 GB (see Status), and stands open as a `tool:` row
+  only its SIGNOFF PASS signs a level off. Beside its LVS of the top, which traces
+  each tile to its pins only, `make check-top-gds` checks that the top's GDS
+  holds every component of the routed DEF as an instance of its own cell at its
+  place, and that the tile's cell in it equals the tile's GDS shape for shape
 - OpenROAD with its Python, and OpenROAD flow scripts' ASAP7 platform at
   `$FLOW_HOME/platforms/asap7`
 - Yosys with `read_slang`, Verilator 5, Icarus Verilog and SymbiYosys (`sby`) with its abc engine
@@ -123,7 +133,7 @@ The project needs these installed tools:
 | `make ci` | The test command: bench, coverage and mutants at both levels, the result FIFO proof, the tile through global placement, the floorplan check, and early sign-off of both levels |
 | `make tile-place` | The tile through detailed placement, in `build/pce_tile/` |
 | `make tile-route`, `make tile-gds` | The tile through the clock tree and routing, and its GDS |
-| `make tile-eco`, `make top-eco` | Design-rule, setup and hold repair on a routed level, with its edits routed; neither final stage reads it |
+| `make tile-eco`, `make top-eco` | Design-rule, setup and hold repair on a routed level, with its edits routed; the top's final stage reads it, the tile's does not |
 | `make tile-views` | The routed tile's LEF and SS, FF and TT Liberty, a corner a session |
 | `make views` | The hand-off views of both levels in `build/views/`: GDS, LEF, netlist, SPEF and Liberty at SS, TT and FF, and the SDC of each mode |
 | `make top-route`, `make top-gds` | The top through its scripted clock tree, the pre-routed hop and routing, and its GDS |
@@ -133,6 +143,8 @@ The project needs these installed tools:
 | `make top-place` | The top through detailed placement, in `build/chambray_pce/` |
 | `make check-reset-x` | Four-state reset simulation of the RTL in Icarus |
 | `make check-scan` | Scan shift through every chain of the placed tile and top |
+| `make check-top-gds` | The top GDS's instances against its DEF, and its tile cell against the tile's GDS |
+| `make pictures` | The pictures of both routed levels in `runs/` |
 | `make prove-fifo`, `make prove-fifo-fault` | The result FIFO's read select proof at 40 entries, and its failure on a faulty copy |
 | `openroad -python -exit scripts/check_floorplan.py -- pce_tile DATABASE` | The floorplan and scan targets of a placed tile |
 | `python3 model/make_cases.py` | Regenerates the bench's cases in `tests/cases/` from the reference model |
