@@ -349,6 +349,10 @@ The top asserts ``cfg_valid`` for one cycle at the addressed tile, or at every t
 for a broadcast.
 A tile answers each request with a one-cycle ``cfg_ack``, carrying ``cfg_rdata`` for
 a read, and drives ``cfg_rdata`` to zero in every other cycle.
+It answers a register write in the cycle after the request and a register read a
+cycle later, because the read registers the address first: read straight from the
+``cfg_addr`` port, whose budget leaves 800 ps, the lane select missed setup by 19.1 ps
+in the tile (run D10) and by 67.6 ps in flat timing (run T11).
 Acknowledges return west on a bus of eight ``done`` bits, one a tile, with one
 register stage a tile pitch, and read data are ORed along it.
 The core completes the request when every addressed tile has answered.
@@ -507,6 +511,8 @@ with the flops.
 A register more than 20 um from the tree buffer that drives it (typically one that
 stands alone in a channel) gets a local buffer, fed from the tree level nearest the
 registers' mean arrival, so that its clock keeps a sharp edge.
+The top's subtrees do the same for registers more than 30 um from their buffer,
+before the branches are matched.
 
 The top's own registers must meet the tiles' flops with little skew and the ports
 with little latency, and one latency cannot do both.
@@ -557,7 +563,9 @@ Power
 The block has one supply, VDD, with ground VSS.
 A tile's grid has M1 and M2 rails under the rows and M5 straps at a regular 5.4 um
 pitch, which also cross the SRAMs' M4 supply stripes.
-The tile's supply pins are its M5 straps.
+The tile's supply pins are its M5 straps, each given as one pin shape per 10.8 um
+segment, the pitch at which the top feeds it, so that the top's drop analysis takes
+the tile's current along the straps and not at their middle alone.
 The top has a mesh on M8 and M9 and reaches each tile's M5 straps through M6 and M7
 via stacks placed outside the hop's M6 rows, where no power via may stand.
 

@@ -92,10 +92,22 @@ The functional ports keep their functional budgets, which hold at any period.
 ``scan_en`` is held at 0 by case analysis in functional mode and left free in
 shift mode, so that both shift and capture paths are timed there.
 
-Loads and drivers
------------------
+Loads, drivers and input slews
+------------------------------
 
-Every input is driven by ``BUFx2_ASAP7_75t_R``.
+Every input is driven by ``BUFx2_ASAP7_75t_R``, as sign-off's constraint checks
+require.
+The tile's Liberty views give each input but the clock a ``max_transition``: 80 ps on
+the band, reset, scan and walk inputs, and 200 ps on the hop inputs, whose plain M6
+wire gave up to 162 ps at its far end at SS in run T11.
+The top's repair and sign-off keep to these limits.
+Run T11 was laid out against views without them, and drove the band buses into the
+tiles at up to 320 ps and one scan input at 6.9 ns, which neither its repair nor its
+sign-off saw; flat timing lost up to 91 ps in a tile's input buffer there.
+The budgets above are timed with the sharper edge of the ``BUFx2`` driver, so a slower
+input edge costs time in the tile's first gate that only flat timing shows: in T11 the
+input buffer on tile 5's ``cfg_addr[1]`` took 138 ps behind a 122 ps edge against 47 ps
+in the tile's own sign-off (run D10).
 Every output drives 2 fF, except the intersection outputs, which drive the hop:
 22 fF of M6 wire and the neighbour's input, with at most 80 ps of transition at the
 pin.
@@ -113,3 +125,5 @@ Requirements on the top level
   farther than one hop (110 um of M6) from its ``isect_out`` pins.
 * Drive ``rst_n`` and, in shift mode, ``scan_en`` to every tile within 350 ps of
   their registers' clock.
+* Keep the slew at each tile input within its ``max_transition`` in the tile's views
+  (80 ps, and 200 ps on the hop inputs).

@@ -98,9 +98,11 @@ top-picture: top-place
 
 # Clock trees: the scripted clk tree over the tiles and a stock mgmt_clk tree
 .PHONY: top-cts top-route top-eco top-final top-gds
+# Clock sinks farther than the reach from their buffer get a local one
+TOP_CTS_SINK_REACH ?= 30
 top-cts: top-place
-	$(STAMP) $(TOP_BUILD)/4_cts.odb $(TOP_LOGS)/4_cts.log "" $(TOP_BUILD)/3_3_place.odb $(TOP_SDC) flow/top/cts.tcl $(TOP_VIEW_SCRIPTS) $(TOP_PLATFORM) -- \
-	  env $(top_env) TOP_IN=$(TOP_BUILD)/3_3_place.odb TOP_OUT=$(TOP_BUILD)/4_cts.odb SDC=$(TOP_SDC) \
+	$(STAMP) $(TOP_BUILD)/4_cts.odb $(TOP_LOGS)/4_cts.log "$(TOP_CTS_SINK_REACH)" $(TOP_BUILD)/3_3_place.odb $(TOP_SDC) flow/top/cts.tcl flow/common/local_buffers.tcl $(TOP_VIEW_SCRIPTS) $(TOP_PLATFORM) -- \
+	  env $(top_env) CTS_SINK_REACH=$(TOP_CTS_SINK_REACH) CTS_LOCAL_BUFFER=BUFx4f_ASAP7_75t_L TOP_IN=$(TOP_BUILD)/3_3_place.odb TOP_OUT=$(TOP_BUILD)/4_cts.odb SDC=$(TOP_SDC) \
 	  $(top_tcl) flow/top/cts.tcl
 
 # The hop between tiles, as straight M6 wires laid before the router runs
@@ -125,7 +127,7 @@ top_route_env = SIGNAL_LAYERS=M2-M7 CLOCK_LAYERS=M4-M7 ROUTE_STAGE=5_route LAYER
   GUIDE_SCRIPT=flow/top/west_guides.tcl GROUTE_REPAIR=1 GROUTE_HOLD=0 \
   ROUTE_ADJUSTMENT=$(TOP_ROUTE_ADJUSTMENT) ROUTE_ITERATIONS=$(TOP_ROUTE_ITERATIONS)
 top-route: top-hop
-	$(STAMP) $(TOP_BUILD)/5_route.odb $(TOP_LOGS)/5_route.log "$(route_settings)" $(TOP_BUILD)/4_hop.odb $(TOP_SDC) flow/top/route.tcl flow/common/route.tcl flow/top/west_guides.tcl $(TOP_VIEW_SCRIPTS) $(TOP_PLATFORM) -- \
+	$(STAMP) $(TOP_BUILD)/5_route.odb $(TOP_LOGS)/5_route.log "$(route_settings)" $(TOP_BUILD)/4_hop.odb $(TOP_SDC) flow/top/route.tcl flow/common/route.tcl flow/common/shift_hold.tcl flow/top/west_guides.tcl $(TOP_VIEW_SCRIPTS) $(TOP_PLATFORM) -- \
 	  env $(top_env) $(top_route_env) CORNERS="ss ff" TOP_IN=$(TOP_BUILD)/4_hop.odb OUTPUT=$(TOP_BUILD)/5_route.odb SDC=$(TOP_SDC) \
 	  $(top_tcl) flow/top/route.tcl
 

@@ -15,7 +15,7 @@ copy_view = $(STAMP) $(2) $(VIEWS_LOGS)/$(notdir $(2)).log "" $(1) -- cp $(1) $(
 # One openroad session a view and corner: view, corner, output, extra inputs
 tile_view = $(STAMP) $(TILE_HANDOFF)/$(3) $(VIEWS_LOGS)/pce_tile_$(1)_$(2).log "" \
 	  $(TILE_BUILD)/final.odb $(4) $(VIEW_SCRIPTS) flow/common/open.tcl flow/common/platform.mk -- \
-	  env INPUT=$(TILE_BUILD)/final.odb VIEW=$(1) CORNER=$(2) VIEWS=$(TILE_HANDOFF) WORK=$(VIEWS_WORK) \
+	  env INPUT=$(TILE_BUILD)/final.odb VIEW=$(1) CORNER=$(2) INPUT_SLEW_LIMITS="$(TILE_INPUT_SLEW_LIMITS)" VIEWS=$(TILE_HANDOFF) WORK=$(VIEWS_WORK) \
 	  SDC=$(TILE_SDC) SPEF=$(TILE_HANDOFF)/pce_tile_$(2).spef \
 	  $(openroad_tcl) flow/common/views.tcl
 

@@ -48,6 +48,8 @@ module pce_tile_cfg #(
   logic               start_access;
   logic               start_clear;
   logic               register_done;
+  logic               register_read_q;
+  logic [7:0]         register_addr_q;
   logic [TABLES-1:0]  target;
   logic               target_bitmap;
   logic               target_east;
@@ -105,7 +107,10 @@ module pce_tile_cfg #(
 
   assign start_access = command_write & ~command_op[1] & (|command_target);
   assign start_clear = command_write & (command_op == 2'd2);
-  assign register_done = cfg_valid & ~start_access & ~start_clear;
+  // A register write is answered in the cycle after its request. A register read
+  // is answered a cycle later, from the request registered here, so that the read
+  // select starts at a register and not at the cfg_addr port.
+  assign register_done = cfg_valid & cfg_write & ~start_access & ~start_clear;
 
   // Hold the command
   pce_clock_gate u_command_gate (
@@ -194,14 +199,16 @@ module pce_tile_cfg #(
       moving <= 1'b0;
       lane_count <= '0;
       cfg_ack <= 1'b0;
+      register_read_q <= 1'b0;
     end
     else begin
+      register_read_q <= cfg_valid & ~cfg_write;
       pending <= start_access | (pending & ~slot_taken);
       clearing <= start_clear | (clearing & ~last_word);
       capture <= slot_taken & access_read;
       moving <= capture | (moving & ~last_lane);
       lane_count <= moving ? lane_count + 3'd1 : 3'd0;
-      cfg_ack <= register_done | (slot_taken & ~access_read) | (moving & last_lane) | last_word;
+      cfg_ack <= register_done | register_read_q | (slot_taken & ~access_read) | (moving & last_lane) | last_word;
     end
   end
 
@@ -297,20 +304,26 @@ module pce_tile_cfg #(
     end
   end
 
-  // Read a register
+  // Read a register, at the address of the request a cycle before. Nothing that
+  // it reads changes in between, because the top sends one request at a time and
+  // waits for its answer.
+  always_ff @(posedge clk) begin
+    register_addr_q <= cfg_addr;
+  end
+
   always_comb begin
     register_rdata = '0;
-    if (cfg_addr < 8'h08) begin
-      register_rdata = staging[32*cfg_addr[2:0] +: 32];
+    if (register_addr_q < 8'h08) begin
+      register_rdata = staging[32*register_addr_q[2:0] +: 32];
     end
-    else if (cfg_addr == 8'h08) begin
+    else if (register_addr_q == 8'h08) begin
       register_rdata[5:0] = root;
     end
   end
 
   // Drive zero read data between answers, because the done bus ORs them
   always_ff @(posedge clk) begin
-    if (cfg_valid & ~cfg_write) begin
+    if (register_read_q) begin
       cfg_rdata <= register_rdata;
     end
     else begin

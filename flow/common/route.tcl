@@ -25,10 +25,17 @@ global_route -congestion_iterations $::env(ROUTE_CONGESTION_ITERATIONS) -verbose
   -congestion_report_file $reports/${stage}_congestion.rpt
 if {[info exists ::env(GROUTE_REPAIR)]} {
   estimate_parasitics -global_routing
-  repair_design
-  repair_timing -setup -repair_tns 100 -max_passes $::env(SETUP_PASSES)
+  # Slew and capacitance take a margin for what detailed routing adds: with none,
+  # tile run D11 and top run T11 each ended with a few slew misses at sign-off.
+  repair_design -slew_margin 15 -cap_margin 15
+  # A level may repair setup to a margin, for what detailed routing and extraction
+  # take: tile run D10 held +14.1 ps here and -19.1 ps at sign-off.
+  set setup_margin [expr {[info exists ::env(SETUP_MARGIN)] ? $::env(SETUP_MARGIN) : 0}]
+  repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_passes $::env(SETUP_PASSES)
   if {![info exists ::env(GROUTE_HOLD)] || $::env(GROUTE_HOLD)} {
     repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
+    source flow/common/shift_hold.tcl
+    repair_shift_hold
   }
   detailed_placement
   global_connect

@@ -84,5 +84,49 @@ read_sdc_strict $view_sdc
 set_propagated_clock [all_clocks]
 set lib $views/${design}_$corner.lib
 write_timing_model -library_name ${design}_$corner -cell_name $design $lib
+
+# Where the level asks for it, give every input but the clocks a max_transition,
+# so that the level above keeps to the slew that this one allows at its pins.
+# INPUT_SLEW_LIMITS holds the limit in ps, then pairs of a port name pattern and
+# its own limit. write_timing_model writes no limit: in run T11 the top drove tile
+# inputs at up to 320 ps on the band buses and 6.9 ns on a scan input, which
+# neither its repair nor sign-off saw.
+if {[info exists ::env(INPUT_SLEW_LIMITS)]} {
+  set patterns [lassign $::env(INPUT_SLEW_LIMITS) default_limit]
+  set limits [dict create]
+  foreach port [all_inputs -no_clocks] {
+    set name [get_full_name $port]
+    set limit $default_limit
+    foreach {pattern value} $patterns {
+      if {[string match $pattern $name]} {
+        set limit $value
+      }
+    }
+    dict set limits $name $limit
+  }
+  set channel [open $lib r]
+  set text [split [read $channel] "\n"]
+  close $channel
+  set written {}
+  set pin ""
+  set limited 0
+  foreach line $text {
+    lappend written $line
+    if {[regexp {^\s*pin\("([^"]+)"\)} $line -> name]} {
+      set pin $name
+    } elseif {$pin ne "" && [regexp {^(\s*)direction : input;} $line -> indent] && [dict exists $limits $pin]} {
+      lappend written [format "%smax_transition : %.1f;" $indent [dict get $limits $pin]]
+      incr limited
+      set pin ""
+    }
+  }
+  if {$limited != [dict size $limits]} {
+    error "$lib: max_transition written on $limited inputs of [dict size $limits]"
+  }
+  set channel [open $lib w]
+  puts -nonewline $channel [join $written "\n"]
+  close $channel
+  puts "views: max_transition on $limited inputs"
+}
 mark_view $lib "/* $note, corner $corner */"
 puts "views: $lib"

@@ -112,70 +112,9 @@ foreach {iterm root} $sram_pins {
     [[[$best findITerm A] getNet] getName] [expr {$best_distance / double($dbu)}]]
 }
 
-# Give sinks far from the buffer that drives them a buffer of their own.
-# The builder hangs registers that lie alone in a channel on a level of the
-# tree high above them: in run D9 the bank's port registers at the bank
-# channel's south end were clocked over 74 um of wire, with 136 ps of slew at
-# TT and 66 ps of port skew. Sinks of one net within half the reach of each
-# other share a buffer at their centre, which is fed like an SRAM's below.
-proc centre_of {inst} {
-  set box [$inst getBBox]
-  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
-set reach [expr {round($::env(CTS_SINK_REACH) * $dbu)}]
-set groups {}
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK"} continue
-  set driver ""
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
-  }
-  if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} continue
-  lassign [centre_of $driver] dx dy
-  set seeds {}
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] ne "CLK"} continue
-    # Clock gates stay where the builder balanced their subtrees
-    if {[string match ICG* [[[$iterm getInst] getMaster] getName]]} continue
-    lassign [centre_of [$iterm getInst]] x y
-    if {abs($x - $dx) + abs($y - $dy) <= $reach} continue
-    set found -1
-    for {set index 0} {$index < [llength $seeds]} {incr index} {
-      lassign [lindex $seeds $index] sx sy
-      if {abs($x - $sx) + abs($y - $sy) <= $reach / 2} { set found $index; break }
-    }
-    if {$found < 0} {
-      lappend seeds [list $x $y]
-      set found [expr {[llength $seeds] - 1}]
-    }
-    dict lappend groups "$net $found" $iterm
-  }
-}
-set local_buffers {}
-set local_master [[ord::get_db] findMaster $::env(CTS_LOCAL_BUFFER)]
-dict for {key sinks} $groups {
-  set net [lindex $key 0]
-  set name clkbuf_local_[llength $local_buffers]
-  set buffer [odb::dbInst_create $block $local_master $name]
-  set local_net [odb::dbNet_create $block ${name}_net]
-  $local_net setSigType CLOCK
-  set sx 0
-  set sy 0
-  foreach iterm $sinks {
-    lassign [centre_of [$iterm getInst]] x y
-    incr sx $x
-    incr sy $y
-    $iterm disconnect
-    $iterm connect $local_net
-  }
-  [$buffer findITerm A] connect $net
-  [$buffer findITerm Y] connect $local_net
-  $buffer setLocation [expr {$sx / [llength $sinks]}] [expr {$sy / [llength $sinks]}]
-  $buffer setPlacementStatus PLACED
-  lappend local_buffers $buffer
-  puts [format "clock: %s for %d sinks of %s, first %s" $name [llength $sinks] [$net getName] \
-    [[[lindex $sinks 0] getInst] getName]]
-}
+# Give sinks far from the buffer that drives them a buffer of their own
+source flow/common/local_buffers.tcl
+set local_buffers [add_local_buffers $::env(CTS_SINK_REACH) $::env(CTS_LOCAL_BUFFER)]
 
 detailed_placement -max_displacement {60 30}
 set_propagated_clock [all_clocks]
@@ -239,6 +178,68 @@ foreach buffer $local_buffers {
     [[[$buffer findITerm A] getNet] getName] $offset]
 }
 
+# Move a clock gate whose registers come late up the register tree in the same
+# way, measured at the mean of its registers. The builder balances a gated subtree
+# against the free registers only coarsely: in run D11 the east staging lanes'
+# gates clocked their registers 41 to 57 ps after the mean at SS, and 32 of the
+# tile's port registers missed the 50 ps port skew.
+proc gate_sink_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match BUF* $master]} {
+      set output [[$inst findITerm Y] getNet]
+      if {$output ne "NULL"} {
+        lappend pins {*}[gate_sink_pins $output]
+      }
+    } elseif {[[$iterm getMTerm] getName] eq "CLK" && ![string match ICG* $master]} {
+      lappend pins "[$inst getName]/CLK"
+    }
+  }
+  return $pins
+}
+proc pins_mean {pins} {
+  set total 0.0
+  foreach pin $pins {
+    set total [expr {$total + [clock_arrival $pin]}]
+  }
+  return [expr {$total / [llength $pins]}]
+}
+set gate_limit 5.0
+foreach gate [$block getInsts] {
+  if {![string match ICG* [[$gate getMaster] getName]]} continue
+  set gated [[$gate findITerm GCLK] getNet]
+  if {$gated eq "NULL"} continue
+  set pins [gate_sink_pins $gated]
+  if {[llength $pins] == 0} continue
+  set late [expr {[pins_mean $pins] - $mean}]
+  if {$late <= $gate_limit} continue
+  set input [$gate findITerm CLK]
+  while {1} {
+    set source [$input getNet]
+    set driver ""
+    foreach candidate [$source getITerms] {
+      if {[$candidate isOutputSignal]} { set driver [$candidate getInst] }
+    }
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]] || [$driver getName] eq "clkbuf_port"} break
+    $input disconnect
+    $input connect [[$driver findITerm A] getNet]
+    estimate_parasitics -placement
+    set moved [expr {[pins_mean $pins] - $mean}]
+    if {abs($moved) >= abs($late)} {
+      $input disconnect
+      $input connect $source
+      estimate_parasitics -placement
+      break
+    }
+    set late $moved
+  }
+  puts [format "clock: gate %s fed from %s, its %d registers %+.1f ps from the registers' mean at SS" \
+    [$gate getName] [[$input getNet] getName] [llength $pins] $late]
+}
+
 # Remove tree buffers that drive nothing once their sinks have moved. Run D10
 # kept one a tile, whose net flat timing then found without parasitics.
 set removed 0
@@ -284,6 +285,8 @@ for {set round 0} {$round < 3} {incr round} {
   repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
   if {[sta::worst_slack_cmd min] >= 0} break
 }
+source flow/common/shift_hold.tcl
+repair_shift_hold
 repair_timing -setup -repair_tns 100 -max_passes $::env(SETUP_PASSES)
 detailed_placement -max_displacement {60 30}
 optimize_mirroring

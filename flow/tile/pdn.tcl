@@ -40,4 +40,40 @@ foreach net {VDD VSS} {
   check_power_grid -net $net
 }
 
+# Give each strap's pin one shape per feed segment, at the pitch of the top's M8
+# pairs. The top's drop analysis feeds a hardened block at the middle of each of
+# its supply pin shapes. With one shape a strap it took each tile's current at
+# the straps' middle line, and read 3.59% in run T11; the same analysis of T11 with
+# the tile's pins cut so read 1.15%. The tile's own analysis is
+# fed from the top's via landings along the straps, so this counts the M5 between
+# a strap's middle and its landings once, in the tile.
+set block [ord::get_db_block]
+set grid [[ord::get_db_tech] getManufacturingGrid]
+set segment [expr {round($::env(HOP_GAP_PITCH) * [$block getDbUnitsPerMicron])}]
+set shapes 0
+foreach name {VDD VSS} {
+  set bterm [$block findBTerm $name]
+  foreach bpin [$bterm getBPins] {
+    set boxes {}
+    foreach box [$bpin getBoxes] {
+      lappend boxes [list [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    odb::dbBPin_destroy $bpin
+    foreach box $boxes {
+      lassign $box layer x0 y0 x1 y1
+      set count [expr {max(1, round(double($y1 - $y0) / $segment))}]
+      set low $y0
+      for {set index 1} {$index <= $count} {incr index} {
+        set high [expr {$index == $count ? $y1 : $y0 + ($y1 - $y0) * $index / $count / $grid * $grid}]
+        set pin [odb::dbBPin_create $bterm]
+        odb::dbBox_create $pin $layer $x0 $low $x1 $high
+        $pin setPlacementStatus FIRM
+        set low $high
+        incr shapes
+      }
+    }
+  }
+}
+puts "pins: $shapes supply pin shapes of up to $::env(HOP_GAP_PITCH) um on the straps"
+
 write_db $::env(OUTPUT)

@@ -130,8 +130,9 @@ export ROUTE_ADJUSTMENT ?= 0.10
 # Detailed-route iterations; the router stops early once it has no violation.
 # The 4 um band tiles held about 250 after 12, all where the band meets the
 # hop channel, and from iteration 13 on each took about 10 minutes at 8
-# threads, so the stage stops after 13 and the ECO stage takes the rest.
-export ROUTE_ITERATIONS ?= 13
+# threads. Runs D10 and D11 came to iteration 13 with 9 and 18 left, each
+# iteration taking under two minutes, so the stage now goes on to 20.
+export ROUTE_ITERATIONS ?= 20
 # ECO: design-rule, setup and hold repair on the routed tile, then routing
 # of the edits, antenna repair and fill
 export ECO_ROUTE_ITERATIONS ?= 3
@@ -139,19 +140,20 @@ export ROUTE_CONGESTION_ITERATIONS ?= 10
 # The tile's global route is nearly free of overflow, so repair runs on its
 # wires: the first 4 um band tile went from +1.0 ps at the tree stage to
 # -151.8 ps at global route, on repair buffers sized for placement wires.
-tile_route_env = SIGNAL_LAYERS=M2-M5 CLOCK_LAYERS=M2-M5 ROUTE_STAGE=8_route GROUTE_REPAIR=1
-route_settings = $(ROUTE_ADJUSTMENT) $(ROUTE_ITERATIONS) $(ROUTE_CONGESTION_ITERATIONS) $(HOLD_BUFFER_PERCENT) $(HOLD_MARGIN) $(SETUP_PASSES)
+TILE_SETUP_MARGIN ?= 25
+tile_route_env = SIGNAL_LAYERS=M2-M5 CLOCK_LAYERS=M2-M5 ROUTE_STAGE=8_route GROUTE_REPAIR=1 SETUP_MARGIN=$(TILE_SETUP_MARGIN)
+route_settings = $(TILE_SETUP_MARGIN) $(ROUTE_ADJUSTMENT) $(ROUTE_ITERATIONS) $(ROUTE_CONGESTION_ITERATIONS) $(HOLD_BUFFER_PERCENT) $(HOLD_MARGIN) $(SETUP_PASSES)
 
 .PHONY: tile-cts tile-route tile-eco tile-final tile-gds
 
 tile-cts: tile-place
-	$(STAMP) $(TILE_BUILD)/7_cts.odb $(TILE_LOGS)/7_cts.log "$(cts_settings)" $(TILE_BUILD)/6_dplace.odb flow/tile/cts.tcl flow/common/open.tcl flow/common/checks.tcl $(TILE_SDC) $(TILE_PLATFORM) -- \
-	  env $(tile_env) CORNERS="ss ff" INPUT=$(TILE_BUILD)/6_dplace.odb OUTPUT=$(TILE_BUILD)/7_cts.odb SDC=$(TILE_SDC) \
+	$(STAMP) $(TILE_BUILD)/7_cts.odb $(TILE_LOGS)/7_cts.log "$(cts_settings)" $(TILE_BUILD)/6_dplace.odb flow/tile/cts.tcl flow/common/local_buffers.tcl flow/common/shift_hold.tcl flow/common/open.tcl flow/common/checks.tcl $(TILE_SDC) $(TILE_SHIFT_SDC) $(TILE_PLATFORM) -- \
+	  env $(tile_env) CORNERS="ss ff" SHIFT_SDC=$(TILE_SHIFT_SDC) INPUT=$(TILE_BUILD)/6_dplace.odb OUTPUT=$(TILE_BUILD)/7_cts.odb SDC=$(TILE_SDC) \
 	  $(openroad_tcl) flow/tile/cts.tcl
 
 tile-route: tile-cts
-	$(STAMP) $(TILE_BUILD)/8_route.odb $(TILE_LOGS)/8_route.log "$(route_settings)" $(TILE_BUILD)/7_cts.odb flow/tile/route.tcl flow/common/route.tcl flow/common/open.tcl flow/common/checks.tcl $(TILE_SDC) $(TILE_PLATFORM) -- \
-	  env $(tile_env) $(tile_route_env) CORNERS="ss ff" INPUT=$(TILE_BUILD)/7_cts.odb OUTPUT=$(TILE_BUILD)/8_route.odb SDC=$(TILE_SDC) \
+	$(STAMP) $(TILE_BUILD)/8_route.odb $(TILE_LOGS)/8_route.log "$(route_settings)" $(TILE_BUILD)/7_cts.odb flow/tile/route.tcl flow/common/route.tcl flow/common/shift_hold.tcl flow/common/open.tcl flow/common/checks.tcl $(TILE_SDC) $(TILE_SHIFT_SDC) $(TILE_PLATFORM) -- \
+	  env $(tile_env) $(tile_route_env) CORNERS="ss ff" SHIFT_SDC=$(TILE_SHIFT_SDC) INPUT=$(TILE_BUILD)/7_cts.odb OUTPUT=$(TILE_BUILD)/8_route.odb SDC=$(TILE_SDC) \
 	  $(openroad_tcl) flow/tile/route.tcl
 
 tile-eco: tile-route
@@ -173,13 +175,18 @@ tile-gds: tile-final
 	$(STAMP) $(TILE_BUILD)/final.gds $(TILE_LOGS)/9_gds.log "" $(TILE_BUILD)/final.def $(GDS_SCRIPT) $(TILE_PLATFORM) -- \
 	  $(GDS_SCRIPT) pce_tile $(TILE_BUILD)/final.def $(TILE_BUILD)/final.gds $(SC_LEFS) $(MACRO_LEFS) -- $(CELL_GDS)
 
+# The slew that the top may bring to each tile input, in ps, written into the tile's
+# views as max_transition: the band, reset, scan and walk inputs take 80, and the hop
+# inputs, a plain M6 wire from the east neighbour (up to 162 ps at SS in run T11), 200
+TILE_INPUT_SLEW_LIMITS := 80 isect_in* 200 color_in* 200
+
 # Views of the routed tile: the abstract, then one Liberty a corner, each corner in
 # a session of its own, since with several loaded every view gets the slow delays
 TILE_VIEWS := $(TILE_BUILD)/views
 TILE_FINAL := $(TILE_BUILD)/final.odb $(TILE_BUILD)/final.spef
 view_rule = $(STAMP) $(TILE_VIEWS)/$(3) $(TILE_LOGS)/10_views_$(2).log "" $(TILE_FINAL) flow/common/views.tcl flow/common/open.tcl $(TILE_SDC) -- \
 	  env $(tile_env) INPUT=$(TILE_BUILD)/final.odb SPEF=$(TILE_BUILD)/final.spef SDC=$(TILE_SDC) VIEWS=$(TILE_VIEWS) \
-	  WORK=$(TILE_VIEWS) VIEW=$(1) CORNER=$(2) \
+	  WORK=$(TILE_VIEWS) VIEW=$(1) CORNER=$(2) INPUT_SLEW_LIMITS="$(TILE_INPUT_SLEW_LIMITS)" \
 	  $(openroad_tcl) flow/common/views.tcl
 
 tile-views: tile-final

@@ -412,6 +412,11 @@ clock_tree_synthesis -clk_nets [join $build_nets] -root_buf BUFx12f_ASAP7_75t_L 
   -sink_clustering_enable -sink_clustering_size 24 -sink_clustering_max_diameter 40 \
   -apply_ndr none -no_insertion_delay -dont_use_dummy_load
 
+# Give far sinks a local buffer, so that the branches are matched with them in place
+source flow/common/local_buffers.tcl
+set local_buffers [add_local_buffers $::env(CTS_SINK_REACH) $::env(CTS_LOCAL_BUFFER)]
+puts "clock: [llength $local_buffers] local buffers for far sinks"
+
 # Legalize the subtrees before matching them
 set_propagated_clock [all_clocks]
 detailed_placement

@@ -10,6 +10,37 @@ set_global_routing_layer_adjustment M2-M7 0.25
 # The hop takes about 73% of the M6 tracks over the tiles in straight runs, so M6 keeps all of them.
 set_global_routing_layer_adjustment M6 0
 
+# Keep the hop nets, each from one tile's intersection output to its west neighbour's
+# input, as plain wires: the hop stage lays each on one M6 track over the tiles. The
+# tiles' views give the hop inputs a max_transition, which sign-off checks and which
+# repair would otherwise meet with buffers off the strip's rows.
+set hop_nets 0
+foreach net [[ord::get_db_block] getNets] {
+  set outputs 0
+  set inputs 0
+  set others [llength [$net getBTerms]]
+  foreach iterm [$net getITerms] {
+    set pin [[$iterm getMTerm] getName]
+    if {[[[$iterm getInst] getMaster] getName] ne "pce_tile"} {
+      incr others
+    } elseif {[regexp {^(isect|color)_out} $pin]} {
+      incr outputs
+    } elseif {[regexp {^(isect|color)_in} $pin]} {
+      incr inputs
+    } else {
+      incr others
+    }
+  }
+  if {$outputs == 1 && $inputs >= 1 && $others == 0} {
+    $net setDoNotTouch 1
+    incr hop_nets
+  }
+}
+if {$hop_nets == 0} {
+  error "no hop net between two tiles"
+}
+puts "hop: $hop_nets nets between tiles kept from repair"
+
 # Buffer the ports. buffer_ports skips inputs held by case analysis, so those get theirs here.
 buffer_ports -buffer_cell BUFx2_ASAP7_75t_L
 foreach port {scan_en test_mode} {
