@@ -138,16 +138,31 @@ proc register_mean {} {
   }
   return [expr {$total / $count}]
 }
+# A move stops where the new net's driver would stand farther than the move reach
+# from the moved cell. The placement's clock wire estimate (M5) holds for short
+# wires only: in run D12 local buffers fed from the register tree's root over 60
+# to 109 um of wire came 100 ps later on the global route than estimated here.
+proc net_driver_inst {net} {
+  foreach candidate [$net getITerms] {
+    if {[$candidate isOutputSignal]} { return [$candidate getInst] }
+  }
+  return ""
+}
+proc within_reach {driver inst} {
+  lassign [centre_of $driver] dx dy
+  lassign [centre_of $inst] x y
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  return [expr {abs($dx - $x) + abs($dy - $y) <= $::env(CTS_MOVE_REACH) * $dbu}]
+}
 proc balance {buffer pin mean} {
   while {1} {
     set early [expr {[clock_arrival $pin] - $mean}]
     set source [[$buffer findITerm A] getNet]
-    set driver ""
-    foreach candidate [$source getITerms] {
-      if {[$candidate isOutputSignal]} { set driver [$candidate getInst] }
-    }
+    set driver [net_driver_inst $source]
     if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]] || [$driver getName] eq "clkbuf_port"} break
     set parent [[$driver findITerm A] getNet]
+    set above [net_driver_inst $parent]
+    if {$above eq "" || ![within_reach $above $buffer]} break
     [$buffer findITerm A] disconnect
     [$buffer findITerm A] connect $parent
     estimate_parasitics -placement
@@ -219,11 +234,10 @@ foreach gate [$block getInsts] {
   set input [$gate findITerm CLK]
   while {1} {
     set source [$input getNet]
-    set driver ""
-    foreach candidate [$source getITerms] {
-      if {[$candidate isOutputSignal]} { set driver [$candidate getInst] }
-    }
+    set driver [net_driver_inst $source]
     if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]] || [$driver getName] eq "clkbuf_port"} break
+    set above [net_driver_inst [[$driver findITerm A] getNet]]
+    if {$above eq "" || ![within_reach $above $gate]} break
     $input disconnect
     $input connect [[$driver findITerm A] getNet]
     estimate_parasitics -placement

@@ -116,11 +116,13 @@ export CTS_PORT_BUFFER   := BUFx12f_ASAP7_75t_L
 # Sinks farther than the reach from the buffer that drives them get a local buffer
 export CTS_LOCAL_BUFFER  := BUFx4f_ASAP7_75t_L
 export CTS_SINK_REACH    ?= 20
+# A buffer or gate moved up the tree stays within this reach of its new driver
+export CTS_MOVE_REACH    ?= 40
 export CTS_CLUSTER_SIZE  ?= 24
 export CTS_CLUSTER_DIAMETER ?= 40
 export HOLD_MARGIN       ?= 10
 export HOLD_BUFFER_PERCENT ?= 40
-cts_settings = $(HOLD_BUFFER_PERCENT) $(CTS_CLUSTER_SIZE) $(CTS_CLUSTER_DIAMETER) $(HOLD_MARGIN) $(SETUP_PASSES) $(CTS_SINK_REACH)
+cts_settings = $(HOLD_BUFFER_PERCENT) $(CTS_CLUSTER_SIZE) $(CTS_CLUSTER_DIAMETER) $(HOLD_MARGIN) $(SETUP_PASSES) $(CTS_SINK_REACH) $(CTS_MOVE_REACH)
 
 # Routing
 # Global-route capacity kept back on every layer. The tile's average usage is
