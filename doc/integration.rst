@@ -15,7 +15,7 @@ The function is described in the chambray-pce specification, and the ports and
 registers in the chambray-pce interface guide.
 
 The figures in this guide are those of the current build at 1,024 groups, the tile
-of run D10 and the block of run T11, which was laid out on D10's routed views.
+of run D13 and the block of run T12, which was laid out on D13's routed views.
 Drop, clock and timing figures come from the sign-off runs, the hand-off views and
 the flat timing of these two runs.
 
@@ -25,12 +25,12 @@ Outline
 ======================  ======================================  =====
 Item                    Current build                           Run
 ======================  ======================================  =====
-Block outline           1,067.256 x 213.570 um (227,934 um2)    T11
-Aspect ratio            4.997                                   T11
-Tile outline            121.176 x 143.910 um (17,438 um2)       D10
-Tile pitch              130.176 um (9.000 um channels)          T11
-West and east ends      17.424 um wide each                     T11
-South and north bands   34.560 and 35.100 um high               T11
+Block outline           1,067.256 x 213.570 um (227,934 um2)    T12
+Aspect ratio            4.997                                   T12
+Tile outline            121.176 x 143.910 um (17,438 um2)       D13
+Tile pitch              130.176 um (9.000 um channels)          T12
+West and east ends      17.424 um wide each                     T12
+South and north bands   34.560 and 35.100 um high               T12
 ======================  ======================================  =====
 
 The floorplan settings give the rest:
@@ -54,7 +54,7 @@ The abstract LEF gives the place of each pin.
 Ports                                                                Edge   Layer  Place
 ===================================================================  =====  =====  ==============================================
 ``clk``, ``rst_n``                                                   north  M5     Middle of the edge, ``rst_n`` 1 um east of
-                                                                                   ``clk`` (``clk`` at x 533.628 um in T11)
+                                                                                   ``clk`` (``clk`` at x 533.628 um in T12)
 ``key_data[143:16]``                                                 north  M5     Over each tile's chunk pins
 ``key_valid``, ``key_ready``, ``key_data[15:0]``                     north  M5     Over the east end, from 1 um east of tile 7,
                                                                                    at a 0.192 um step
@@ -77,7 +77,7 @@ M8 and M9 carry only power.
 The abstract LEF obstructs M1 to M9 and the threshold-voltage implant layers over
 the whole outline, so you route nothing over the block and reach its signal pins
 only from the edge.
-In T11's abstract the obstructions end at x 1,066.716 um, which leaves a strip
+In T12's abstract the obstructions end at x 1,066.716 um, which leaves a strip
 0.54 um wide along the east edge open on every layer, so keep your routing out of
 that strip as well.
 The tile's abstract obstructs M1 to M5 in the same way, and it is needed only to
@@ -88,14 +88,14 @@ Power
 
 The block has one supply, ``VDD``, with ground ``VSS``.
 Its supply pins are its M9 straps, which run north to south over the full height
-of the core (y 0.531 to 213.039 um in T11).
+of the core (y 0.531 to 213.039 um in T12).
 
 ==========  =====================================================  ======================================
 Layer       Straps                                                 Connection
 ==========  =====================================================  ======================================
 M9          0.96 um wide, ``VSS`` and ``VDD`` alternating, each    The block's supply pins
             net at a 3.12 um pitch, first ``VSS`` strap at
-            x 1.06 um (342 ``VSS`` and 341 ``VDD`` straps in T11)
+            x 1.06 um (342 ``VSS`` and 341 ``VDD`` straps in T12)
 M8          Pairs of 0.96 um straps at a 10.8 um pitch, kept off   V8 arrays at a 0.114 um cut pitch
             the tiles' hop rows, and a dense band of 0.48 um       where an M9 strap of the same net
             straps over the middle of each tile                    crosses
@@ -123,12 +123,13 @@ The current is the cells' power in the workload plus 1.5 mW for each
 The drop in the chip's grid and package above the pads is not part of the 3%.
 The floorplan leaves gaps in the hop rows, so that the block feeds each tile at 13
 heights.
-Sign-off measured a static drop of 1.015% on ``VSS`` in the tile (D10) against its
-1%, and 3.59% on ``VDD`` and 3.84% on ``VSS`` in the block (T11) against its 2%.
-Neither level meets its share of the limit.
-The block's drop is worst at the middle of tiles 4 and 1.
-Run T9 read 1.05% on the same grid with D7's timing views, and why T11 reads more
-has not been found.
+Sign-off measured a static drop of 0.69% on ``VDD`` and 1.00% on ``VSS`` in the tile
+(D13) against its 1%, and 1.21% on ``VDD`` and 1.33% on ``VSS`` in the block (T12)
+against its 2%.
+The analysis feeds a hardened block at the middle of each of its supply pin shapes,
+so the tile's abstract gives each M5 strap as one pin shape per 10.8 um segment, the
+pitch of the block's feeds; with one shape a strap, all of a tile's current went in
+on its middle line and the block read 3.59% (T11).
 
 Clocks
 ------
@@ -138,7 +139,7 @@ Clock         Pin                                    Frequency  Uncertainty
 ============  =====================================  =========  ===================
 ``clk``       North edge, M5, at the middle          1.0 GHz    30 ps setup, 8 ps
                                                                 hold
-``mgmt_clk``  West edge, M4 (y 193.068 um in T11)    200 MHz    30 ps setup, 8 ps
+``mgmt_clk``  West edge, M4 (y 193.068 um in T12)    200 MHz    30 ps setup, 8 ps
                                                                 hold
 ============  =====================================  =========  ===================
 
@@ -153,27 +154,30 @@ leaf.
 
 The block's Liberty views give the insertion delay from each clock pin to the
 block's registers.
-These are the figures of T11's views for a rising edge at the pin:
+These are the figures of T12's views for a rising edge at the pin:
 
 ============  ======  ============  ============
 Clock         Corner  Minimum (ps)  Maximum (ps)
 ============  ======  ============  ============
-``clk``       SS      498.4         617.4
-``clk``       TT      390.7         486.1
-``clk``       FF      326.9         411.6
-``mgmt_clk``  SS      31.0          116.8
-``mgmt_clk``  TT      23.7          86.5
-``mgmt_clk``  FF      19.7          69.7
+``clk``       SS      265.7         638.9
+``clk``       TT      212.4         504.6
+``clk``       FF      182.5         427.4
+``mgmt_clk``  SS      31.2          119.2
+``mgmt_clk``  TT      23.9          88.9
+``mgmt_clk``  FF      19.9          72.2
 ============  ======  ============  ============
 
-The falling-edge arcs of ``clk`` in the same views do not follow the rising ones
-(at TT the maximum, 254.0 ps, is below the minimum, 409.7 ps), so check them
-against a timing report of the block before you use them.
-On T11's final database with its extracted parasitics, the port registers at the
-east end have a mean ``clk`` arrival of 551.0 ps at SS and 357.7 ps at FF, and the
-``mgmt_clk`` registers 119.4 and 68.9 ps.
-Flat timing of T11 with D10 gives 665.2 ps at SS to the latest register,
-``probe_colors[193]_reg`` of the top level, and 440.5 ps at FF, against a 595 ps
+The falling-edge arcs of the same views lie above the rising ones (``clk`` at SS:
+282.2 to 673.1 ps).
+T11's views gave a ``clk`` minimum of 498.4 ps at SS and falling arcs that did not
+follow the rising ones; the reason for the change in the minimum has not been read
+from the views, so check both against a timing report of the block before you use
+them.
+On T12's final database with its extracted parasitics, the port registers at the
+east end have a mean ``clk`` arrival of 554.0 ps at SS and 359.8 ps at FF, and the
+``mgmt_clk`` registers 122.0 and 70.2 ps.
+Flat timing of T12 with D13 gives 687.8 ps at SS to the latest register,
+``probe_colors[63]_reg`` of the top level, and 456.4 ps at FF, against a 595 ps
 limit.
 
 Port budgets
@@ -257,16 +261,16 @@ or ends on a synchronizer's first stage.
 ========  =================================  ============  ============================
 Chains    Ports                              Clock         Flops in the current build
 ========  =================================  ============  ============================
-0 to 31   ``scan_in[4p+3:4p]`` and           ``clk``       742, 742, 743 and 742 in the
-          ``scan_out[4p+3:4p]`` for the                    tile's chains 0 to 3 (D10)
+0 to 31   ``scan_in[4p+3:4p]`` and           ``clk``       744, 745, 745 and 744 in the
+          ``scan_out[4p+3:4p]`` for the                    tile's chains 0 to 3 (D13)
           chains of tile *p*
-32 to 34  ``scan_in[34:32]``,                ``clk``       1,879 each (T11)
+32 to 34  ``scan_in[34:32]``,                ``clk``       1,879 each (T12)
           ``scan_out[34:32]``
-35        ``scan_in[35]``, ``scan_out[35]``  ``mgmt_clk``  84 (T11)
+35        ``scan_in[35]``, ``scan_out[35]``  ``mgmt_clk``  84 (T12)
 ========  =================================  ============  ============================
 
-The tile's chain report of D10 gives ``scan_out`` true for tile chains 0, 1 and 3
-and inverted for chain 2.
+The tile's chain report of D13 gives ``scan_out`` true for tile chains 0 and 3 and
+inverted for chains 1 and 2.
 
 ======================  ==========================  ==========
 Signal                  Functional                  Shift
@@ -329,7 +333,7 @@ Take these points into account when you use the views:
 * The constraints source the sign-off tool's ``/opt/signoff/sdc.tcl`` for
   ``at_mean_arrival``, which your timing session needs in order to read them.
 * ``make views`` writes the views from the final databases of the build at hand.
-  The views in ``build/views/`` were written from D10 and T11, with each corner's
+  The views in ``build/views/`` were written from D13 and T12, with each corner's
   timing model and parasitics in a session of its own.
 
 Not signed off
@@ -341,28 +345,24 @@ The open items of the current build are:
 ============  ===========  ===========================================================
 Level         Check        State
 ============  ===========  ===========================================================
-pce_tile      Utilization  36.7% of the core less the SRAMs, routed, against 48% (D10)
-pce_tile      Routing      9 router violations on three net pairs in the hop channel
-                           beside bitmap level 1 (D10)
-pce_tile      LVS          1 short, from the routing violations (D10)
-pce_tile      Slack        Setup -19.1 ps at SS on the register-port input
-                           ``cfg_addr[1]``, hold -25.8 ps at FF in shift mode on 28
-                           scan enables (D10)
-pce_tile      Clocks       Port skew 50.13 ps at SS against 50 ps on 3 port registers
-                           (D10)
-pce_tile      Electrical   2 slew misses at SS, worst 332.7 ps (D10)
-pce_tile      IR drop      1.015% on ``VSS`` against 1% (D10)
-chambray_pce  Electrical   2 slew misses at SS, worst 328.8 ps (T11)
-chambray_pce  Clocks       Clock slew up to 69.3 ps at TT against 60 ps on 11 clock
-                           pins of one gated clock in the north band (T11)
-chambray_pce  IR drop      3.59% on ``VDD`` and 3.84% on ``VSS`` against 2%, at the
-                           node where each tile's power enters; the top's own cells
-                           see at most 1.0% (T11)
-block         Flat timing  Setup -67.6 ps at SS on ``cfg_addr`` into tile 5, skew
-                           215.9 ps against 100 ps, insertion delay 665.2 ps against
-                           595 ps (T11 with D10)
-block         Tap spread   21.9 ps at SS on extracted parasitics against 20 ps (T11)
+pce_tile      Utilization  37.9% of the core less the SRAMs, routed, against 48% (D13)
+pce_tile      Routing      17 router violations in the hop channel, at the M5 straps'
+                           via stacks and bitmap level 3's SRAM pins (D13)
+pce_tile      LVS, DRC     5 shorts and 2 DRC markers, from the routing violations
+                           (D13)
+pce_tile      Clocks       Port skew 68.5 ps at SS against 50 ps on 5 port registers
+                           on far-sink clock buffers (D13)
+pce_tile      Electrical   9 slew misses at SS, worst 330.4 ps (D13)
+chambray_pce  DRC          8 markers in sign-off's sample, all at the tile's own (T12)
+chambray_pce  Levels       Open while the tile is
+block         Flat timing  Skew 244.6 ps against 100 ps, insertion delay 687.8 ps
+                           against 595 ps (T12 with D13)
+block         Hold buffers 10.2% of the block's cell area and 11.2% of the tile's,
+                           against 10% (T12 with D13)
+block         Tap spread   18.0 ps at SS and 14.8 ps at FF on extracted parasitics,
+                           within the specification's 20 ps and over the tile's 10 ps
+                           budget (T12)
 ============  ===========  ===========================================================
 
-Setup and hold of the top alone, its routing, DRC (on sign-off's sample of windows)
-and LVS pass on T11, and the tile's DRC sample passes on D10.
+Setup and hold of both levels and of flat timing, the block's routing, LVS, clocks,
+slew and static drop, and the tile's static drop pass (D13, T12).

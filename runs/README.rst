@@ -48,6 +48,16 @@ timing is its extracted report before repair.
 T10, the top on D9's routed views, gives its ECO stage's extracted figures before
 repair (hold at FF), and was stopped in the ECO's detailed route.
 T11, the top on D10's routed views, gives sign-off's figures (``seventh_pass.rst``).
+D11 and D13 give sign-off's figures (hold at FF); D11 ran on a flow between
+``9e9a5f5`` and ``d354d4b`` that set input transitions in the tile's constraints,
+which sign-off's ``sdc`` check refused, and before the register read moved a cycle.
+D12 was stopped in detailed route and gives its global route's timing after repair
+and its tree stage's cell area.
+T12x, the top's flow of this pass on D10's views, gives its global route's timing
+and the detailed router's count, and was not taken further.
+T12, the top on D13's routed views, gives sign-off's figures (``eighth_pass.rst``);
+its ECO's router ended with 404 markers of its own, which sign-off's checker, run
+afresh, does not find.
 
 =======  ==========  ==================  ========  ===========  ========  ==========  =====  ============  ==========
 Run      Level       Stage reached       WNS (ps)  TNS (ps)     Hold      Overflow    DRC    Cell area     Commit
@@ -103,6 +113,11 @@ E2       tile        ECO trial           --        --           --        --    
 E3       tile        ECO trial           -19.4     -19.4        +5.2      --          496    --            ``f115ee6``
 T10      top         detailed route      +81.1     0            -38.9     235         0      --            ``f115ee6``
 T11      top         ECO                 +2.2      0            +6.2      231         0      4,165 um2     ``f115ee6``
+D11      tile        detailed route      -10.9     -10.9        -4.0      0           18     2,451 um2     --
+D12      tile        detailed route      -197.3    -1,826.7     -19.9     3           --     2,467 um2     ``d354d4b``
+D13      tile        detailed route      +7.2      0            +0.1      4           17     2,548 um2     ``b63068f``
+T12x     top         detailed route      -4.3      -4.3         -22.9     274         0      --            ``b63068f``
+T12      top         ECO                 +44.5     0            +6.9      281         0      4,233 um2     ``b63068f``
 =======  ==========  ==================  ========  ===========  ========  ==========  =====  ============  ==========
 
 Records:
@@ -127,7 +142,13 @@ Records:
   lanes, the tiles D6, D7 and D9, and the top on them (T8, T8b, T9)
 * ``seventh_pass.rst``: the table read-back, the tile's edge rows and far clock
   sinks (D10), the ECO trials (E2, E3), and hold at the top (T10, T11)
+* ``eighth_pass.rst``: the register read a cycle later, hold in shift mode, input
+  slew limits in the tile's views, clock gates and far sinks in the tree stages, the
+  tile's supply pin shapes and the top's drop (D11 to D13, T12x, T12)
+* ``flat_timing_T12.txt``, ``taps_T12.txt``, ``cell_mix_T12.txt``: flat timing, the
+  tap report and the cell mix of T12 with D13
 * ``signoff.csv``: the main figures of the last whole sign-off runs, written by
   ``signoff run --record``, which the sign-off check ``record`` compares against
-* ``tile_route.png``, ``top_route.png``: the routed levels D10 and T11, without fill,
-  with the detailed router's violations marked in black
+* ``tile_route.png``, ``top_route.png``: the routed levels D13 and T12, without fill,
+  with the detailed router's violations marked in black (for T12 the ECO router's own
+  404, which sign-off's checker does not find)

@@ -49,66 +49,69 @@ transfer, and the read-back takes its low lane (`fb44153`), because the lane cou
 had to select a lane in every SRAM's read register and set the tile's worst setup
 path (-63.2 ps on run D9).
 
+A sixth follows from the tile's timing too.
+A tile now registers a register read's address and answers a cycle later, so that
+the lane select no longer starts at the `cfg_addr` port, from which it missed by
+19.1 ps in the tile (D10) and by 67.6 ps in flat timing (T11).
+
 The group count is 1,024, the planned value, so the block holds 72 SRAMs and the
 hop carries 1,061 bits (`runs/sizing.rst`). The tile is built round one hop
 channel the tile's height, with the table lanes of the bank and trie levels 1 and 0
 crossing the band east of the stack 32 bits wide (`runs/sixth_pass.rst`).
 
-- The tile (run D10, `runs/seventh_pass.rst`) is 121.18 x 143.91 um, 17,438 um2,
-  within the 17,500 um2 goal; utilization is 36.7% of the core less the SRAMs
-  against 48%. Sign-off gives SIGNOFF OPEN with 22 checks passed, among them drc
-  on sign-off's sample of windows. Still open: setup -19.1 ps at SS on one
-  register-port input, hold -25.8 ps at FF in shift mode on 28 scan enables, 9
-  router violations in the hop channel and the one LVS short that they make, port
-  skew 50.13 ps against 50, 2 slew misses, and a VSS drop of 1.015% against 1%.
-- The top (run T11, on D10's routed views) is 1,067.3 x 213.6 um (227,934 um2,
-  aspect 4.997) with 9 um channels, and routes with no violation. Sign-off gives
-  SIGNOFF OPEN with 25 checks passed: setup (+2.2 ps at SS) and hold (+6.2 ps at
-  FF) in both modes at every corner, routing, drc, lvs, the macro views and the
-  goals among them. Still open: static drop 3.59% on VDD and 3.84% on VSS against
-  2% (at the one node in each tile's middle where the analysis injects the tile's
-  power; the top's own cells see at most 1.0%), clock slew 69.3 ps at TT on 11
-  registers of one gated clock in the north band, and 2 slew misses. Its `levels`
+- The tile (run D13, `runs/eighth_pass.rst`) is 121.18 x 143.91 um, 17,438 um2,
+  within the 17,500 um2 goal; utilization is 37.9% of the core less the SRAMs
+  against 48%. Sign-off gives SIGNOFF OPEN with 23 checks passed, among them setup
+  (+7.2 ps at SS) and hold (+0.1 ps at FF) in both modes and the static drop (VDD
+  0.69%, VSS 1.00% against 1%). Still open: 17 router violations in the hop
+  channel, with the 5 LVS shorts and the 2 DRC markers that they make, port skew
+  68.5 ps against 50 on 5 port registers on far-sink clock buffers, and 9 slew
+  misses.
+- The top (run T12, on D13's routed views) is 1,067.3 x 213.6 um (227,934 um2,
+  aspect 4.997) with 9 um channels. Sign-off gives SIGNOFF OPEN: setup (+44.5 ps
+  at SS) and hold (+6.9 ps at FF) in both modes at every corner, clocks with clock
+  slew, slew and capacitance, static drop (1.21% on VDD, 1.33% on VSS against 2%),
+  routing, lvs, the macro views and the goals pass. Its DRC sample finds 8 markers,
+  all inside tiles 0 and 4 at the tile's own router violations, and its `levels`
   check stays open while the tile is.
-- The top's DRC on T11 passes on sign-off's sample of 471 of the die's 2,354
-  windows (28 minutes and 21 GB when run by itself at 8 jobs), and its LVS passes
-  (4.5 minutes, 10.6 GB), with the tiles traced to their pins and not checked
-  inside. On T6 the same LVS had grown past the machine's 47 GB.
-- Flat timing of T11 with D10 misses setup by 67.6 ps at SS on the same
-  register-port input of tile 5, and its skew (215.9 ps) and insertion delay
-  (665.2 ps) exceed 100 and 595 ps; hold passes. Hold buffers are 9.1% of the
-  tile's cell area and 8.4% of the block's.
+- The top's DRC runs on sign-off's sample of windows (about 28 minutes and 21 GB at
+  8 jobs on T11), and its LVS traces the tiles to their pins and does not check
+  inside them.
+- Flat timing of T12 with D13 passes setup (+18.7 ps at SS) and hold (+1.6 ps at
+  FF) in both modes; its skew (244.6 ps at SS) and insertion delay (687.8 ps)
+  exceed 100 and 595 ps. Hold buffers are 11.2% of the tile's cell area and 10.2%
+  of the block's, over 10%.
 
 ## Targets
 
-The tile's figures come from `signoff run` on run D10 (commit `3d6ee81`, at 1,024
-groups) and the top's from `signoff run` on run T11 (commit `f115ee6`), both whole
-runs with `--record`. Flat timing and the cell mix are
-`make flat-timing` and `make cell-mix` on T11 with D10. Each run has a row in
-`runs/README.rst`, and `runs/seventh_pass.rst` has the records.
+The tile's figures come from `signoff run` on run D13 and the top's from `signoff
+run` on run T12 (both commit `b63068f`, at 1,024 groups), both whole runs with
+`--record`. Flat timing, the tap report and the cell mix are `make flat-timing`,
+`make top-taps-final` and `make cell-mix` on T12 with D13. Each run has a row in
+`runs/README.rst`, and `runs/eighth_pass.rst` has the records.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 1.0 GHz | tile setup -19.1 ps on one register-port input (miss); top +2.2 ps; flat -67.6 ps at the same input of tile 5 (miss) | D10; T11; flat |
-| Hold at every corner | no miss | tile -25.8 ps at FF in shift mode on scan enables (miss); top +6.2 ps at FF; flat +5.2 ps at FF | D10; T11; flat |
-| Management clock | 200 MHz, asynchronous | constrained, bounded crossings; sign-off's crossings check passes at both levels | D10, T11 |
-| Uncertainty | 30 ps setup, 8 ps hold | in both levels' constraints | sign-off `sdc` passes, D10, T11 |
-| Port delays | 400 ps keys and results, 2.5 ns register port | in the top's constraints | sign-off `sdc` passes, T11 |
-| Sustained throughput | one key a cycle | 1,000 keys per 1,000 cycles, RTL and both levels' netlists | sign-off `bench`, `gatesim`, D10, T11 |
+| Core clock at SS, 0.63 V, 100 C | 1.0 GHz | tile +7.2 ps; top +44.5 ps; flat +18.7 ps | D13; T12; flat |
+| Hold at every corner | no miss | tile +0.1 ps at FF; top +6.9 ps at FF; flat +1.6 ps at FF | D13; T12; flat |
+| Management clock | 200 MHz, asynchronous | constrained, bounded crossings; sign-off's crossings check passes at both levels | D13, T12 |
+| Uncertainty | 30 ps setup, 8 ps hold | in both levels' constraints | sign-off `sdc` passes, D13, T12 |
+| Port delays | 400 ps keys and results, 2.5 ns register port | in the top's constraints | sign-off `sdc` passes, T12 |
+| Sustained throughput | one key a cycle | 1,000 keys per 1,000 cycles, RTL and both levels' netlists | sign-off `bench`, `gatesim`, D13, T12 |
 | Latency, key to result | at most 44 cycles | 33, and 39 after backpressure | bench `workload`, `backpressure` |
-| Tile utilization | 48% | 36.7% of the core less the SRAMs, routed (miss) | D10 |
-| Tile outline (goal) | at most 17,500 um2 | 17,438 um2 (121.18 x 143.91 um) | D10, sign-off `goals` |
-| Block outline (goal) | at most 230,000 um2 | 227,934 um2 (1,067.3 x 213.6 um) | T11, sign-off `goals` |
-| Channels between tiles | at most 12 um | 9.0 um | T11 |
-| Die aspect ratio | 4.9 to 5.1 | 4.997 | T11 |
-| SLVT share of cells | at most 28% | 0.5% of the block's cells (tile 0.2%, top 2.1%) | cell mix |
-| Tap spread | 20 ps (10 ps in the tile's budgets) | 21.9 ps at SS, 16.9 ps at FF on extracted parasitics, tiles 4 and 5 latest (miss); 2.9 ps at the tree stage | T11, `make top-taps-final`, `runs/taps_T11.txt` |
-| Skew, flat | 100 ps | 215.9 ps at SS, 138.8 ps at FF (miss) | flat, `runs/flat_timing_T11.txt` |
-| Insertion delay, flat | 595 ps | 665.2 ps at SS (miss) | flat |
-| Hold buffers | under 10% of cell area | tile 9.1%, top 5.2%, block 8.4% | cell mix |
-| Static IR drop | 3% a rail (1% tile, 2% top) | tile 1.015% on VSS (miss); top 3.84% on VSS, 3.59% on VDD (miss) | D10, T11 |
-| Routing, DRC and LVS | clean | tile 9 router violations, DRC sample clean, 1 LVS short (miss); top 0 router violations, DRC sample clean, LVS passes | D10; T11 |
-| Size | about 176,000 cells, 72 SRAMs | 72 SRAMs; 174,443 routed standard cells (8 x 18,567 + 25,907) | cell mix; `runs/sizing.rst` |
+| Tile utilization | 48% | 37.9% of the core less the SRAMs, routed (miss) | D13 |
+| Tile outline (goal) | at most 17,500 um2 | 17,438 um2 (121.18 x 143.91 um) | D13, sign-off `goals` |
+| Block outline (goal) | at most 230,000 um2 | 227,934 um2 (1,067.3 x 213.6 um) | T12, sign-off `goals` |
+| Channels between tiles | at most 12 um | 9.0 um | T12 |
+| Die aspect ratio | 4.9 to 5.1 | 4.997 | T12 |
+| SLVT share of cells | at most 28% | 0.5% of the block's cells (tile 0.2%, top 2.3%) | cell mix, `runs/cell_mix_T12.txt` |
+| Tap spread | 20 ps (10 ps in the tile's budgets) | 18.0 ps at SS, 14.8 ps at FF on extracted parasitics (over the tile's 10 ps); 2.1 ps at the tree stage | T12, `make top-taps-final`, `runs/taps_T12.txt` |
+| Skew, flat | 100 ps | 244.6 ps at SS, 149.6 ps at FF (miss) | flat, `runs/flat_timing_T12.txt` |
+| Insertion delay, flat | 595 ps | 687.8 ps at SS (miss) | flat |
+| Hold buffers | under 10% of cell area | tile 11.2%, top 5.1%, block 10.2% (miss) | cell mix |
+| Static IR drop | 3% a rail (1% tile, 2% top) | tile 0.69% on VDD, 1.00% on VSS; top 1.21% on VDD, 1.33% on VSS | D13, T12 |
+| Routing, DRC and LVS | clean | tile 17 router violations, 2 DRC markers, 5 LVS shorts (miss); top no violation in sign-off's checker, LVS passes, 8 DRC markers in its sample all at the tile's own (miss) | D13; T12 |
+| Size | about 176,000 cells, 72 SRAMs | 72 SRAMs; 184,052 routed standard cells (8 x 19,659 + 26,780) | cell mix; `runs/sizing.rst` |
 
 ## Tools
 
