@@ -106,7 +106,7 @@ Tile D13
 --------
 
 D13 is the tile on this pass's RTL and flow (D11 ran before the register read and
-the gate moves, D12 was stopped).
+the gate moves, D12 was stopped); sign-off gives SIGNOFF OPEN with 23 checks passed.
 
 ==============  =================================================================
 Check           D13 (sign-off, ``--record``)
@@ -131,7 +131,8 @@ Cell area is 2,548.3 um2, 37.9% of the core less the SRAMs against 48%.
 Top T12
 -------
 
-T12 is the top on D13's routed views.
+T12 is the top on D13's routed views; sign-off gives SIGNOFF OPEN with 27 checks
+passed, open on ``drc`` and ``levels``.
 Its tree stage placed 33 local buffers; its route stage ended with no router
 violation, and its ECO stage repaired 2,102 cells and hit one pin without access
 (``DRT-1231``), whose net it routed again from scratch.

@@ -68,10 +68,10 @@ crossing the band east of the stack 32 bits wide (`runs/sixth_pass.rst`).
   68.5 ps against 50 on 5 port registers on far-sink clock buffers, and 9 slew
   misses.
 - The top (run T12, on D13's routed views) is 1,067.3 x 213.6 um (227,934 um2,
-  aspect 4.997) with 9 um channels. Sign-off gives SIGNOFF OPEN: setup (+44.5 ps
-  at SS) and hold (+6.9 ps at FF) in both modes at every corner, clocks with clock
-  slew, slew and capacitance, static drop (1.21% on VDD, 1.33% on VSS against 2%),
-  routing, lvs, the macro views and the goals pass. Its DRC sample finds 8 markers,
+  aspect 4.997) with 9 um channels. Sign-off gives SIGNOFF OPEN with 27 checks
+  passed: setup (+44.5 ps at SS) and hold (+6.9 ps at FF) in both modes at every
+  corner, clocks with clock slew, slew and capacitance, static drop (1.21% on VDD,
+  1.33% on VSS against 2%), routing, lvs, the macro views and the goals pass. Its DRC sample finds 8 markers,
   all inside tiles 0 and 4 at the tile's own router violations, and its `levels`
   check stays open while the tile is.
 - The top's DRC runs on sign-off's sample of windows (about 28 minutes and 21 GB at
