@@ -1,6 +1,9 @@
 # Sign-off of both levels and the project's own checks
 
 SIGNOFF_JOBS ?= 6
+# Further arguments of each sign-off run: --record renews runs/signoff.csv
+# with the run's figures, as the record of a release run does
+SIGNOFF_ARGS ?=
 SIGNOFF_LOG := build/signoff_runs
 
 .PHONY: signoff signoff-tile signoff-top signoff-checks
@@ -24,10 +27,10 @@ signoff:
 	echo "signoff: every step passed"
 
 signoff-tile:
-	$(SIGNOFF) run signoff/pce_tile.toml -j $(SIGNOFF_JOBS) 2>&1 | tee $(SIGNOFF_LOG)/pce_tile.txt
+	$(SIGNOFF) run signoff/pce_tile.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) 2>&1 | tee $(SIGNOFF_LOG)/pce_tile.txt
 
 signoff-top:
-	$(SIGNOFF) run signoff/chambray_pce.toml -j $(SIGNOFF_JOBS) 2>&1 | tee $(SIGNOFF_LOG)/chambray_pce.txt
+	$(SIGNOFF) run signoff/chambray_pce.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) 2>&1 | tee $(SIGNOFF_LOG)/chambray_pce.txt
 
 # Own checks on the final layouts, each also seen to fail on a fault
 signoff-checks:

@@ -1,5 +1,113 @@
-# Tile post-route ECO
+# Tile post-route ECO on the routed database: slew repair by Vt swap
+#
+# The route stage repairs slew on the global route's wires, and its hold
+# repair in shift mode then loads the scan enable's tree with hold buffers
+# (186 in run D13). D13's sign-off found 9 slew misses at SS, up to 330.4 ps
+# against 320, 8 of them on one net of that tree driven by a BUFx2.
+# Here the routed tile is extracted, and the driver of each net with a pin
+# over the SS limit less a margin is swapped to the next faster Vt of the
+# same cell (RVT to LVT, LVT to SLVT). The flavors share one layout, so no
+# cell moves and no wire changes; the router's result stands as it was.
+# Sizing up instead changes footprints, and the router, started again on a
+# routed tile, did not converge: a trial on D13 went from the route stage's
+# 17 violations to 1,571 after 13 iterations.
 source flow/common/open.tcl
 source flow/common/checks.tcl
-set eco_input $::env(INPUT)
-source flow/common/eco.tcl
+set block [ord::get_db_block]
+set start_time [clock seconds]
+
+# Extract the input database in a session of its own: extraction rewrites
+# the wires that it reads, so this session's database is never extracted
+set spef [file rootname $::env(OUTPUT)].spef
+file delete -force $spef
+exec openroad -no_init -no_splash -threads $::env(THREADS) << [join [list \
+  "read_db $::env(INPUT)" \
+  "define_process_corner -ext_model_index 0 X" \
+  "extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules" \
+  "write_spef $spef"] \n] >@ stdout 2>@ stderr
+read_spef $spef
+set ::clock_tree_built 1
+read_sdc_strict $::env(SDC)
+set_propagated_clock [all_clocks]
+
+# The nets with a pin over the given limit (in the constraints' units), with
+# that pin's slew. The limit is set on the design, so the lower of it and
+# the Liberty's applies to each pin.
+proc slew_miss_nets {limit} {
+  set_max_transition $limit [current_design]
+  utl::redirectStringBegin
+  report_check_types -max_slew -violators
+  set text [utl::redirectStringEnd]
+  set nets {}
+  foreach line [split $text \n] {
+    if {![regexp {^(\S+)\s+([-\d.]+)\s+([-\d.]+)\s+[-\d.]+\s+\(VIOLATED\)} $line -> name pin_limit slew]} continue
+    set net [get_nets -quiet -of_objects [get_pins -quiet $name]]
+    if {$net eq ""} {
+      set net [get_nets -quiet -of_objects [get_ports -quiet $name]]
+    }
+    if {$net eq ""} {
+      error "eco: no net found for the slew report's pin $name"
+    }
+    set key [get_full_name $net]
+    if {![dict exists $nets $key] || [dict get $nets $key slew] < $slew} {
+      dict set nets $key [dict create net $net pin $name slew $slew]
+    }
+  }
+  return $nets
+}
+
+# The next faster Vt of a master with the same layout, or ""
+proc faster_master {master} {
+  set name [$master getName]
+  foreach {slow fast} {_ASAP7_75t_R _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_SL} {
+    if {[string match *$slow $name]} {
+      set other [[ord::get_db] findMaster [string range $name 0 end-[string length $slow]]$fast]
+      if {$other ne "NULL" && [$other getWidth] == [$master getWidth] && [$other getHeight] == [$master getHeight]} {
+        return $other
+      }
+    }
+  }
+  return ""
+}
+
+set limit [expr {$::env(ECO_SLEW_LIMIT) * (100 - $::env(ECO_SLEW_MARGIN)) / 100.0}]
+set before [slew_miss_nets $::env(ECO_SLEW_LIMIT)]
+puts "eco: [dict size $before] nets over $::env(ECO_SLEW_LIMIT) ps on the extracted wires"
+set swapped 0
+set unswapped {}
+for {set round 0} {$round < 2} {incr round} {
+  set nets [slew_miss_nets $limit]
+  if {![dict size $nets]} break
+  dict for {name miss} $nets {
+    set driver [get_pins -quiet -of_objects [dict get $miss net] -filter "direction == output"]
+    if {[llength $driver] != 1} {
+      dict set unswapped $name "driven by a port"
+      continue
+    }
+    set cell [get_cells -of_objects $driver]
+    set inst [sta::sta_to_db_inst $cell]
+    set master [faster_master [$inst getMaster]]
+    set old [[$inst getMaster] getName]
+    if {$master eq "" || ![replace_cell $cell [$master getName]]} {
+      dict set unswapped $name "$old has no faster Vt"
+      continue
+    }
+    puts [format "eco: %s at %s %.1f ps: %s %s -> %s" $name [dict get $miss pin] [dict get $miss slew] [$inst getName] $old [$master getName]]
+    incr swapped
+  }
+}
+set left [slew_miss_nets $limit]
+set over [slew_miss_nets $::env(ECO_SLEW_LIMIT)]
+set_max_transition $::env(ECO_SLEW_LIMIT) [current_design]
+dict for {name reason} $unswapped {
+  if {[dict exists $left $name]} {
+    puts "eco: $name left at [dict get $left $name slew] ps: $reason"
+  }
+}
+puts [format "eco: %d drivers swapped to a faster Vt; %d nets over %.0f ps and %d over %s ps left" \
+  $swapped [dict size $left] $limit [dict size $over] $::env(ECO_SLEW_LIMIT)]
+
+global_connect
+check_supply_pins
+write_db $::env(OUTPUT)
+puts "eco: $::env(OUTPUT) written in [expr {[clock seconds] - $start_time}] s"

@@ -135,9 +135,11 @@ export ROUTE_ADJUSTMENT ?= 0.10
 # threads. Runs D10 and D11 came to iteration 13 with 9 and 18 left, each
 # iteration taking under two minutes, so the stage now goes on to 20.
 export ROUTE_ITERATIONS ?= 20
-# ECO: design-rule, setup and hold repair on the routed tile, then routing
-# of the edits, antenna repair and fill
-export ECO_ROUTE_ITERATIONS ?= 3
+# ECO on the routed tile: drivers of nets over the SS slew limit less a
+# margin (in percent) on the extracted wires go to a faster Vt of the same
+# layout (flow/tile/eco.tcl)
+export ECO_SLEW_LIMIT ?= 320
+export ECO_SLEW_MARGIN ?= 5
 export ROUTE_CONGESTION_ITERATIONS ?= 10
 # The tile's global route is nearly free of overflow, so repair runs on its
 # wires: the first 4 um band tile went from +1.0 ps at the tree stage to
@@ -159,17 +161,14 @@ tile-route: tile-cts
 	  $(openroad_tcl) flow/tile/route.tcl
 
 tile-eco: tile-route
-	$(STAMP) $(TILE_BUILD)/8_eco.odb $(TILE_LOGS)/8_eco.log "$(route_settings) $(ECO_ROUTE_ITERATIONS)" $(TILE_BUILD)/8_route.odb flow/tile/eco.tcl flow/common/eco.tcl flow/common/open.tcl flow/common/checks.tcl $(TILE_SDC) $(TILE_PLATFORM) -- \
-	  env $(tile_env) $(tile_route_env) ECO_STAGE=8_eco CORNERS="ss ff" INPUT=$(TILE_BUILD)/8_route.odb OUTPUT=$(TILE_BUILD)/8_eco.odb SDC=$(TILE_SDC) \
+	$(STAMP) $(TILE_BUILD)/8_eco.odb $(TILE_LOGS)/8_eco.log "$(ECO_SLEW_LIMIT) $(ECO_SLEW_MARGIN)" $(TILE_BUILD)/8_route.odb flow/tile/eco.tcl flow/common/open.tcl flow/common/checks.tcl $(TILE_SDC) $(TILE_PLATFORM) -- \
+	  env $(tile_env) INPUT=$(TILE_BUILD)/8_route.odb OUTPUT=$(TILE_BUILD)/8_eco.odb SDC=$(TILE_SDC) \
 	  $(openroad_tcl) flow/tile/eco.tcl
 
-# The final stage reads the route stage's database. The ECO stage's router
-# starts again from its first iteration over every region that holds a
-# violation: on run D4 it ended at 16,033 violations from the route stage's
-# 8,443, and setup went from -58.9 to -82.6 ps.
-tile-final: tile-route
-	$(STAMP) $(TILE_BUILD)/final.odb $(TILE_LOGS)/9_final.log "" $(TILE_BUILD)/8_route.odb flow/tile/finish.tcl flow/common/finish.tcl flow/common/open.tcl flow/common/checks.tcl $(TILE_PLATFORM) -- \
-	  env $(tile_env) INPUT=$(TILE_BUILD)/8_route.odb OUTPUT=$(TILE_BUILD)/final.odb OUTPUT_DEF=$(TILE_BUILD)/final.def \
+# The final stage reads the ECO stage's database
+tile-final: tile-eco
+	$(STAMP) $(TILE_BUILD)/final.odb $(TILE_LOGS)/9_final.log "" $(TILE_BUILD)/8_eco.odb flow/tile/finish.tcl flow/common/finish.tcl flow/common/open.tcl flow/common/checks.tcl $(TILE_PLATFORM) -- \
+	  env $(tile_env) INPUT=$(TILE_BUILD)/8_eco.odb OUTPUT=$(TILE_BUILD)/final.odb OUTPUT_DEF=$(TILE_BUILD)/final.def \
 	  OUTPUT_NETLIST=$(TILE_BUILD)/final.v OUTPUT_SPEF=$(TILE_BUILD)/final.spef \
 	  $(openroad_tcl) flow/tile/finish.tcl
 
