@@ -14,8 +14,9 @@ Liberty views or from its netlists and parasitics.
 The function is described in the chambray-pce specification, and the ports and
 registers in the chambray-pce interface guide.
 
-The figures in this guide are those of the current build at 1,024 groups, the tile
-of run D13 and the block of run T12, which was laid out on D13's routed views.
+The figures in this guide are those of release 1.0 at 1,024 groups, the tile of run
+D14 and the block of run T13, which was laid out on D14's routed views; both come
+from the release run, ``make signoff`` on a fresh clone of ``468f3ed``.
 Drop, clock and timing figures come from the sign-off runs, the hand-off views and
 the flat timing of these two runs.
 
@@ -25,12 +26,12 @@ Outline
 ======================  ======================================  =====
 Item                    Current build                           Run
 ======================  ======================================  =====
-Block outline           1,067.256 x 213.570 um (227,934 um2)    T12
-Aspect ratio            4.997                                   T12
-Tile outline            121.176 x 143.910 um (17,438 um2)       D13
-Tile pitch              130.176 um (9.000 um channels)          T12
-West and east ends      17.424 um wide each                     T12
-South and north bands   34.560 and 35.100 um high               T12
+Block outline           1,067.256 x 213.570 um (227,934 um2)    T13
+Aspect ratio            4.997                                   T13
+Tile outline            121.176 x 143.910 um (17,438 um2)       D14
+Tile pitch              130.176 um (9.000 um channels)          T13
+West and east ends      17.424 um wide each                     T13
+South and north bands   34.560 and 35.100 um high               T13
 ======================  ======================================  =====
 
 The floorplan settings give the rest:
@@ -54,7 +55,7 @@ The abstract LEF gives the place of each pin.
 Ports                                                                Edge   Layer  Place
 ===================================================================  =====  =====  ==============================================
 ``clk``, ``rst_n``                                                   north  M5     Middle of the edge, ``rst_n`` 1 um east of
-                                                                                   ``clk`` (``clk`` at x 533.628 um in T12)
+                                                                                   ``clk`` (``clk`` at x 533.628 um in T13)
 ``key_data[143:16]``                                                 north  M5     Over each tile's chunk pins
 ``key_valid``, ``key_ready``, ``key_data[15:0]``                     north  M5     Over the east end, from 1 um east of tile 7,
                                                                                    at a 0.192 um step
@@ -77,7 +78,7 @@ M8 and M9 carry only power.
 The abstract LEF obstructs M1 to M9 and the threshold-voltage implant layers over
 the whole outline, so you route nothing over the block and reach its signal pins
 only from the edge.
-In T12's abstract the obstructions end at x 1,066.716 um, which leaves a strip
+In T13's abstract the obstructions end at x 1,066.716 um, which leaves a strip
 0.54 um wide along the east edge open on every layer, so keep your routing out of
 that strip as well.
 The tile's abstract obstructs M1 to M5 in the same way, and it is needed only to
@@ -88,14 +89,14 @@ Power
 
 The block has one supply, ``VDD``, with ground ``VSS``.
 Its supply pins are its M9 straps, which run north to south over the full height
-of the core (y 0.531 to 213.039 um in T12).
+of the core (y 0.531 to 213.039 um in T13).
 
 ==========  =====================================================  ======================================
 Layer       Straps                                                 Connection
 ==========  =====================================================  ======================================
 M9          0.96 um wide, ``VSS`` and ``VDD`` alternating, each    The block's supply pins
             net at a 3.12 um pitch, first ``VSS`` strap at
-            x 1.06 um (342 ``VSS`` and 341 ``VDD`` straps in T12)
+            x 1.06 um (342 ``VSS`` and 341 ``VDD`` straps in T13)
 M8          Pairs of 0.96 um straps at a 10.8 um pitch, kept off   V8 arrays at a 0.114 um cut pitch
             the tiles' hop rows, and a dense band of 0.48 um       where an M9 strap of the same net
             straps over the middle of each tile                    crosses
@@ -123,9 +124,9 @@ The current is the cells' power in the workload plus 1.5 mW for each
 The drop in the chip's grid and package above the pads is not part of the 3%.
 The floorplan leaves gaps in the hop rows, so that the block feeds each tile at 13
 heights.
-Sign-off measured a static drop of 0.69% on ``VDD`` and 1.00% on ``VSS`` in the tile
-(D13) against its 1%, and 1.21% on ``VDD`` and 1.33% on ``VSS`` in the block (T12)
-against its 2%.
+Sign-off measured a static drop of 0.70% on ``VDD`` and 1.01% on ``VSS`` in the tile
+(D14) against its 1%, which misses on ``VSS``, and 1.32% on ``VDD`` and 1.33% on
+``VSS`` in the block (T13) against its 2%.
 The analysis feeds a hardened block at the middle of each of its supply pin shapes,
 so the tile's abstract gives each M5 strap as one pin shape per 10.8 um segment, the
 pitch of the block's feeds; with one shape a strap, all of a tile's current went in
@@ -139,7 +140,7 @@ Clock         Pin                                    Frequency  Uncertainty
 ============  =====================================  =========  ===================
 ``clk``       North edge, M5, at the middle          1.0 GHz    30 ps setup, 8 ps
                                                                 hold
-``mgmt_clk``  West edge, M4 (y 193.068 um in T12)    200 MHz    30 ps setup, 8 ps
+``mgmt_clk``  West edge, M4 (y 193.068 um in T13)    200 MHz    30 ps setup, 8 ps
                                                                 hold
 ============  =====================================  =========  ===================
 
@@ -154,31 +155,33 @@ leaf.
 
 The block's Liberty views give the insertion delay from each clock pin to the
 block's registers.
-These are the figures of T12's views for a rising edge at the pin:
+These are the figures of T13's views for a rising edge at the pin:
 
 ============  ======  ============  ============
 Clock         Corner  Minimum (ps)  Maximum (ps)
 ============  ======  ============  ============
-``clk``       SS      265.7         638.9
-``clk``       TT      212.4         504.6
-``clk``       FF      182.5         427.4
-``mgmt_clk``  SS      31.2          119.2
-``mgmt_clk``  TT      23.9          88.9
-``mgmt_clk``  FF      19.9          72.2
+``clk``       SS      263.6         296.9
+``clk``       TT      210.8         239.8
+``clk``       FF      181.4         207.2
+``mgmt_clk``  SS      31.1          142.2
+``mgmt_clk``  TT      23.8          106.5
+``mgmt_clk``  FF      19.8          86.5
 ============  ======  ============  ============
 
 The falling-edge arcs of the same views lie above the rising ones (``clk`` at SS:
-282.2 to 673.1 ps).
-T11's views gave a ``clk`` minimum of 498.4 ps at SS and falling arcs that did not
-follow the rising ones; the reason for the change in the minimum has not been read
-from the views, so check both against a timing report of the block before you use
-them.
-On T12's final database with its extracted parasitics, the port registers at the
-east end have a mean ``clk`` arrival of 554.0 ps at SS and 359.8 ps at FF, and the
-``mgmt_clk`` registers 122.0 and 70.2 ps.
-Flat timing of T12 with D13 gives 687.8 ps at SS to the latest register,
-``probe_colors[63]_reg`` of the top level, and 456.4 ps at FF, against a 595 ps
-limit.
+280.1 to 316.3 ps).
+These ``clk`` figures do not describe the registers: T13's own tap report puts the
+tiles' clock pins at 283.3 to 307.6 ps at SS, and the registers behind them and the
+top's at 543.6 to 642.1 ps, so the views' maximum lies at the tiles' clock pins.
+T12's views gave a ``clk`` maximum of 638.9 ps at SS and T11's a minimum of 498.4
+ps; why the timing model's clock-tree arcs changed between these runs has not been
+read from the tool, so take the block's clock latency from the arrivals below or
+from a timing report of the block's netlist and parasitics, not from these arcs.
+On T13's final database with its extracted parasitics, the port registers at the
+east end have a mean ``clk`` arrival of 549.6 ps at SS and 356.0 ps at FF, and the
+``mgmt_clk`` registers 122.7 and 71.2 ps.
+Flat timing of T13 with D14 gives 691.0 ps at SS to the latest register,
+``u_tile_4/u_walk.stage_valid[1]_reg``, and 462.1 ps at FF, against a 595 ps limit.
 
 Port budgets
 ------------
@@ -262,14 +265,14 @@ or ends on a synchronizer's first stage.
 Chains    Ports                              Clock         Flops in the current build
 ========  =================================  ============  ============================
 0 to 31   ``scan_in[4p+3:4p]`` and           ``clk``       744, 745, 745 and 744 in the
-          ``scan_out[4p+3:4p]`` for the                    tile's chains 0 to 3 (D13)
+          ``scan_out[4p+3:4p]`` for the                    tile's chains 0 to 3 (D14)
           chains of tile *p*
-32 to 34  ``scan_in[34:32]``,                ``clk``       1,879 each (T12)
+32 to 34  ``scan_in[34:32]``,                ``clk``       1,879 each (T13)
           ``scan_out[34:32]``
-35        ``scan_in[35]``, ``scan_out[35]``  ``mgmt_clk``  84 (T12)
+35        ``scan_in[35]``, ``scan_out[35]``  ``mgmt_clk``  84 (T13)
 ========  =================================  ============  ============================
 
-The tile's chain report of D13 gives ``scan_out`` true for tile chains 0 and 3 and
+The tile's chain report of D14 gives ``scan_out`` true for tile chains 0 and 3 and
 inverted for chains 1 and 2.
 
 ======================  ==========================  ==========
@@ -333,36 +336,38 @@ Take these points into account when you use the views:
 * The constraints source the sign-off tool's ``/opt/signoff/sdc.tcl`` for
   ``at_mean_arrival``, which your timing session needs in order to read them.
 * ``make views`` writes the views from the final databases of the build at hand.
-  The views in ``build/views/`` were written from D13 and T12, with each corner's
-  timing model and parasitics in a session of its own.
+  The views of release 1.0 were written from D14 and T13 by the release run, with
+  each corner's timing model and parasitics in a session of its own.
 
 Not signed off
 --------------
 
 Neither level is signed off.
-The open items of the current build are:
+The open items of release 1.0 are:
 
 ============  ===========  ===========================================================
 Level         Check        State
 ============  ===========  ===========================================================
-pce_tile      Utilization  37.9% of the core less the SRAMs, routed, against 48% (D13)
-pce_tile      Routing      17 router violations in the hop channel, at the M5 straps'
-                           via stacks and bitmap level 3's SRAM pins (D13)
-pce_tile      LVS, DRC     5 shorts and 2 DRC markers, from the routing violations
-                           (D13)
-pce_tile      Clocks       Port skew 68.5 ps at SS against 50 ps on 5 port registers
-                           on far-sink clock buffers (D13)
-pce_tile      Electrical   9 slew misses at SS, worst 330.4 ps (D13)
-chambray_pce  DRC          8 markers in sign-off's sample, all at the tile's own (T12)
-chambray_pce  Levels       Open while the tile is
-block         Flat timing  Skew 244.6 ps against 100 ps, insertion delay 687.8 ps
-                           against 595 ps (T12 with D13)
-block         Hold buffers 10.2% of the block's cell area and 11.2% of the tile's,
-                           against 10% (T12 with D13)
-block         Tap spread   18.0 ps at SS and 14.8 ps at FF on extracted parasitics,
-                           within the specification's 20 ps and over the tile's 10 ps
-                           budget (T12)
+pce_tile      Utilization  37.9% of the core less the SRAMs, routed, against 48% (D14)
+pce_tile      Routing      3 router violations in the hop channel, at the M5 straps'
+                           via stacks and bitmap level 3's SRAM pins (D14)
+pce_tile      LVS          1 short, from the routing violations (D14)
+pce_tile      Clocks       Port skew 68.0 ps at SS against 50 ps on 112 port registers,
+                           on far-sink clock buffers (D14)
+pce_tile      IR drop      1.01% on ``VSS`` against 1% (D14)
+chambray_pce  Electrical   2 slew misses at SS: 324.5 ps against 320, and 84.2 ps at
+                           tile 0's ``scan_en`` against the tile view's 80 (T13)
+chambray_pce  DRC          6 markers in sign-off's sample, all inside tiles 0 and 4 at
+                           one of the tile's router violations (T13)
+chambray_pce  Levels       Fails while the tile is not signed off
+block         Flat timing  Skew 252.0 ps against 100 ps, insertion delay 691.0 ps
+                           against 595 ps (T13 with D14)
+block         Hold buffers 10.1% of the block's cell area and 11.2% of the tile's,
+                           against 10% (T13 with D14)
+block         Tap spread   24.3 ps at SS and 20.0 ps at FF on extracted parasitics,
+                           against the specification's 20 ps and the tile's 10 ps
+                           budget (T13)
 ============  ===========  ===========================================================
 
-Setup and hold of both levels and of flat timing, the block's routing, LVS, clocks,
-slew and static drop, and the tile's static drop pass (D13, T12).
+Setup and hold of both levels and of flat timing, the block's routing, LVS, clocks
+and static drop, and the tile's slew and its drop on ``VDD`` pass (D14, T13).

@@ -58,6 +58,18 @@ and the detailed router's count, and was not taken further.
 T12, the top on D13's routed views, gives sign-off's figures (``eighth_pass.rst``);
 its ECO's router ended with 404 markers of its own, which sign-off's checker, run
 afresh, does not find.
+E4 is a trial of a tile ECO on D13's routed database that sized up drivers and
+routed the route stage's violated nets again, stopped after 13 detailed-route
+iterations; D13e is the committed ECO stage (a Vt swap, no wire changed) on D13's
+routed database, with sign-off's figures from a run by itself (``ninth_pass.rst``).
+X1 is a trial of the tile's tree stage that judged its moves on global-route wires,
+and gives a fresh global route of its output (hold at FF) and its tree stage's cell
+area; its overflow was not read.
+D14x is the release run's first attempt, on ``711ee16``, stopped in the top's
+detailed route when the ECO stage was added; it gives its tile's global-route timing
+(hold at FF) and the detailed router's count.
+D14 and T13 are the release 1.0 run (``release_1.0.rst``), from a fresh clone of
+``468f3ed``, and give sign-off's figures (hold at FF).
 
 =======  ==========  ==================  ========  ===========  ========  ==========  =====  ============  ==========
 Run      Level       Stage reached       WNS (ps)  TNS (ps)     Hold      Overflow    DRC    Cell area     Commit
@@ -118,6 +130,12 @@ D12      tile        detailed route      -197.3    -1,826.7     -19.9     3     
 D13      tile        detailed route      +7.2      0            +0.1      4           17     2,548 um2     ``b63068f``
 T12x     top         detailed route      -4.3      -4.3         -22.9     274         0      --            ``b63068f``
 T12      top         ECO                 +44.5     0            +6.9      281         0      4,233 um2     ``b63068f``
+E4       tile        ECO trial           --        --           --        --          1571   --            --
+D13e     tile        ECO                 +7.2      0            +0.1      4           17     2,548 um2     ``468f3ed``
+X1       tile        clock tree trial    -77.2     --           -62.4     --          --     2,503 um2     --
+D14x     tile        detailed route      +7.6      0            -5.0      --          1      --            ``711ee16``
+D14      tile        ECO                 +0.7      0            +0.7      4           3      2,546 um2     ``468f3ed``
+T13      top         ECO                 +46.1     0            +4.3      272         0      4,221 um2     ``468f3ed``
 =======  ==========  ==================  ========  ===========  ========  ==========  =====  ============  ==========
 
 Records:
@@ -145,10 +163,16 @@ Records:
 * ``eighth_pass.rst``: the register read a cycle later, hold in shift mode, input
   slew limits in the tile's views, clock gates and far sinks in the tree stages, the
   tile's supply pin shapes and the top's drop (D11 to D13, T12x, T12)
-* ``flat_timing_T12.txt``, ``taps_T12.txt``, ``cell_mix_T12.txt``: flat timing, the
-  tap report and the cell mix of T12 with D13
+* ``ninth_pass.rst``: the tile's ECO stage (E4, D13e), run-to-run variation (D14x),
+  the hold buffers' and far sinks' cause in the tile's tree and the tree trial X1
+* ``release_1.0.rst``: the release 1.0 run (D14, T13), its verdicts, figures and
+  own checks
+* ``flat_timing_T13.txt``, ``taps_T13.txt``, ``cell_mix_T13.txt``: flat timing, the
+  tap report and the cell mix of the release run (T13 with D14)
+* ``flat_timing_T12.txt``, ``taps_T12.txt``, ``cell_mix_T12.txt``: the same for T12
+  with D13
 * ``signoff.csv``: the main figures of the last whole sign-off runs, written by
   ``signoff run --record``, which the sign-off check ``record`` compares against
-* ``tile_route.png``, ``top_route.png``: the routed levels D13 and T12, without fill,
-  with the detailed router's violations marked in black (for T12 the ECO router's own
-  404, which sign-off's checker does not find)
+* ``tile_route.png``, ``top_route.png``: the routed levels of the release run, D14 and
+  T13, without fill, with the detailed router's violations marked in black (3 in D14,
+  none in T13)

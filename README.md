@@ -14,8 +14,23 @@ clock.
 The specification is in `doc/spec.rst`, the ports and registers in
 `doc/interface.rst`, the tile's port budgets in `doc/tile_budgets.rst`, what chip
 integration needs in `doc/integration.rst` and the review of the plan in
-`doc/design_review.rst`.
+`doc/design_review.rst`; release 1.0 is described in `doc/release.rst`.
 Runs and their records are in `runs/`.
+
+## Release
+
+| Version | Commit | Date | Tile `pce_tile` | Block `chambray_pce` |
+|---|---|---|---|---|
+| 1.0 | `468f3ed` | 2026-12-26 | SIGNOFF FAIL, not signed off | SIGNOFF FAIL, not signed off |
+
+Release 1.0 is not signed off. It is the design as `make signoff` builds it from a
+fresh clone of `468f3ed`, run once in an empty build folder in 2 h 54 min
+(`runs/release_1.0.rst`); the release note is `doc/release.rst`.
+Its open items are the rows of `signoff/pending`: at the tile the static drop on
+VSS, 3 router violations with one LVS short, port skew and utilization; at the top
+2 slew misses and the tile's markers in its DRC sample; in flat timing the skew,
+the insertion delay and the tap spread; and the hold-buffer share.
+The figures below are the release run's.
 
 ## Status
 
@@ -59,59 +74,65 @@ hop carries 1,061 bits (`runs/sizing.rst`). The tile is built round one hop
 channel the tile's height, with the table lanes of the bank and trie levels 1 and 0
 crossing the band east of the stack 32 bits wide (`runs/sixth_pass.rst`).
 
-- The tile (run D13, `runs/eighth_pass.rst`) is 121.18 x 143.91 um, 17,438 um2,
-  within the 17,500 um2 goal; utilization is 37.9% of the core less the SRAMs
-  against 48%. Sign-off gives SIGNOFF OPEN with 23 checks passed, among them setup
-  (+7.2 ps at SS) and hold (+0.1 ps at FF) in both modes and the static drop (VDD
-  0.69%, VSS 1.00% against 1%). Still open: 17 router violations in the hop
-  channel, with the 5 LVS shorts and the 2 DRC markers that they make, port skew
-  68.5 ps against 50 on 5 port registers on far-sink clock buffers, and 9 slew
-  misses.
-- The top (run T12, on D13's routed views) is 1,067.3 x 213.6 um (227,934 um2,
-  aspect 4.997) with 9 um channels. Sign-off gives SIGNOFF OPEN with 27 checks
-  passed: setup (+44.5 ps at SS) and hold (+6.9 ps at FF) in both modes at every
-  corner, clocks with clock slew, slew and capacitance, static drop (1.21% on VDD,
-  1.33% on VSS against 2%), routing, lvs, the macro views and the goals pass. Its DRC sample finds 8 markers,
-  all inside tiles 0 and 4 at the tile's own router violations, and its `levels`
-  check stays open while the tile is.
-- The top's DRC runs on sign-off's sample of windows (about 28 minutes and 21 GB at
-  8 jobs on T11), and its LVS traces the tiles to their pins and does not check
-  inside them.
-- Flat timing of T12 with D13 passes setup (+18.7 ps at SS) and hold (+1.6 ps at
-  FF) in both modes; its skew (244.6 ps at SS) and insertion delay (687.8 ps)
-  exceed 100 and 595 ps. Hold buffers are 11.2% of the tile's cell area and 10.2%
-  of the block's, over 10%.
+- The tile (run D14 of the release, `runs/release_1.0.rst`) is 121.18 x 143.91 um,
+  17,438 um2, within the 17,500 um2 goal; utilization is 37.9% of the core less the
+  SRAMs against 48%. Sign-off gives SIGNOFF FAIL with 22 checks passed, among them
+  setup (+0.7 ps at SS), hold (+0.7 ps at FF) in both modes and slew. It fails on
+  the static drop (VSS 1.01% against 1%) and on a pending row for DRC markers that
+  D14 no longer has, and stays open on 3 router violations in the hop channel with
+  the 1 LVS short among them, and on port skew (68.0 ps against 50 on 112 port
+  registers).
+- The top (run T13 of the release, on D14's routed views) is 1,067.3 x 213.6 um
+  (227,934 um2, aspect 4.997) with 9 um channels. Sign-off gives SIGNOFF FAIL with
+  25 checks passed: setup (+46.1 ps at SS) and hold (+4.3 ps at FF) in both modes at
+  every corner, clocks, static drop (1.32% on VDD, 1.33% on VSS against 2%),
+  routing, lvs, the macro views and the goals pass. It fails on 2 slew misses at SS
+  (324.5 ps against 320, and 84.2 ps at tile 0's `scan_en` against the tile view's
+  80) and on `levels`, since the tile fails, and its DRC sample stays open on 6
+  markers inside tiles 0 and 4 at one of the tile's router violations.
+- With the pending rows brought to the release's results, a second `signoff run` of
+  each level on the release's databases gives the verdicts in
+  `runs/release_1.0.rst`.
+- The top's DRC runs on sign-off's sample of windows (45 minutes at 6 jobs in the
+  release run), and its LVS traces the tiles to their pins and does not check inside
+  them.
+- Flat timing of T13 with D14 passes setup (+0.9 ps at SS) and hold (+4.3 ps at FF)
+  in both modes; its skew (252.0 ps at SS) and insertion delay (691.0 ps) exceed 100
+  and 595 ps. The tap spread on extracted parasitics is 24.3 ps at SS. Hold buffers
+  are 11.2% of the tile's cell area and 10.1% of the block's, over 10%.
 
 ## Targets
 
-The tile's figures come from `signoff run` on run D13 and the top's from `signoff
-run` on run T12 (both commit `b63068f`, at 1,024 groups), both whole runs with
-`--record`. Flat timing, the tap report and the cell mix are `make flat-timing`,
-`make top-taps-final` and `make cell-mix` on T12 with D13. Each run has a row in
-`runs/README.rst`, and `runs/eighth_pass.rst` has the records.
+Every figure comes from the release 1.0 run (`runs/release_1.0.rst`): `make signoff
+SIGNOFF_ARGS=--record` on a fresh clone of commit `468f3ed`, which built the tile as
+run D14 and the top on it as run T13, ran `signoff run` on each, and then flat timing,
+the tap report and the cell mix on T13 with D14. Each run has a row in
+`runs/README.rst`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 1.0 GHz | tile +7.2 ps; top +44.5 ps; flat +18.7 ps | D13; T12; flat |
-| Hold at every corner | no miss | tile +0.1 ps at FF; top +6.9 ps at FF; flat +1.6 ps at FF | D13; T12; flat |
-| Management clock | 200 MHz, asynchronous | constrained, bounded crossings; sign-off's crossings check passes at both levels | D13, T12 |
-| Uncertainty | 30 ps setup, 8 ps hold | in both levels' constraints | sign-off `sdc` passes, D13, T12 |
-| Port delays | 400 ps keys and results, 2.5 ns register port | in the top's constraints | sign-off `sdc` passes, T12 |
-| Sustained throughput | one key a cycle | 1,000 keys per 1,000 cycles, RTL and both levels' netlists | sign-off `bench`, `gatesim`, D13, T12 |
+| Core clock at SS, 0.63 V, 100 C | 1.0 GHz | tile +0.7 ps; top +46.1 ps; flat +0.9 ps | D14; T13; flat |
+| Hold at every corner | no miss | tile +0.7 ps at FF; top +4.3 ps at FF; flat +4.3 ps at FF | D14; T13; flat |
+| Management clock | 200 MHz, asynchronous | constrained, bounded crossings; sign-off's crossings check passes at both levels | D14, T13 |
+| Uncertainty | 30 ps setup, 8 ps hold | in both levels' constraints | sign-off `sdc` passes, D14, T13 |
+| Port delays | 400 ps keys and results, 2.5 ns register port | in the top's constraints | sign-off `sdc` passes, T13 |
+| Sustained throughput | one key a cycle | 1,000 keys per 1,000 cycles, RTL and both levels' netlists | sign-off `bench`, `gatesim`, D14, T13 |
 | Latency, key to result | at most 44 cycles | 33, and 39 after backpressure | bench `workload`, `backpressure` |
-| Tile utilization | 48% | 37.9% of the core less the SRAMs, routed (miss) | D13 |
-| Tile outline (goal) | at most 17,500 um2 | 17,438 um2 (121.18 x 143.91 um) | D13, sign-off `goals` |
-| Block outline (goal) | at most 230,000 um2 | 227,934 um2 (1,067.3 x 213.6 um) | T12, sign-off `goals` |
-| Channels between tiles | at most 12 um | 9.0 um | T12 |
-| Die aspect ratio | 4.9 to 5.1 | 4.997 | T12 |
-| SLVT share of cells | at most 28% | 0.5% of the block's cells (tile 0.2%, top 2.3%) | cell mix, `runs/cell_mix_T12.txt` |
-| Tap spread | 20 ps (10 ps in the tile's budgets) | 18.0 ps at SS, 14.8 ps at FF on extracted parasitics (over the tile's 10 ps); 2.1 ps at the tree stage | T12, `make top-taps-final`, `runs/taps_T12.txt` |
-| Skew, flat | 100 ps | 244.6 ps at SS, 149.6 ps at FF (miss) | flat, `runs/flat_timing_T12.txt` |
-| Insertion delay, flat | 595 ps | 687.8 ps at SS (miss) | flat |
-| Hold buffers | under 10% of cell area | tile 11.2%, top 5.1%, block 10.2% (miss) | cell mix |
-| Static IR drop | 3% a rail (1% tile, 2% top) | tile 0.69% on VDD, 1.00% on VSS; top 1.21% on VDD, 1.33% on VSS | D13, T12 |
-| Routing, DRC and LVS | clean | tile 17 router violations, 2 DRC markers, 5 LVS shorts (miss); top no violation in sign-off's checker, LVS passes, 8 DRC markers in its sample all at the tile's own (miss) | D13; T12 |
-| Size | about 176,000 cells, 72 SRAMs | 72 SRAMs; 184,052 routed standard cells (8 x 19,659 + 26,780) | cell mix; `runs/sizing.rst` |
+| Tile utilization | 48% | 37.9% of the core less the SRAMs, routed (miss) | D14 |
+| Tile outline (goal) | at most 17,500 um2 | 17,438 um2 (121.18 x 143.91 um) | D14, sign-off `goals` |
+| Block outline (goal) | at most 230,000 um2 | 227,934 um2 (1,067.3 x 213.6 um) | T13, sign-off `goals` |
+| Channels between tiles | at most 12 um | 9.0 um | T13 |
+| Die aspect ratio | 4.9 to 5.1 | 4.997 | T13 |
+| SLVT share of cells | at most 28% | 0.6% of the block's cells (tile 0.3%, top 2.3%) | cell mix, `runs/cell_mix_T13.txt` |
+| Tap spread | 20 ps (10 ps in the tile's budgets) | 24.3 ps at SS, 20.0 ps at FF on extracted parasitics (miss); 2.9 ps at SS and 2.5 ps at FF at the tree stage | T13, `make top-taps-final`, `runs/taps_T13.txt` |
+| Skew, flat | 100 ps | 252.0 ps at SS, 155.3 ps at FF (miss) | flat, `runs/flat_timing_T13.txt` |
+| Insertion delay, flat | 595 ps | 691.0 ps at SS (miss) | flat |
+| Tile port skew | 50 ps | 68.0 ps at SS on 112 of 1,644 port registers (miss) | D14 |
+| Slew and capacitance | Liberty and view limits | tile passes; top 2 slew misses at SS (miss) | D14; T13 |
+| Hold buffers | under 10% of cell area | tile 11.2%, top 4.8%, block 10.1% (miss) | cell mix |
+| Static IR drop | 3% a rail (1% tile, 2% top) | tile 0.70% on VDD, 1.01% on VSS (miss); top 1.32% on VDD, 1.33% on VSS | D14, T13 |
+| Routing, DRC and LVS | clean | tile 3 router violations, 1 LVS short, no marker in its DRC sample (miss); top no router violation, LVS passes, 6 DRC markers in its sample, all inside tiles at one of the tile's router violations (miss) | D14; T13 |
+| Size | about 176,000 cells, 72 SRAMs | 72 SRAMs; 183,646 routed standard cells (8 x 19,628 + 26,622) | cell mix; `runs/sizing.rst` |
 
 ## Tools
 
@@ -136,12 +157,12 @@ The project needs these installed tools:
 | `make ci` | The test command: bench, coverage and mutants at both levels, the result FIFO proof, the tile through global placement, the floorplan check, and early sign-off of both levels |
 | `make tile-place` | The tile through detailed placement, in `build/pce_tile/` |
 | `make tile-route`, `make tile-gds` | The tile through the clock tree and routing, and its GDS |
-| `make tile-eco` | The tile's ECO on its routed database: drivers of nets with slew misses on the extracted wires sized up, and the nets of the route stage's violations routed afresh; the tile's final stage reads it |
+| `make tile-eco` | The tile's ECO on its routed database: the driver of each net over the SS slew limit less 5% on the extracted wires goes to a faster Vt of the same layout, so no wire changes; the tile's final stage reads it |
 | `make top-eco` | Design-rule, setup and hold repair on the routed top, with its edits routed; the top's final stage reads it |
 | `make tile-views` | The routed tile's LEF and SS, FF and TT Liberty, a corner a session |
 | `make views` | The hand-off views of both levels in `build/views/`: GDS, LEF, netlist, SPEF and Liberty at SS, TT and FF, and the SDC of each mode |
 | `make top-route`, `make top-gds` | The top through its scripted clock tree, the pre-routed hop and routing, and its GDS |
-| `make signoff` | Both levels to GDS, then `signoff run` on each and every own check below |
+| `make signoff` | Both levels to GDS, then `signoff run` on each and every own check below; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`, as the release run did |
 | `make flat-timing`, `make cell-mix` | Flat timing of both levels at SS and FF in both modes from the sign-off outputs, and the SLVT and hold-buffer shares |
 | `make top-taps` | The eight tap arrivals and their spread at SS and FF |
 | `make top-place` | The top through detailed placement, in `build/chambray_pce/` |
