@@ -52,9 +52,21 @@ What stayed open under pending rows:
   router marker between ``VDD`` and ``net5937`` at (61.13, 98.53) um.
 
 The pending rows were then brought to these results (tile ``ir`` and top
-``electrical`` added, the tile's ``drc`` row removed, the others renewed); a second
-``signoff run`` of each level on the release's own databases with those rows is
-recorded below.
+``electrical`` added, the tile's ``drc`` row removed, the others renewed), and
+``signoff run`` was run again on each level in the release's clone, on its own
+databases and with those rows (``runs/signoff.csv`` as the release run wrote it):
+
+================  ==============================================================================
+Level             Verdict with the renewed pending rows
+================  ==============================================================================
+``pce_tile``      SIGNOFF OPEN (not signed off): 24 checks passed; open ``routing``, ``ir``,
+                  ``lvs`` and ``clocks``
+``chambray_pce``  SIGNOFF OPEN (not signed off): 26 checks passed; open ``drc``,
+                  ``electrical`` and ``levels``
+================  ==============================================================================
+
+The figures of these runs equal the release run's, apart from the RTL simulation's
+run time; only the pending rows differ.
 
 Figures
 -------

@@ -91,8 +91,8 @@ crossing the band east of the stack 32 bits wide (`runs/sixth_pass.rst`).
   80) and on `levels`, since the tile fails, and its DRC sample stays open on 6
   markers inside tiles 0 and 4 at one of the tile's router violations.
 - With the pending rows brought to the release's results, a second `signoff run` of
-  each level on the release's databases gives the verdicts in
-  `runs/release_1.0.rst`.
+  each level on the release's own databases gives SIGNOFF OPEN for both (tile 24
+  checks passed, top 26), with the same figures (`runs/release_1.0.rst`).
 - The top's DRC runs on sign-off's sample of windows (45 minutes at 6 jobs in the
   release run), and its LVS traces the tiles to their pins and does not check inside
   them.
