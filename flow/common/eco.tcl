@@ -170,6 +170,31 @@ foreach path_end [find_timing_paths -path_delay min -slack_max 0 -group_path_cou
 }
 puts "eco: timing repaired at [elapsed], $pads hold pads"
 
+# Give a stronger buffer to each driver whose load pin is still over its slew
+# limit. repair_design left two in run T13, on nets that it neither buffered
+# nor resized: 324.5 ps at wire8935/A after 132 um of wire from a BUFx6f, and
+# 84.2 ps at tile 0's scan_en from another; run T14e, with a margin of 10% in
+# repair_design, ended on the same two.
+sta::redirect_string_begin
+report_check_types -max_slew -violators
+set slew_report [sta::redirect_string_end]
+set upsized 0
+set strong [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+foreach line [split $slew_report "\n"] {
+  if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)} $line -> pin_name]} continue
+  set iterm [lindex [sta::sta_to_db_pin [get_pins $pin_name]] 0]
+  if {![string match *dbITerm $iterm]} continue
+  set driver ""
+  foreach candidate [[$iterm getNet] getITerms] {
+    if {[$candidate isOutputSignal]} { set driver [$candidate getInst] }
+  }
+  if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]] || [$driver getMaster] eq $strong} continue
+  puts "eco: [$driver getName] [[$driver getMaster] getName] to [$strong getName] for the slew at $pin_name"
+  $driver swapMaster $strong
+  incr upsized
+}
+puts "eco: $upsized drivers of slew misses upsized"
+
 # Legalize the new and resized cells around the others, which are locked
 set locked {}
 set changed {}
