@@ -356,7 +356,9 @@ pce_tile      Clocks       Port skew 68.0 ps at SS against 50 ps on 112 port reg
                            on far-sink clock buffers (D14)
 pce_tile      IR drop      1.01% on ``VSS`` against 1% (D14)
 chambray_pce  Electrical   2 slew misses at SS: 324.5 ps against 320, and 84.2 ps at
-                           tile 0's ``scan_en`` against the tile view's 80 (T13)
+                           tile 0's ``scan_en`` against the tile view's 80 (T13);
+                           passes in run T14, the release's routed block through
+                           the ECO stage of commit ``68631e3``, since the release
 chambray_pce  DRC          6 markers in sign-off's sample, all inside tiles 0 and 4 at
                            one of the tile's router violations (T13)
 chambray_pce  Levels       Fails while the tile is not signed off

@@ -70,6 +70,17 @@ detailed route when the ECO stage was added; it gives its tile's global-route ti
 (hold at FF) and the detailed router's count.
 D14 and T13 are the release 1.0 run (``release_1.0.rst``), from a fresh clone of
 ``468f3ed``, and give sign-off's figures (hold at FF).
+X2, X3 and X4 are trials of the tile's tree stage on D14's placement
+(``tenth_pass.rst``). X2 gives its route stage's global-route timing after repair
+(hold at FF), stopped before detailed routing. X4 was judged at the tree stage's
+estimate and not routed. D15 is X3 through the whole tile chain on a flow that was
+not committed, with the figures of an own STA on its own extraction (setup at SS,
+hold at FF) and its tree stage's cell area. D16 is D14's flow with only the SRAM
+clock buffers moved to the straps, run from a worktree on a flow that was not
+committed, with sign-off's figures from a run by itself (hold at FF) and its tree
+stage's cell area. T14e is T13's routed database through an ECO with a 10% design-rule
+margin, with sign-off's figures from a run by itself; T14 is the same database
+through the committed ECO stage, with sign-off's figures.
 
 =======  ==========  ==================  ========  ===========  ========  ==========  =====  ============  ==========
 Run      Level       Stage reached       WNS (ps)  TNS (ps)     Hold      Overflow    DRC    Cell area     Commit
@@ -136,6 +147,12 @@ X1       tile        clock tree trial    -77.2     --           -62.4     --    
 D14x     tile        detailed route      +7.6      0            -5.0      --          1      --            ``711ee16``
 D14      tile        ECO                 +0.7      0            +0.7      4           3      2,546 um2     ``468f3ed``
 T13      top         ECO                 +46.1     0            +4.3      272         0      4,221 um2     ``468f3ed``
+X2       tile        clock tree trial    -60.9     --           -32.2     --          --     --            --
+D15      tile        ECO                 +8.5      0            -12.1     --          4      2,471 um2     --
+X4       tile        clock tree trial    --        --           --        --          --     --            --
+D16      tile        ECO                 -18.8     -44.4        -6.3      --          0      2,478 um2     --
+T14e     top         ECO                 +57.3     0            +3.8      272         0      4,222 um2     --
+T14      top         ECO                 +47.7     0            +4.3      272         0      4,221 um2     ``68631e3``
 =======  ==========  ==================  ========  ===========  ========  ==========  =====  ============  ==========
 
 Records:
@@ -167,6 +184,9 @@ Records:
   the hold buffers' and far sinks' cause in the tile's tree and the tree trial X1
 * ``release_1.0.rst``: the release 1.0 run (D14, T13), its verdicts, figures and
   own checks
+* ``tenth_pass.rst``: the cause of the tile's port skew misses, the tree stage trials
+  (X2, X3 with D15, X4), the SRAM clock buffers and the tile's drop (D16), and the
+  top's last slew misses (T14e, T14)
 * ``flat_timing_T13.txt``, ``taps_T13.txt``, ``cell_mix_T13.txt``: flat timing, the
   tap report and the cell mix of the release run (T13 with D14)
 * ``flat_timing_T12.txt``, ``taps_T12.txt``, ``cell_mix_T12.txt``: the same for T12

@@ -1,7 +1,7 @@
 name,figure,value
 chambray_pce,bench_max_latency_cycles,33
 chambray_pce,bench_sustained_keys_per_kcycle,1000
-chambray_pce,cell_area_um2,4220.6
+chambray_pce,cell_area_um2,4220.84
 chambray_pce,core_area_um2,226552
 chambray_pce,die_area_um2,227934
 chambray_pce,excepted_endpoints,1738
@@ -11,7 +11,7 @@ chambray_pce,max_delays_ns,16
 chambray_pce,multicycles,19
 chambray_pce,period_ns,1
 chambray_pce,power_mw,341.407
-chambray_pce,setup_slack_ns,0.046072
+chambray_pce,setup_slack_ns,0.047734
 chambray_pce,strip_aspect_ratio,4.99722
 chambray_pce,synth_cells,19007
 chambray_pce,timed_endpoints,42678

@@ -26,11 +26,13 @@ Runs and their records are in `runs/`.
 Release 1.0 is not signed off. It is the design as `make signoff` builds it from a
 fresh clone of `468f3ed`, run once in an empty build folder in 2 h 54 min
 (`runs/release_1.0.rst`); the release note is `doc/release.rst`.
-Its open items are the rows of `signoff/pending`: at the tile the static drop on
+Its open items were the rows of `signoff/pending` then: at the tile the static drop on
 VSS, 3 router violations with one LVS short, port skew and utilization; at the top
 2 slew misses and the tile's markers in its DRC sample; in flat timing the skew,
-the insertion delay and the tap spread; and the hold-buffer share.
-The figures below are the release run's.
+the insertion delay and the tap spread; and the hold-buffer share. The top's slew
+misses have since been fixed (run T14, below).
+The figures below are the release run's, apart from the top's sign-off figures,
+which are run T14's.
 
 ## Status
 
@@ -96,6 +98,19 @@ crossing the band east of the stack 32 bits wide (`runs/sixth_pass.rst`).
 - The top's DRC runs on sign-off's sample of windows (45 minutes at 6 jobs in the
   release run), and its LVS traces the tiles to their pins and does not check inside
   them.
+- Since the release, the top's ECO stage gives a stronger buffer to each driver
+  whose load is still over its slew limit after repair. Run T14, the release's
+  routed top through that stage, passes sign-off's `electrical` check, which T13
+  failed on 2 slew misses (`runs/tenth_pass.rst`). Sign-off gives T14 SIGNOFF
+  OPEN with 27 checks passed (setup +47.7 ps at SS, hold +4.3 ps at FF), open on the
+  tile's markers in its DRC sample and on `levels`, since the tile is open; flat
+  timing, the tap report and the cell mix on T14 with D14 give T13's figures.
+- The tile's port skew misses come from one clock wire that goes round bitmap
+  levels 1 and 3's SRAMs, which the tree stage's placement estimate takes straight,
+  and from the 40 um reach that holds the far sinks' local buffers. A tree stage
+  with buffers in the bands between the SRAMs and longer moves (trial D15) fixed
+  those and the drop but loaded the register tree's root and ended with 47 misses
+  and a hold miss, so the tile stays D14 (`runs/tenth_pass.rst`).
 - Flat timing of T13 with D14 passes setup (+0.9 ps at SS) and hold (+4.3 ps at FF)
   in both modes; its skew (252.0 ps at SS) and insertion delay (691.0 ps) exceed 100
   and 595 ps. The tap spread on extracted parasitics is 24.3 ps at SS. Hold buffers
@@ -103,16 +118,19 @@ crossing the band east of the stack 32 bits wide (`runs/sixth_pass.rst`).
 
 ## Targets
 
-Every figure comes from the release 1.0 run (`runs/release_1.0.rst`): `make signoff
+The figures come from the release 1.0 run (`runs/release_1.0.rst`): `make signoff
 SIGNOFF_ARGS=--record` on a fresh clone of commit `468f3ed`, which built the tile as
 run D14 and the top on it as run T13, ran `signoff run` on each, and then flat timing,
-the tap report and the cell mix on T13 with D14. Each run has a row in
-`runs/README.rst`.
+the tap report and the cell mix on T13 with D14. The top's sign-off figures are run
+T14's (`runs/tenth_pass.rst`): T13's routed database through the ECO stage of commit
+`68631e3`, with `make signoff-top SIGNOFF_ARGS=--record` and the own checks run on it;
+its flat timing, taps and cell mix equal T13's to 0.1 ps and 0.1%.
+Each run has a row in `runs/README.rst`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 1.0 GHz | tile +0.7 ps; top +46.1 ps; flat +0.9 ps | D14; T13; flat |
-| Hold at every corner | no miss | tile +0.7 ps at FF; top +4.3 ps at FF; flat +4.3 ps at FF | D14; T13; flat |
+| Core clock at SS, 0.63 V, 100 C | 1.0 GHz | tile +0.7 ps; top +47.7 ps; flat +0.9 ps | D14; T14; flat |
+| Hold at every corner | no miss | tile +0.7 ps at FF; top +4.3 ps at FF; flat +4.3 ps at FF | D14; T14; flat |
 | Management clock | 200 MHz, asynchronous | constrained, bounded crossings; sign-off's crossings check passes at both levels | D14, T13 |
 | Uncertainty | 30 ps setup, 8 ps hold | in both levels' constraints | sign-off `sdc` passes, D14, T13 |
 | Port delays | 400 ps keys and results, 2.5 ns register port | in the top's constraints | sign-off `sdc` passes, T13 |
@@ -128,10 +146,10 @@ the tap report and the cell mix on T13 with D14. Each run has a row in
 | Skew, flat | 100 ps | 252.0 ps at SS, 155.3 ps at FF (miss) | flat, `runs/flat_timing_T13.txt` |
 | Insertion delay, flat | 595 ps | 691.0 ps at SS (miss) | flat |
 | Tile port skew | 50 ps | 68.0 ps at SS on 112 of 1,644 port registers (miss) | D14 |
-| Slew and capacitance | Liberty and view limits | tile passes; top 2 slew misses at SS (miss) | D14; T13 |
+| Slew and capacitance | Liberty and view limits | tile passes; top passes (T13 had 2 slew misses at SS) | D14; T14 |
 | Hold buffers | under 10% of cell area | tile 11.2%, top 4.8%, block 10.1% (miss) | cell mix |
-| Static IR drop | 3% a rail (1% tile, 2% top) | tile 0.70% on VDD, 1.01% on VSS (miss); top 1.32% on VDD, 1.33% on VSS | D14, T13 |
-| Routing, DRC and LVS | clean | tile 3 router violations, 1 LVS short, no marker in its DRC sample (miss); top no router violation, LVS passes, 6 DRC markers in its sample, all inside tiles at one of the tile's router violations (miss) | D14; T13 |
+| Static IR drop | 3% a rail (1% tile, 2% top) | tile 0.70% on VDD, 1.01% on VSS (miss; 0.58% and 0.66% with the SRAM clock buffers on the straps, trial D16); top 1.32% on VDD, 1.33% on VSS | D14, D16, T14 |
+| Routing, DRC and LVS | clean | tile 3 router violations, 1 LVS short, no marker in its DRC sample (miss); top no router violation, LVS passes, 6 DRC markers in its sample, all inside tiles at one of the tile's router violations (miss) | D14; T14 |
 | Size | about 176,000 cells, 72 SRAMs | 72 SRAMs; 183,646 routed standard cells (8 x 19,628 + 26,622) | cell mix; `runs/sizing.rst` |
 
 ## Tools
