@@ -8,18 +8,19 @@
 # of slew at TT. Each register clock pin farther than the reach from the
 # buffer that drives it moves to a local buffer; sinks of one net within half
 # the reach of each other share one at their centre. Clock gates stay where
-# the builder balanced their subtrees. Returns the new buffers.
+# the builder balanced their subtrees. Nets named in skip keep their sinks.
+# Returns the new buffers.
 proc centre_of {inst} {
   set box [$inst getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-proc add_local_buffers {reach_um master} {
+proc add_local_buffers {reach_um master {skip {}}} {
   set block [ord::get_db_block]
   set reach [expr {round($reach_um * [$block getDbUnitsPerMicron])}]
   set groups {}
   foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK"} continue
+    if {[$net getSigType] ne "CLOCK" || [$net getName] in $skip} continue
     set driver ""
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }

@@ -1,4 +1,4 @@
-# Tile post-route ECO on the routed database: slew repair by Vt swap
+# Tile post-route ECO on the routed database: slew and hold repair by Vt swap
 #
 # The route stage repairs slew on the global route's wires, and its hold
 # repair in shift mode then loads the scan enable's tree with hold buffers
@@ -11,6 +11,11 @@
 # Sizing up instead changes footprints, and the router, started again on a
 # routed tile, did not converge: a trial on D13 went from the route stage's
 # 17 violations to 1,571 after 13 iterations.
+#
+# Hold is repaired in the same way, the other way round: the register that
+# launches a path still short of hold at FF goes to the next slower Vt of the
+# same layout, where that keeps setup at SS. Run D17's sign-off missed hold by
+# 3.1 ps at FF on 2 scan paths, a register's QN straight into the next one's SI.
 source flow/common/open.tcl
 source flow/common/checks.tcl
 set block [ord::get_db_block]
@@ -25,7 +30,9 @@ exec openroad -no_init -no_splash -threads $::env(THREADS) << [join [list \
   "define_process_corner -ext_model_index 0 X" \
   "extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules" \
   "write_spef $spef"] \n] >@ stdout 2>@ stderr
-read_spef $spef
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $spef
+}
 set ::clock_tree_built 1
 read_sdc_strict $::env(SDC)
 set_propagated_clock [all_clocks]
@@ -106,6 +113,69 @@ dict for {name reason} $unswapped {
 }
 puts [format "eco: %d drivers swapped to a faster Vt; %d nets over %.0f ps and %d over %s ps left" \
   $swapped [dict size $left] $limit [dict size $over] $::env(ECO_SLEW_LIMIT)]
+
+# The next slower Vt of a master with the same layout, or ""
+proc slower_master {master} {
+  set name [$master getName]
+  foreach {fast slow} {_ASAP7_75t_SL _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_R} {
+    if {[string match *$fast $name]} {
+      set other [[ord::get_db] findMaster [string range $name 0 end-[string length $fast]]$slow]
+      if {$other ne "NULL" && [$other getWidth] == [$master getWidth] && [$other getHeight] == [$master getHeight]} {
+        return $other
+      }
+    }
+  }
+  return ""
+}
+
+# The registers that launch the hold misses of the mode whose constraints are read
+proc hold_launch_registers {} {
+  set registers {}
+  foreach path_end [find_timing_paths -path_delay min -slack_max 0 -group_path_count 200 -endpoint_path_count 1] {
+    set start [get_property $path_end startpoint]
+    if {[get_property $start is_port]} continue
+    set cell [get_cells -of_objects $start]
+    set name [get_full_name $cell]
+    if {$name ni $registers} { lappend registers $name }
+  }
+  return $registers
+}
+
+# Swap in the functional mode, where setup binds, then in shift mode, checking
+# setup in both; a swap that takes the worst setup slack below 0 and below what
+# it was is undone.
+set setup_floor [expr {min(0.0, [sta::worst_slack_cmd max])}]
+set hold_swaps 0
+foreach mode {func shift} {
+  if {$mode eq "shift"} {
+    if {![info exists ::env(SHIFT_SDC)]} break
+    unset_case_analysis [get_ports scan_en]
+    read_sdc_strict $::env(SHIFT_SDC)
+    set_propagated_clock [all_clocks]
+  }
+  puts [format "eco: %s mode, hold %.1f ps, setup %.1f ps before the hold swaps" $mode \
+    [expr {[sta::worst_slack_cmd min] * 1e12}] [expr {[sta::worst_slack_cmd max] * 1e12}]]
+  foreach name [hold_launch_registers] {
+    set cell [get_cells $name]
+    set inst [sta::sta_to_db_inst $cell]
+    set old [[$inst getMaster] getName]
+    set master [slower_master [$inst getMaster]]
+    if {$master eq "" || ![replace_cell $cell [$master getName]]} {
+      puts "eco: hold at $name left: $old has no slower Vt"
+      continue
+    }
+    if {[sta::worst_slack_cmd max] < $setup_floor} {
+      replace_cell $cell $old
+      puts "eco: hold at $name left: [$master getName] would miss setup"
+      continue
+    }
+    puts "eco: hold from $name: $old -> [$master getName]"
+    incr hold_swaps
+  }
+  puts [format "eco: %s mode, hold %.1f ps, setup %.1f ps after the hold swaps" $mode \
+    [expr {[sta::worst_slack_cmd min] * 1e12}] [expr {[sta::worst_slack_cmd max] * 1e12}]]
+}
+puts "eco: $hold_swaps registers swapped to a slower Vt for hold"
 
 global_connect
 check_supply_pins

@@ -113,6 +113,8 @@ export CTS_ROOT_BUFFER   := BUFx12f_ASAP7_75t_L
 export CTS_BUFFERS       := BUFx4f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 export CTS_SRAM_BUFFER   := BUFx8_ASAP7_75t_L
 export CTS_PORT_BUFFER   := BUFx12f_ASAP7_75t_L
+# Buffers for clock wires that go round an SRAM, in the band that they cross by
+export CTS_BAND_BUFFER   := BUFx8_ASAP7_75t_L
 # Sinks farther than the reach from the buffer that drives them get a local buffer
 export CTS_LOCAL_BUFFER  := BUFx4f_ASAP7_75t_L
 export CTS_SINK_REACH    ?= 20
@@ -137,7 +139,8 @@ export ROUTE_ADJUSTMENT ?= 0.10
 export ROUTE_ITERATIONS ?= 20
 # ECO on the routed tile: drivers of nets over the SS slew limit less a
 # margin (in percent) on the extracted wires go to a faster Vt of the same
-# layout (flow/tile/eco.tcl)
+# layout, and registers that launch hold misses at FF to a slower one
+# (flow/tile/eco.tcl)
 export ECO_SLEW_LIMIT ?= 320
 export ECO_SLEW_MARGIN ?= 5
 export ROUTE_CONGESTION_ITERATIONS ?= 10
@@ -145,7 +148,16 @@ export ROUTE_CONGESTION_ITERATIONS ?= 10
 # wires: the first 4 um band tile went from +1.0 ps at the tree stage to
 # -151.8 ps at global route, on repair buffers sized for placement wires.
 TILE_SETUP_MARGIN ?= 25
-tile_route_env = SIGNAL_LAYERS=M2-M5 CLOCK_LAYERS=M2-M5 ROUTE_STAGE=8_route GROUTE_REPAIR=1 SETUP_MARGIN=$(TILE_SETUP_MARGIN)
+# Clock nets are globally routed on M4 and M5 only. The tree stage estimates
+# clock wires with M5's resistance; in run D14, routed on M2 to M5, 6,109 um of
+# the tile's 7,612 um of clock wire ran on M2 and M3, at about twice M5's
+# resistance per micron in the platform's table, and only 343 um on M5, and
+# long clock wires came later than the tree stage had balanced them. In run D17
+# (M4 and M5) the detailed route put 3,004 um on M4 and M5 and 4,467 um on M2
+# and M3, and the worst port register came +48.7 ps from the registers' mean
+# on the flow's own extraction at SS, against +50.2 ps at the tree stage's
+# estimate (report_wire_length on the routed databases).
+tile_route_env = SIGNAL_LAYERS=M2-M5 CLOCK_LAYERS=M4-M5 ROUTE_STAGE=8_route GROUTE_REPAIR=1 SETUP_MARGIN=$(TILE_SETUP_MARGIN)
 route_settings = $(TILE_SETUP_MARGIN) $(ROUTE_ADJUSTMENT) $(ROUTE_ITERATIONS) $(ROUTE_CONGESTION_ITERATIONS) $(HOLD_BUFFER_PERCENT) $(HOLD_MARGIN) $(SETUP_PASSES)
 
 .PHONY: tile-cts tile-route tile-eco tile-final tile-gds
@@ -161,8 +173,8 @@ tile-route: tile-cts
 	  $(openroad_tcl) flow/tile/route.tcl
 
 tile-eco: tile-route
-	$(STAMP) $(TILE_BUILD)/8_eco.odb $(TILE_LOGS)/8_eco.log "$(ECO_SLEW_LIMIT) $(ECO_SLEW_MARGIN)" $(TILE_BUILD)/8_route.odb flow/tile/eco.tcl flow/common/open.tcl flow/common/checks.tcl $(TILE_SDC) $(TILE_PLATFORM) -- \
-	  env $(tile_env) INPUT=$(TILE_BUILD)/8_route.odb OUTPUT=$(TILE_BUILD)/8_eco.odb SDC=$(TILE_SDC) \
+	$(STAMP) $(TILE_BUILD)/8_eco.odb $(TILE_LOGS)/8_eco.log "$(ECO_SLEW_LIMIT) $(ECO_SLEW_MARGIN)" $(TILE_BUILD)/8_route.odb flow/tile/eco.tcl flow/common/open.tcl flow/common/checks.tcl $(TILE_SDC) $(TILE_SHIFT_SDC) $(TILE_PLATFORM) -- \
+	  env $(tile_env) CORNERS="ss ff" SHIFT_SDC=$(TILE_SHIFT_SDC) INPUT=$(TILE_BUILD)/8_route.odb OUTPUT=$(TILE_BUILD)/8_eco.odb SDC=$(TILE_SDC) \
 	  $(openroad_tcl) flow/tile/eco.tcl
 
 # The final stage reads the ECO stage's database
