@@ -508,10 +508,19 @@ A root buffer at the pin drives a symmetric binary tree on M6 and M7 with three
 levels of branches to eight leaf buffers, one above each tile's ``clk`` pin.
 Each tile builds its own tree below its pin, with the SRAM clock pins balanced
 with the flops.
+In the tile, every clock wire whose driver and load stand on either side of an SRAM
+gets a buffer in the band between the SRAMs that it crosses by, so that it runs
+straight or with one bend, as the tree's estimate takes it.
 A register more than 20 um from the tree buffer that drives it (typically one that
-stands alone in a channel) gets a local buffer, fed from the tree level nearest the
-registers' mean arrival, so that its clock keeps a sharp edge.
-The top's subtrees do the same for registers more than 30 um from their buffer,
+stands alone in a channel) moves to the nearest leaf of its own tree within 20 um,
+or else gets a local buffer, fed from the tree level nearest the registers' mean
+arrival, so that its clock keeps a sharp edge.
+The delay buffers above the tile's register tree are trimmed until its registers
+meet the mean of all registers, which the gated registers make up for the most
+part, and each SRAM's clock buffer stands on a ``VSS`` strap.
+The tile's clock nets are routed on M4 and M5, whose resistance the tree stage's
+estimate assumes.
+The top's subtrees give registers more than 30 um from their buffer a local buffer,
 before the branches are matched.
 
 The top's own registers must meet the tiles' flops with little skew and the ports
