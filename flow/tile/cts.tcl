@@ -75,8 +75,9 @@ proc register_mean {} {
   }
   return [expr {$total / $count}]
 }
-proc free_register_pins {net} {
-  # Registers below a net through buffers only, not through clock gates
+# The register clock pins below a clock net, through buffers, and through clock
+# gates too where through_gates is set
+proc register_pins {net {through_gates 0}} {
   set pins {}
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} continue
@@ -84,8 +85,12 @@ proc free_register_pins {net} {
     set master [[$inst getMaster] getName]
     if {[string match BUF* $master]} {
       set output [[$inst findITerm Y] getNet]
-      if {$output ne "NULL"} { lappend pins {*}[free_register_pins $output] }
-    } elseif {[[$iterm getMTerm] getName] eq "CLK" && ![string match ICG* $master]} {
+      if {$output ne "NULL"} { lappend pins {*}[register_pins $output $through_gates] }
+    } elseif {[string match ICG* $master]} {
+      if {!$through_gates} continue
+      set output [[$inst findITerm GCLK] getNet]
+      if {$output ne "NULL"} { lappend pins {*}[register_pins $output $through_gates] }
+    } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
       lappend pins "[$inst getName]/CLK"
     }
   }
@@ -102,7 +107,7 @@ set register_root [$block findNet "[$clk_net getName]_regs"]
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 if {$register_root ne "NULL"} {
-  set free_pins [free_register_pins $register_root]
+  set free_pins [register_pins $register_root]
   set late [expr {[pins_mean $free_pins] - [register_mean]}]
   puts [format "clock: the register tree's %d registers %+.1f ps from the registers' mean at SS" [llength $free_pins] $late]
   # The chain from the port buffer's net down to the register tree's root
@@ -486,12 +491,6 @@ estimate_parasitics -placement
 # from the moved cell. The placement's clock wire estimate (M5) holds for short
 # wires only: in run D12 local buffers fed from the register tree's root over 60
 # to 109 um of wire came 100 ps later on the global route than estimated here.
-proc net_driver_inst {net} {
-  foreach candidate [$net getITerms] {
-    if {[$candidate isOutputSignal]} { return [$candidate getInst] }
-  }
-  return ""
-}
 # A move's new wire may be long, up to the move reach, but must not go round an
 # SRAM: the placement's estimate then held within 10 ps of sign-off's
 # extraction in run D14, while the one wire of D14's tree that went round the
@@ -554,27 +553,8 @@ proc climb {cell input measure mean {keep_length 0}} {
 }
 set mean [register_mean]
 
-# The registers below a band buffer, behind clock gates too
-proc downstream_registers {net} {
-  set pins {}
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} continue
-    set inst [$iterm getInst]
-    set master [[$inst getMaster] getName]
-    if {[string match BUF* $master]} {
-      set output [[$inst findITerm Y] getNet]
-      if {$output ne "NULL"} { lappend pins {*}[downstream_registers $output] }
-    } elseif {[string match ICG* $master]} {
-      set output [[$inst findITerm GCLK] getNet]
-      if {$output ne "NULL"} { lappend pins {*}[downstream_registers $output] }
-    } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
-      lappend pins "[$inst getName]/CLK"
-    }
-  }
-  return $pins
-}
 foreach buffer $band_buffers {
-  set pins [downstream_registers [[$buffer findITerm Y] getNet]]
+  set pins [register_pins [[$buffer findITerm Y] getNet] 1]
   if {[llength $pins] == 0} continue
   set offset [climb $buffer [$buffer findITerm A] [list pins_mean $pins] $mean 1]
   puts [format "clock: %s fed from %s, its %d registers %+.1f ps from the registers' mean at SS" \
@@ -598,29 +578,12 @@ foreach buffer $local_buffers {
 # against the free registers only coarsely: in run D11 the east staging lanes'
 # gates clocked their registers 41 to 57 ps after the mean at SS, and 32 of the
 # tile's port registers missed the 50 ps port skew.
-proc gate_sink_pins {net} {
-  set pins {}
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} continue
-    set inst [$iterm getInst]
-    set master [[$inst getMaster] getName]
-    if {[string match BUF* $master]} {
-      set output [[$inst findITerm Y] getNet]
-      if {$output ne "NULL"} {
-        lappend pins {*}[gate_sink_pins $output]
-      }
-    } elseif {[[$iterm getMTerm] getName] eq "CLK" && ![string match ICG* $master]} {
-      lappend pins "[$inst getName]/CLK"
-    }
-  }
-  return $pins
-}
 set gate_limit 5.0
 foreach gate [$block getInsts] {
   if {![string match ICG* [[$gate getMaster] getName]]} continue
   set gated [[$gate findITerm GCLK] getNet]
   if {$gated eq "NULL"} continue
-  set pins [gate_sink_pins $gated]
+  set pins [register_pins $gated]
   if {[llength $pins] == 0} continue
   if {[pins_mean $pins] - $mean <= $gate_limit} continue
   set offset [climb $gate [$gate findITerm CLK] [list pins_mean $pins] $mean]
