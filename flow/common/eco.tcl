@@ -174,26 +174,61 @@ puts "eco: timing repaired at [elapsed], $pads hold pads"
 # limit. repair_design left two in run T13, on nets that it neither buffered
 # nor resized: 324.5 ps at wire8935/A after 132 um of wire from a BUFx6f, and
 # 84.2 ps at tile 0's scan_en from another; run T14e, with a margin of 10% in
-# repair_design, ended on the same two.
+# repair_design, ended on the same two. Where the driver is already a BUFx12f
+# or stronger, the wire itself sets the slew, and a BUFx12f goes in halfway
+# between the driver and its loads instead, driving all of them: in run T15
+# repair_design left net9396 running 125 um from a BUFx16f at the west end to
+# 3 loads at x 140 um with 350.7 ps at SS, and a BUFx12f in the driver's place
+# left it there.
 sta::redirect_string_begin
 report_check_types -max_slew -violators
 set slew_report [sta::redirect_string_end]
 set upsized 0
+set halved 0
 set strong [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+# The nets first, each once, since a buffer put in renames its loads' net
+set slew_nets {}
 foreach line [split $slew_report "\n"] {
   if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)} $line -> pin_name]} continue
   set iterm [lindex [sta::sta_to_db_pin [get_pins $pin_name]] 0]
   if {![string match *dbITerm $iterm]} continue
+  if {![dict exists $slew_nets [[$iterm getNet] getName]]} {
+    dict set slew_nets [[$iterm getNet] getName] [list [$iterm getNet] $pin_name]
+  }
+}
+dict for {net_name entry} $slew_nets {
+  lassign $entry net pin_name
   set driver ""
-  foreach candidate [[$iterm getNet] getITerms] {
+  foreach candidate [$net getITerms] {
     if {[$candidate isOutputSignal]} { set driver [$candidate getInst] }
   }
-  if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]] || [$driver getMaster] eq $strong} continue
-  puts "eco: [$driver getName] [[$driver getMaster] getName] to [$strong getName] for the slew at $pin_name"
-  $driver swapMaster $strong
-  incr upsized
+  if {$driver eq "" || ![regexp {^BUFx(\d+)} [[$driver getMaster] getName] -> drive]} continue
+  if {$drive < 12} {
+    puts "eco: [$driver getName] [[$driver getMaster] getName] to [$strong getName] for the slew at $pin_name"
+    $driver swapMaster $strong
+    incr upsized
+    continue
+  }
+  set loads {}
+  set sx 0
+  set sy 0
+  foreach candidate [$net getITerms] {
+    if {![$candidate isInputSignal]} continue
+    set box [[$candidate getInst] getBBox]
+    incr sx [expr {([$box xMin] + [$box xMax]) / 2}]
+    incr sy [expr {([$box yMin] + [$box yMax]) / 2}]
+    lappend loads [get_pins "[[$candidate getInst] getName]/[[$candidate getMTerm] getName]"]
+  }
+  set box [$driver getBBox]
+  set x [expr {(([$box xMin] + [$box xMax]) / 2 + $sx / [llength $loads]) / 2.0 / $dbu}]
+  set y [expr {(([$box yMin] + [$box yMax]) / 2 + $sy / [llength $loads]) / 2.0 / $dbu}]
+  incr halved
+  insert_buffer -buffer_cell [$strong getName] -load_pins $loads -buffer_name eco_slew_$halved \
+    -net_name eco_slew_$halved -location [list $x $y]
+  puts [format "eco: eco_slew_%d at (%.1f, %.1f) um for the %d loads of %s, %s from %s" $halved $x $y \
+    [llength $loads] [$net getName] $pin_name [[$driver getMaster] getName]]
 }
-puts "eco: $upsized drivers of slew misses upsized"
+puts "eco: $upsized drivers of slew misses upsized, $halved buffers halfway on their wires"
 
 # Legalize the new and resized cells around the others, which are locked
 set locked {}
