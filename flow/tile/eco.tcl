@@ -63,18 +63,27 @@ proc slew_miss_nets {limit} {
   return $nets
 }
 
-# The next faster Vt of a master with the same layout, or ""
-proc faster_master {master} {
+# The master of another Vt with the same layout, or "": the first of the
+# (from, to) suffix pairs that the master's name ends in, and whose other
+# flavor exists with the same size
+proc other_vt {master pairs} {
   set name [$master getName]
-  foreach {slow fast} {_ASAP7_75t_R _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_SL} {
-    if {[string match *$slow $name]} {
-      set other [[ord::get_db] findMaster [string range $name 0 end-[string length $slow]]$fast]
+  foreach {from to} $pairs {
+    if {[string match *$from $name]} {
+      set other [[ord::get_db] findMaster [string range $name 0 end-[string length $from]]$to]
       if {$other ne "NULL" && [$other getWidth] == [$master getWidth] && [$other getHeight] == [$master getHeight]} {
         return $other
       }
     }
   }
   return ""
+}
+# The next faster and the next slower Vt of a master
+proc faster_master {master} {
+  return [other_vt $master {_ASAP7_75t_R _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_SL}]
+}
+proc slower_master {master} {
+  return [other_vt $master {_ASAP7_75t_SL _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_R}]
 }
 
 set limit [expr {$::env(ECO_SLEW_LIMIT) * (100 - $::env(ECO_SLEW_MARGIN)) / 100.0}]
@@ -114,19 +123,6 @@ dict for {name reason} $unswapped {
 puts [format "eco: %d drivers swapped to a faster Vt; %d nets over %.0f ps and %d over %s ps left" \
   $swapped [dict size $left] $limit [dict size $over] $::env(ECO_SLEW_LIMIT)]
 
-# The next slower Vt of a master with the same layout, or ""
-proc slower_master {master} {
-  set name [$master getName]
-  foreach {fast slow} {_ASAP7_75t_SL _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_R} {
-    if {[string match *$fast $name]} {
-      set other [[ord::get_db] findMaster [string range $name 0 end-[string length $fast]]$slow]
-      if {$other ne "NULL" && [$other getWidth] == [$master getWidth] && [$other getHeight] == [$master getHeight]} {
-        return $other
-      }
-    }
-  }
-  return ""
-}
 
 # The registers that launch the hold misses of the mode whose constraints are read
 proc hold_launch_registers {} {
