@@ -343,33 +343,38 @@ Not signed off
 --------------
 
 Neither level is signed off.
-The open items of release 1.0 are:
+The open items of release 1.0 were those below; the current build (tile D17 and
+block T15, ``runs/eleventh_pass.rst``) closes several of them, as its column says.
 
-============  ===========  ===========================================================
-Level         Check        State
-============  ===========  ===========================================================
-pce_tile      Utilization  37.9% of the core less the SRAMs, routed, against 48% (D14)
-pce_tile      Routing      3 router violations in the hop channel, at the M5 straps'
-                           via stacks and bitmap level 3's SRAM pins (D14)
-pce_tile      LVS          1 short, from the routing violations (D14)
-pce_tile      Clocks       Port skew 68.0 ps at SS against 50 ps on 112 port registers,
-                           on far-sink clock buffers (D14)
-pce_tile      IR drop      1.01% on ``VSS`` against 1% (D14)
-chambray_pce  Electrical   2 slew misses at SS: 324.5 ps against 320, and 84.2 ps at
-                           tile 0's ``scan_en`` against the tile view's 80 (T13);
-                           passes in run T14, the release's routed block through
-                           the ECO stage of commit ``68631e3``, since the release
-chambray_pce  DRC          6 markers in sign-off's sample, all inside tiles 0 and 4 at
-                           one of the tile's router violations (T13)
-chambray_pce  Levels       Fails while the tile is not signed off
-block         Flat timing  Skew 252.0 ps against 100 ps, insertion delay 691.0 ps
-                           against 595 ps (T13 with D14)
-block         Hold buffers 10.1% of the block's cell area and 11.2% of the tile's,
-                           against 10% (T13 with D14)
-block         Tap spread   24.3 ps at SS and 20.0 ps at FF on extracted parasitics,
-                           against the specification's 20 ps and the tile's 10 ps
-                           budget (T13)
-============  ===========  ===========================================================
+============  ============  ==================================  ==================================
+Level         Check         Release 1.0 (D14, T13)              Current build (D17, T15)
+============  ============  ==================================  ==================================
+pce_tile      Utilization   37.9% of the core less the SRAMs,   36.8%, open
+                            against 48%
+pce_tile      Routing       3 router violations at the M5       6 router violations on M3, at
+                            straps' via stacks and bitmap       bitmap level 2's SRAM pins and an
+                            level 3's SRAM pins                 M5 strap's via stack, open
+pce_tile      LVS           1 short, from the routing           passes
+                            violations
+pce_tile      Clocks        port skew 68.0 ps against 50 on     passes, port skew 48.4 ps
+                            112 port registers
+pce_tile      IR drop       1.01% on ``VSS`` against 1%         passes, 0.52% and 0.56%
+chambray_pce  Electrical    2 slew misses at SS                 passes
+chambray_pce  DRC           6 markers in sign-off's sample,     passes, no marker in the sample
+                            inside tiles 0 and 4 at a tile
+                            router violation
+chambray_pce  Levels        open while the tile is not signed   open while the tile is not signed
+                            off                                 off
+block         Flat timing   skew 252.0 ps against 100,          skew 259.0 ps, insertion delay
+                            insertion delay 691.0 ps against    716.1 ps, both at a tile's bank
+                            595                                 SRAM clock pin
+block         Hold buffer s 10.1% of the block's cell area,     7.8% of the block's, 8.5% of the
+                            11.2% of the tile's, against 10%    tile's: passes
+block         Tap spread    24.3 ps at SS and 20.0 ps at FF     21.7 ps at SS and 17.4 ps at FF
+                            against 20 ps and the tile's 10 ps
+                            budget
+============  ============  ==================================  ==================================
 
 Setup and hold of both levels and of flat timing, the block's routing, LVS, clocks
-and static drop, and the tile's slew and its drop on ``VDD`` pass (D14, T13).
+and static drop, and the tile's slew pass in both builds; the figures of the current
+build are in ``runs/eleventh_pass.rst``.

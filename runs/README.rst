@@ -81,6 +81,15 @@ committed, with sign-off's figures from a run by itself (hold at FF) and its tre
 stage's cell area. T14e is T13's routed database through an ECO with a 10% design-rule
 margin, with sign-off's figures from a run by itself; T14 is the same database
 through the committed ECO stage, with sign-off's figures.
+X5 to X12 are trials of the tile's tree stage on D14's placement
+(``eleventh_pass.rst``). X5, X6 and X11 give own STA on the tree stage's placement
+estimate after its repairs (hold at SS) and were not routed to the end; X9 and X10
+give their route stage's global-route timing after repair (hold over SS and FF), stopped
+there. X12 is the flow of D17 without the ECO stage's hold step, with sign-off's
+figures from a run by itself (hold at FF). D17 is the tile of commit ``75e13e8``
+and T15 the top on D17's views through the ECO stage of ``649c660``, each with
+sign-off's figures from ``signoff run --record`` (hold at FF) and, for T15, the
+global route's overflow.
 
 =======  ==========  ==================  ========  ===========  ========  ==========  =====  ============  ==========
 Run      Level       Stage reached       WNS (ps)  TNS (ps)     Hold      Overflow    DRC    Cell area     Commit
@@ -153,6 +162,14 @@ X4       tile        clock tree trial    --        --           --        --    
 D16      tile        ECO                 -18.8     -44.4        -6.3      --          0      2,478 um2     --
 T14e     top         ECO                 +57.3     0            +3.8      272         0      4,222 um2     --
 T14      top         ECO                 +47.7     0            +4.3      272         0      4,221 um2     ``68631e3``
+X5       tile        clock tree trial    +6.0      --           +8.5      --          --     --            --
+X6       tile        clock tree trial    +7.6      --           +7.8      --          --     --            --
+X9       tile        global route        -254.5    -1,909.7     -36.4     --          --     --            --
+X10      tile        global route        +10.2     0            -2.1      --          --     --            --
+X11      tile        clock tree trial    +11.2     --           +9.6      --          --     --            --
+X12      tile        ECO                 +13.4     0            -3.1      0           6      2,470.7 um2   --
+D17      tile        ECO                 +13.4     0            +0.3      0           6      2,470.7 um2   ``75e13e8``
+T15      top         ECO                 +39.1     0            +8.6      254         0      4,238.0 um2   ``649c660``
 =======  ==========  ==================  ========  ===========  ========  ==========  =====  ============  ==========
 
 Records:
@@ -187,12 +204,16 @@ Records:
 * ``tenth_pass.rst``: the cause of the tile's port skew misses, the tree stage trials
   (X2, X3 with D15, X4), the SRAM clock buffers and the tile's drop (D16), and the
   top's last slew misses (T14e, T14)
+* ``eleventh_pass.rst``: the tile's tree stage at its causes (X5 to X12), the clock
+  wires on M4 and M5, the tile D17 with its ECO hold step, and the top on it (T15)
 * ``flat_timing_T13.txt``, ``taps_T13.txt``, ``cell_mix_T13.txt``: flat timing, the
   tap report and the cell mix of the release run (T13 with D14)
 * ``flat_timing_T12.txt``, ``taps_T12.txt``, ``cell_mix_T12.txt``: the same for T12
   with D13
 * ``signoff.csv``: the main figures of the last whole sign-off runs, written by
   ``signoff run --record``, which the sign-off check ``record`` compares against
-* ``tile_route.png``, ``top_route.png``: the routed levels of the release run, D14 and
-  T13, without fill, with the detailed router's violations marked in black (3 in D14,
-  none in T13)
+* ``flat_timing_T15.txt``, ``taps_T15.txt``, ``cell_mix_T15.txt``: flat timing, the
+  tap report and the cell mix of T15 with D17
+* ``tile_route.png``, ``top_route.png``: the routed levels of the current build, D17
+  and T15, without fill, with the detailed router's violations marked in black (6 in
+  D17, none in T15)

@@ -31,8 +31,10 @@ VSS, 3 router violations with one LVS short, port skew and utilization; at the t
 2 slew misses and the tile's markers in its DRC sample; in flat timing the skew,
 the insertion delay and the tap spread; and the hold-buffer share. The top's slew
 misses have since been fixed (run T14, below).
-The figures below are the release run's, apart from the top's sign-off figures,
-which are run T14's.
+Since the release, the tile's clock tree was rebuilt at the causes of its misses
+and the top built again on it: the current build is tile D17 and top T15
+(`runs/eleventh_pass.rst`), whose figures the targets table gives. The status below
+starts with the release run's figures.
 
 ## Status
 
@@ -105,52 +107,64 @@ crossing the band east of the stack 32 bits wide (`runs/sixth_pass.rst`).
   OPEN with 27 checks passed (setup +47.7 ps at SS, hold +4.3 ps at FF), open on the
   tile's markers in its DRC sample and on `levels`, since the tile is open; flat
   timing, the tap report and the cell mix on T14 with D14 give T13's figures.
-- The tile's port skew misses come from one clock wire that goes round bitmap
-  levels 1 and 3's SRAMs, which the tree stage's placement estimate takes straight,
-  and from the 40 um reach that holds the far sinks' local buffers. A tree stage
-  with buffers in the bands between the SRAMs and longer moves (trial D15) fixed
-  those and the drop but loaded the register tree's root and ended with 47 misses
-  and a hold miss, so the tile stays D14 (`runs/tenth_pass.rst`).
-- Flat timing of T13 with D14 passes setup (+0.9 ps at SS) and hold (+4.3 ps at FF)
-  in both modes; its skew (252.0 ps at SS) and insertion delay (691.0 ps) exceed 100
-  and 595 ps. The tap spread on extracted parasitics is 24.3 ps at SS. Hold buffers
-  are 11.2% of the tile's cell area and 10.1% of the block's, over 10%.
+- The tile's port skew misses came from clock wires that the tree stage's estimate
+  took shorter or faster than routed: one wire round bitmap levels 1 and 3's SRAMs,
+  and long wires routed on M2 and M3 where the estimate takes M5. The tree stage now
+  puts a buffer in the band that such a wire crosses by, hangs far registers on the
+  nearest leaf of their tree, trims the delay buffers above the register tree until
+  its registers meet the mean, and places the SRAM clock buffers on the VSS straps,
+  and the route stage keeps clock nets on M4 and M5; the ECO stage also swaps the
+  register that launches a hold miss to a slower Vt (`runs/eleventh_pass.rst`).
+  The tile built so, run D17 (commit `75e13e8`), signed with `--record`, gives
+  SIGNOFF OPEN with 27 checks passed, open only on 6 router violations on M3 (at
+  bitmap level 2's SRAM pins and an M5 strap's via stack): setup +13.4 ps at SS,
+  hold +0.3 ps at FF, port skew 48.4 ps, drop 0.52% on VDD and 0.56% on VSS, no LVS
+  short, and 2,871 hold buffers against D14's 3,896.
+- The top built on D17's views, run T15 (ECO stage of commit `649c660`, which now
+  puts a buffer halfway along a wire whose strong driver still leaves a slew miss),
+  gives setup +39.1 ps at SS, hold +8.6 ps at FF, no slew miss, drop 1.23% on VDD and
+  1.40% on VSS, no router violation and no marker in its DRC sample; sign-off's
+  verdict is in `runs/eleventh_pass.rst`.
+- Flat timing of T15 with D17 passes setup (+47.3 ps at SS) and hold (+0.3 ps at FF)
+  in both modes; its skew (259.0 ps at SS) and insertion delay (716.1 ps) exceed 100
+  and 595 ps, both at a tile's bank SRAM clock pin, whose buffer comes 101 ps after
+  the tile's register mean in D17. The tap spread on extracted parasitics is 21.7 ps
+  at SS and 17.4 ps at FF. Hold buffers are 8.5% of the tile's cell area and 7.8% of
+  the block's, under 10%.
 
 ## Targets
 
-The figures come from the release 1.0 run (`runs/release_1.0.rst`): `make signoff
-SIGNOFF_ARGS=--record` on a fresh clone of commit `468f3ed`, which built the tile as
-run D14 and the top on it as run T13, ran `signoff run` on each, and then flat timing,
-the tap report and the cell mix on T13 with D14. The top's sign-off figures are run
-T14's (`runs/tenth_pass.rst`): T13's routed database through the ECO stage of commit
-`68631e3`, with `make signoff-top SIGNOFF_ARGS=--record` and the own checks run on it;
-its flat timing, taps and cell mix equal T13's to 0.1 ps and 0.1%.
+The figures come from the current build (`runs/eleventh_pass.rst`): the tile as run
+D17 (`make tile-gds tile-views` on commit `75e13e8`), the top on D17's views as run
+T15 (`make top-gds`, ECO stage of commit `649c660`), `make signoff-tile` and `make
+signoff-top` with `SIGNOFF_ARGS=--record`, and `make signoff-checks` on T15 with D17.
+The channels, aspect ratio and outlines are the same as release 1.0's (T13, D14).
 Each run has a row in `runs/README.rst`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 1.0 GHz | tile +0.7 ps; top +47.7 ps; flat +0.9 ps | D14; T14; flat |
-| Hold at every corner | no miss | tile +0.7 ps at FF; top +4.3 ps at FF; flat +4.3 ps at FF | D14; T14; flat |
-| Management clock | 200 MHz, asynchronous | constrained, bounded crossings; sign-off's crossings check passes at both levels | D14, T13 |
-| Uncertainty | 30 ps setup, 8 ps hold | in both levels' constraints | sign-off `sdc` passes, D14, T13 |
-| Port delays | 400 ps keys and results, 2.5 ns register port | in the top's constraints | sign-off `sdc` passes, T13 |
-| Sustained throughput | one key a cycle | 1,000 keys per 1,000 cycles, RTL and both levels' netlists | sign-off `bench`, `gatesim`, D14, T13 |
+| Core clock at SS, 0.63 V, 100 C | 1.0 GHz | tile +13.4 ps; top +39.1 ps; flat +47.3 ps | D17; T15; flat |
+| Hold at every corner | no miss | tile +0.3 ps at FF; top +8.6 ps at FF; flat +0.3 ps at FF | D17; T15; flat |
+| Management clock | 200 MHz, asynchronous | constrained, bounded crossings; sign-off's crossings check passes at both levels | D17, T15 |
+| Uncertainty | 30 ps setup, 8 ps hold | in both levels' constraints | sign-off `sdc` passes, D17, T15 |
+| Port delays | 400 ps keys and results, 2.5 ns register port | in the top's constraints | sign-off `sdc` passes, T15 |
+| Sustained throughput | one key a cycle | 1,000 keys per 1,000 cycles, RTL and both levels' netlists | sign-off `bench`, `gatesim`, D17, T15 |
 | Latency, key to result | at most 44 cycles | 33, and 39 after backpressure | bench `workload`, `backpressure` |
-| Tile utilization | 48% | 37.9% of the core less the SRAMs, routed (miss) | D14 |
-| Tile outline (goal) | at most 17,500 um2 | 17,438 um2 (121.18 x 143.91 um) | D14, sign-off `goals` |
-| Block outline (goal) | at most 230,000 um2 | 227,934 um2 (1,067.3 x 213.6 um) | T13, sign-off `goals` |
+| Tile utilization | 48% | 36.8% of the core less the SRAMs, routed (miss) | D17 |
+| Tile outline (goal) | at most 17,500 um2 | 17,438 um2 (121.18 x 143.91 um) | D17, sign-off `goals` |
+| Block outline (goal) | at most 230,000 um2 | 227,934 um2 (1,067.3 x 213.6 um) | T15, sign-off `goals` |
 | Channels between tiles | at most 12 um | 9.0 um | T13 |
 | Die aspect ratio | 4.9 to 5.1 | 4.997 | T13 |
-| SLVT share of cells | at most 28% | 0.6% of the block's cells (tile 0.3%, top 2.3%) | cell mix, `runs/cell_mix_T13.txt` |
-| Tap spread | 20 ps (10 ps in the tile's budgets) | 24.3 ps at SS, 20.0 ps at FF on extracted parasitics (miss); 2.9 ps at SS and 2.5 ps at FF at the tree stage | T13, `make top-taps-final`, `runs/taps_T13.txt` |
-| Skew, flat | 100 ps | 252.0 ps at SS, 155.3 ps at FF (miss) | flat, `runs/flat_timing_T13.txt` |
-| Insertion delay, flat | 595 ps | 691.0 ps at SS (miss) | flat |
-| Tile port skew | 50 ps | 68.0 ps at SS on 112 of 1,644 port registers (miss) | D14 |
-| Slew and capacitance | Liberty and view limits | tile passes; top passes (T13 had 2 slew misses at SS) | D14; T14 |
-| Hold buffers | under 10% of cell area | tile 11.2%, top 4.8%, block 10.1% (miss) | cell mix |
-| Static IR drop | 3% a rail (1% tile, 2% top) | tile 0.70% on VDD, 1.01% on VSS (miss; 0.58% and 0.66% with the SRAM clock buffers on the straps, trial D16); top 1.32% on VDD, 1.33% on VSS | D14, D16, T14 |
-| Routing, DRC and LVS | clean | tile 3 router violations, 1 LVS short, no marker in its DRC sample (miss); top no router violation, LVS passes, 6 DRC markers in its sample, all inside tiles at one of the tile's router violations (miss) | D14; T14 |
-| Size | about 176,000 cells, 72 SRAMs | 72 SRAMs; 183,646 routed standard cells (8 x 19,628 + 26,622) | cell mix; `runs/sizing.rst` |
+| SLVT share of cells | at most 28% | 0.6% of the block's cells (tile 0.3%, top 2.3%) | cell mix, `runs/cell_mix_T15.txt` |
+| Tap spread | 20 ps (10 ps in the tile's budgets) | 21.7 ps at SS, 17.4 ps at FF on extracted parasitics (miss); 2.9 ps at SS and 2.5 ps at FF at the tree stage | T15, `make top-taps-final`, `runs/taps_T15.txt` |
+| Skew, flat | 100 ps | 259.0 ps at SS, 171.9 ps at FF (miss) | flat, `runs/flat_timing_T15.txt` |
+| Insertion delay, flat | 595 ps | 716.1 ps at SS (miss) | flat |
+| Tile port skew | 50 ps | 48.4 ps at SS | D17 |
+| Slew and capacitance | Liberty and view limits | tile passes; top passes | D17; T15 |
+| Hold buffers | under 10% of cell area | tile 8.5%, top 4.8%, block 7.8% | cell mix |
+| Static IR drop | 3% a rail (1% tile, 2% top) | tile 0.52% on VDD, 0.56% on VSS; top 1.23% on VDD, 1.40% on VSS | D17, T15 |
+| Routing, DRC and LVS | clean | tile 6 router violations on M3 (miss), no LVS short, no marker in its DRC sample; top no router violation, LVS passes, no marker in its DRC sample | D17; T15 |
+| Size | about 176,000 cells, 72 SRAMs | 72 SRAMs; 175,494 routed standard cells (8 x 18,601 + 26,686) | cell mix; `runs/sizing.rst` |
 
 ## Tools
 
