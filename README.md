@@ -189,8 +189,8 @@ The project needs these installed tools:
 | `make ci` | The test command: bench, coverage and mutants at both levels, the result FIFO proof, the tile through global placement, the floorplan check, and early sign-off of both levels |
 | `make tile-place` | The tile through detailed placement, in `build/pce_tile/` |
 | `make tile-route`, `make tile-gds` | The tile through the clock tree and routing, and its GDS |
-| `make tile-eco` | The tile's ECO on its routed database: the driver of each net over the SS slew limit less 5% on the extracted wires goes to a faster Vt of the same layout, so no wire changes; the tile's final stage reads it |
-| `make top-eco` | Design-rule, setup and hold repair on the routed top, with its edits routed; the top's final stage reads it |
+| `make tile-eco` | The tile's ECO on its routed database: the driver of each net over the SS slew limit less 5% on the extracted wires goes to a faster Vt of the same layout, and the register that launches a hold miss at FF to a slower one where setup holds, so no wire changes; the tile's final stage reads it |
+| `make top-eco` | Design-rule, setup and hold repair on the routed top, with its edits routed, and a stronger driver or a buffer halfway along each wire still over its slew limit; the top's final stage reads it |
 | `make tile-views` | The routed tile's LEF and SS, FF and TT Liberty, a corner a session |
 | `make views` | The hand-off views of both levels in `build/views/`: GDS, LEF, netlist, SPEF and Liberty at SS, TT and FF, and the SDC of each mode |
 | `make top-route`, `make top-gds` | The top through its scripted clock tree, the pre-routed hop and routing, and its GDS |
