@@ -40,7 +40,8 @@ the route stage from worktrees.
   repair of shift mode. At the estimate 21 port registers were over 50 ps: 11
   behind the bank's band buffer (+75 ps), 6 and 4 behind two local buffers near the
   clock pin (+68, +61 ps). Read there: these hang on leaves of the register tree,
-  which itself came 35 ps after the mean. Stopped in the route stage.
+  and that tree's leaf ``clkbuf_3_7_0_clk_regs`` itself drove its registers 35 ps
+  after the mean. Stopped in the route stage.
 - X7: X6 with the delay cells allowed in the functional hold repair too (tree stage
   only): 1,986 HB4xp67 (202.7 um2) where X6 had 3,010 BUFx2 (219.4 um2), 8% less.
 - X9: X6 with one more step after the tree is built: the delay buffers that the
@@ -49,14 +50,18 @@ the route stage from worktrees.
   registers nearer the mean. Before it, those 91 registers were +19.1 ps; one
   buffer out gave +3.4 ps. At the estimate 11 port registers were over 50 ps, all
   behind the bank's band buffer (+55.7 ps worst). Routed with the delay cells in
-  both hold repairs, its route stage ended the global route at -254.5 ps of setup:
-  the shift-mode hold repair, which times setup only in shift mode at 100 MHz, put
-  56 delay cells on paths that bind setup in the functional mode. Stopped.
+  both hold repairs: its route stage's setup repair left +25.8 ps, then the
+  shift-mode hold repair, which times setup only in shift mode at 100 MHz, put in 56
+  delay cells, and after the second global route setup read -254.5 ps (X12, the
+  same stage without delay cells, read -2.6 ps there). Delay cells on paths that
+  bind setup in the functional mode are the likely cause; the paths were not read.
+  Stopped.
 - X10: X9 with the clock nets globally routed on M4 and M5 (below). Its global route
-  read setup +10.2 ps and hold -2.1 ps after repair, but 13 pins from 526 to 537 ps
-  of slew over the 320 ps limit, behind delay cells, whose drive is weak. Stopped
+  read setup +10.2 ps and hold -2.1 ps after repair, but 18 design-rule misses, 13
+  of them pins at 526 to 537 ps of slew against 320 ps; X12 had none there. The
+  delay cells' weak drive is the likely cause; the nets were not read. Stopped
   before detailed routing. The delay cells were dropped: their area gain was 8%,
-  and in both routed trials they cost setup or slew.
+  and both routed trials with them went wrong at the global route.
 - X11: X9 with each band buffer placed in its band at its loads' mean x, so that the
   long wire to it carries one pin: at the driver's x the bank's 11 south registers
   hung 55 um along the 1.5 um south strip from their band buffer. Delay cells only
@@ -74,8 +79,9 @@ The tree stage estimates clock wires with M5's resistance (``set_wire_rc -clock
 M3 0.0363 and M2 0.0462 against M5's 0.0193 per micron. Long clock wires therefore
 come later than the tree stage balances them. That reading fits D12's local buffers
 (+100 ps on 60 to 109 um of wire at global route) and D15's register tree root (+76
-to +91 ps extracted) of the last passes, whose layers were not measured. With the global router's clock layers set to M4 and M5
-(``CLOCK_LAYERS`` in ``flow/tile/tile.mk``), D17's detailed route puts 1,508 um on
+to +91 ps extracted) of the last passes, whose layers were not measured. With the
+global router's clock layers set to M4 and M5 (``CLOCK_LAYERS`` in
+``flow/tile/tile.mk``), D17's detailed route puts 1,508 um on
 M4 and 1,496 um on M5, and 4,467 um on M2 and M3. On D17 the worst port register
 reads +50.2 ps at the tree stage's estimate and +48.7 ps on the flow's own extraction
 at SS (own STA), and sign-off's port skew is 48.4 ps.
@@ -114,6 +120,9 @@ with 27 checks passed, failed only on ``record`` (cell area 2,470.7 um2 against 
   west column and 1 at an M5 strap's via stack, no LVS short, no DRC marker in the
   sample;
 - 2,871 hold buffers (D14: 3,896).
+
+Signed again with ``--record``, which renews the tile's rows of ``signoff.csv``, D17
+gives SIGNOFF OPEN with 27 checks passed, open only on ``routing``.
 
 Hold buffers
 ------------
