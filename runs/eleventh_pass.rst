@@ -157,6 +157,9 @@ Sign-off on T15 (``signoff run --record``) gave SIGNOFF FAIL with 27 checks pass
 stays open while the tile is open. Its figures: setup +39.1 ps at SS, hold +8.6 ps
 at FF in both modes, electrical passes at every corner, drop 1.23% on VDD and 1.40%
 on VSS against 2%, no router violation, LVS passes, 4,238.0 um2 of cells.
+With that row removed, ``signoff run`` on T15 again (without ``--record``, so that
+``record`` compared against the first run's figures) gave SIGNOFF OPEN with 29
+checks passed, ``drc`` and ``record`` among them, open only on ``levels``.
 
 The own checks on T15 with D17 (``make signoff-checks``, the FF tap session by
 itself after the SS session failed the script's limit; excerpts in

@@ -123,8 +123,9 @@ crossing the band east of the stack 32 bits wide (`runs/sixth_pass.rst`).
 - The top built on D17's views, run T15 (ECO stage of commit `649c660`, which now
   puts a buffer halfway along a wire whose strong driver still leaves a slew miss),
   gives setup +39.1 ps at SS, hold +8.6 ps at FF, no slew miss, drop 1.23% on VDD and
-  1.40% on VSS, no router violation and no marker in its DRC sample; sign-off's
-  verdict is in `runs/eleventh_pass.rst`.
+  1.40% on VSS, no router violation and no marker in its DRC sample. Sign-off gives
+  T15 SIGNOFF OPEN with 29 checks passed, open only on `levels` while the tile is
+  open (`runs/eleventh_pass.rst`).
 - Flat timing of T15 with D17 passes setup (+47.3 ps at SS) and hold (+0.3 ps at FF)
   in both modes; its skew (259.0 ps at SS) and insertion delay (716.1 ps) exceed 100
   and 595 ps, both at a tile's bank SRAM clock pin, whose buffer comes 101 ps after
