@@ -518,10 +518,18 @@ arrival, so that its clock keeps a sharp edge.
 The delay buffers above the tile's register tree are trimmed until its registers
 meet the mean of all registers, which the gated registers make up for the most
 part, and each SRAM's clock buffer stands on a ``VSS`` strap.
+An SRAM whose clock comes more than 10 ps from that mean on the nearest tree level
+is fed from an earlier level through delay buffers, so that every SRAM is clocked
+with the flops around it.
+The first delay buffer stands beside the driver of the net that it taps, so that
+the tree above the registers takes only a short branch.
 The tile's clock nets are routed on M4 and M5, whose resistance the tree stage's
 estimate assumes.
 The top's subtrees give registers more than 30 um from their buffer a local buffer,
 before the branches are matched.
+After the top is routed, the leaf and tap buffers of each tile take the Vt flavors
+that bring the eight tap arrivals closest together at SS on the extracted wires.
+The flavors share one layout, so no wire changes.
 
 The top's own registers must meet the tiles' flops with little skew and the ports
 with little latency, and one latency cannot do both.

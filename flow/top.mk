@@ -97,7 +97,7 @@ top-picture: top-place
 	env MACRO_LEFS="$(MACRO_LEFS) $(TILE_LEF)" $(PYTHON_EXE) flow/scripts/layout_picture.py $(TOP_BUILD)/3_3_place.def $(TOP_REPORTS)/top_place.png 1000
 
 # Clock trees: the scripted clk tree over the tiles and a stock mgmt_clk tree
-.PHONY: top-cts top-route top-eco top-final top-gds
+.PHONY: top-cts top-route top-eco top-tap-balance top-final top-gds
 # Clock sinks farther than the reach from their buffer get a local one
 TOP_CTS_SINK_REACH ?= 30
 top-cts: top-place
@@ -144,9 +144,16 @@ top-eco: top-route
 	  TOP_IN=$(TOP_BUILD)/5_route.odb OUTPUT=$(TOP_BUILD)/5_eco.odb SDC=$(TOP_SDC) \
 	  $(top_tcl) flow/top/eco.tcl
 
-top-final: top-eco
-	$(STAMP) $(TOP_BUILD)/final.odb $(TOP_LOGS)/6_final.log "" $(TOP_BUILD)/5_eco.odb flow/top/finish.tcl flow/common/finish.tcl $(TOP_VIEW_SCRIPTS) $(TOP_PLATFORM) -- \
-	  env $(top_env) TOP_IN=$(TOP_BUILD)/5_eco.odb OUTPUT=$(TOP_BUILD)/final.odb OUTPUT_DEF=$(TOP_BUILD)/final.def \
+# Tap balance: the leaf and tap buffer of each tile's tap take the flavors that
+# bring the eight taps closest together at SS on the ECO stage's extracted wires
+top-tap-balance: top-eco
+	$(STAMP) $(TOP_BUILD)/5_taps.odb $(TOP_LOGS)/5_taps.log "" $(TOP_BUILD)/5_eco.odb $(TOP_BUILD)/5_eco.spef $(TOP_SDC) flow/top/tap_balance.tcl flow/common/checks.tcl $(TOP_VIEW_SCRIPTS) $(TOP_PLATFORM) -- \
+	  env $(top_env) TOP_IN=$(TOP_BUILD)/5_eco.odb SPEF=$(TOP_BUILD)/5_eco.spef OUTPUT=$(TOP_BUILD)/5_taps.odb SDC=$(TOP_SDC) \
+	  $(top_tcl) flow/top/tap_balance.tcl
+
+top-final: top-tap-balance
+	$(STAMP) $(TOP_BUILD)/final.odb $(TOP_LOGS)/6_final.log "" $(TOP_BUILD)/5_taps.odb flow/top/finish.tcl flow/common/finish.tcl $(TOP_VIEW_SCRIPTS) $(TOP_PLATFORM) -- \
+	  env $(top_env) TOP_IN=$(TOP_BUILD)/5_taps.odb OUTPUT=$(TOP_BUILD)/final.odb OUTPUT_DEF=$(TOP_BUILD)/final.def \
 	  OUTPUT_NETLIST=$(TOP_BUILD)/final.v OUTPUT_SPEF=$(TOP_BUILD)/final.spef \
 	  $(top_tcl) flow/top/finish.tcl
 

@@ -560,12 +560,88 @@ foreach buffer $band_buffers {
   puts [format "clock: %s fed from %s, its %d registers %+.1f ps from the registers' mean at SS" \
     [$buffer getName] [[[$buffer findITerm A] getNet] getName] [llength $pins] $offset]
 }
+
+# Bring an SRAM that the climb leaves late or early to the mean with delay
+# buffers. The tree's nets within reach of an SRAM buffer are one or several
+# stages apart: in run D17 the bank's SRAM stayed on its leaf's net at +77 ps at
+# the estimate (+101 ps extracted), since the next net within reach gave about
+# -75 ps, and the walk SRAMs of levels 0 and 1 took that net at -61 ps (-80 and
+# -88 ps extracted). A late SRAM goes up to the first net within reach that
+# clocks it early, and each delay buffer is kept while it brings the SRAM nearer
+# the mean. The first stands at the driver of the net that it taps, so that the
+# net takes one short branch: in trial X13, with the chain beside the SRAM
+# buffer, three 32 um branches on the delay chain above the register tree made
+# its registers 12 ps later against the mean.
+proc first_early_net {cell input measure mean} {
+  set net [$input getNet]
+  while {1} {
+    set driver [net_driver_inst $net]
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]] || [$driver getName] eq "clkbuf_port"} break
+    set net [[$driver findITerm A] getNet]
+    set above [net_driver_inst $net]
+    if {$above eq "" || ![within_reach $above $cell]} continue
+    set old [$input getNet]
+    $input disconnect
+    $input connect $net
+    estimate_parasitics -placement
+    set offset [expr {[uplevel #0 $measure] - $mean}]
+    if {$offset < 0} { return $offset }
+    $input disconnect
+    $input connect $old
+  }
+  estimate_parasitics -placement
+  return [expr {[uplevel #0 $measure] - $mean}]
+}
+proc add_delay_buffers {cell input measure mean offset} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $::env(CTS_SRAM_DELAY_BUFFER)]
+  set added 0
+  while {$offset < 0} {
+    set name "[$cell getName]_delay$added"
+    set delay [odb::dbInst_create $block $master $name]
+    set net [odb::dbNet_create $block ${name}_net]
+    $net setSigType CLOCK
+    set feed [$input getNet]
+    [$delay findITerm A] connect $feed
+    [$delay findITerm Y] connect $net
+    $input disconnect
+    $input connect $net
+    set box [$cell getBBox]
+    if {$added == 0} {
+      set box [[net_driver_inst $feed] getBBox]
+    }
+    $delay setLocation [$box xMin] [$box yMin]
+    $delay setPlacementStatus PLACED
+    estimate_parasitics -placement
+    set next [expr {[uplevel #0 $measure] - $mean}]
+    if {abs($next) >= abs($offset)} {
+      $input disconnect
+      $input connect $feed
+      odb::dbInst_destroy $delay
+      odb::dbNet_destroy $net
+      estimate_parasitics -placement
+      break
+    }
+    set offset $next
+    incr added
+  }
+  return [list $offset $added]
+}
 foreach {iterm root} $sram_pins {
   set sram [[$iterm getInst] getName]
   set buffer [net_driver_inst [$iterm getNet]]
-  set offset [climb $buffer [$buffer findITerm A] [list clock_arrival "$sram/clk"] $mean]
-  puts [format "clock: %s fed from %s, %+.1f ps from the registers' mean at SS" $sram \
-    [[[$buffer findITerm A] getNet] getName] $offset]
+  set input [$buffer findITerm A]
+  set measure [list clock_arrival "$sram/clk"]
+  set offset [climb $buffer $input $measure $mean]
+  if {$offset > $::env(CTS_SRAM_TOLERANCE)} {
+    set offset [first_early_net $buffer $input $measure $mean]
+  }
+  set added 0
+  if {$offset < -$::env(CTS_SRAM_TOLERANCE)} {
+    lassign [add_delay_buffers $buffer $input $measure $mean $offset] offset added
+  }
+  puts [format "clock: %s fed from %s through %d delay buffers, %+.1f ps from the registers' mean at SS" $sram \
+    [[[$buffer findITerm A] getNet] getName] $added $offset]
 }
 foreach buffer $local_buffers {
   set offset [climb $buffer [$buffer findITerm A] [list clock_arrival "[$buffer getName]/Y"] $mean 1]

@@ -13,9 +13,12 @@
 # 17 violations to 1,571 after 13 iterations.
 #
 # Hold is repaired in the same way, the other way round: the register that
-# launches a path still short of hold at FF goes to the next slower Vt of the
-# same layout, where that keeps setup at SS. Run D17's sign-off missed hold by
-# 3.1 ps at FF on 2 scan paths, a register's QN straight into the next one's SI.
+# launches a path within the hold margin at FF goes to the next slower Vt of
+# the same layout, where that keeps setup at SS. Run D17's sign-off missed hold
+# by 3.1 ps at FF on 2 scan paths, a register's QN straight into the next one's
+# SI. The margin is for flat timing, where the tile's paths read a few ps worse
+# than alone: D17's swaps left +0.3 ps at FF in the tile and the same in flat
+# timing on run T15.
 source flow/common/open.tcl
 source flow/common/checks.tcl
 set block [ord::get_db_block]
@@ -127,7 +130,7 @@ puts [format "eco: %d drivers swapped to a faster Vt; %d nets over %.0f ps and %
 # The registers that launch the hold misses of the mode whose constraints are read
 proc hold_launch_registers {} {
   set registers {}
-  foreach path_end [find_timing_paths -path_delay min -slack_max 0 -group_path_count 200 -endpoint_path_count 1] {
+  foreach path_end [find_timing_paths -path_delay min -slack_max $::env(ECO_HOLD_MARGIN) -group_path_count 200 -endpoint_path_count 1] {
     set start [get_property $path_end startpoint]
     if {[get_property $start is_port]} continue
     set cell [get_cells -of_objects $start]

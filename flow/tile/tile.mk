@@ -112,6 +112,9 @@ tile-place: tile-gplace
 export CTS_ROOT_BUFFER   := BUFx12f_ASAP7_75t_L
 export CTS_BUFFERS       := BUFx4f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 export CTS_SRAM_BUFFER   := BUFx8_ASAP7_75t_L
+# Delay buffers that bring an SRAM's clock to the registers' mean, within the tolerance in ps
+export CTS_SRAM_DELAY_BUFFER := BUFx2_ASAP7_75t_L
+export CTS_SRAM_TOLERANCE ?= 10
 export CTS_PORT_BUFFER   := BUFx12f_ASAP7_75t_L
 # Buffers for clock wires that go round an SRAM, in the band that they cross by
 export CTS_BAND_BUFFER   := BUFx8_ASAP7_75t_L
@@ -124,7 +127,7 @@ export CTS_CLUSTER_SIZE  ?= 24
 export CTS_CLUSTER_DIAMETER ?= 40
 export HOLD_MARGIN       ?= 10
 export HOLD_BUFFER_PERCENT ?= 40
-cts_settings = $(HOLD_BUFFER_PERCENT) $(CTS_CLUSTER_SIZE) $(CTS_CLUSTER_DIAMETER) $(HOLD_MARGIN) $(SETUP_PASSES) $(CTS_SINK_REACH) $(CTS_MOVE_REACH)
+cts_settings = $(CTS_SRAM_TOLERANCE) $(HOLD_BUFFER_PERCENT) $(CTS_CLUSTER_SIZE) $(CTS_CLUSTER_DIAMETER) $(HOLD_MARGIN) $(SETUP_PASSES) $(CTS_SINK_REACH) $(CTS_MOVE_REACH)
 
 # Routing
 # Global-route capacity kept back on every layer. The tile's average usage is
@@ -132,17 +135,17 @@ cts_settings = $(HOLD_BUFFER_PERCENT) $(CTS_CLUSTER_SIZE) $(CTS_CLUSTER_DIAMETER
 # the hop logic in the level 1 block of the channel.
 export ROUTE_ADJUSTMENT ?= 0.10
 # Detailed-route iterations; the router stops early once it has no violation.
-# The 4 um band tiles held about 250 after 12, all where the band meets the
-# hop channel, and from iteration 13 on each took about 10 minutes at 8
-# threads. Runs D10 and D11 came to iteration 13 with 9 and 18 left, each
-# iteration taking under two minutes, so the stage now goes on to 20.
-export ROUTE_ITERATIONS ?= 20
+# Late iterations here take seconds to a minute each. Run D17 stopped at 20
+# with 6 violations; the same route let go on reached none in its 21st.
+export ROUTE_ITERATIONS ?= 40
 # ECO on the routed tile: drivers of nets over the SS slew limit less a
 # margin (in percent) on the extracted wires go to a faster Vt of the same
 # layout, and registers that launch hold misses at FF to a slower one
 # (flow/tile/eco.tcl)
 export ECO_SLEW_LIMIT ?= 320
 export ECO_SLEW_MARGIN ?= 5
+# Hold margin of the ECO's swaps in ps, for the few ps that flat timing loses
+export ECO_HOLD_MARGIN ?= 5
 export ROUTE_CONGESTION_ITERATIONS ?= 10
 # The tile's global route is nearly free of overflow, so repair runs on its
 # wires: the first 4 um band tile went from +1.0 ps at the tree stage to
@@ -173,7 +176,7 @@ tile-route: tile-cts
 	  $(openroad_tcl) flow/tile/route.tcl
 
 tile-eco: tile-route
-	$(STAMP) $(TILE_BUILD)/8_eco.odb $(TILE_LOGS)/8_eco.log "$(ECO_SLEW_LIMIT) $(ECO_SLEW_MARGIN)" $(TILE_BUILD)/8_route.odb flow/tile/eco.tcl flow/common/open.tcl flow/common/checks.tcl $(TILE_SDC) $(TILE_SHIFT_SDC) $(TILE_PLATFORM) -- \
+	$(STAMP) $(TILE_BUILD)/8_eco.odb $(TILE_LOGS)/8_eco.log "$(ECO_SLEW_LIMIT) $(ECO_SLEW_MARGIN) $(ECO_HOLD_MARGIN)" $(TILE_BUILD)/8_route.odb flow/tile/eco.tcl flow/common/open.tcl flow/common/checks.tcl $(TILE_SDC) $(TILE_SHIFT_SDC) $(TILE_PLATFORM) -- \
 	  env $(tile_env) CORNERS="ss ff" SHIFT_SDC=$(TILE_SHIFT_SDC) INPUT=$(TILE_BUILD)/8_route.odb OUTPUT=$(TILE_BUILD)/8_eco.odb SDC=$(TILE_SDC) \
 	  $(openroad_tcl) flow/tile/eco.tcl
 
