@@ -18,15 +18,15 @@ chambray_pce,timed_endpoints,42684
 chambray_pce,wire_length_um,1.43702e+06
 pce_tile,bench_max_latency_cycles,33
 pce_tile,bench_sustained_keys_per_kcycle,1000
-pce_tile,cell_area_um2,2470.73
+pce_tile,cell_area_um2,2463.8
 pce_tile,core_area_um2,17153.3
 pce_tile,die_area_um2,17438.4
 pce_tile,excepted_endpoints,2816
 pce_tile,exceptions,3
-pce_tile,hold_slack_ns,0.000319
+pce_tile,hold_slack_ns,0.005223
 pce_tile,period_ns,1
-pce_tile,power_mw,41.4278
-pce_tile,setup_slack_ns,0.01337
+pce_tile,power_mw,41.4346
+pce_tile,setup_slack_ns,0.025387
 pce_tile,synth_cells,12172
 pce_tile,timed_endpoints,20227
-pce_tile,wire_length_um,167387
+pce_tile,wire_length_um,167337
