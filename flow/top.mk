@@ -137,7 +137,10 @@ top-route: top-hop
 # by 41.5 ps at FF on routed wires, where the tree stage had met it on placement
 # wires, because routing slowed the long south branches of some columns more than
 # others (88 ps between columns 1 and 2 at FF).
-TOP_ECO_ROUTE_ITERATIONS ?= 6
+# Its detailed route goes on to 20 iterations: in run T16 a pin left without
+# access (DRT-1231) made it start again with that pin's net cleared, and the new
+# start held 288 violations from its 4th iteration to its 6th.
+TOP_ECO_ROUTE_ITERATIONS ?= 20
 top-eco: top-route
 	$(STAMP) $(TOP_BUILD)/5_eco.odb $(TOP_LOGS)/5_eco.log "$(route_settings) $(TOP_ECO_ROUTE_ITERATIONS)" $(TOP_BUILD)/5_route.odb $(TOP_SDC) flow/top/eco.tcl flow/common/eco.tcl flow/common/checks.tcl $(TOP_VIEW_SCRIPTS) $(TOP_PLATFORM) -- \
 	  env $(top_env) $(top_route_env) ECO_STAGE=5_eco ECO_ROUTE_ITERATIONS=$(TOP_ECO_ROUTE_ITERATIONS) CORNERS="ss ff" \
