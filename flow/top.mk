@@ -97,7 +97,7 @@ top-picture: top-place
 	env MACRO_LEFS="$(MACRO_LEFS) $(TILE_LEF)" $(PYTHON_EXE) flow/scripts/layout_picture.py $(TOP_BUILD)/3_3_place.def $(TOP_REPORTS)/top_place.png 1000
 
 # Clock trees: the scripted clk tree over the tiles and a stock mgmt_clk tree
-.PHONY: top-cts top-route top-eco top-tap-balance top-final top-gds
+.PHONY: top-cts top-route top-eco top-tap-balance top-route-repair top-final top-gds
 # Clock sinks farther than the reach from their buffer get a local one
 TOP_CTS_SINK_REACH ?= 30
 top-cts: top-place
@@ -154,9 +154,19 @@ top-tap-balance: top-eco
 	  env $(top_env) TOP_IN=$(TOP_BUILD)/5_eco.odb SPEF=$(TOP_BUILD)/5_eco.spef OUTPUT=$(TOP_BUILD)/5_taps.odb SDC=$(TOP_SDC) \
 	  $(top_tcl) flow/top/tap_balance.tcl
 
-top-final: top-tap-balance
-	$(STAMP) $(TOP_BUILD)/final.odb $(TOP_LOGS)/6_final.log "" $(TOP_BUILD)/5_taps.odb flow/top/finish.tcl flow/common/finish.tcl $(TOP_VIEW_SCRIPTS) $(TOP_PLATFORM) -- \
-	  env $(top_env) TOP_IN=$(TOP_BUILD)/5_taps.odb OUTPUT=$(TOP_BUILD)/final.odb OUTPUT_DEF=$(TOP_BUILD)/final.def \
+# Route repair: the nets that the ECO's router left with violations are laid
+# again from their guides. In run T16 the ECO's router started again after a pin
+# without access (DRT-1231) and held 288 violations from its 4th iteration to its
+# 20th, 179 of them M2 shorts in the east end's south corner; cleared and routed
+# again, those nets came to none.
+top-route-repair: top-tap-balance
+	$(STAMP) $(TOP_BUILD)/5_repair.odb $(TOP_LOGS)/5_repair.log "$(route_settings)" $(TOP_BUILD)/5_taps.odb $(TOP_REPORTS)/5_eco_drc.rpt flow/top/route_repair.tcl $(TOP_VIEW_SCRIPTS) $(TOP_PLATFORM) -- \
+	  env $(top_env) $(top_route_env) TOP_IN=$(TOP_BUILD)/5_taps.odb OUTPUT=$(TOP_BUILD)/5_repair.odb ROUTE_DRC=$(TOP_REPORTS)/5_eco_drc.rpt \
+	  $(top_tcl) flow/top/route_repair.tcl
+
+top-final: top-route-repair
+	$(STAMP) $(TOP_BUILD)/final.odb $(TOP_LOGS)/6_final.log "" $(TOP_BUILD)/5_repair.odb flow/top/finish.tcl flow/common/finish.tcl $(TOP_VIEW_SCRIPTS) $(TOP_PLATFORM) -- \
+	  env $(top_env) TOP_IN=$(TOP_BUILD)/5_repair.odb OUTPUT=$(TOP_BUILD)/final.odb OUTPUT_DEF=$(TOP_BUILD)/final.def \
 	  OUTPUT_NETLIST=$(TOP_BUILD)/final.v OUTPUT_SPEF=$(TOP_BUILD)/final.spef \
 	  $(top_tcl) flow/top/finish.tcl
 
