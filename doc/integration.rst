@@ -124,9 +124,8 @@ The current is the cells' power in the workload plus 1.5 mW for each
 The drop in the chip's grid and package above the pads is not part of the 3%.
 The floorplan leaves gaps in the hop rows, so that the block feeds each tile at 13
 heights.
-Sign-off measured a static drop of 0.70% on ``VDD`` and 1.01% on ``VSS`` in the tile
-(D14) against its 1%, which misses on ``VSS``, and 1.32% on ``VDD`` and 1.33% on
-``VSS`` in the block (T13) against its 2%.
+Sign-off measured a static drop of 0.46% on ``VDD`` and 0.56% on ``VSS`` in the tile
+(D18) against its 1%, and 1.19% on ``VDD`` and 1.43% on ``VSS`` in the block (T16) against its 2%.
 The analysis feeds a hardened block at the middle of each of its supply pin shapes,
 so the tile's abstract gives each M5 strap as one pin shape per 10.8 um segment, the
 pitch of the block's feeds; with one shape a strap, all of a tile's current went in
@@ -342,39 +341,41 @@ Take these points into account when you use the views:
 Not signed off
 --------------
 
-Neither level is signed off.
-The open items of release 1.0 were those below; the current build (tile D17 and
-block T15, ``runs/eleventh_pass.rst``) closes several of them, as its column says.
+Both levels pass sign-off, the tile as run D18 and the block as run T16, but the
+block is not signed off flat: its flat skew and insertion delay miss, and the
+tile's utilization stays under its target.
+The open items of release 1.0 were those below; the current build (tile D18 and
+block T16, ``runs/twelfth_pass.rst``) closes most of them, as its column says.
 
 ============  ============  ==================================  ==================================
-Level         Check         Release 1.0 (D14, T13)              Current build (D17, T15)
+Level         Check         Release 1.0 (D14, T13)              Current build (D18, T16)
 ============  ============  ==================================  ==================================
-pce_tile      Utilization   37.9% of the core less the SRAMs,   36.8%, open
+pce_tile      Utilization   37.9% of the core less the SRAMs,   36.7%, open
                             against 48%
-pce_tile      Routing       3 router violations at the M5       6 router violations on M3, at
-                            straps' via stacks and bitmap       bitmap level 2's SRAM pins and an
-                            level 3's SRAM pins                 M5 strap's via stack, open
+pce_tile      Routing       3 router violations at the M5       passes, no router violation
+                            straps' via stacks and bitmap
+                            level 3's SRAM pins
 pce_tile      LVS           1 short, from the routing           passes
                             violations
-pce_tile      Clocks        port skew 68.0 ps against 50 on     passes, port skew 48.4 ps
+pce_tile      Clocks        port skew 68.0 ps against 50 on     passes, port skew 35.6 ps
                             112 port registers
-pce_tile      IR drop       1.01% on ``VSS`` against 1%         passes, 0.52% and 0.56%
+pce_tile      IR drop       1.01% on ``VSS`` against 1%         passes, 0.46% and 0.56%
 chambray_pce  Electrical    2 slew misses at SS                 passes
 chambray_pce  DRC           6 markers in sign-off's sample,     passes, no marker in the sample
                             inside tiles 0 and 4 at a tile
                             router violation
-chambray_pce  Levels        open while the tile is not signed   open while the tile is not signed
-                            off                                 off
-block         Flat timing   skew 252.0 ps against 100,          skew 259.0 ps, insertion delay
-                            insertion delay 691.0 ps against    716.1 ps, both at a tile's bank
-                            595                                 SRAM clock pin
-block         Hold buffer s 10.1% of the block's cell area,     7.8% of the block's, 8.5% of the
+chambray_pce  Levels        open while the tile is not signed   passes, the tile is signed off
+                            off
+block         Flat timing   skew 252.0 ps against 100,          skew 224.4 ps, insertion delay
+                            insertion delay 691.0 ps against    682.4 ps, both at the top's own
+                            595                                 registers
+block         Hold buffers  10.1% of the block's cell area,     7.5% of the block's, 8.1% of the
                             11.2% of the tile's, against 10%    tile's: passes
-block         Tap spread    24.3 ps at SS and 20.0 ps at FF     21.7 ps at SS and 17.4 ps at FF
-                            against 20 ps and the tile's 10 ps
+block         Tap spread    24.3 ps at SS and 20.0 ps at FF     passes, 2.8 ps at SS and 8.7 ps at
+                            against 20 ps and the tile's 10 ps  FF
                             budget
 ============  ============  ==================================  ==================================
 
 Setup and hold of both levels and of flat timing, the block's routing, LVS, clocks
 and static drop, and the tile's slew pass in both builds; the figures of the current
-build are in ``runs/eleventh_pass.rst``.
+build are in ``runs/twelfth_pass.rst``.

@@ -70,4 +70,4 @@ views:
 pictures: tile-final top-final
 	$(PYTHON_EXE) flow/scripts/layout_picture.py $(TILE_BUILD)/final.def runs/tile_route.png 600 $(TILE_REPORTS)/8_route_drc.rpt
 	env MACRO_LEFS="$(MACRO_LEFS) $(TILE_LEF)" $(PYTHON_EXE) flow/scripts/layout_picture.py \
-	  $(TOP_BUILD)/final.def runs/top_route.png 1000 $(TOP_REPORTS)/5_eco_drc.rpt
+	  $(TOP_BUILD)/final.def runs/top_route.png 1000 $(TOP_REPORTS)/5_repair_drc.rpt

@@ -90,6 +90,17 @@ figures from a run by itself (hold at FF). D17 is the tile of commit ``75e13e8``
 and T15 the top on D17's views through the ECO stage of ``649c660``, each with
 sign-off's figures from ``signoff run --record`` (hold at FF) and, for T15, the
 global route's overflow.
+R40 is D17's route stage run again with 40 detailed-route iterations (DRC after the
+21st). X13a and X13 are the twelfth pass's tree stage trials on D14's placement, X13a
+with its global-route timing after repair (hold over SS and FF), stopped in detailed
+route, X13 with own STA on the tree stage's estimate (hold at SS); D18 is X13 through
+the tile chain of commit ``a9996fe``, with sign-off's figures from ``signoff run
+--record`` (hold at FF).
+T16a is the top on D18's views through the ECO stage of ``a9996fe``, with sign-off's
+figures from a run with ``--only`` on its timing, clock, drop and level checks, and
+the detailed router's count after the ECO; T16 is the same top through the ECO of
+``1ecdda7``, the tap balance and the route repair of ``723fbfc``, with sign-off's
+figures from ``signoff run --record``.
 
 =======  ==========  ==================  ========  ===========  ========  ==========  =====  ============  ==========
 Run      Level       Stage reached       WNS (ps)  TNS (ps)     Hold      Overflow    DRC    Cell area     Commit
@@ -170,6 +181,12 @@ X11      tile        clock tree trial    +11.2     --           +9.6      --    
 X12      tile        ECO                 +13.4     0            -3.1      0           6      2,470.7 um2   --
 D17      tile        ECO                 +13.4     0            +0.3      0           6      2,470.7 um2   ``75e13e8``
 T15      top         ECO                 +39.1     0            +8.6      254         0      4,238.0 um2   ``649c660``
+R40      tile        detailed route      --        --           --        --          0      --            --
+X13a     tile        global route        +32.1     0            -23.1     --          --     --            --
+X13      tile        clock tree trial    +11.3     --           +9.4      --          --     --            --
+D18      tile        ECO                 +25.4     0            +5.2      0           0      2,463.8 um2   ``a9996fe``
+T16a     top         ECO                 +44.7     0            +5.1      255         288    4,225.0 um2   ``a9996fe``
+T16      top         route repair        +43.6     0            +4.9      255         0      4,225.0 um2   ``723fbfc``
 =======  ==========  ==================  ========  ===========  ========  ==========  =====  ============  ==========
 
 Records:
@@ -214,6 +231,8 @@ Records:
   ``signoff run --record``, which the sign-off check ``record`` compares against
 * ``flat_timing_T15.txt``, ``taps_T15.txt``, ``cell_mix_T15.txt``: flat timing, the
   tap report and the cell mix of T15 with D17
+* ``twelfth_pass.rst``: the router's iterations (R40), the SRAM clocks in the tile's
+  tree (X13a, X13), the tile D18, the top's tap balance and the top on D18 (T16)
 * ``tile_route.png``, ``top_route.png``: the routed levels of the current build, D17
   and T15, without fill, with the detailed router's violations marked in black (6 in
   D17, none in T15)

@@ -1,21 +1,21 @@
 name,figure,value
 chambray_pce,bench_max_latency_cycles,33
 chambray_pce,bench_sustained_keys_per_kcycle,1000
-chambray_pce,cell_area_um2,4237.95
+chambray_pce,cell_area_um2,4224.98
 chambray_pce,core_area_um2,226552
 chambray_pce,die_area_um2,227934
-chambray_pce,excepted_endpoints,1744
+chambray_pce,excepted_endpoints,1738
 chambray_pce,exceptions,20
-chambray_pce,hold_slack_ns,0.008562
+chambray_pce,hold_slack_ns,0.004901
 chambray_pce,max_delays_ns,16
 chambray_pce,multicycles,19
 chambray_pce,period_ns,1
-chambray_pce,power_mw,341.292
-chambray_pce,setup_slack_ns,0.039086
+chambray_pce,power_mw,341.231
+chambray_pce,setup_slack_ns,0.043618
 chambray_pce,strip_aspect_ratio,4.99722
 chambray_pce,synth_cells,19007
-chambray_pce,timed_endpoints,42684
-chambray_pce,wire_length_um,1.43702e+06
+chambray_pce,timed_endpoints,42678
+chambray_pce,wire_length_um,1.43627e+06
 pce_tile,bench_max_latency_cycles,33
 pce_tile,bench_sustained_keys_per_kcycle,1000
 pce_tile,cell_area_um2,2463.8

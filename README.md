@@ -32,13 +32,15 @@ VSS, 3 router violations with one LVS short, port skew and utilization; at the t
 the insertion delay and the tap spread; and the hold-buffer share. The top's slew
 misses have since been fixed (run T14, below).
 Since the release, the tile's clock tree was rebuilt at the causes of its misses
-and the top built again on it: the current build is tile D17 and top T15
-(`runs/eleventh_pass.rst`), whose figures the targets table gives. The status below
+and the top built again on it, twice: the current build is tile D18 and top T16
+(`runs/twelfth_pass.rst`), whose figures the targets table gives. The status below
 starts with the release run's figures.
 
 ## Status
 
-The design is not signed off.
+Both levels pass sign-off: the tile as run D18 and the block as run T16. The design
+is not signed off flat, since the block's flat skew and insertion delay miss their
+targets, and the tile's utilization stays under 48%.
 The RTL is frozen at `4777a0a`: from here on, an RTL change needs a reason from a
 report, a review or a failing test, and coverage runs in CI (`make ci`).
 One change has been made since, with its report in the commit: the key spine and
@@ -132,40 +134,65 @@ crossing the band east of the stack 32 bits wide (`runs/sixth_pass.rst`).
   the tile's register mean in D17. The tap spread on extracted parasitics is 21.7 ps
   at SS and 17.4 ps at FF. Hold buffers are 8.5% of the tile's cell area and 7.8% of
   the block's, under 10%.
+- The tile's tree stage now feeds an SRAM that the tree's levels leave late or early
+  from an earlier level through delay buffers, so that all nine SRAM clocks come
+  within 19 ps of the registers' mean (D17: -88 to +101 ps), and the route stage
+  goes on to 40 detailed-route iterations, since D17's route reached no violation
+  in its 21st. The ECO's hold swaps keep a 5 ps margin for flat timing. The tile
+  built so, run D18 (commit `a9996fe`), signed with `--record`, gives SIGNOFF PASS
+  with 28 checks passed: setup +25.4 ps at SS, hold +5.2 ps at FF, port skew 35.6 ps,
+  drop 0.46% on VDD and 0.56% on VSS, no router violation, 2,743 hold buffers
+  (`runs/twelfth_pass.rst`).
+- The top gets two stages after its ECO. A tap balance gives each tile's leaf and
+  tap buffers the Vt flavors that bring the eight taps together at SS on the
+  extracted wires, and a route repair lays again the nets that the ECO's router
+  left with violations (288 in run T16, after a pin without access made it start
+  again). The top built on D18, run T16 (commit `723fbfc`), signed with `--record`,
+  gives SIGNOFF PASS with 29 checks passed, `levels` among them: setup +43.6 ps at
+  SS, hold +4.9 ps at FF, no slew miss, drop 1.19% on VDD and 1.43% on VSS, no
+  router violation, LVS and its DRC sample pass. Its tap spread on extracted
+  parasitics is 2.8 ps at SS and 8.7 ps at FF (T15: 21.7 and 17.4 ps).
+- Flat timing of T16 with D18 passes setup (+51.3 ps at SS) and hold (+4.9 ps at FF)
+  in both modes. Its skew (224.4 ps at SS, 135.7 ps at FF) and insertion delay
+  (682.4 ps at SS) still exceed 100 and 595 ps. They now end at the top's own
+  registers: the skew between two core-side registers of the register port at the
+  west end (`u_mgmt.core_wdata_q[8]` and `[19]`), the insertion delay at the
+  crossbar's result registers, while the tiles' registers reach 640 ps. Hold
+  buffers are 8.1% of the tile's cell area and 7.5% of the block's.
 
 ## Targets
 
-The figures come from the current build (`runs/eleventh_pass.rst`): the tile as run
-D17 (`make tile-gds tile-views` on commit `75e13e8`), the top on D17's views as run
-T15 (`make top-gds`, ECO stage of commit `649c660`), `make signoff-tile` and `make
-signoff-top` with `SIGNOFF_ARGS=--record`, and `make signoff-checks` on T15 with D17.
+The figures come from the current build (`runs/twelfth_pass.rst`): the tile as run
+D18 (`make tile-gds tile-views` on commit `a9996fe`), the top on D18's views as run
+T16 (`make top-gds` on commit `723fbfc`), `make signoff-tile` and `make
+signoff-top` with `SIGNOFF_ARGS=--record`, and `make signoff-checks` on T16 with D18.
 The channels, aspect ratio and outlines are the same as release 1.0's (T13, D14).
 Each run has a row in `runs/README.rst`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 1.0 GHz | tile +13.4 ps; top +39.1 ps; flat +47.3 ps | D17; T15; flat |
-| Hold at every corner | no miss | tile +0.3 ps at FF; top +8.6 ps at FF; flat +0.3 ps at FF | D17; T15; flat |
-| Management clock | 200 MHz, asynchronous | constrained, bounded crossings; sign-off's crossings check passes at both levels | D17, T15 |
-| Uncertainty | 30 ps setup, 8 ps hold | in both levels' constraints | sign-off `sdc` passes, D17, T15 |
-| Port delays | 400 ps keys and results, 2.5 ns register port | in the top's constraints | sign-off `sdc` passes, T15 |
-| Sustained throughput | one key a cycle | 1,000 keys per 1,000 cycles, RTL and both levels' netlists | sign-off `bench`, `gatesim`, D17, T15 |
+| Core clock at SS, 0.63 V, 100 C | 1.0 GHz | tile +25.4 ps; top +43.6 ps; flat +51.3 ps | D18; T16; flat |
+| Hold at every corner | no miss | tile +5.2 ps at FF; top +4.9 ps at FF; flat +4.9 ps at FF | D18; T16; flat |
+| Management clock | 200 MHz, asynchronous | constrained, bounded crossings; sign-off's crossings check passes at both levels | D18, T16 |
+| Uncertainty | 30 ps setup, 8 ps hold | in both levels' constraints | sign-off `sdc` passes, D18, T16 |
+| Port delays | 400 ps keys and results, 2.5 ns register port | in the top's constraints | sign-off `sdc` passes, T16 |
+| Sustained throughput | one key a cycle | 1,000 keys per 1,000 cycles, RTL and both levels' netlists | sign-off `bench`, `gatesim`, D18, T16 |
 | Latency, key to result | at most 44 cycles | 33, and 39 after backpressure | bench `workload`, `backpressure` |
-| Tile utilization | 48% | 36.8% of the core less the SRAMs, routed (miss) | D17 |
-| Tile outline (goal) | at most 17,500 um2 | 17,438 um2 (121.18 x 143.91 um) | D17, sign-off `goals` |
-| Block outline (goal) | at most 230,000 um2 | 227,934 um2 (1,067.3 x 213.6 um) | T15, sign-off `goals` |
+| Tile utilization | 48% | 36.7% of the core less the SRAMs, routed (miss) | D18 |
+| Tile outline (goal) | at most 17,500 um2 | 17,438 um2 (121.18 x 143.91 um) | D18, sign-off `goals` |
+| Block outline (goal) | at most 230,000 um2 | 227,934 um2 (1,067.3 x 213.6 um) | T16, sign-off `goals` |
 | Channels between tiles | at most 12 um | 9.0 um | T13 |
 | Die aspect ratio | 4.9 to 5.1 | 4.997 | T13 |
-| SLVT share of cells | at most 28% | 0.6% of the block's cells (tile 0.3%, top 2.3%) | cell mix, `runs/cell_mix_T15.txt` |
-| Tap spread | 20 ps (10 ps in the tile's budgets) | 21.7 ps at SS, 17.4 ps at FF on extracted parasitics (miss); 2.9 ps at SS and 2.5 ps at FF at the tree stage | T15, `make top-taps-final`, `runs/taps_T15.txt` |
-| Skew, flat | 100 ps | 259.0 ps at SS, 171.9 ps at FF (miss) | flat, `runs/flat_timing_T15.txt` |
-| Insertion delay, flat | 595 ps | 716.1 ps at SS (miss) | flat |
-| Tile port skew | 50 ps | 48.4 ps at SS | D17 |
-| Slew and capacitance | Liberty and view limits | tile passes; top passes | D17; T15 |
-| Hold buffers | under 10% of cell area | tile 8.5%, top 4.8%, block 7.8% | cell mix |
-| Static IR drop | 3% a rail (1% tile, 2% top) | tile 0.52% on VDD, 0.56% on VSS; top 1.23% on VDD, 1.40% on VSS | D17, T15 |
-| Routing, DRC and LVS | clean | tile 6 router violations on M3 (miss), no LVS short, no marker in its DRC sample; top no router violation, LVS passes, no marker in its DRC sample | D17; T15 |
-| Size | about 176,000 cells, 72 SRAMs | 72 SRAMs; 175,494 routed standard cells (8 x 18,601 + 26,686) | cell mix; `runs/sizing.rst` |
+| SLVT share of cells | at most 28% | 0.5% of the block's cells (tile 0.2%, top 2.4%) | cell mix, `runs/cell_mix_T16.txt` |
+| Tap spread | 20 ps (10 ps in the tile's budgets) | 2.8 ps at SS, 8.7 ps at FF on extracted parasitics, after the tap balance | T16, `make top-taps-final`, `runs/taps_T16.txt` |
+| Skew, flat | 100 ps | 224.4 ps at SS, 135.7 ps at FF (miss) | flat, `runs/flat_timing_T16.txt` |
+| Insertion delay, flat | 595 ps | 682.4 ps at SS (miss) | flat |
+| Tile port skew | 50 ps | 35.6 ps at SS | D18 |
+| Slew and capacitance | Liberty and view limits | tile passes; top passes | D18; T16 |
+| Hold buffers | under 10% of cell area | tile 8.1%, top 4.7%, block 7.5% | cell mix |
+| Static IR drop | 3% a rail (1% tile, 2% top) | tile 0.46% on VDD, 0.56% on VSS; top 1.19% on VDD, 1.43% on VSS | D18, T16 |
+| Routing, DRC and LVS | clean | tile no router violation, LVS and DRC pass; top no router violation, LVS passes, no marker in its DRC sample | D18; T16 |
+| Size | about 176,000 cells, 72 SRAMs | 72 SRAMs; 174,562 routed standard cells (8 x 18,493 + 26,618) | cell mix (T16); `runs/sizing.rst` |
 
 ## Tools
 
@@ -191,7 +218,8 @@ The project needs these installed tools:
 | `make tile-place` | The tile through detailed placement, in `build/pce_tile/` |
 | `make tile-route`, `make tile-gds` | The tile through the clock tree and routing, and its GDS |
 | `make tile-eco` | The tile's ECO on its routed database: the driver of each net over the SS slew limit less 5% on the extracted wires goes to a faster Vt of the same layout, and the register that launches a hold miss at FF to a slower one where setup holds, so no wire changes; the tile's final stage reads it |
-| `make top-eco` | Design-rule, setup and hold repair on the routed top, with its edits routed, and a stronger driver or a buffer halfway along each wire still over its slew limit; the top's final stage reads it |
+| `make top-eco` | Design-rule, setup and hold repair on the routed top, with its edits routed, and a stronger driver or a buffer halfway along each wire still over its slew limit |
+| `make top-tap-balance`, `make top-route-repair` | After the top's ECO, the Vt flavors of each tile's leaf and tap buffers that bring the taps together at SS, then the nets that the ECO's router left with violations routed again; the top's final stage reads the second |
 | `make tile-views` | The routed tile's LEF and SS, FF and TT Liberty, a corner a session |
 | `make views` | The hand-off views of both levels in `build/views/`: GDS, LEF, netlist, SPEF and Liberty at SS, TT and FF, and the SDC of each mode |
 | `make top-route`, `make top-gds` | The top through its scripted clock tree, the pre-routed hop and routing, and its GDS |
