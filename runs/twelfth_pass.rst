@@ -216,4 +216,7 @@ Own checks on T16 with D18
   stage's tap report and the floorplan check (utilization 36.7%, open under its
   pending row) pass, and each fault check run fails as it must (cell mix, reset,
   scan, taps). These were run before the route repair on T16's ECO database, whose
-  cells the repair does not change. The top's GDS check was not run on T16.
+  cells the repair does not change.
+- The top's GDS check on T16's final GDS passes (319,696 components placed as in
+  the DEF, the tile's cell equal to D18's GDS), and its fault check fails as it
+  must.
