@@ -180,7 +180,7 @@ for mode in $modes; do
       "  worst setup endpoint   $(value setup_worst_endpoint)" \
       "  worst hold endpoint    $(value hold_worst_endpoint)" \
       "  setup skew pins        $(value setup_skew_pins) ($(value setup_skew) ps)" \
-      "  hold skew pins         $(value hold_skew_pins) ($(value hold_skew) ps)" \
+      "  hold skew pins         $(value hold_skew_pins) ($(value hold_skew) ps, an upper bound; $(value hold_skew_credited) ps with the common-path credit)" \
       "  longest insertion      $(value insertion_max_pin) ($insertion_max ps)" \
       "  shortest insertion     $(value insertion_min_pin) ($(value insertion_min) ps)" \
       "  insertion in the tiles $(value insertion_tile_range) ps, in the top $(value insertion_top_range) ps")

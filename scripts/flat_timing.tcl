@@ -132,12 +132,23 @@ report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -f
 report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} -digits 1 > $out/hold_paths.rpt
 
 # Skew between launch and capture registers, without the uncertainty.
-# The SDC's derates and the common-path credit stay in.
+# The SDC's derates stay in. report_clock_skew subtracts the common-path
+# pessimism (CRPR) from launch minus capture latency for both checks. For setup
+# that is the credit that the setup check takes. For hold it is not: the hold
+# check takes the credit off the capture latency, which adds it to launch minus
+# capture, so the hold figure is larger than the hold check's own skew by twice
+# the credit. On tile D18's pair u_walk.stage_active[2] -> cfg_ack at SS,
+# report_clock_skew gave -111.4 ps, and the hold check's own latencies and
+# credit (245.7, 317.3 and 39.7 ps) give -31.9 ps. The hold figure is kept as
+# an upper bound: every pair whose capture comes later has a credited skew
+# under it, and a pair whose launch comes later has one under the setup figure.
+# The credited skew of the pair that it names is reported beside it.
 set clock $::env(FLAT_CLOCK)
 foreach check {setup hold} {
   set source ""
   set target ""
   set uncertainty 0.0
+  set crpr ""
   set total ""
   set section ""
   report_clock_skew -$check -digits 3 > $out/${check}_skew.rpt
@@ -150,6 +161,7 @@ foreach check {setup hold} {
     regexp {^\s*(\S+) source latency (\S+)} $line -> latency source
     regexp {^\s*(\S+) target latency (\S+)} $line -> latency target
     regexp {^\s*(\S+) clock uncertainty} $line -> uncertainty
+    regexp {^\s*(\S+) CRPR} $line -> crpr
     regexp "^\\s*(\\S+) $check skew" $line -> total
   }
   if {$total eq ""} {
@@ -157,6 +169,12 @@ foreach check {setup hold} {
   }
   result ${check}_skew [ps [expr {abs($total - $uncertainty)}]]
   result ${check}_skew_pins "$source -> $target"
+  if {$check eq "hold"} {
+    if {$crpr eq ""} {
+      error "report_clock_skew gave no CRPR line for $clock"
+    }
+    result hold_skew_credited [ps [expr {abs($total - $uncertainty - 2.0 * $crpr)}]]
+  }
 }
 
 # Insertion delay from the clock port to every flop and SRAM clock pin, the
