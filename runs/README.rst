@@ -101,6 +101,16 @@ figures from a run with ``--only`` on its timing, clock, drop and level checks, 
 the detailed router's count after the ECO; T16 is the same top through the ECO of
 ``1ecdda7``, the tap balance and the route repair of ``723fbfc``, with sign-off's
 figures from ``signoff run --record``.
+G24, G24c and G24d are the thirteenth pass's trials of the tile's tree stage with
+clock gates split into clones, on D18's placement (``thirteenth_pass.rst``), with
+the tree stage's own figures after its repairs (hold over SS and FF). D19a is G24d
+through the tile chain and D19 the same with the tree stage's slew repair, each with
+sign-off's figures from a run by itself (hold at FF) and the detailed router's
+count; D19's overflow is its global route's after repair. R1 and R2 are route
+repair trials on D19's routed database, stopped or ended with the router's count.
+T17a is the top of that pass's tree stage on D19a's views, with its global route's
+timing after repair, stopped in detailed route. None of these ran on a committed
+flow: the pass's tree stages are not committed.
 
 =======  ==========  ==================  ========  ===========  ========  ==========  =====  ============  ==========
 Run      Level       Stage reached       WNS (ps)  TNS (ps)     Hold      Overflow    DRC    Cell area     Commit
@@ -187,6 +197,14 @@ X13      tile        clock tree trial    +11.3     --           +9.4      --    
 D18      tile        ECO                 +25.4     0            +5.2      0           0      2,463.8 um2   ``a9996fe``
 T16a     top         ECO                 +44.7     0            +5.1      255         288    4,225.0 um2   ``a9996fe``
 T16      top         route repair        +43.6     0            +4.9      255         0      4,225.0 um2   ``723fbfc``
+G24      tile        clock tree trial    +5.4      --           +4.9      --          --     --            --
+G24c     tile        clock tree trial    +18.1     --           +8.2      --          --     --            --
+G24d     tile        clock tree trial    +15.4     --           +8.1      --          --     --            --
+D19a     tile        ECO                 +14.2     0            +1.4      --          1      2,424.0 um2   --
+D19      tile        ECO                 +16.1     0            +7.2      5           1      2,434.6 um2   --
+R1       tile        route repair trial  --        --           --        --          1      --            --
+R2       tile        route repair trial  --        --           --        --          1      --            --
+T17a     top         global route        +5.7      0            -16.8     289         --     --            --
 =======  ==========  ==================  ========  ===========  ========  ==========  =====  ============  ==========
 
 Records:
@@ -233,6 +251,9 @@ Records:
   tap report and the cell mix of T15 with D17
 * ``twelfth_pass.rst``: the router's iterations (R40), the SRAM clocks in the tile's
   tree (X13a, X13), the tile D18, the top's tap balance and the top on D18 (T16)
+* ``thirteenth_pass.rst``: the gated subtrees' depth in both trees, clock gates
+  split into clones that drive their registers directly (G24 to G24d, D19a, D19,
+  T17a), the route repair trials R1 and R2, and the hold skew's common-path credit
 * ``tile_route.png``, ``top_route.png``: the routed levels of the current build, D17
   and T15, without fill, with the detailed router's violations marked in black (6 in
   D17, none in T15)

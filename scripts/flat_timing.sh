@@ -198,7 +198,8 @@ done
   printf '%s\n' "${rows[@]}"
   echo
   echo "Limits: slack 0, unannotated nets 0, skew $skew_limit, insertion delay $insertion_limit."
-  echo "Skew is launch to capture, with derates and common-path credit and without uncertainty."
+  echo "Skew is launch to capture, with derates and without uncertainty, the larger of the setup skew,"
+  echo "with the common-path credit, and an upper bound of the hold skew (see scripts/flat_timing.tcl)."
   echo "Insertion delay runs from the clk port to every flop and SRAM clock pin of both levels,"
   echo "early arrival for the minimum and late for the maximum."
   echo

@@ -159,6 +159,21 @@ crossing the band east of the stack 32 bits wide (`runs/sixth_pass.rst`).
   west end (`u_mgmt.core_wdata_q[8]` and `[19]`), the insertion delay at the
   crossbar's result registers, while the tiles' registers reach 640 ps. Hold
   buffers are 8.1% of the tile's cell area and 7.5% of the block's.
+- Flat timing's hold skew comes from `report_clock_skew`, which subtracts the
+  common-path credit from the hold skew where the hold check adds it, so the
+  figure is an upper bound; the script now prints the named pair's credited skew
+  beside it. On T16 with D18 (func, SS, rerun with the script of `ddefed3`) the
+  hold bound stays 224.4 ps and its pair's credited skew is 56.0 ps; the setup skew,
+  which takes the credit, is 203.3 ps, from a tile's hop register to the next
+  tile's bitmap clock gate, which the tile tree clocks a gated subtree's depth
+  before its registers.
+- The thirteenth pass tried both tree stages with each clock gate split into
+  clones of at most 24 registers that drive them directly (`runs/thirteenth_pass.rst`).
+  The tile built so, run D19, comes 50 ps earlier (registers' mean 228.2 ps at SS,
+  D18 278.6 ps, against a 255 ps budget) and passes every sign-off check but
+  routing, where one M2 spacing marker at bitmap level 3's SRAM stayed through
+  the router's last iterations and two route repair trials. Those tree stages are
+  not committed, and the current build stays D18 and T16.
 
 ## Targets
 
@@ -185,7 +200,7 @@ Each run has a row in `runs/README.rst`.
 | Die aspect ratio | 4.9 to 5.1 | 4.997 | T13 |
 | SLVT share of cells | at most 28% | 0.5% of the block's cells (tile 0.2%, top 2.4%) | cell mix, `runs/cell_mix_T16.txt` |
 | Tap spread | 20 ps (10 ps in the tile's budgets) | 2.8 ps at SS, 8.7 ps at FF on extracted parasitics, after the tap balance | T16, `make top-taps-final`, `runs/taps_T16.txt` |
-| Skew, flat | 100 ps | 224.4 ps at SS, 135.7 ps at FF (miss) | flat, `runs/flat_timing_T16.txt` |
+| Skew, flat | 100 ps | 224.4 ps at SS, 135.7 ps at FF, upper bounds from the hold skew; setup skew 203.3 ps at SS and 125.5 ps at FF (miss) | flat, `runs/flat_timing_T16.txt`, `runs/thirteenth_pass.rst` |
 | Insertion delay, flat | 595 ps | 682.4 ps at SS (miss) | flat |
 | Tile port skew | 50 ps | 35.6 ps at SS | D18 |
 | Slew and capacitance | Liberty and view limits | tile passes; top passes | D18; T16 |
