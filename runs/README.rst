@@ -106,10 +106,13 @@ clock gates split into clones, on D18's placement (``thirteenth_pass.rst``), wit
 the tree stage's own figures after its repairs (hold over SS and FF). D19a is G24d
 through the tile chain and D19 the same with the tree stage's slew repair, each with
 sign-off's figures from a run by itself (hold at FF) and the detailed router's
-count; D19's overflow is its global route's after repair. R1 and R2 are route
+count; D19's overflow is its global route's after repair. R1 to R3 are route
 repair trials on D19's routed database, stopped or ended with the router's count.
 T17a is the top of that pass's tree stage on D19a's views, with its global route's
-timing after repair, stopped in detailed route. None of these ran on a committed
+timing after repair, stopped in detailed route. T17 is the top on D19's views with
+the spine's first node moved, with sign-off's figures from a run with ``--only``
+(hold at FF) that leaves drc, lvs and the function checks out, and the global
+route's overflow. None of these ran on a committed
 flow: the pass's tree stages are not committed.
 
 =======  ==========  ==================  ========  ===========  ========  ==========  =====  ============  ==========
@@ -204,7 +207,9 @@ D19a     tile        ECO                 +14.2     0            +1.4      --    
 D19      tile        ECO                 +16.1     0            +7.2      5           1      2,434.6 um2   --
 R1       tile        route repair trial  --        --           --        --          1      --            --
 R2       tile        route repair trial  --        --           --        --          1      --            --
+R3       tile        route repair trial  --        --           --        --          1      --            --
 T17a     top         global route        +5.7      0            -16.8     289         --     --            --
+T17      top         route repair        +71.5     0            +3.8      293         0      4,017.1 um2   --
 =======  ==========  ==================  ========  ===========  ========  ==========  =====  ============  ==========
 
 Records:
@@ -253,7 +258,8 @@ Records:
   tree (X13a, X13), the tile D18, the top's tap balance and the top on D18 (T16)
 * ``thirteenth_pass.rst``: the gated subtrees' depth in both trees, clock gates
   split into clones that drive their registers directly (G24 to G24d, D19a, D19,
-  T17a), the route repair trials R1 and R2, and the hold skew's common-path credit
+  T17a, T17 with flat timing), the route repair trials R1 to R3, and the hold
+  skew's common-path credit
 * ``tile_route.png``, ``top_route.png``: the routed levels of the current build, D17
   and T15, without fill, with the detailed router's violations marked in black (6 in
   D17, none in T15)

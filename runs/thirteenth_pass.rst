@@ -6,7 +6,9 @@ missing its skew (224.4 ps at SS against 100) and insertion delay (682.4 ps agai
 595). This pass read both at their cause, the depth of the gated subtrees in both
 trees, and tried both tree stages with each clock gate split into clones that drive
 their registers directly. The tile built so (D19) comes 50 ps earlier and passes
-every check but routing; the top on it (T17) was started. Neither is the current
+every check but routing; the top on it (T17) was routed and timed flat, and brings
+flat insertion delay from 682.4 to 619.8 ps and setup skew from 203.3 to 159.3 ps
+at SS, but misses clock slew at the top. Neither is the current
 build: the tree stages of this pass are not committed, and the figures of the
 README stay those of D18 and T16. The measurement of flat hold skew was corrected
 (``ddefed3``).
@@ -128,13 +130,19 @@ M2 0.013 um from the SRAM's obstruction at x 60.80 um. Sign-off's checker also
 finds an M4 corner spacing marker between ``u_isect.g_bitmap[0].rdata[73]`` and
 ``[74]`` at bitmap level 0's SRAM pins.
 
-Two trials of a route repair stage on D19's routed database (the top's route repair
+Three trials of a route repair stage on D19's routed database (the top's route repair
 made a shared script, which cleared the marked net and routed it again from its
-guides) did not remove the marker: with only ``net5706`` cleared the router laid it
-the same way and held 1 violation in its second to fourth iterations; with every
-signal net of the cells within 3 um of the marker cleared as well (123 nets), it
-came down from 714 to 1 by its 12th iteration and ended with 1 after 35
-iterations (1,110 s). The first was stopped, and neither was kept.
+guides) did not remove the marker. With only ``net5706`` cleared (R1) the router
+laid it the same way and held 1 violation in its second to fourth iterations. With
+every signal net of the cells within 3 um of the marker cleared as well (R2, 123
+nets), it came down from 714 to 1 by its 12th iteration and ended with 1 after 35
+iterations (1,110 s). A third (R3, 6 threads) cleared every signal net of the
+cells within 8 um as well (899 nets): from 3,561 it came to 1 by its 15th iteration
+and held it to its 30th, where it was stopped. The first and third were stopped,
+and none was kept. The marker sits where the tree stage's repair put a buffer
+against the SRAM's west edge for a net that must go round the SRAM, so the next
+attempt belongs to placement (a keep-out along the SRAMs' west edges, or another
+site for that buffer), not to the router.
 
 The top's tree stage: TC1, TC2, T17a
 ------------------------------------
@@ -161,3 +169,49 @@ placement estimate (SS, the late arrival with the 5% derate):
   buffer (the leaf's net, one buffer earlier): every branch came within -13.2 to
   +11.3 ps of its match (the south band's +11.3 ps on that first node), the latest
   top register at 627.9 ps, with 671 hold buffers.
+
+Run T17: the top on D19
+-----------------------
+
+The top's flow of TC2 on D19's views, ``make top-gds`` at 8 threads, through the
+ECO (0 router violations at its end, 28 minutes), the tap balance and the route
+repair (nothing to clear; the router read 0 after 787 s). Sign-off ran with
+``--only placement,grid,macros,electrical,parasitics,slack,corners,clocks,ir``,
+so it is no sign-off, and drc, lvs, the function checks and ``levels`` did not run
+(the tile D19 fails ``routing``). It passed 8 of those 9 checks: setup +71.5 ps at
+SS, hold +3.8 ps at FF, no slew miss on data nets, port skew 36.1 ps, drop 1.28% on
+VDD and 1.45% on VSS, cell area 4,017.1 um2 (T16: 4,225.0 um2). It failed
+``clocks`` on clock slew at TT: 310 of 5,751 clock pins over 60 ps, up to 89.0 ps at
+``u_xbar.first_rule_bus[79]_reg``. A top clone drives its 24 registers over a
+cluster that the top's bands make longer than the tile's, and an ``ICGx4`` with no
+buffer below it is too weak for that wire. A clone there needs a smaller cluster, a
+cluster diameter limit, or a buffer of its own.
+
+Flat timing of T17 with D19 (``scripts/flat_timing.sh`` of ``ddefed3`` on the two
+sign-off outputs, 6 threads):
+
+==============================  =================  =================
+Figure                          T16 with D18       T17 with D19
+==============================  =================  =================
+Setup at SS                     +51.3 ps           +49.1 ps
+Hold at FF                      +4.9 ps            +3.8 ps
+Skew at SS (hold bound)         224.4 ps           186.3 ps
+Setup skew at SS                203.3 ps           159.3 ps
+Hold pair, credited, SS         56.0 ps            44.6 ps
+Skew at FF (hold bound)         135.7 ps           122.3 ps
+Setup skew at FF                125.5 ps           104.7 ps
+Insertion delay at SS           682.4 ps           619.8 ps
+Insertion in the tiles, SS      504.7 to 639.9 ps  448.2 to 604.3 ps
+Insertion in the top, SS        497.1 to 682.4 ps  449.9 to 619.8 ps
+==============================  =================  =================
+
+Both still miss (100 and 595 ps). The setup skew's pair is still a tile's hop
+register to the next tile's bitmap clock gate (``u_tile_4/isect_out_valid_reg`` to
+``u_tile_3/u_isect.g_bitmap[0].u_gate.u_icg_split_2``), now one cell delay and the
+two tiles' unshared trees apart rather than a subtree's depth; the latest pin is a
+register port register of the top (``u_mgmt.g_done[4].return_q[0]``), and the
+latest tile register comes at 604.3 ps.
+
+What is left for this change to land: the tile's marker (placement near the SRAMs'
+west edges), the top's clock slew (clusters sized for their wire), and then the
+full sign-off of both levels and the own checks on the pair.

@@ -172,8 +172,12 @@ crossing the band east of the stack 32 bits wide (`runs/sixth_pass.rst`).
   The tile built so, run D19, comes 50 ps earlier (registers' mean 228.2 ps at SS,
   D18 278.6 ps, against a 255 ps budget) and passes every sign-off check but
   routing, where one M2 spacing marker at bitmap level 3's SRAM stayed through
-  the router's last iterations and two route repair trials. Those tree stages are
-  not committed, and the current build stays D18 and T16.
+  the router's last iterations and three route repair trials. The top on it, run
+  T17, timed flat with D19, brings the insertion delay to 619.8 ps and the setup
+  skew to 159.3 ps at SS (hold bound 186.3 ps), both still misses, and fails the
+  top's clock slew (310 pins over 60 ps at TT) in a sign-off run of its timing,
+  clock and drop checks. Those tree stages are not committed, and the current
+  build stays D18 and T16.
 
 ## Targets
 
