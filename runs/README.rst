@@ -112,8 +112,9 @@ T17a is the top of that pass's tree stage on D19a's views, with its global route
 timing after repair, stopped in detailed route. T17 is the top on D19's views with
 the spine's first node moved, with sign-off's figures from a run with ``--only``
 (hold at FF) that leaves drc, lvs and the function checks out, and the global
-route's overflow. None of these ran on a committed
-flow: the pass's tree stages are not committed.
+route's overflow. TC3 is a trial of the top's tree stage alone with clones of 12
+registers, judged on its clock slew at TT at the placement estimate. None of these
+ran on a committed flow: the pass's tree stages are not committed.
 
 =======  ==========  ==================  ========  ===========  ========  ==========  =====  ============  ==========
 Run      Level       Stage reached       WNS (ps)  TNS (ps)     Hold      Overflow    DRC    Cell area     Commit
@@ -210,6 +211,7 @@ R2       tile        route repair trial  --        --           --        --    
 R3       tile        route repair trial  --        --           --        --          1      --            --
 T17a     top         global route        +5.7      0            -16.8     289         --     --            --
 T17      top         route repair        +71.5     0            +3.8      293         0      4,017.1 um2   --
+TC3      top         clock tree trial    --        --           --        --          --     --            --
 =======  ==========  ==================  ========  ===========  ========  ==========  =====  ============  ==========
 
 Records:

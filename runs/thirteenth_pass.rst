@@ -212,6 +212,15 @@ two tiles' unshared trees apart rather than a subtree's depth; the latest pin is
 register port register of the top (``u_mgmt.g_done[4].return_q[0]``), and the
 latest tile register comes at 604.3 ps.
 
+Trial TC3 ran the top's tree stage alone with clones of at most 12 registers, on
+T16's placement with D19's views (6 threads): 475 gates (354 clones), 610 hold
+buffers, the latest top register at 629.3 ps at the estimate (T17's tree stage:
+636.4 ps). Clock slew at TT on the placement estimate (own STA of the tree stage's
+output, a scratch script, not committed) came to 59.7 ps at worst with no pin over
+60 ps; the same measure on T17's tree stage output gives 84.3 ps with 138 pins
+over, against sign-off's 89.0 ps and 310 pins on T17's routed top, so 12 registers
+leave no margin on the routed wires. It was not routed.
+
 What is left for this change to land: the tile's marker (placement near the SRAMs'
 west edges), the top's clock slew (clusters sized for their wire), and then the
 full sign-off of both levels and the own checks on the pair.
