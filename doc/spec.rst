@@ -474,6 +474,9 @@ Registers that load only with a valid bit or a management write sit behind a clo
 gate (``pce_clock_gate``, an ``ICGx1`` cell of the low threshold voltage flavour,
 as the clock buffers are, so that gated and free branches of a clock tree scale
 alike between the corners).
+The tree stages split each gate into clones of at most 24 registers, cut by place,
+that share its enable and test enable, and each clone, as an ``ICGx4`` cell of the
+same flavour, drives its registers directly with no buffer below it.
 Every gate's enable includes the reset of its registers, so a synchronous reset
 reaches gated control flops.
 Gates of data registers without a reset, such as the staging register, leave the
@@ -508,6 +511,10 @@ A root buffer at the pin drives a symmetric binary tree on M6 and M7 with three
 levels of branches to eight leaf buffers, one above each tile's ``clk`` pin.
 Each tile builds its own tree below its pin, with the SRAM clock pins balanced
 with the flops.
+The clock gates' clones are the tree's leaves for their registers, so that a gate
+is clocked one cell delay before its registers and not a subtree's depth; a clone
+whose registers the tree leaves more than 10 ps before the registers' mean takes
+delay buffers at its clock pin, as an SRAM does.
 In the tile, every clock wire whose driver and load stand on either side of an SRAM
 gets a buffer in the band between the SRAMs that it crosses by, so that it runs
 straight or with one bend, as the tree's estimate takes it.

@@ -25,10 +25,76 @@ foreach inst [$block getInsts] {
 }
 puts "clock: [expr {[llength $sram_pins] / 2}] SRAM clock pins held off the tree"
 
+# Split each clock gate into clones of at most CTS_GATE_CLUSTER registers, cut by
+# place, each clone at the middle of its registers. A gate that clocks a whole
+# bitmap (256 registers over 23 x 64 um) had a subtree of three levels below it
+# in run D18, so that the builder clocked it about 120 ps before its registers
+# and padded the free registers' tree with six delay buffers to match: the
+# tile's registers came 283 ps after its clock pin at the tree stage's estimate,
+# over the tile tree's 255 ps budget, and a register that feeds a gate's enable
+# met it up to 183 ps early. A clone drives one cluster, so that the gate stands
+# one stage above its registers. Clones share the gate's enable and test enable.
+source flow/common/gate_collapse.tcl
+set gate_cluster $::env(CTS_GATE_CLUSTER)
+set clone_count 0
+set split_gates 0
+foreach gate [$block getInsts] {
+  if {![string match ICG* [[$gate getMaster] getName]]} continue
+  set gated_net [[$gate findITerm GCLK] getNet]
+  if {$gated_net eq "NULL"} continue
+  set loads {}
+  foreach load [$gated_net getITerms] {
+    if {[$load isInputSignal]} { lappend loads $load }
+  }
+  if {[llength $loads] <= $gate_cluster} continue
+  incr split_gates
+  set part 0
+  foreach cluster [split_by_place $loads $gate_cluster] {
+    if {$part > 0} {
+      set clone [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_split_$part"]
+      foreach pin {CLK ENA SE VDD VSS} {
+        set net [[$gate findITerm $pin] getNet]
+        if {$net ne "NULL"} { [$clone findITerm $pin] connect $net }
+      }
+      set split_net [odb::dbNet_create $block "[$gated_net getName]_split_${part}_net"]
+      $split_net setSigType CLOCK
+      [$clone findITerm GCLK] connect $split_net
+      foreach load $cluster {
+        $load disconnect
+        $load connect $split_net
+      }
+      set inst $clone
+      incr clone_count
+    } else {
+      set inst $gate
+    }
+    set x 0
+    set y 0
+    foreach load $cluster {
+      lassign [centre_of_box [[$load getInst] getBBox]] u v
+      incr x $u
+      incr y $v
+    }
+    set master [$inst getMaster]
+    $inst setLocation [expr {$x / [llength $cluster] - [$master getWidth] / 2}] \
+      [expr {$y / [llength $cluster] - [$master getHeight] / 2}]
+    $inst setPlacementStatus PLACED
+    incr part
+  }
+}
+puts "clock: $split_gates gates split into clusters of at most $gate_cluster registers, $clone_count clones"
+detailed_placement -max_displacement {60 30}
+
 # Build the register tree
 clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFFERS) \
   -sink_clustering_enable -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
   -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER)
+
+# Hang each gate's registers straight on the gate, sized up to CTS_GATE_MASTER.
+# The builder gave every clone's 24 registers a root buffer and two leaf
+# buffers (about 38 ps at SS in trial G24), which made the gate that much
+# earlier than its registers.
+collapse_gates $gate_cluster $::env(CTS_GATE_MASTER)
 
 # Drive the tree from a buffer at the clock pin. The port's own net otherwise
 # runs from the pin to both roots of the tree (gates and registers), and the
@@ -661,10 +727,21 @@ foreach gate [$block getInsts] {
   if {$gated eq "NULL"} continue
   set pins [register_pins $gated]
   if {[llength $pins] == 0} continue
-  if {[pins_mean $pins] - $mean <= $gate_limit} continue
-  set offset [climb $gate [$gate findITerm CLK] [list pins_mean $pins] $mean]
-  puts [format "clock: gate %s fed from %s, its %d registers %+.1f ps from the registers' mean at SS" \
-    [$gate getName] [[[$gate findITerm CLK] getNet] getName] [llength $pins] $offset]
+  set offset [expr {[pins_mean $pins] - $mean}]
+  set added 0
+  if {$offset > $gate_limit} {
+    set offset [climb $gate [$gate findITerm CLK] [list pins_mean $pins] $mean]
+  } elseif {$offset < -$::env(CTS_SRAM_TOLERANCE)} {
+    # A gate that drives its registers directly and comes early takes delay
+    # buffers as an SRAM does: in trial G24c the builder left a fifth of the
+    # clones 17 to 26 ps before the registers' mean at SS, and a register that
+    # feeds such a gate's enable met its clock pin 98 ps early.
+    lassign [add_delay_buffers $gate [$gate findITerm CLK] [list pins_mean $pins] $mean $offset] offset added
+  } else {
+    continue
+  }
+  puts [format "clock: gate %s fed from %s through %d delay buffers, its %d registers %+.1f ps from the registers' mean at SS" \
+    [$gate getName] [[[$gate findITerm CLK] getNet] getName] $added [llength $pins] $offset]
 }
 puts [format "clock: registers' mean %.1f ps before the moves, %.1f ps after" $mean [register_mean]]
 
@@ -705,6 +782,17 @@ report_tns -min -digits 1
 report_checks -path_delay min -group_path_count 40 -format end -digits 1
 report_checks -path_delay min -group_path_count 2 -fields {slew cap} -digits 1
 utl::teeFileEnd
+
+# Repair slew and capacitance with scan_en freed from case analysis, since the
+# clones load the gates' enables and scan_en, and repair leaves constant nets
+# alone. In trial G24d, without this step, 147 pins of those nets missed the
+# slew limit at SS at sign-off (up to 515 ps). The margins cover what routing
+# adds, as in the top's tree stage.
+unset_case_analysis [get_ports scan_en]
+set_max_fanout 24 [current_design]
+repair_design -slew_margin 20 -cap_margin 20
+set_case_analysis 0 [get_ports scan_en]
+estimate_parasitics -placement
 
 # Repair hold at every loaded corner, then setup, then legalize
 # One call leaves a few endpoints short (RSZ-0064); a second and third take

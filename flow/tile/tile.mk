@@ -125,9 +125,13 @@ export CTS_SINK_REACH    ?= 20
 export CTS_MOVE_REACH    ?= 40
 export CTS_CLUSTER_SIZE  ?= 24
 export CTS_CLUSTER_DIAMETER ?= 40
+# Registers of one clock gate's clone, so that each gate drives a single leaf cluster
+export CTS_GATE_CLUSTER  ?= 24
+# Clock gates drive their clusters directly, in this size
+export CTS_GATE_MASTER   ?= ICGx4_ASAP7_75t_L
 export HOLD_MARGIN       ?= 10
 export HOLD_BUFFER_PERCENT ?= 40
-cts_settings = $(CTS_SRAM_TOLERANCE) $(HOLD_BUFFER_PERCENT) $(CTS_CLUSTER_SIZE) $(CTS_CLUSTER_DIAMETER) $(HOLD_MARGIN) $(SETUP_PASSES) $(CTS_SINK_REACH) $(CTS_MOVE_REACH)
+cts_settings = $(CTS_GATE_CLUSTER) $(CTS_GATE_MASTER) $(CTS_SRAM_TOLERANCE) $(HOLD_BUFFER_PERCENT) $(CTS_CLUSTER_SIZE) $(CTS_CLUSTER_DIAMETER) $(HOLD_MARGIN) $(SETUP_PASSES) $(CTS_SINK_REACH) $(CTS_MOVE_REACH)
 
 # Routing
 # Global-route capacity kept back on every layer. The tile's average usage is
@@ -166,7 +170,7 @@ route_settings = $(TILE_SETUP_MARGIN) $(ROUTE_ADJUSTMENT) $(ROUTE_ITERATIONS) $(
 .PHONY: tile-cts tile-route tile-eco tile-final tile-gds
 
 tile-cts: tile-place
-	$(STAMP) $(TILE_BUILD)/7_cts.odb $(TILE_LOGS)/7_cts.log "$(cts_settings)" $(TILE_BUILD)/6_dplace.odb flow/tile/cts.tcl flow/common/local_buffers.tcl flow/common/shift_hold.tcl flow/common/open.tcl flow/common/checks.tcl $(TILE_SDC) $(TILE_SHIFT_SDC) $(TILE_PLATFORM) -- \
+	$(STAMP) $(TILE_BUILD)/7_cts.odb $(TILE_LOGS)/7_cts.log "$(cts_settings)" $(TILE_BUILD)/6_dplace.odb flow/tile/cts.tcl flow/common/gate_collapse.tcl flow/common/local_buffers.tcl flow/common/shift_hold.tcl flow/common/open.tcl flow/common/checks.tcl $(TILE_SDC) $(TILE_SHIFT_SDC) $(TILE_PLATFORM) -- \
 	  env $(tile_env) CORNERS="ss ff" SHIFT_SDC=$(TILE_SHIFT_SDC) INPUT=$(TILE_BUILD)/6_dplace.odb OUTPUT=$(TILE_BUILD)/7_cts.odb SDC=$(TILE_SDC) \
 	  $(openroad_tcl) flow/tile/cts.tcl
 

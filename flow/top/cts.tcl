@@ -120,10 +120,16 @@ proc add_clock_net {name} {
   return $net
 }
 
-# Split every clk gate by place group, and groups beyond max_gated registers into even
-# clusters, so that each gate drives one compact cluster. Clones share the gate's enable
-# and test enable, and each gate moves to the middle of its cluster.
-set max_gated 160
+# Split every clk gate by place group, and each group into clusters of at most
+# CTS_GATE_CLUSTER registers by place, so that each gate drives one compact cluster
+# directly once the tree is built (flow/common/gate_collapse.tcl). Clones share the
+# gate's enable and test enable, and each gate moves to the middle of its cluster.
+# In run T16, with clusters of up to 160 registers and the builder's subtrees
+# below them, the south band's branch of 1,338 registers hung at the head of its
+# spine with no delay left to give up, so that the top's registers could come no
+# earlier than those subtrees allowed.
+source flow/common/gate_collapse.tcl
+set max_gated $::env(CTS_GATE_CLUSTER)
 set gate_group [dict create]
 set clone_count 0
 foreach iterm [$clock_net getITerms] {
@@ -139,16 +145,8 @@ foreach iterm [$clock_net getITerms] {
   }
   set clusters {}
   dict for {group loads} $groups {
-    set count [expr {int(ceil([llength $loads] / double($max_gated)))}]
-    set size [expr {int(ceil([llength $loads] / double($count)))}]
-    set places [lmap load $loads {concat [centre [$load getInst]] [list $load]}]
-    set xs [lmap place $places {lindex $place 0}]
-    set ys [lmap place $places {lindex $place 1}]
-    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
-      [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
-    set sorted [lmap place [lsort -integer -index $axis $places] {lindex $place 2}]
-    for {set part 0} {$part < $count} {incr part} {
-      lappend clusters [list $group [lrange $sorted [expr {$part * $size}] [expr {($part + 1) * $size - 1}]]]
+    foreach part [split_by_place $loads $max_gated] {
+      lappend clusters [list $group $part]
     }
   }
   set part 0
@@ -264,6 +262,7 @@ for {set level 1} {$level <= 3} {incr level} {
 # the pin's load does not slow the registers.
 set leaf_nets {}
 set column_nets [dict create]
+set column_feeds [dict create]
 set column_x [dict create]
 foreach branch $branches tile $tiles x $tap_x {
   lassign $branch - trunk_net index
@@ -277,6 +276,7 @@ foreach branch $branches tile $tiles x $tap_x {
   add_buffer clk_column_$index $trunk_buffer $x $leaf_y $leaf_net $column_net
   lappend leaf_nets $leaf_net
   dict set column_nets $index $column_net
+  dict set column_feeds $index $leaf_net
   dict set column_x $index $x
 }
 
@@ -284,6 +284,7 @@ foreach branch $branches tile $tiles x $tap_x {
 set port_net [add_clock_net clk_port]
 add_buffer clk_port_root $trunk_buffer [lindex $tap_x 7] $leaf_y [dict get $column_nets 7] $port_net
 dict set column_nets port $port_net
+dict set column_feeds port [dict get $column_nets 7]
 dict set column_x port [lindex $tap_x 7]
 puts "clock: trunk of [llength $trunk_insts] buffers, [expr {[llength $trunk_nets] - 1}] nets"
 
@@ -412,6 +413,9 @@ clock_tree_synthesis -clk_nets [join $build_nets] -root_buf BUFx12f_ASAP7_75t_L 
   -sink_clustering_enable -sink_clustering_size 24 -sink_clustering_max_diameter 40 \
   -apply_ndr none -no_insertion_delay -dont_use_dummy_load
 
+# Hang each clk gate's registers straight on the gate
+collapse_gates $max_gated $::env(CTS_GATE_MASTER) [lmap name [dict keys $gate_group] {$block findInst $name}]
+
 # Give far sinks a local buffer, so that the branches are matched with them in place
 source flow/common/local_buffers.tcl
 set local_buffers [add_local_buffers $::env(CTS_SINK_REACH) $::env(CTS_LOCAL_BUFFER)]
@@ -515,7 +519,11 @@ proc node_time {net} {
 }
 
 # Lay a spine of delay buffers beside each column buffer, long enough for the branch that
-# needs the most delay
+# needs the most delay. The spine's first node is the net that feeds the column buffer
+# (the leaf's net, or column 7's net for the east end), one buffer earlier, for branches
+# that come late even on the column buffer: with the tile tree of trial G24d (about
+# 45 ps shallower than D18's) the south band's branches came 22 to 32 ps late there
+# in trial T17a.
 set spines [dict create]
 dict for {column column_net} $column_nets {
   set need 0.0
@@ -523,7 +531,7 @@ dict for {column column_net} $column_nets {
     if {[lindex $info 0] ne $column} continue
     set need [expr {max($need, [target $column] - [branch_latency $key])}]
   }
-  set nodes [list $column_net]
+  set nodes [list [dict get $column_feeds $column] $column_net]
   set start [node_time $column_net]
   set x [dict get $column_x $column]
   while {[node_time [lindex $nodes end]] - $start < $need} {
@@ -552,10 +560,10 @@ set branch_node [dict create]
 dict for {key info} $branch_info {
   set column [lindex $info 0]
   set nodes [dict get $spines $column]
-  set start [node_time [lindex $nodes 0]]
+  set start [node_time [lindex $nodes 1]]
   set error [expr {[branch_latency $key] - [target $column]}]
-  set best 0
-  for {set node 1} {$node < [llength $nodes]} {incr node} {
+  set best 1
+  for {set node 0} {$node < [llength $nodes]} {incr node} {
     if {abs($error + [node_time [lindex $nodes $node]] - $start) < abs($error + [node_time [lindex $nodes $best]] - $start)} {
       set best $node
     }
@@ -621,6 +629,8 @@ dict for {column nodes} $spines {
       set last [expr {max($last, $node)}]
     }
   }
+  # The feed and the column buffer's net stay, since the tap and the east end hang on them
+  set last [expr {max($last, 1)}]
   foreach net [lrange $nodes [expr {$last + 1}] end] {
     set inst [[net_driver $net] getInst]
     foreach iterm [$inst getITerms] {

@@ -1,0 +1,92 @@
+# Clock gates that drive their registers directly
+#
+# split_by_place LOADS SIZE: the input pins LOADS cut into clusters of at most
+# SIZE by place, halving along the longer side of their extent each time, at
+# a multiple of the cluster size.
+#
+# collapse_gates MAX MASTER ?GATES?: every clock gate's registers, or those of
+# the gates in the list GATES, go onto the gate's own
+# output net, the tree builder's buffers below the gate and its dummy loads are
+# removed, and the gate takes MASTER, a stronger clock gate of the same pins.
+# The tree stages split the gates into clusters of at most MAX registers first,
+# so that one gate can drive each cluster. A gate with more sinks, or an
+# inverter below a gate, stops the stage.
+proc collapse_gates {max master_name {gates ""}} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $master_name]
+  if {$master eq "NULL"} {
+    error "clock: no cell $master_name"
+  }
+  set collapsed 0
+  set dropped 0
+  if {$gates eq ""} {
+    set gates [$block getInsts]
+  }
+  foreach gate $gates {
+    if {![string match ICG* [[$gate getMaster] getName]]} continue
+    set gated_net [[$gate findITerm GCLK] getNet]
+    if {$gated_net eq "NULL"} continue
+    set sinks {}
+    set buffers {}
+    set pending [list $gated_net]
+    while {[llength $pending]} {
+      set net [lindex $pending 0]
+      set pending [lrange $pending 1 end]
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        set cell [[$inst getMaster] getName]
+        set output [$inst getFirstOutput]
+        set below [expr {$output eq "NULL" ? "NULL" : [$output getNet]}]
+        if {[string match BUF* $cell] || ([string match INV* $cell] && $below eq "NULL")} {
+          lappend buffers $inst
+          if {$below ne "NULL"} { lappend pending $below }
+        } elseif {[string match INV* $cell]} {
+          error "clock: inverter [$inst getName] below gate [$gate getName]"
+        } else {
+          lappend sinks $iterm
+        }
+      }
+    }
+    if {[llength $sinks] > $max} {
+      error "clock: gate [$gate getName] clocks [llength $sinks] sinks, over $max"
+    }
+    foreach iterm $sinks {
+      $iterm disconnect
+      $iterm connect $gated_net
+    }
+    foreach inst $buffers {
+      set output [$inst getFirstOutput]
+      set net [expr {$output eq "NULL" ? "NULL" : [$output getNet]}]
+      odb::dbInst_destroy $inst
+      if {$net ne "NULL" && $net ne $gated_net} { odb::dbNet_destroy $net }
+      incr dropped
+    }
+    $gate swapMaster $master
+    incr collapsed
+  }
+  puts "clock: $collapsed gates drive their registers directly as $master_name, $dropped buffers below them removed"
+}
+
+proc gate_centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc split_by_place {loads size} {
+  if {[llength $loads] <= $size} {
+    return [list $loads]
+  }
+  set places [lmap load $loads {concat [gate_centre [$load getInst]] [list $load]}]
+  set xs [lmap place $places {lindex $place 0}]
+  set ys [lmap place $places {lindex $place 1}]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
+    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+  set sorted [lmap place [lsort -integer -index $axis $places] {lindex $place 2}]
+  # Cut at a multiple of the size nearest the middle, so that no cluster is small
+  set parts [expr {int(ceil([llength $loads] / double($size)))}]
+  set cut [expr {int(ceil($parts / 2.0)) * int(ceil([llength $loads] / double($parts)))}]
+  set cut [expr {min($cut, [llength $loads] - 1)}]
+  return [concat [split_by_place [lrange $sorted 0 [expr {$cut - 1}]] $size] \
+    [split_by_place [lrange $sorted $cut end] $size]]
+}
