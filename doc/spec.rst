@@ -534,6 +534,10 @@ The tile's clock nets are routed on M4 and M5, whose resistance the tree stage's
 estimate assumes.
 The top's subtrees give registers more than 30 um from their buffer a local buffer,
 before the branches are matched.
+Each top branch hangs on a spine of delay buffers beside its column buffer, at the
+node that brings its registers closest to the tile's registers; the spine's first
+node is the net that feeds the column buffer, for branches, such as the south band's,
+whose routes are long.
 After the top is routed, the leaf and tap buffers of each tile take the Vt flavors
 that bring the eight tap arrivals closest together at SS on the extracted wires.
 The flavors share one layout, so no wire changes.
