@@ -67,4 +67,10 @@ detailed_route -output_drc $reports/${stage}_drc.rpt -verbose 1 \
   -droute_end_iter $::env(ROUTE_ITERATIONS)
 check_antennas -report_file $reports/${stage}_antenna.txt
 
+# A level's routing obstructions (tile: the strips beside the SRAMs) stay
+# out of the routed database
+if {[info exists ::route_strips]} {
+  foreach obstruction $::route_strips { odb::dbObstruction_destroy $obstruction }
+}
+
 write_db $::env(OUTPUT)
