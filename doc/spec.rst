@@ -474,9 +474,10 @@ Registers that load only with a valid bit or a management write sit behind a clo
 gate (``pce_clock_gate``, an ``ICGx1`` cell of the low threshold voltage flavour,
 as the clock buffers are, so that gated and free branches of a clock tree scale
 alike between the corners).
-The tree stages split each gate into clones of at most 24 registers, cut by place,
-that share its enable and test enable, and each clone, as an ``ICGx4`` cell of the
-same flavour, drives its registers directly with no buffer below it.
+The tree stages split each gate into clones, cut by place, that share its enable
+and test enable, and each clone, as an ``ICGx4`` cell of the same flavour, drives
+its registers directly with no buffer below it: at most 24 registers in the tile,
+and at most 16 registers within 40 um in the top, whose registers lie in long bands.
 Every gate's enable includes the reset of its registers, so a synchronous reset
 reaches gated control flops.
 Gates of data registers without a reset, such as the staging register, leave the

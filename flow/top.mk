@@ -100,12 +100,17 @@ top-picture: top-place
 .PHONY: top-cts top-route top-eco top-tap-balance top-route-repair top-final top-gds
 # Clock sinks farther than the reach from their buffer get a local one
 TOP_CTS_SINK_REACH ?= 30
-# Registers of one clk gate's clone, which drives them directly in this size
-TOP_CTS_GATE_CLUSTER ?= 24
+# Registers of one clk gate's clone, which drives them directly in this size,
+# and the widest extent, in um, of one clone's registers. On T17's placement
+# with D19's views, by the tree stage's estimate of the TT clock slew: clusters
+# of 24 within 40 um, 60.1 ps (compact clones of 20 registers, 27 x 18 um);
+# clusters of 16 within 40 um, 35.3 ps (trials TC4 and TC5).
+TOP_CTS_GATE_CLUSTER ?= 16
+TOP_CTS_GATE_REACH ?= 40
 TOP_CTS_GATE_MASTER ?= ICGx4_ASAP7_75t_L
 top-cts: top-place
-	$(STAMP) $(TOP_BUILD)/4_cts.odb $(TOP_LOGS)/4_cts.log "$(TOP_CTS_SINK_REACH) $(TOP_CTS_GATE_CLUSTER) $(TOP_CTS_GATE_MASTER)" $(TOP_BUILD)/3_3_place.odb $(TOP_SDC) flow/top/cts.tcl flow/common/gate_collapse.tcl flow/common/local_buffers.tcl $(TOP_VIEW_SCRIPTS) $(TOP_PLATFORM) -- \
-	  env $(top_env) CTS_SINK_REACH=$(TOP_CTS_SINK_REACH) CTS_GATE_CLUSTER=$(TOP_CTS_GATE_CLUSTER) CTS_GATE_MASTER=$(TOP_CTS_GATE_MASTER) CTS_LOCAL_BUFFER=BUFx4f_ASAP7_75t_L TOP_IN=$(TOP_BUILD)/3_3_place.odb TOP_OUT=$(TOP_BUILD)/4_cts.odb SDC=$(TOP_SDC) \
+	$(STAMP) $(TOP_BUILD)/4_cts.odb $(TOP_LOGS)/4_cts.log "$(TOP_CTS_SINK_REACH) $(TOP_CTS_GATE_CLUSTER) $(TOP_CTS_GATE_REACH) $(TOP_CTS_GATE_MASTER)" $(TOP_BUILD)/3_3_place.odb $(TOP_SDC) flow/top/cts.tcl flow/common/gate_collapse.tcl flow/common/local_buffers.tcl $(TOP_VIEW_SCRIPTS) $(TOP_PLATFORM) -- \
+	  env $(top_env) CTS_SINK_REACH=$(TOP_CTS_SINK_REACH) CTS_GATE_CLUSTER=$(TOP_CTS_GATE_CLUSTER) CTS_GATE_REACH=$(TOP_CTS_GATE_REACH) CTS_GATE_MASTER=$(TOP_CTS_GATE_MASTER) CTS_LOCAL_BUFFER=BUFx4f_ASAP7_75t_L TOP_IN=$(TOP_BUILD)/3_3_place.odb TOP_OUT=$(TOP_BUILD)/4_cts.odb SDC=$(TOP_SDC) \
 	  $(top_tcl) flow/top/cts.tcl
 
 # The hop between tiles, as straight M6 wires laid before the router runs

@@ -130,6 +130,35 @@ proc add_clock_net {name} {
 # earlier than those subtrees allowed.
 source flow/common/gate_collapse.tcl
 set max_gated $::env(CTS_GATE_CLUSTER)
+
+# A cluster also spans at most CTS_GATE_REACH um, halved along its longer side
+# until it does. The top's registers lie in long bands, and in run T17 a clone's
+# 24 registers spread over up to 186 um of one band, too far for the gate alone:
+# 310 clock pins missed the TT slew limit at sign-off, up to 89.0 ps. Clusters
+# of 12 alone (trial TC3) still spanned up to 93 um, at 59.7 ps by the estimate.
+proc place_extent {loads} {
+  set xs {}
+  set ys {}
+  foreach load $loads {
+    lassign [gate_centre [$load getInst]] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  return [expr {max([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs],
+                    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys])}]
+}
+proc split_by_reach {loads size reach} {
+  set parts {}
+  foreach part [split_by_place $loads $size] {
+    if {[llength $part] > 1 && [place_extent $part] > $reach} {
+      set parts [concat $parts [split_by_reach $part [expr {int(ceil([llength $part] / 2.0))}] $reach]]
+    } else {
+      lappend parts $part
+    }
+  }
+  return $parts
+}
+set gate_reach [expr {round($::env(CTS_GATE_REACH) * [$block getDefUnits])}]
 set gate_group [dict create]
 set clone_count 0
 foreach iterm [$clock_net getITerms] {
@@ -145,7 +174,7 @@ foreach iterm [$clock_net getITerms] {
   }
   set clusters {}
   dict for {group loads} $groups {
-    foreach part [split_by_place $loads $max_gated] {
+    foreach part [split_by_reach $loads $max_gated $gate_reach] {
       lappend clusters [list $group $part]
     }
   }
