@@ -4,6 +4,7 @@ TOP_BUILD   := build/chambray_pce
 TOP_LOGS    := $(TOP_BUILD)/logs
 TOP_REPORTS := $(TOP_BUILD)/reports
 TOP_SDC       := constraints/chambray_pce.func.sdc
+TOP_SHIFT_SDC := constraints/chambray_pce.shift.sdc
 TOP_PLATFORM  := flow/common/platform.mk flow/top.mk
 
 # Tile views: the tile flow's once written, else an estimate from the planned outline
@@ -97,7 +98,7 @@ top-picture: top-place
 	env MACRO_LEFS="$(MACRO_LEFS) $(TILE_LEF)" $(PYTHON_EXE) flow/scripts/layout_picture.py $(TOP_BUILD)/3_3_place.def $(TOP_REPORTS)/top_place.png 1000
 
 # Clock trees: the scripted clk tree over the tiles and a stock mgmt_clk tree
-.PHONY: top-cts top-route top-eco top-tap-balance top-route-repair top-final top-gds
+.PHONY: top-cts top-route top-eco top-tap-balance top-hold-swap top-route-repair top-final top-gds
 # Clock sinks farther than the reach from their buffer get a local one
 TOP_CTS_SINK_REACH ?= 30
 # Registers of one clk gate's clone, which drives them directly in this size,
@@ -162,14 +163,23 @@ top-tap-balance: top-eco
 	  env $(top_env) TOP_IN=$(TOP_BUILD)/5_eco.odb SPEF=$(TOP_BUILD)/5_eco.spef OUTPUT=$(TOP_BUILD)/5_taps.odb SDC=$(TOP_SDC) \
 	  $(top_tcl) flow/top/tap_balance.tcl
 
+# Hold swaps: the register that launches a path within the margin (ps) at FF on
+# the ECO stage's extracted wires takes the next slower Vt where setup holds
+TOP_HOLD_SWAP_MARGIN ?= 5
+top-hold-swap: top-tap-balance
+	$(STAMP) $(TOP_BUILD)/5_hold.odb $(TOP_LOGS)/5_hold.log "$(TOP_HOLD_SWAP_MARGIN)" $(TOP_BUILD)/5_taps.odb $(TOP_BUILD)/5_eco.spef $(TOP_SDC) $(TOP_SHIFT_SDC) flow/top/hold_swap.tcl flow/common/vt_swap.tcl flow/common/checks.tcl $(TOP_VIEW_SCRIPTS) $(TOP_PLATFORM) -- \
+	  env $(top_env) CORNERS="ss ff" ECO_HOLD_MARGIN=$(TOP_HOLD_SWAP_MARGIN) TOP_IN=$(TOP_BUILD)/5_taps.odb SPEF=$(TOP_BUILD)/5_eco.spef \
+	  OUTPUT=$(TOP_BUILD)/5_hold.odb SDC=$(TOP_SDC) SHIFT_SDC=$(TOP_SHIFT_SDC) \
+	  $(top_tcl) flow/top/hold_swap.tcl
+
 # Route repair: the nets that the ECO's router left with violations are laid
 # again from their guides. In run T16 the ECO's router started again after a pin
 # without access (DRT-1231) and held 288 violations from its 4th iteration to its
 # 20th, 179 of them M2 shorts in the east end's south corner; cleared and routed
 # again, those nets came to none.
-top-route-repair: top-tap-balance
-	$(STAMP) $(TOP_BUILD)/5_repair.odb $(TOP_LOGS)/5_repair.log "$(route_settings)" $(TOP_BUILD)/5_taps.odb $(TOP_REPORTS)/5_eco_drc.rpt flow/top/route_repair.tcl $(TOP_VIEW_SCRIPTS) $(TOP_PLATFORM) -- \
-	  env $(top_env) $(top_route_env) TOP_IN=$(TOP_BUILD)/5_taps.odb OUTPUT=$(TOP_BUILD)/5_repair.odb ROUTE_DRC=$(TOP_REPORTS)/5_eco_drc.rpt \
+top-route-repair: top-hold-swap
+	$(STAMP) $(TOP_BUILD)/5_repair.odb $(TOP_LOGS)/5_repair.log "$(route_settings)" $(TOP_BUILD)/5_hold.odb $(TOP_REPORTS)/5_eco_drc.rpt flow/top/route_repair.tcl $(TOP_VIEW_SCRIPTS) $(TOP_PLATFORM) -- \
+	  env $(top_env) $(top_route_env) TOP_IN=$(TOP_BUILD)/5_hold.odb OUTPUT=$(TOP_BUILD)/5_repair.odb ROUTE_DRC=$(TOP_REPORTS)/5_eco_drc.rpt \
 	  $(top_tcl) flow/top/route_repair.tcl
 
 top-final: top-route-repair

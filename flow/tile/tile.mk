@@ -180,7 +180,7 @@ tile-route: tile-cts
 	  $(openroad_tcl) flow/tile/route.tcl
 
 tile-eco: tile-route
-	$(STAMP) $(TILE_BUILD)/8_eco.odb $(TILE_LOGS)/8_eco.log "$(ECO_SLEW_LIMIT) $(ECO_SLEW_MARGIN) $(ECO_HOLD_MARGIN)" $(TILE_BUILD)/8_route.odb flow/tile/eco.tcl flow/common/open.tcl flow/common/checks.tcl $(TILE_SDC) $(TILE_SHIFT_SDC) $(TILE_PLATFORM) -- \
+	$(STAMP) $(TILE_BUILD)/8_eco.odb $(TILE_LOGS)/8_eco.log "$(ECO_SLEW_LIMIT) $(ECO_SLEW_MARGIN) $(ECO_HOLD_MARGIN)" $(TILE_BUILD)/8_route.odb flow/tile/eco.tcl flow/common/vt_swap.tcl flow/common/open.tcl flow/common/checks.tcl $(TILE_SDC) $(TILE_SHIFT_SDC) $(TILE_PLATFORM) -- \
 	  env $(tile_env) CORNERS="ss ff" SHIFT_SDC=$(TILE_SHIFT_SDC) INPUT=$(TILE_BUILD)/8_route.odb OUTPUT=$(TILE_BUILD)/8_eco.odb SDC=$(TILE_SDC) \
 	  $(openroad_tcl) flow/tile/eco.tcl
 
