@@ -4,6 +4,9 @@
 # SIZE by place, halving along the longer side of their extent each time, at
 # a multiple of the cluster size.
 #
+# clone_gate GATE PART LOADS: a clone of a clock gate that takes the input
+# pins LOADS off the gate onto a clock net of its own.
+#
 # collapse_gates MAX MASTER ?GATES?: every clock gate's registers, or those of
 # the gates in the list GATES, go onto the gate's own
 # output net, the tree builder's buffers below the gate and its dummy loads are
@@ -66,6 +69,28 @@ proc collapse_gates {max master_name {gates ""}} {
     incr collapsed
   }
   puts "clock: $collapsed gates drive their registers directly as $master_name, $dropped buffers below them removed"
+}
+
+# clone_gate GATE PART LOADS: a clone of the clock gate GATE, named for PART,
+# on the gate's clock, enables and supplies, with a clock net of its own to
+# which the input pins LOADS move; returns the clone. The net takes a suffix,
+# since a net and a cell of one name stop Yosys from reading the netlist.
+proc clone_gate {gate part loads} {
+  set block [ord::get_db_block]
+  set gated_net [[$gate findITerm GCLK] getNet]
+  set clone [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_split_$part"]
+  foreach pin {CLK ENA SE VDD VSS} {
+    set net [[$gate findITerm $pin] getNet]
+    if {$net ne "NULL"} { [$clone findITerm $pin] connect $net }
+  }
+  set split_net [odb::dbNet_create $block "[$gated_net getName]_split_${part}_net"]
+  $split_net setSigType CLOCK
+  [$clone findITerm GCLK] connect $split_net
+  foreach load $loads {
+    $load disconnect
+    $load connect $split_net
+  }
+  return $clone
 }
 
 proc gate_centre {inst} {

@@ -51,19 +51,7 @@ foreach gate [$block getInsts] {
   set part 0
   foreach cluster [split_by_place $loads $gate_cluster] {
     if {$part > 0} {
-      set clone [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_split_$part"]
-      foreach pin {CLK ENA SE VDD VSS} {
-        set net [[$gate findITerm $pin] getNet]
-        if {$net ne "NULL"} { [$clone findITerm $pin] connect $net }
-      }
-      set split_net [odb::dbNet_create $block "[$gated_net getName]_split_${part}_net"]
-      $split_net setSigType CLOCK
-      [$clone findITerm GCLK] connect $split_net
-      foreach load $cluster {
-        $load disconnect
-        $load connect $split_net
-      }
-      set inst $clone
+      set inst [clone_gate $gate $part $cluster]
       incr clone_count
     } else {
       set inst $gate

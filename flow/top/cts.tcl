@@ -182,21 +182,7 @@ foreach iterm [$clock_net getITerms] {
   foreach cluster $clusters {
     lassign $cluster group loads
     if {$part > 0} {
-      set name "[$gate getName]_split_$part"
-      set clone [odb::dbInst_create $block [$gate getMaster] $name]
-      foreach pin {CLK ENA SE VDD VSS} {
-        set net [[$gate findITerm $pin] getNet]
-        if {$net ne "NULL"} {
-          [$clone findITerm $pin] connect $net
-        }
-      }
-      set split_net [add_clock_net "[$gated_net getName]_split_$part"]
-      [$clone findITerm GCLK] connect $split_net
-      foreach load $loads {
-        $load disconnect
-        $load connect $split_net
-      }
-      set inst $clone
+      set inst [clone_gate $gate $part $loads]
       incr clone_count
     } else {
       set inst $gate
