@@ -114,7 +114,15 @@ the spine's first node moved, with sign-off's figures from a run with ``--only``
 (hold at FF) that leaves drc, lvs and the function checks out, and the global
 route's overflow. TC3 is a trial of the top's tree stage alone with clones of 12
 registers, judged on its clock slew at TT at the placement estimate. None of these
-ran on a committed flow: the pass's tree stages are not committed.
+ran on a committed flow: the pass's tree stages were not committed then.
+D20 is D19's tree stage routed again with the strips beside the SRAMs, with
+sign-off's figures from ``make signoff-tile`` with ``--record`` and its global
+route's overflow after repair. K12 is a trial of the tile's tree stage alone with
+clones of 12, judged on its clock arrivals at the placement estimate. TC4 and TC5
+are trials of the top's tree stage alone with clones bounded by extent, judged on
+their TT clock slew at the placement estimate. T18 is the top on D20's views
+through the hold stage, with sign-off's figures from ``make signoff-top`` with
+``--record`` and its global route's overflow (``fourteenth_pass.rst``).
 
 =======  ==========  ==================  ========  ===========  ========  ==========  =====  ============  ==========
 Run      Level       Stage reached       WNS (ps)  TNS (ps)     Hold      Overflow    DRC    Cell area     Commit
@@ -212,6 +220,11 @@ R3       tile        route repair trial  --        --           --        --    
 T17a     top         global route        +5.7      0            -16.8     289         --     --            --
 T17      top         route repair        +71.5     0            +3.8      293         0      4,017.1 um2   --
 TC3      top         clock tree trial    --        --           --        --          --     --            --
+D20      tile        ECO                 +26.4     0            +0.9      7           0      2,432.6 um2   ``eb648e9``
+K12      tile        clock tree trial    +7.8      --           +8.0      --          --     --            --
+TC4      top         clock tree trial    --        --           --        --          --     --            --
+TC5      top         clock tree trial    --        --           --        --          --     --            --
+T18      top         route repair        +79.8     0            +6.4      279         0      4,050.6 um2   ``a57b383``
 =======  ==========  ==================  ========  ===========  ========  ==========  =====  ============  ==========
 
 Records:
@@ -262,6 +275,11 @@ Records:
   split into clones that drive their registers directly (G24 to G24d, D19a, D19,
   T17a, T17 with flat timing), the route repair trials R1 to R3, and the hold
   skew's common-path credit
-* ``tile_route.png``, ``top_route.png``: the routed levels of the current build, D17
-  and T15, without fill, with the detailed router's violations marked in black (6 in
-  D17, none in T15)
+* ``fourteenth_pass.rst``: the tile's router marker and the strips beside the SRAMs
+  (D20), the tile's clock arrivals by kind and trial K12, the top's clones bounded by
+  extent (TC4, TC5), the top's hold stage and the top on D20 (T18)
+* ``flat_timing_T18.txt``, ``taps_T18.txt``, ``cell_mix_T18.txt``: flat timing, the
+  tap report and the cell mix of T18 with D20
+* ``tile_route.png``, ``top_route.png``: the routed levels of the current build, D20
+  and T18, without fill, with the detailed router's violations marked in black (none
+  in either)

@@ -32,15 +32,16 @@ VSS, 3 router violations with one LVS short, port skew and utilization; at the t
 the insertion delay and the tap spread; and the hold-buffer share. The top's slew
 misses have since been fixed (run T14, below).
 Since the release, the tile's clock tree was rebuilt at the causes of its misses
-and the top built again on it, twice: the current build is tile D18 and top T16
-(`runs/twelfth_pass.rst`), whose figures the targets table gives. The status below
-starts with the release run's figures.
+and the top built again on it, three times: the current build is tile D20 and top
+T18 (`runs/fourteenth_pass.rst`), whose figures the targets table gives. The status
+below starts with the release run's figures.
 
 ## Status
 
-Both levels pass sign-off: the tile as run D18 and the block as run T16. The design
+Both levels pass sign-off: the tile as run D20 and the block as run T18. The design
 is not signed off flat, since the block's flat skew and insertion delay miss their
-targets, and the tile's utilization stays under 48%.
+targets, and the tile's utilization stays under 48%; the three are rows of
+`signoff/pending` with their best figures, causes and attempts.
 The RTL is frozen at `4777a0a`: from here on, an RTL change needs a reason from a
 report, a review or a failing test, and coverage runs in CI (`make ci`).
 One change has been made since, with its report in the commit: the key spine and
@@ -176,42 +177,65 @@ crossing the band east of the stack 32 bits wide (`runs/sixth_pass.rst`).
   T17, timed flat with D19, brings the insertion delay to 619.8 ps and the setup
   skew to 159.3 ps at SS (hold bound 186.3 ps), both still misses, and fails the
   top's clock slew (310 pins over 60 ps at TT) in a sign-off run of its timing,
-  clock and drop checks. Those tree stages are not committed, and the current
-  build stays D18 and T16.
+  clock and drop checks.
+- The fourteenth pass landed those tree stages (`runs/fourteenth_pass.rst`). The
+  tile's marker was a via on the halo's last M3 track beside the SRAM, 0.013 um from
+  its obstruction; the tile's route stage now closes the last M2 and M3 track along
+  every SRAM edge while it routes. D19's tree stage routed so, run D20, gives SIGNOFF
+  PASS with 29 checks passed (`make signoff-tile` with `--record`): setup +26.4 ps
+  at SS, hold +0.9 ps at FF, port skew 45.7 ps, clock slew 55.3 ps at TT, drop 0.50%
+  on VDD and 0.66% on VSS, no router violation.
+- The top's clones now also span at most 40 um, with at most 16 registers (TT clock
+  slew 35.3 ps at the tree stage's estimate, against 84.3 ps for T17's), and a hold
+  stage after the tap balance gives a register that launches a path within 5 ps of
+  a hold miss at FF a slower Vt of the same layout, as the tile's ECO does: the
+  top's ECO left -2.6 ps at FF after routing its hold buffers. The top on D20, run
+  T18, gives SIGNOFF PASS with 29 checks passed (`make signoff-top` with
+  `--record`): setup +79.8 ps at SS, hold +6.4 ps at FF, clock slew 39.1 ps at TT,
+  port skew 35.2 ps, drop 1.22% on VDD and 1.52% on VSS, no router violation, LVS
+  and its DRC sample pass.
+- Flat timing of T18 with D20 passes setup (+73.7 ps at SS) and hold (+2.2 ps at
+  FF). Its skew is 187.7 ps at SS as the hold bound (153.1 ps setup skew) and
+  125.6 ps at FF (97.7 ps setup skew), and its insertion delay 607.7 ps at SS
+  (T16 with D18: 224.4, 135.7 and 682.4 ps), still over 100 and 595 ps. Inside one
+  tile the clock pins span 127 ps, from the earliest clock gate's own pin to the
+  bank's port registers on band buffers, against the tile tree's 60 ps spread
+  budget.
 
 ## Targets
 
-The figures come from the current build (`runs/twelfth_pass.rst`): the tile as run
-D18 (`make tile-gds tile-views` on commit `a9996fe`), the top on D18's views as run
-T16 (`make top-gds` on commit `723fbfc`), `make signoff-tile` and `make
-signoff-top` with `SIGNOFF_ARGS=--record`, and `make signoff-checks` on T16 with D18.
+The figures come from the current build (`runs/fourteenth_pass.rst`): the tile as
+run D20 (`make tile-gds tile-views` on the flow of commit `eb648e9`), the top on
+D20's views as run T18 (`make top-gds` on the flow of commit `a57b383`), `make
+signoff-tile` and `make signoff-top` with `SIGNOFF_ARGS=--record`, and `make
+signoff-checks` on T18 with D20.
 The channels, aspect ratio and outlines are the same as release 1.0's (T13, D14).
 Each run has a row in `runs/README.rst`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 1.0 GHz | tile +25.4 ps; top +43.6 ps; flat +51.3 ps | D18; T16; flat |
-| Hold at every corner | no miss | tile +5.2 ps at FF; top +4.9 ps at FF; flat +4.9 ps at FF | D18; T16; flat |
-| Management clock | 200 MHz, asynchronous | constrained, bounded crossings; sign-off's crossings check passes at both levels | D18, T16 |
-| Uncertainty | 30 ps setup, 8 ps hold | in both levels' constraints | sign-off `sdc` passes, D18, T16 |
-| Port delays | 400 ps keys and results, 2.5 ns register port | in the top's constraints | sign-off `sdc` passes, T16 |
-| Sustained throughput | one key a cycle | 1,000 keys per 1,000 cycles, RTL and both levels' netlists | sign-off `bench`, `gatesim`, D18, T16 |
+| Core clock at SS, 0.63 V, 100 C | 1.0 GHz | tile +26.4 ps; top +79.8 ps; flat +73.7 ps | D20; T18; flat |
+| Hold at every corner | no miss | tile +0.9 ps at FF; top +6.4 ps at FF; flat +2.2 ps at FF | D20; T18; flat |
+| Management clock | 200 MHz, asynchronous | constrained, bounded crossings; sign-off's crossings check passes at both levels | D20, T18 |
+| Uncertainty | 30 ps setup, 8 ps hold | in both levels' constraints | sign-off `sdc` passes, D20, T18 |
+| Port delays | 400 ps keys and results, 2.5 ns register port | in the top's constraints | sign-off `sdc` passes, T18 |
+| Sustained throughput | one key a cycle | 1,000 keys per 1,000 cycles, RTL and both levels' netlists | sign-off `bench`, `gatesim`, D20, T18 |
 | Latency, key to result | at most 44 cycles | 33, and 39 after backpressure | bench `workload`, `backpressure` |
-| Tile utilization | 48% | 36.7% of the core less the SRAMs, routed (miss) | D18 |
-| Tile outline (goal) | at most 17,500 um2 | 17,438 um2 (121.18 x 143.91 um) | D18, sign-off `goals` |
-| Block outline (goal) | at most 230,000 um2 | 227,934 um2 (1,067.3 x 213.6 um) | T16, sign-off `goals` |
+| Tile utilization | 48% | 36.2% of the core less the SRAMs, routed (miss, `signoff/pending`) | D20 |
+| Tile outline (goal) | at most 17,500 um2 | 17,438 um2 (121.18 x 143.91 um) | D20, sign-off `goals` |
+| Block outline (goal) | at most 230,000 um2 | 227,934 um2 (1,067.3 x 213.6 um) | T18, sign-off `goals` |
 | Channels between tiles | at most 12 um | 9.0 um | T13 |
 | Die aspect ratio | 4.9 to 5.1 | 4.997 | T13 |
-| SLVT share of cells | at most 28% | 0.5% of the block's cells (tile 0.2%, top 2.4%) | cell mix, `runs/cell_mix_T16.txt` |
-| Tap spread | 20 ps (10 ps in the tile's budgets) | 2.8 ps at SS, 8.7 ps at FF on extracted parasitics, after the tap balance | T16, `make top-taps-final`, `runs/taps_T16.txt` |
-| Skew, flat | 100 ps | 224.4 ps at SS, 135.7 ps at FF, upper bounds from the hold skew; setup skew 203.3 ps at SS and 125.5 ps at FF (miss) | flat, `runs/flat_timing_T16.txt`, `runs/thirteenth_pass.rst` |
-| Insertion delay, flat | 595 ps | 682.4 ps at SS (miss) | flat |
-| Tile port skew | 50 ps | 35.6 ps at SS | D18 |
-| Slew and capacitance | Liberty and view limits | tile passes; top passes | D18; T16 |
-| Hold buffers | under 10% of cell area | tile 8.1%, top 4.7%, block 7.5% | cell mix |
-| Static IR drop | 3% a rail (1% tile, 2% top) | tile 0.46% on VDD, 0.56% on VSS; top 1.19% on VDD, 1.43% on VSS | D18, T16 |
-| Routing, DRC and LVS | clean | tile no router violation, LVS and DRC pass; top no router violation, LVS passes, no marker in its DRC sample | D18; T16 |
-| Size | about 176,000 cells, 72 SRAMs | 72 SRAMs; 174,562 routed standard cells (8 x 18,493 + 26,618) | cell mix (T16); `runs/sizing.rst` |
+| SLVT share of cells | at most 28% | 0.5% of the block's cells (tile 0.1%, top 2.5%) | cell mix, `runs/cell_mix_T18.txt` |
+| Tap spread | 20 ps (10 ps in the tile's budgets) | 2.3 ps at SS, 9.2 ps at FF on extracted parasitics, after the tap balance | T18, `make top-taps-final`, `runs/taps_T18.txt` |
+| Skew, flat | 100 ps | 187.7 ps at SS, 125.6 ps at FF, upper bounds from the hold skew; setup skew 153.1 ps at SS and 97.7 ps at FF (miss, `signoff/pending`) | flat, `runs/flat_timing_T18.txt`, `runs/fourteenth_pass.rst` |
+| Insertion delay, flat | 595 ps | 607.7 ps at SS (miss, `signoff/pending`) | flat |
+| Tile port skew | 50 ps | 45.7 ps at SS | D20 |
+| Slew and capacitance | Liberty and view limits | tile passes; top passes; clock slew 55.3 ps (tile) and 39.1 ps (top) at TT against 60 | D20; T18 |
+| Hold buffers | under 10% of cell area | tile 7.8%, top 3.8%, block 7.1% | cell mix |
+| Static IR drop | 3% a rail (1% tile, 2% top) | tile 0.50% on VDD, 0.66% on VSS; top 1.22% on VDD, 1.52% on VSS | D20, T18 |
+| Routing, DRC and LVS | clean | tile no router violation, LVS and DRC pass; top no router violation, LVS passes, no marker in its DRC sample | D20; T18 |
+| Size | about 176,000 cells, 72 SRAMs | 72 SRAMs; 171,161 routed standard cells (8 x 18,213 + 25,457) | cell mix (T18); `runs/sizing.rst` |
 
 ## Tools
 
@@ -238,7 +262,7 @@ The project needs these installed tools:
 | `make tile-route`, `make tile-gds` | The tile through the clock tree and routing, and its GDS |
 | `make tile-eco` | The tile's ECO on its routed database: the driver of each net over the SS slew limit less 5% on the extracted wires goes to a faster Vt of the same layout, and the register that launches a hold miss at FF to a slower one where setup holds, so no wire changes; the tile's final stage reads it |
 | `make top-eco` | Design-rule, setup and hold repair on the routed top, with its edits routed, and a stronger driver or a buffer halfway along each wire still over its slew limit |
-| `make top-tap-balance`, `make top-route-repair` | After the top's ECO, the Vt flavors of each tile's leaf and tap buffers that bring the taps together at SS, then the nets that the ECO's router left with violations routed again; the top's final stage reads the second |
+| `make top-tap-balance`, `make top-hold-swap`, `make top-route-repair` | After the top's ECO, the Vt flavors of each tile's leaf and tap buffers that bring the taps together at SS, then a slower Vt of the same layout for each register that launches a path within 5 ps of a hold miss at FF where setup holds, then the nets that the ECO's router left with violations routed again; the top's final stage reads the third |
 | `make tile-views` | The routed tile's LEF and SS, FF and TT Liberty, a corner a session |
 | `make views` | The hand-off views of both levels in `build/views/`: GDS, LEF, netlist, SPEF and Liberty at SS, TT and FF, and the SDC of each mode |
 | `make top-route`, `make top-gds` | The top through its scripted clock tree, the pre-routed hop and routing, and its GDS |
