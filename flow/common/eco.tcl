@@ -10,28 +10,7 @@ foreach {layer adjustment} [expr {[info exists ::env(LAYER_ADJUSTMENTS)] ? $::en
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
-proc elapsed {} {
-  set seconds [expr {[clock seconds] - $::start_time}]
-  return [format "%d:%02d" [expr {$seconds / 60}] [expr {$seconds % 60}]]
-}
-
-# Extract a written database in a session of its own, and load the result at
-# every corner. Extraction rewrites the wires that it reads, after which the
-# detailed router no longer takes them as routed (over 400,000 violations on
-# the unchanged top), so this session's own database is never extracted.
-set spef [file rootname $::env(OUTPUT)].spef
-proc load_parasitics {odb} {
-  set commands [join [list "read_db $odb" \
-    "define_process_corner -ext_model_index 0 X" \
-    "extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules" \
-    "write_spef $::spef"] \n]
-  file delete -force $::spef
-  exec openroad -no_init -no_splash -threads $::env(THREADS) << $commands >@ stdout 2>@ stderr
-  foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $::spef
-  }
-  puts "eco: parasitics of $odb extracted at [elapsed]"
-}
+source flow/common/eco_route.tcl
 
 # Slack, TNS and design-rule violators at each corner
 proc report_corners {title file} {
@@ -75,48 +54,6 @@ proc report_corners {title file} {
   close $stream
 }
 
-# Route in detail. A pin that has lost its access to wires left around it
-# stops the router (DRT-1231), also on nets that were not edited, so the
-# wires of that pin's net are destroyed and the router is run again.
-proc route_in_detail {} {
-  for {set attempt 1} {1} {incr attempt} {
-    utl::teeStringBegin
-    set failed [catch {
-      detailed_route -output_drc $::reports/${::stage}_drc.rpt -verbose 1 \
-        -droute_end_iter $::env(ECO_ROUTE_ITERATIONS)
-    } message]
-    set log [utl::teeStringEnd]
-    if {!$failed} {
-      set counts [regexp -all -inline {Number of violations = (\d+)} $log]
-      set ::router_violations [expr {[llength $counts] ? [lindex $counts end] : 0}]
-      puts "eco: detailed route done at [elapsed], $::router_violations violations"
-      return
-    }
-    set pins [regexp -all -inline {Pin (\S+) does not have access point} $log]
-    if {![llength $pins] || $attempt >= 4} {
-      error "eco: detailed route failed: $message"
-    }
-    foreach {line pin} $pins {
-      set iterm [$::block findITerm $pin]
-      set net [expr {$iterm eq "NULL" ? "NULL" : [$iterm getNet]}]
-      if {$net eq "NULL" || [$net isDoNotTouch]} {
-        error "eco: $pin has no access point and no wire to clear"
-      }
-      destroy_wire $net
-      puts "eco: [$net getName] rerouted from scratch for $pin (DRT-1231)"
-    }
-  }
-}
-
-proc destroy_wire {net} {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-    return 1
-  }
-  return 0
-}
-
 # Load parasitics, then the constraints, whose port budgets refer to the
 # register nearest the mean clock arrival as the SDC is read
 load_parasitics $eco_input
@@ -126,16 +63,7 @@ set_propagated_clock [all_clocks]
 report_corners "$stage before repair" $reports/${stage}_before.txt
 
 # Record the placement and the pin count of every net
-set masters {}
-set locations {}
-foreach inst [$block getInsts] {
-  dict set masters [$inst getName] [[$inst getMaster] getName]
-  dict set locations [$inst getName] [$inst getLocation]
-}
-set pin_counts {}
-foreach net [$block getNets] {
-  dict set pin_counts [$net getName] [expr {[$net getITermCount] + [$net getBTermCount]}]
-}
+eco_snapshot
 
 # Repair with the fill taken out, the global router recording the edits
 remove_fillers
@@ -230,55 +158,9 @@ dict for {net_name entry} $slew_nets {
 }
 puts "eco: $upsized drivers of slew misses upsized, $halved buffers halfway on their wires"
 
-# Legalize the new and resized cells around the others, which are locked
-set locked {}
-set changed {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  } else {
-    lappend changed $inst
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-
-# Connect the new cells' supplies
-global_connect
-puts "eco: [llength $changed] cells new or resized, [llength $locked] held in place"
-
-# Collect the nets whose pins were added, removed, resized or moved
-set edited $changed
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $locations $name] && [dict get $locations $name] ne [$inst getLocation]} {
-    lappend edited $inst
-  }
-}
-set touched {}
-foreach inst $edited {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set touched [$net getName] $net
-    }
-  }
-}
-foreach net [$block getNets] {
-  set name [$net getName]
-  if {[$net isSpecial]} continue
-  if {![dict exists $pin_counts $name]
-      || [dict get $pin_counts $name] != [$net getITermCount] + [$net getBTermCount]} {
-    dict set touched $name $net
-  }
-}
+# Legalize the new and resized cells around the others, and collect the nets
+# whose pins were added, removed, resized or moved
+set touched [eco_touched_nets [eco_legalize]]
 
 # Take in the nets that the route stage left with violations, so that the
 # router lays them again from their guides rather than repairing round them
@@ -296,17 +178,7 @@ if {[info exists ::env(ROUTE_DRC)]} {
   puts "eco: $violated nets with route-stage violations added"
 }
 
-# Route the edits globally. The global router clears the wires of the nets
-# that it routes again, and the rest of the touched nets are cleared here.
-global_route -end_incremental
-set cleared 0
-dict for {name net} $touched {
-  if {[$net isDoNotTouch] || [$net getWireType] eq "FIXED"} continue
-  incr cleared [destroy_wire $net]
-}
-puts "eco: [dict size $touched] nets touched, $cleared wires cleared by hand at [elapsed]"
-
-route_in_detail
+eco_route_edits $touched
 
 # Repair antennas, then route again, while violations remain
 for {set round 0} {$round < 3} {incr round} {

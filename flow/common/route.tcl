@@ -70,7 +70,7 @@ check_antennas -report_file $reports/${stage}_antenna.txt
 # A level's routing obstructions (tile: the strips beside the SRAMs) stay
 # out of the routed database
 if {[info exists ::route_strips]} {
-  foreach obstruction $::route_strips { odb::dbObstruction_destroy $obstruction }
+  remove_route_strips
 }
 
 write_db $::env(OUTPUT)

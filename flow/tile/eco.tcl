@@ -1,4 +1,5 @@
-# Tile post-route ECO on the routed database: slew and hold repair by Vt swap
+# Tile post-route ECO on the routed database: slew and hold repair by Vt swap,
+# then a hold round with buffers for what the swaps leave
 #
 # The route stage repairs slew on the global route's wires, and its hold
 # repair in shift mode then loads the scan enable's tree with hold buffers
@@ -24,18 +25,9 @@ source flow/common/checks.tcl
 set block [ord::get_db_block]
 set start_time [clock seconds]
 
-# Extract the input database in a session of its own: extraction rewrites
-# the wires that it reads, so this session's database is never extracted
-set spef [file rootname $::env(OUTPUT)].spef
-file delete -force $spef
-exec openroad -no_init -no_splash -threads $::env(THREADS) << [join [list \
-  "read_db $::env(INPUT)" \
-  "define_process_corner -ext_model_index 0 X" \
-  "extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules" \
-  "write_spef $spef"] \n] >@ stdout 2>@ stderr
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $spef
-}
+# Extract the input database in a session of its own (flow/common/eco_route.tcl)
+source flow/common/eco_route.tcl
+load_parasitics $::env(INPUT)
 set ::clock_tree_built 1
 read_sdc_strict $::env(SDC)
 set_propagated_clock [all_clocks]
@@ -108,7 +100,59 @@ puts [format "eco: %d drivers swapped to a faster Vt; %d nets over %.0f ps and %
 # The registers that launch hold misses, to a slower Vt
 swap_hold_launches eco
 
-global_connect
-check_supply_pins
-write_db $::env(OUTPUT)
+# Worst hold of both modes in ps, with the functional constraints loaded after
+proc worst_hold_of_modes {} {
+  unset_case_analysis [get_ports scan_en]
+  read_sdc_strict $::env(SHIFT_SDC)
+  set_propagated_clock [all_clocks]
+  set shift [expr {[sta::worst_slack_cmd min] * 1e12}]
+  read_sdc_strict $::env(SDC)
+  set_propagated_clock [all_clocks]
+  set func [expr {[sta::worst_slack_cmd min] * 1e12}]
+  puts [format "eco: hold %.1f ps in func mode and %.1f ps in shift mode, worst of SS and FF" $func $shift]
+  return [expr {min($func, $shift)}]
+}
+
+# Hold that no swap reaches: a path from a port, or from a register that has
+# no slower Vt. The route stage repairs hold on the global route's wires, and
+# detailed routing can take a path below that: in the release run of commit
+# 62be03a the tile's hold read -24.6 ps at the second global route and
+# -16.5 ps on the routed wires, and the swaps left -13.4 ps, at the input
+# chunk_valid to u_walk.stage_valid[0]_reg. Below the margin, hold buffers go
+# in by repair on the extracted wires, in both modes, the other cells stay
+# where they are, and only the nets that the buffers touch are routed again,
+# with the route stage's layers and SRAM edge strips.
+set ::reports $::env(REPORTS)
+set ::stage 8_eco
+if {[worst_hold_of_modes] < $::env(ECO_HOLD_MARGIN)} {
+  source flow/common/shift_hold.tcl
+  source flow/tile/route_strips.tcl
+  set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
+  set_global_routing_layer_adjustment $::env(SIGNAL_LAYERS) $::env(ROUTE_ADJUSTMENT)
+  eco_snapshot
+  add_route_strips
+  remove_fillers
+  global_route -start_incremental
+  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
+  # The shift mode's repair takes the same margin here as the functional one
+  set ::env(HOLD_MARGIN) $::env(ECO_HOLD_MARGIN)
+  repair_shift_hold
+  # The tile's global route ends with overflow that detailed routing clears, as
+  # in the route stage, which the incremental route would otherwise stop at
+  # (GRT-0116)
+  eco_route_edits [eco_touched_nets [eco_legalize]] -allow_congestion
+  remove_route_strips
+  check_antennas -report_file $::reports/8_eco_antenna.txt
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+  check_supply_pins
+  write_db $::env(OUTPUT)
+  # Hold on the routed buffers' wires
+  load_parasitics $::env(OUTPUT)
+  worst_hold_of_modes
+} else {
+  global_connect
+  check_supply_pins
+  write_db $::env(OUTPUT)
+}
 puts "eco: $::env(OUTPUT) written in [expr {[clock seconds] - $start_time}] s"

@@ -175,13 +175,16 @@ tile-cts: tile-place
 	  $(openroad_tcl) flow/tile/cts.tcl
 
 tile-route: tile-cts
-	$(STAMP) $(TILE_BUILD)/8_route.odb $(TILE_LOGS)/8_route.log "$(route_settings)" $(TILE_BUILD)/7_cts.odb flow/tile/route.tcl flow/common/route.tcl flow/common/shift_hold.tcl flow/common/open.tcl flow/common/checks.tcl $(TILE_SDC) $(TILE_SHIFT_SDC) $(TILE_PLATFORM) -- \
+	$(STAMP) $(TILE_BUILD)/8_route.odb $(TILE_LOGS)/8_route.log "$(route_settings)" $(TILE_BUILD)/7_cts.odb flow/tile/route.tcl flow/tile/route_strips.tcl flow/common/route.tcl flow/common/shift_hold.tcl flow/common/open.tcl flow/common/checks.tcl $(TILE_SDC) $(TILE_SHIFT_SDC) $(TILE_PLATFORM) -- \
 	  env $(tile_env) $(tile_route_env) CORNERS="ss ff" SHIFT_SDC=$(TILE_SHIFT_SDC) INPUT=$(TILE_BUILD)/7_cts.odb OUTPUT=$(TILE_BUILD)/8_route.odb SDC=$(TILE_SDC) \
 	  $(openroad_tcl) flow/tile/route.tcl
 
+# The ECO stage's hold round routes its buffers with the route stage's layers,
+# at most this many iterations of the detailed router
+export TILE_ECO_ROUTE_ITERATIONS ?= 20
 tile-eco: tile-route
-	$(STAMP) $(TILE_BUILD)/8_eco.odb $(TILE_LOGS)/8_eco.log "$(ECO_SLEW_LIMIT) $(ECO_SLEW_MARGIN) $(ECO_HOLD_MARGIN)" $(TILE_BUILD)/8_route.odb flow/tile/eco.tcl flow/common/vt_swap.tcl flow/common/open.tcl flow/common/checks.tcl $(TILE_SDC) $(TILE_SHIFT_SDC) $(TILE_PLATFORM) -- \
-	  env $(tile_env) CORNERS="ss ff" SHIFT_SDC=$(TILE_SHIFT_SDC) INPUT=$(TILE_BUILD)/8_route.odb OUTPUT=$(TILE_BUILD)/8_eco.odb SDC=$(TILE_SDC) \
+	$(STAMP) $(TILE_BUILD)/8_eco.odb $(TILE_LOGS)/8_eco.log "$(ECO_SLEW_LIMIT) $(ECO_SLEW_MARGIN) $(ECO_HOLD_MARGIN) $(TILE_ECO_ROUTE_ITERATIONS) $(route_settings)" $(TILE_BUILD)/8_route.odb flow/tile/eco.tcl flow/tile/route_strips.tcl flow/common/eco_route.tcl flow/common/shift_hold.tcl flow/common/vt_swap.tcl flow/common/open.tcl flow/common/checks.tcl $(TILE_SDC) $(TILE_SHIFT_SDC) $(TILE_PLATFORM) -- \
+	  env $(tile_env) $(tile_route_env) ECO_ROUTE_ITERATIONS=$(TILE_ECO_ROUTE_ITERATIONS) CORNERS="ss ff" SHIFT_SDC=$(TILE_SHIFT_SDC) INPUT=$(TILE_BUILD)/8_route.odb OUTPUT=$(TILE_BUILD)/8_eco.odb SDC=$(TILE_SDC) \
 	  $(openroad_tcl) flow/tile/eco.tcl
 
 # The final stage reads the ECO stage's database
