@@ -151,7 +151,7 @@ top-route: top-hop
 # start held 288 violations from its 4th iteration to its 6th.
 TOP_ECO_ROUTE_ITERATIONS ?= 20
 top-eco: top-route
-	$(STAMP) $(TOP_BUILD)/5_eco.odb $(TOP_LOGS)/5_eco.log "$(route_settings) $(TOP_ECO_ROUTE_ITERATIONS)" $(TOP_BUILD)/5_route.odb $(TOP_SDC) flow/top/eco.tcl flow/common/eco.tcl flow/common/checks.tcl $(TOP_VIEW_SCRIPTS) $(TOP_PLATFORM) -- \
+	$(STAMP) $(TOP_BUILD)/5_eco.odb $(TOP_LOGS)/5_eco.log "$(route_settings) $(TOP_ECO_ROUTE_ITERATIONS)" $(TOP_BUILD)/5_route.odb $(TOP_SDC) flow/top/eco.tcl flow/common/eco.tcl flow/common/eco_route.tcl flow/common/checks.tcl $(TOP_VIEW_SCRIPTS) $(TOP_PLATFORM) -- \
 	  env $(top_env) $(top_route_env) ECO_STAGE=5_eco ECO_ROUTE_ITERATIONS=$(TOP_ECO_ROUTE_ITERATIONS) CORNERS="ss ff" \
 	  TOP_IN=$(TOP_BUILD)/5_route.odb OUTPUT=$(TOP_BUILD)/5_eco.odb SDC=$(TOP_SDC) \
 	  $(top_tcl) flow/top/eco.tcl
