@@ -123,6 +123,13 @@ are trials of the top's tree stage alone with clones bounded by extent, judged o
 their TT clock slew at the placement estimate. T18 is the top on D20's views
 through the hold stage, with sign-off's figures from ``make signoff-top`` with
 ``--record`` and its global route's overflow (``fourteenth_pass.rst``).
+D21 is the tile of a ``make signoff`` on a fresh clone of ``62be03a``, with the
+figures of a sign-off run beside the top's build and its global route's overflow
+after repair; D22 is D21's routed tile through the ECO stage of ``e0d5b24``, with
+sign-off's figures from ``make signoff-tile`` with ``--record``. T19 is the top on
+D22's views from synthesis in the same clone, with sign-off's figures from ``make
+signoff-top`` with ``--record`` and its global route's overflow
+(``fifteenth_pass.rst``).
 
 =======  ==========  ==================  ========  ===========  ========  ==========  =====  ============  ==========
 Run      Level       Stage reached       WNS (ps)  TNS (ps)     Hold      Overflow    DRC    Cell area     Commit
@@ -225,6 +232,9 @@ K12      tile        clock tree trial    +7.8      --           +8.0      --    
 TC4      top         clock tree trial    --        --           --        --          --     --            --
 TC5      top         clock tree trial    --        --           --        --          --     --            --
 T18      top         route repair        +79.8     0            +6.4      279         0      4,050.6 um2   ``a57b383``
+D21      tile        ECO                 +12.2     0            -13.5     5           0      2,432.1 um2   ``62be03a``
+D22      tile        ECO                 +12.6     0            +2.6      5           0      2,432.8 um2   ``e0d5b24``
+T19      top         route repair        +88.8     0            +5.6      255         0      4,052.1 um2   ``e0d5b24``
 =======  ==========  ==================  ========  ===========  ========  ==========  =====  ============  ==========
 
 Records:
@@ -280,6 +290,11 @@ Records:
   extent (TC4, TC5), the top's hold stage and the top on D20 (T18)
 * ``flat_timing_T18.txt``, ``taps_T18.txt``, ``cell_mix_T18.txt``: flat timing, the
   tap report and the cell mix of T18 with D20
-* ``tile_route.png``, ``top_route.png``: the routed levels of the current build, D20
-  and T18, without fill, with the detailed router's violations marked in black (none
+* ``fifteenth_pass.rst``: a ``make signoff`` from a fresh clone of ``62be03a`` and
+  its tile's hold miss (D21), the tile's ECO hold round (D22), the top on it (T19)
+  with its own checks, and the top's trunk
+* ``flat_timing_T19.txt``, ``taps_T19.txt``, ``cell_mix_T19.txt``: flat timing, the
+  tap report and the cell mix of T19 with D22
+* ``tile_route.png``, ``top_route.png``: the routed levels of the current build, D22
+  and T19, without fill, with the detailed router's violations marked in black (none
   in either)

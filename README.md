@@ -32,16 +32,20 @@ VSS, 3 router violations with one LVS short, port skew and utilization; at the t
 the insertion delay and the tap spread; and the hold-buffer share. The top's slew
 misses have since been fixed (run T14, below).
 Since the release, the tile's clock tree was rebuilt at the causes of its misses
-and the top built again on it, three times: the current build is tile D20 and top
-T18 (`runs/fourteenth_pass.rst`), whose figures the targets table gives. The status
+and the top built again on it, three times, and the tile's ECO stage gained a hold
+round with buffers: the current build is tile D22 and top T19
+(`runs/fifteenth_pass.rst`), whose figures the targets table gives. The status
 below starts with the release run's figures.
 
 ## Status
 
-Both levels pass sign-off: the tile as run D20 and the block as run T18. The design
+Both levels pass sign-off: the tile as run D22 and the block as run T19. The design
 is not signed off flat, since the block's flat skew and insertion delay miss their
-targets, and the tile's utilization stays under 48%; the three are rows of
-`signoff/pending` with their best figures, causes and attempts.
+targets, the tile's utilization stays under 48%, and T19's tap spread at FF is
+10.8 ps against the tile budgets' 10 ps; the four are rows of `signoff/pending` with
+their best figures and causes, and the first three with three attempts each.
+No `make signoff` on a clean checkout of the current flow has run: D22 and T19 were
+built in a clone of `62be03a` brought to `e0d5b24`, from the tile's ECO stage on.
 The RTL is frozen at `4777a0a`: from here on, an RTL change needs a reason from a
 report, a review or a failing test, and coverage runs in CI (`make ci`).
 One change has been made since, with its report in the commit: the key spine and
@@ -201,41 +205,62 @@ crossing the band east of the stack 32 bits wide (`runs/sixth_pass.rst`).
   tile the clock pins span 127 ps, from the earliest clock gate's own pin to the
   bank's port registers on band buffers, against the tile tree's 60 ps spread
   budget.
+- The fifteenth pass ran `make signoff` on a fresh clone of `62be03a` in an empty
+  build folder (`runs/fifteenth_pass.rst`). Its tile, run D21, differs from D20
+  from the tree stage on, since that stage does not repeat exactly, and fails
+  sign-off on hold: -13.5 ps at FF in both modes at 5 endpoints, the worst from
+  the input `chunk_valid`. The route stage's last hold repair runs on estimated
+  wires, and the ECO stage's Vt swaps reach no path from a port. The tile's ECO
+  stage now adds hold buffers on the extracted wires where hold in either mode is
+  under 5 ps after its swaps, and routes again only the nets that they touch
+  (`e0d5b24`). In the same clone, the tile from its ECO stage on, run D22, gives
+  SIGNOFF PASS with 28 checks passed: setup +12.6 ps at SS, hold +2.6 ps at FF,
+  port skew 49.3 ps, clock slew 54.8 ps at TT, drop 0.51% on VDD and 0.64% on VSS,
+  no router violation (10 hold buffers, 20 nets routed again to 0 violations).
+- The top on D22, run T19, built from synthesis in that clone, gives SIGNOFF PASS
+  with 29 checks passed (`make signoff-top` with `--record`): setup +88.8 ps at SS,
+  hold +5.6 ps at FF, port skew 32.4 ps, clock slew 37.6 ps at TT, drop 1.30% on
+  VDD and 1.54% on VSS, no router violation, LVS and its DRC sample pass. Flat
+  timing of T19 with D22 passes setup (+79.8 ps at SS) and hold (+2.2 ps at FF);
+  its skew (190.5 ps at SS, 126.8 ps at FF) and insertion delay (605.2 ps at SS)
+  still miss. Its tap spread is 3.1 ps at SS and 10.8 ps at FF, over the tile
+  budgets' 10 ps at FF, since the tap balance matches the taps at SS only.
 
 ## Targets
 
-The figures come from the current build (`runs/fourteenth_pass.rst`): the tile as
-run D20 (`make tile-gds tile-views` on the flow of commit `eb648e9`), the top on
-D20's views as run T18 (`make top-gds` on the flow of commit `a57b383`), `make
-signoff-tile` and `make signoff-top` with `SIGNOFF_ARGS=--record`, and `make
-signoff-checks` on T18 with D20.
+The figures come from the current build (`runs/fifteenth_pass.rst`): the tile as
+run D22, the tile of a `make signoff` on a fresh clone of `62be03a`, built again from
+its ECO stage on with the flow of commit `e0d5b24`; the top on D22's views as run
+T19 (`make top-gds` from synthesis on the same flow); `make signoff-tile` and `make
+signoff-top` with `SIGNOFF_ARGS=--record`, and `make signoff-checks` on T19 with
+D22.
 The channels, aspect ratio and outlines are the same as release 1.0's (T13, D14).
 Each run has a row in `runs/README.rst`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 1.0 GHz | tile +26.4 ps; top +79.8 ps; flat +73.7 ps | D20; T18; flat |
-| Hold at every corner | no miss | tile +0.9 ps at FF; top +6.4 ps at FF; flat +2.2 ps at FF | D20; T18; flat |
-| Management clock | 200 MHz, asynchronous | constrained, bounded crossings; sign-off's crossings check passes at both levels | D20, T18 |
-| Uncertainty | 30 ps setup, 8 ps hold | in both levels' constraints | sign-off `sdc` passes, D20, T18 |
-| Port delays | 400 ps keys and results, 2.5 ns register port | in the top's constraints | sign-off `sdc` passes, T18 |
-| Sustained throughput | one key a cycle | 1,000 keys per 1,000 cycles, RTL and both levels' netlists | sign-off `bench`, `gatesim`, D20, T18 |
+| Core clock at SS, 0.63 V, 100 C | 1.0 GHz | tile +12.6 ps; top +88.8 ps; flat +79.8 ps | D22; T19; flat |
+| Hold at every corner | no miss | tile +2.6 ps at FF; top +5.6 ps at FF; flat +2.2 ps at FF | D22; T19; flat |
+| Management clock | 200 MHz, asynchronous | constrained, bounded crossings; sign-off's crossings check passes at both levels | D22, T19 |
+| Uncertainty | 30 ps setup, 8 ps hold | in both levels' constraints | sign-off `sdc` passes, D22, T19 |
+| Port delays | 400 ps keys and results, 2.5 ns register port | in the top's constraints | sign-off `sdc` passes, T19 |
+| Sustained throughput | one key a cycle | 1,000 keys per 1,000 cycles, RTL and both levels' netlists | sign-off `bench`, `gatesim`, D22, T19 |
 | Latency, key to result | at most 44 cycles | 33, and 39 after backpressure | bench `workload`, `backpressure` |
-| Tile utilization | 48% | 36.2% of the core less the SRAMs, routed (miss, `signoff/pending`) | D20 |
-| Tile outline (goal) | at most 17,500 um2 | 17,438 um2 (121.18 x 143.91 um) | D20, sign-off `goals` |
-| Block outline (goal) | at most 230,000 um2 | 227,934 um2 (1,067.3 x 213.6 um) | T18, sign-off `goals` |
+| Tile utilization | 48% | 36.2% of the core less the SRAMs, routed (miss, `signoff/pending`) | D20, D22 |
+| Tile outline (goal) | at most 17,500 um2 | 17,438 um2 (121.18 x 143.91 um) | D22, sign-off `goals` |
+| Block outline (goal) | at most 230,000 um2 | 227,934 um2 (1,067.3 x 213.6 um) | T19, sign-off `goals` |
 | Channels between tiles | at most 12 um | 9.0 um | T13 |
 | Die aspect ratio | 4.9 to 5.1 | 4.997 | T13 |
-| SLVT share of cells | at most 28% | 0.5% of the block's cells (tile 0.1%, top 2.5%) | cell mix, `runs/cell_mix_T18.txt` |
-| Tap spread | 20 ps (10 ps in the tile's budgets) | 2.3 ps at SS, 9.2 ps at FF on extracted parasitics, after the tap balance | T18, `make top-taps-final`, `runs/taps_T18.txt` |
-| Skew, flat | 100 ps | 187.7 ps at SS, 125.6 ps at FF, upper bounds from the hold skew; setup skew 153.1 ps at SS and 97.7 ps at FF (miss, `signoff/pending`) | flat, `runs/flat_timing_T18.txt`, `runs/fourteenth_pass.rst` |
-| Insertion delay, flat | 595 ps | 607.7 ps at SS (miss, `signoff/pending`) | flat |
-| Tile port skew | 50 ps | 45.7 ps at SS | D20 |
-| Slew and capacitance | Liberty and view limits | tile passes; top passes; clock slew 55.3 ps (tile) and 39.1 ps (top) at TT against 60 | D20; T18 |
+| SLVT share of cells | at most 28% | 0.5% of the block's cells (tile 0.1%, top 2.5%) | cell mix, `runs/cell_mix_T19.txt` |
+| Tap spread | 20 ps (10 ps in the tile's budgets) | 3.1 ps at SS, 10.8 ps at FF on extracted parasitics, after the tap balance (over the tile budgets' 10 ps at FF, `signoff/pending`) | T19, `make top-taps-final`, `runs/taps_T19.txt` |
+| Skew, flat | 100 ps | 190.5 ps at SS, 126.8 ps at FF, upper bounds from the hold skew; setup skew 159.2 ps at SS and 104.8 ps at FF (miss, `signoff/pending`) | flat, `runs/flat_timing_T19.txt`, `runs/fourteenth_pass.rst` |
+| Insertion delay, flat | 595 ps | 605.2 ps at SS (miss, `signoff/pending`) | flat, `runs/flat_timing_T19.txt` |
+| Tile port skew | 50 ps | 49.3 ps at SS (D20: 45.7 ps, from the same placement) | D22 |
+| Slew and capacitance | Liberty and view limits | tile passes; top passes; clock slew 54.8 ps (tile) and 37.6 ps (top) at TT against 60 | D22; T19 |
 | Hold buffers | under 10% of cell area | tile 7.8%, top 3.8%, block 7.1% | cell mix |
-| Static IR drop | 3% a rail (1% tile, 2% top) | tile 0.50% on VDD, 0.66% on VSS; top 1.22% on VDD, 1.52% on VSS | D20, T18 |
-| Routing, DRC and LVS | clean | tile no router violation, LVS and DRC pass; top no router violation, LVS passes, no marker in its DRC sample | D20; T18 |
-| Size | about 176,000 cells, 72 SRAMs | 72 SRAMs; 171,161 routed standard cells (8 x 18,213 + 25,457) | cell mix (T18); `runs/sizing.rst` |
+| Static IR drop | 3% a rail (1% tile, 2% top) | tile 0.51% on VDD, 0.64% on VSS; top 1.30% on VDD, 1.54% on VSS | D22, T19 |
+| Routing, DRC and LVS | clean | tile no router violation, LVS and DRC pass; top no router violation, LVS passes, no marker in its DRC sample | D22; T19 |
+| Size | about 176,000 cells, 72 SRAMs | 72 SRAMs; 171,134 routed standard cells (8 x 18,214 + 25,422) | cell mix (T19); `runs/sizing.rst` |
 
 ## Tools
 
@@ -260,7 +285,7 @@ The project needs these installed tools:
 | `make ci` | The test command: bench, coverage and mutants at both levels, the result FIFO proof, the tile through global placement, the floorplan check, and early sign-off of both levels |
 | `make tile-place` | The tile through detailed placement, in `build/pce_tile/` |
 | `make tile-route`, `make tile-gds` | The tile through the clock tree and routing, and its GDS |
-| `make tile-eco` | The tile's ECO on its routed database: the driver of each net over the SS slew limit less 5% on the extracted wires goes to a faster Vt of the same layout, and the register that launches a hold miss at FF to a slower one where setup holds, so no wire changes; the tile's final stage reads it |
+| `make tile-eco` | The tile's ECO on its routed database: the driver of each net over the SS slew limit less 5% on the extracted wires goes to a faster Vt of the same layout, and the register that launches a hold miss at FF to a slower one where setup holds; where hold in either mode is still under 5 ps, hold buffers go in on the extracted wires and only the nets that they touch are routed again; the tile's final stage reads it |
 | `make top-eco` | Design-rule, setup and hold repair on the routed top, with its edits routed, and a stronger driver or a buffer halfway along each wire still over its slew limit |
 | `make top-tap-balance`, `make top-hold-swap`, `make top-route-repair` | After the top's ECO, the Vt flavors of each tile's leaf and tap buffers that bring the taps together at SS, then a slower Vt of the same layout for each register that launches a path within 5 ps of a hold miss at FF where setup holds, then the nets that the ECO's router left with violations routed again; the top's final stage reads the third |
 | `make tile-views` | The routed tile's LEF and SS, FF and TT Liberty, a corner a session |
