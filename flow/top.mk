@@ -132,7 +132,7 @@ TOP_ROUTE_ITERATIONS ?= 20
 # run T9, repaired only at the tree stage, had 29 slew misses at sign-off. Hold is
 # left to the ECO stage, since on run T10 hold repair on global-route wires had not
 # finished its first pass over 1,669 endpoints after 30 minutes.
-top_route_env = SIGNAL_LAYERS=M2-M7 CLOCK_LAYERS=M4-M7 ROUTE_STAGE=5_route LAYER_ADJUSTMENTS="M6 0" \
+top_route_env = SIGNAL_LAYERS=M2-M7 CLOCK_LAYERS=M6-M7 ROUTE_STAGE=5_route LAYER_ADJUSTMENTS="M6 0" \
   GUIDE_SCRIPT=flow/top/west_guides.tcl GROUTE_REPAIR=1 GROUTE_HOLD=0 \
   ROUTE_ADJUSTMENT=$(TOP_ROUTE_ADJUSTMENT) ROUTE_ITERATIONS=$(TOP_ROUTE_ITERATIONS)
 top-route: top-hop

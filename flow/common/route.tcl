@@ -8,15 +8,6 @@ foreach {layer adjustment} [expr {[info exists ::env(LAYER_ADJUSTMENTS)] ? $::en
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
-# Take the clock tree's non-default rules off. With overflow left, the global
-# router reroutes the whole design once for every such net it gives up (GRT-0273),
-# which ran the tile's global route past 25 minutes.
-foreach net [[ord::get_db_block] getNets] {
-  if {[$net getNonDefaultRule] ne "NULL"} {
-    $net setNonDefaultRule NULL
-  }
-}
-
 # Route globally. Where the level asks for it, repair design rules, setup
 # and hold on the global route's wires, then route again. The top leaves hold
 # to its ECO stage (GROUTE_HOLD=0), because there each inserted buffer costs an

@@ -38,42 +38,65 @@ proc hold_launch_registers {} {
   return $registers
 }
 
-# Swap in the functional mode, where setup binds, then in shift mode, checking
-# setup in both; a swap that takes the worst setup slack below 0 and below what
-# it was is undone.
-# SHIFT_SDC, if set, names the shift mode's constraints, and ECO_HOLD_MARGIN the
-# margin in ps; the prefix starts each line that the swaps print.
+# Read one mode's constraints over the other's
+proc read_mode {mode} {
+  unset_case_analysis [get_ports scan_en]
+  read_sdc_strict [expr {$mode eq "shift" ? $::env(SHIFT_SDC) : $::env(SDC)}]
+  set_propagated_clock [all_clocks]
+}
+
+# Swap one register to its next slower Vt, unless that takes the functional
+# worst setup slack below FLOOR; the functional constraints must be loaded
+proc try_hold_swap {prefix name floor} {
+  set cell [get_cells $name]
+  set inst [sta::sta_to_db_inst $cell]
+  set old [[$inst getMaster] getName]
+  set master [slower_master [$inst getMaster]]
+  if {$master eq "" || ![replace_cell $cell [$master getName]]} {
+    puts "$prefix: hold at $name left: $old has no slower Vt"
+    return 0
+  }
+  if {[sta::worst_slack_cmd max] < $floor} {
+    replace_cell $cell $old
+    puts "$prefix: hold at $name left: [$master getName] would miss functional setup"
+    return 0
+  }
+  puts "$prefix: hold from $name: $old -> [$master getName]"
+  return 1
+}
+
+# Swap the launches of hold misses in the functional mode, then those of the
+# shift mode. Every swap is judged by functional setup at 1 GHz, since the
+# shift mode's 10 ns clock leaves setup nanoseconds of slack: a swap that takes
+# the worst setup slack below 0 and below what it was is undone. The functional
+# constraints must be loaded on entry, and are loaded on return.
+# SHIFT_SDC, if set, names the shift mode's constraints, SDC the functional
+# ones and ECO_HOLD_MARGIN the margin in ps; the prefix starts each line that
+# the swaps print.
 proc swap_hold_launches {prefix} {
   set setup_floor [expr {min(0.0, [sta::worst_slack_cmd max])}]
   set hold_swaps 0
-  foreach mode {func shift} {
-    if {$mode eq "shift"} {
-      if {![info exists ::env(SHIFT_SDC)]} break
-      unset_case_analysis [get_ports scan_en]
-      read_sdc_strict $::env(SHIFT_SDC)
-      set_propagated_clock [all_clocks]
-    }
-    puts [format "$prefix: %s mode, hold %.1f ps, setup %.1f ps before the hold swaps" $mode \
-      [expr {[sta::worst_slack_cmd min] * 1e12}] [expr {[sta::worst_slack_cmd max] * 1e12}]]
-    foreach name [hold_launch_registers] {
-      set cell [get_cells $name]
-      set inst [sta::sta_to_db_inst $cell]
-      set old [[$inst getMaster] getName]
-      set master [slower_master [$inst getMaster]]
-      if {$master eq "" || ![replace_cell $cell [$master getName]]} {
-        puts "$prefix: hold at $name left: $old has no slower Vt"
-        continue
-      }
-      if {[sta::worst_slack_cmd max] < $setup_floor} {
-        replace_cell $cell $old
-        puts "$prefix: hold at $name left: [$master getName] would miss setup"
-        continue
-      }
-      puts "$prefix: hold from $name: $old -> [$master getName]"
-      incr hold_swaps
-    }
-    puts [format "$prefix: %s mode, hold %.1f ps, setup %.1f ps after the hold swaps" $mode \
-      [expr {[sta::worst_slack_cmd min] * 1e12}] [expr {[sta::worst_slack_cmd max] * 1e12}]]
+  puts [format "$prefix: func mode, hold %.1f ps, setup %.1f ps before the hold swaps" \
+    [expr {[sta::worst_slack_cmd min] * 1e12}] [expr {[sta::worst_slack_cmd max] * 1e12}]]
+  foreach name [hold_launch_registers] {
+    incr hold_swaps [try_hold_swap $prefix $name $setup_floor]
   }
+
+  # Shift-mode misses, collected in shift mode and swapped in the functional one
+  if {[info exists ::env(SHIFT_SDC)]} {
+    read_mode shift
+    puts [format "$prefix: shift mode, hold %.1f ps before the hold swaps" [expr {[sta::worst_slack_cmd min] * 1e12}]]
+    set shift_launches [hold_launch_registers]
+    read_mode func
+    foreach name $shift_launches {
+      incr hold_swaps [try_hold_swap $prefix $name $setup_floor]
+    }
+    read_mode shift
+    puts [format "$prefix: shift mode, hold %.1f ps, setup %.1f ps after the hold swaps" \
+      [expr {[sta::worst_slack_cmd min] * 1e12}] [expr {[sta::worst_slack_cmd max] * 1e12}]]
+    read_mode func
+  }
+  puts [format "$prefix: func mode, hold %.1f ps, setup %.1f ps after the hold swaps" \
+    [expr {[sta::worst_slack_cmd min] * 1e12}] [expr {[sta::worst_slack_cmd max] * 1e12}]]
   puts "$prefix: $hold_swaps registers swapped to a slower Vt for hold"
 }

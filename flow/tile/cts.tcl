@@ -73,10 +73,12 @@ foreach gate [$block getInsts] {
 puts "clock: $split_gates gates split into clusters of at most $gate_cluster registers, $clone_count clones"
 detailed_placement -max_displacement {60 30}
 
-# Build the register tree
+# Build the register tree. Its nets take no non-default rule: with overflow
+# left, the global router reroutes the whole tile once for every such net that
+# it gives up (GRT-0273), which ran the tile's global route past 25 minutes.
 clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFFERS) \
   -sink_clustering_enable -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
-  -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER)
+  -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) -apply_ndr none
 
 # Hang each gate's registers straight on the gate, sized up to CTS_GATE_MASTER.
 # The builder gave every clone's 24 registers a root buffer and two leaf

@@ -102,12 +102,9 @@ swap_hold_launches eco
 
 # Worst hold of both modes in ps, with the functional constraints loaded after
 proc worst_hold_of_modes {} {
-  unset_case_analysis [get_ports scan_en]
-  read_sdc_strict $::env(SHIFT_SDC)
-  set_propagated_clock [all_clocks]
+  read_mode shift
   set shift [expr {[sta::worst_slack_cmd min] * 1e12}]
-  read_sdc_strict $::env(SDC)
-  set_propagated_clock [all_clocks]
+  read_mode func
   set func [expr {[sta::worst_slack_cmd min] * 1e12}]
   puts [format "eco: hold %.1f ps in func mode and %.1f ps in shift mode, worst of SS and FF" $func $shift]
   return [expr {min($func, $shift)}]

@@ -2,7 +2,7 @@
 
 source $::env(TOP_SCRIPTS)/read_views.tcl
 read_db $::env(TOP_IN)
-set_routing_layers -signal M2-M7 -clock M4-M7
+set_routing_layers -signal M2-M7 -clock M6-M7
 set_global_routing_layer_adjustment M2-M7 0.25
 # The hop takes about 73% of the M6 tracks over the tiles in straight runs, so M6 keeps all of them.
 set_global_routing_layer_adjustment M6 0

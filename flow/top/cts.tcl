@@ -5,10 +5,11 @@ read_db $::env(TOP_IN)
 read_sdc $::env(SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $::env(DONT_USE)
-set_routing_layers -signal M2-M7 -clock M4-M7
+set_routing_layers -signal M2-M7 -clock M6-M7
 
-# Estimate clock wires on M5, as in the tile, not at the platform's average
-set_wire_rc -clock -layer M5
+# Estimate clock wires on M6 and M7, where the router lays every clock net
+# that drives no register, not at the platform's average
+set_wire_rc -clock -layers {M6 M7}
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -303,7 +304,8 @@ dict set column_feeds port [dict get $column_nets 7]
 dict set column_x port [lindex $tap_x 7]
 puts "clock: trunk of [llength $trunk_insts] buffers, [expr {[llength $trunk_nets] - 1}] nets"
 
-# Give the trunk double width and spacing
+# Give the trunk double width and spacing, which halves the resistance of the
+# longest clock wires and keeps their neighbours' coupling down
 set ndr_widths {}
 set ndr_spacings {}
 foreach name {M2 M3 M4 M5 M6 M7} {

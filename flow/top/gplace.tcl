@@ -5,7 +5,7 @@ read_db $::env(TOP_IN)
 read_sdc $::env(SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $::env(DONT_USE)
-set_routing_layers -signal M2-M7 -clock M4-M7
+set_routing_layers -signal M2-M7 -clock M6-M7
 set_global_routing_layer_adjustment M2-M7 0.25
 # The hop takes about 73% of the M6 tracks over the tiles in straight runs, so M6 keeps all of them.
 set_global_routing_layer_adjustment M6 0
