@@ -6,6 +6,7 @@ FLAT_TILE_ODB ?= build/pce_tile/final.odb
 FLAT_TOP_ODB  ?= build/chambray_pce/final.odb
 FLAT_FAULT    := build/flat/fault
 FLAT_CUT_NETS := 500
+CELL_MIX      = $(OPENROAD) -python -no_splash -threads $(THREADS) -exit scripts/cell_mix.py --
 
 .PHONY: flat-timing flat-timing-fault cell-mix cell-mix-fault
 
@@ -27,17 +28,24 @@ flat-timing-fault:
 	@cat $(FLAT_FAULT)/check.txt
 	@grep -q "^FAIL func SS: [0-9]* loaded nets without parasitics" $(FLAT_FAULT)/check.txt
 
-# SLVT and hold-buffer shares of each level's final database
+# SLVT and hold-buffer shares of each level's final database, against the requirements' limits
 cell-mix:
-	$(OPENROAD) -python -no_splash -threads $(THREADS) -exit scripts/cell_mix.py -- \
-	  --tile $(FLAT_TILE_ODB) --top $(FLAT_TOP_ODB)
+	$(CELL_MIX) --tile $(FLAT_TILE_ODB) --top $(FLAT_TOP_ODB)
 
-# The same count with the tile's database missing, which must fail
+# Run the cell mix on a bad input ($(1) names it, $(2) gives the tile) and require
+# the failure line $(3). The pending file is left out, so that no listed miss holds
+# the fault.
+cell_mix_must_fail = if $(CELL_MIX) --tile $(2) --top $(FLAT_TOP_ODB) --pending /dev/null \
+    --out $(FLAT_FAULT)/cell_mix_$(1).txt > $(FLAT_FAULT)/cell_mix_$(1)_check.txt 2>&1; then \
+  cat $(FLAT_FAULT)/cell_mix_$(1)_check.txt; echo "error: the cell mix passed the $(1) fault" >&2; exit 1; fi; \
+  cat $(FLAT_FAULT)/cell_mix_$(1)_check.txt; \
+  grep -q "^CELL-MIX FAIL: $(3)" $(FLAT_FAULT)/cell_mix_$(1)_check.txt
+
+# The same count with the tile's database missing, and with every other cell of
+# the tile on its SLVT master, each of which must fail
 cell-mix-fault:
 	mkdir -p $(FLAT_FAULT)
-	@if $(OPENROAD) -python -no_splash -threads $(THREADS) -exit scripts/cell_mix.py -- \
-	    --tile $(FLAT_FAULT)/missing.odb --top $(FLAT_TOP_ODB) --out $(FLAT_FAULT)/cell_mix.txt \
-	    > $(FLAT_FAULT)/cell_mix_check.txt 2>&1; then \
-	  cat $(FLAT_FAULT)/cell_mix_check.txt; echo "error: the cell mix passed a missing database" >&2; exit 1; fi
-	@cat $(FLAT_FAULT)/cell_mix_check.txt
-	@grep -q "^CELL-MIX FAIL: pce_tile: no database" $(FLAT_FAULT)/cell_mix_check.txt
+	rm -f $(FLAT_FAULT)/cell_mix_*
+	@$(call cell_mix_must_fail,missing,$(FLAT_FAULT)/missing.odb,pce_tile: no database)
+	$(CELL_MIX) --tile $(FLAT_TILE_ODB) --slvt-fault $(FLAT_FAULT)/cell_mix_slvt.odb
+	@$(call cell_mix_must_fail,slvt,$(FLAT_FAULT)/cell_mix_slvt.odb,cell-mix/pce_tile/slvt )

@@ -292,7 +292,7 @@ The project needs these installed tools:
 | `make views` | The hand-off views of both levels in `build/views/`: GDS, LEF, netlist, SPEF and Liberty at SS, TT and FF, and the SDC of each mode |
 | `make top-route`, `make top-gds` | The top through its scripted clock tree, the pre-routed hop and routing, and its GDS |
 | `make signoff` | Both levels to GDS, then `signoff run` on each and every own check below; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`, as the release run did |
-| `make flat-timing`, `make cell-mix` | Flat timing of both levels at SS and FF in both modes from the sign-off outputs, and the SLVT and hold-buffer shares |
+| `make flat-timing`, `make cell-mix` | Flat timing of both levels at SS and FF in both modes from the sign-off outputs, and the SLVT and hold-buffer shares of the tile, the top and the block against their limits, where a row `cell-mix/LEVEL/slvt` or `cell-mix/LEVEL/hold` of `signoff/pending` holds a miss |
 | `make top-taps` | The eight tap arrivals and their spread at SS and FF |
 | `make top-place` | The top through detailed placement, in `build/chambray_pce/` |
 | `make check-reset-x` | Four-state reset simulation of the RTL in Icarus |
