@@ -75,12 +75,14 @@ high, and ``result_data`` is held while ``result_valid`` is high and
 Results come out in the order of their keys.
 
 ``key_ready`` is low while ``CONTROL.enable`` is clear, while every credit is in use,
-for one cycle for each table command, and while the core is in reset.
+for one cycle for each table command but a refused clear, before its ``reg_ack``, and while the core is in
+reset.
 A write to ``CONTROL.enable`` has reached ``key_ready`` by the time its ``reg_ack``
 is high.
-With ``result_ready`` held high, the block accepts one key per cycle and offers each
-result 33 cycles after its key.
-After ``result_ready`` has been low, no key waits more than 39 cycles.
+With ``result_ready`` held high, the block accepts one key per cycle.
+A result is offered 33 cycles after its key or in the cycle after the result before it
+leaves, whichever is later, so a key accepted while ``result_ready`` is high, and held
+high from then on, waits at most 39 cycles.
 
 Register port
 -------------
@@ -89,16 +91,41 @@ You start a request by raising ``reg_req`` with ``reg_write``, ``reg_addr`` and,
 write, ``reg_wdata``, and you hold them until ``reg_ack`` is high for one cycle.
 ``reg_rdata`` is valid in that cycle.
 You may start the next request in the following cycle.
+A ``reg_req`` still high in the cycle after ``reg_ack`` starts the next request.
 One request is in progress at a time, so requests on one address or resource never
 meet.
-A request takes about ten ``mgmt_clk`` cycles for a top register and up to about
-twenty for a table command under full traffic.
+
+Each request crosses to ``clk`` and back through two-flop synchronizers.
+Counted from the first cycle in which ``reg_req`` is high for a request, or from the
+cycle after a reset ends if that is later, ``reg_ack`` is high within the number of
+``mgmt_clk`` cycles below.
+Each figure is 6 ``mgmt_clk`` cycles plus the request's ``clk`` cycles, rounded up to
+whole ``mgmt_clk`` cycles.
+The figures hold while ``clk`` is at least five times as fast as ``mgmt_clk``, as at
+1.0 GHz and 200 MHz.
+
+========================================  ==============  ===================
+Request                                   ``clk`` cycles  ``mgmt_clk`` cycles
+========================================  ==============  ===================
+Top register                              5               7
+Tile register                             25              11
+Table command, under any lookup traffic   59              18
+Clear, lookups disabled                   281             63
+========================================  ==============  ===================
+
+A clear soon after the write that disables lookups can also wait for the pipeline,
+which brings it to at most 65 ``mgmt_clk`` cycles.
 
 ``reg_ack`` stays low while either reset is active.
 A request in progress when ``rst_n`` falls is carried out again after the core leaves
 reset, if ``reg_req`` is still high, and acknowledged once.
 A request in progress when ``mgmt_rst_n`` falls is never acknowledged, and whether
 it took effect is not defined.
+The core still finishes that request, and the first request after the reset waits for
+it.
+A lost clear holds it longest, and ``reg_ack`` for that first request then comes at
+most 61 ``mgmt_clk`` cycles plus its figure above after the cycle in which
+``mgmt_rst_n`` falls.
 
 Address map
 ~~~~~~~~~~~
@@ -117,19 +144,19 @@ An address outside these windows reads zero and ignores writes, and is acknowled
 Top registers
 ~~~~~~~~~~~~~
 
-=======  ==============  ====  ===========  ==========================================
-Addr     Name            R/W   Reset        Bits
-=======  ==============  ====  ===========  ==========================================
-0x0000   ``CONTROL``     R/W   0            [0] ``enable``: lookups enabled
-0x0001   ``STATUS``      R/W1C 0            [0] ``idle``: no key accepted in the last
-                                            40 cycles; [1] ``clear_refused``: a clear
-                                            was refused, cleared by writing 1
-0x0002   ``SEED0_LOW``   R/W   0            Seed of the first probe, bits [31:0]
-0x0003   ``SEED0_HIGH``  R/W   0            [23:0] Seed of the first probe, bits [55:32]
-0x0004   ``SEED1_LOW``   R/W   0            Seed of the second probe, bits [31:0]
-0x0005   ``SEED1_HIGH``  R/W   0            [23:0] Seed of the second probe, bits [55:32]
-0x0006   ``GROUPS``      R     ``GROUPS``   Number of groups
-=======  ==============  ====  ===========  ==========================================
+=======  ==============  =====  ===========  ==========================================
+Addr     Name            R/W    Reset        Bits
+=======  ==============  =====  ===========  ==========================================
+0x0000   ``CONTROL``     R/W    0            [0] ``enable``: lookups enabled
+0x0001   ``STATUS``      R/W1C  1            [0] ``idle``: no key accepted in the last
+                                             40 cycles; [1] ``clear_refused``: a clear
+                                             was refused, cleared by writing 1
+0x0002   ``SEED0_LOW``   R/W    0            Seed of the first probe, bits [31:0]
+0x0003   ``SEED0_HIGH``  R/W    0            [23:0] Seed of the first probe, bits [55:32]
+0x0004   ``SEED1_LOW``   R/W    0            Seed of the second probe, bits [31:0]
+0x0005   ``SEED1_HIGH``  R/W    0            [23:0] Seed of the second probe, bits [55:32]
+0x0006   ``GROUPS``      R      ``GROUPS``   Number of groups
+=======  ==============  =====  ===========  ==========================================
 
 Unused bits read zero.
 A seed change takes effect for keys hashed after the write, so change seeds with
@@ -158,6 +185,7 @@ Other offsets read zero and ignore writes.
 Bits     Field     Meaning
 =======  ========  =============================================================
 [31:30]  op        0 write, 1 read, 2 clear, 3 none
+[29:12]  --        Ignored
 [11:8]   table     0 to 3 trie level 0 to 3, 4 to 7 bitmap SRAM 0 to 3, 8 bank
 [7:0]    word      Word address (bitmap: [5:0], upper bits ignored)
 =======  ========  =============================================================
@@ -171,8 +199,9 @@ addressed tile.
 
 A ``clear`` is refused at once, with ``STATUS.clear_refused`` set, while
 ``CONTROL.enable`` is set.
-Otherwise it waits for the pipeline to empty, then clears every table of every
+Otherwise it waits until no key has been accepted for 40 cycles, then clears every table of every
 addressed tile in 256 cycles, and is acknowledged when the last word is written.
+The staging register and ``ROOT`` are not changed.
 
 Requests that meet
 ~~~~~~~~~~~~~~~~~~
@@ -185,7 +214,9 @@ Table write and a lookup on the same word       The lookup sees the whole old or
                                                 see the new word
 Clear with lookups enabled                      Acknowledged at once, nothing cleared,
                                                 ``STATUS.clear_refused`` set
-Clear with lookups just disabled                Held until no key is in flight, then done
+Clear with lookups just disabled                Held until no key has been accepted for
+                                                40 cycles, then done, and results waiting
+                                                in the FIFO keep their values
 Broadcast and unicast writes                    One request at a time, so they land in
                                                 the order they were acknowledged
 Register access during ``rst_n``                Not acknowledged until the core leaves

@@ -3,8 +3,8 @@ chambray-pce specification
 
 chambray-pce is a multi-field packet classification engine for ASAP7 at 1.0 GHz.
 It takes one 144-bit packet header key per cycle from the header parser, finds the
-highest-priority rule that matches the key's eight 16-bit chunks, and returns a
-35-bit result to the queue manager.
+highest-priority matching rule in the first two groups that the key's eight 16-bit
+chunks allow, and returns a 35-bit result to the queue manager.
 Eight identical hardened tiles (``pce_tile``) hold the tries, the group bitmaps and
 the rule banks in 72 SRAM macros.
 The top level (``chambray_pce``) aligns the chunks, picks the surviving groups,
@@ -131,6 +131,11 @@ Group select and hash
 A lower group number has a higher priority.
 The top picks the two lowest-numbered surviving groups: the first group and the
 second group.
+Later surviving groups are not probed, so a key whose matching pseudorules all lie
+in them gets a miss.
+The result is the highest-priority match only when software forms the groups so that
+every key that matches a rule has a matching pseudorule in its first or second
+surviving group.
 When no group survives, no probe is sent and the result has ``no_group`` set.
 When one group survives, only the first probe is sent.
 
@@ -276,11 +281,13 @@ The credit count is set by two bounds.
   One key per cycle needs at least 34 credits.
 * Latency: when ``result_ready`` has been low, every credit can be in use.
   Each credit then goes round once in every ``CREDITS`` cycles, so a key accepted
-  behind the others waits ``CREDITS`` - 1 cycles until its result is offered.
+  behind the others, while ``result_ready`` is high and held high from then on,
+  waits ``CREDITS`` - 1 cycles until its result is offered.
   The 44-cycle bound needs at most 45 credits.
 
-``CREDITS`` = 40 meets both with six stages to spare for timing closure: the
-worst latency is 39 cycles after backpressure and 33 otherwise.
+``CREDITS`` = 40 meets both with six stages to spare for timing closure: a key
+accepted while ``result_ready`` is high, and held high from then on, waits at most
+39 cycles, and 33 with an empty FIFO.
 
 Table management
 ----------------
@@ -300,7 +307,8 @@ A table command moves one word between the staging register and a table:
 * ``write`` copies the staging register's low bits to the table word,
 * ``read`` copies the table word into the staging register's low bits and leaves
   the rest,
-* ``clear`` writes zero to every word of every table of the tile.
+* ``clear`` writes zero to every word of every table of the tile, and leaves the
+  staging register and ``ROOT`` unchanged.
 
 A trie word takes lanes 0 and 1, a bank word lanes 0 to 3, and a bitmap word all
 eight lanes.
@@ -329,8 +337,9 @@ staging register.
 The bank and trie levels 1 and 0 take theirs from a copy of lanes 0 to 3 that stands
 beside them, east of the stack.
 Each lane of the copy loads in the same cycles as its staging lane and with the
-same value, from ``cfg_wdata`` or from a word read, and a ``clear`` zeroes the
-write data of both alike.
+same value, from ``cfg_wdata`` or from a word read.
+During a ``clear`` a wipe flag forces the SRAMs' write data from both to zero, and
+the registers keep their contents.
 The staging register and its copy never change in a cycle in which a table word is
 written, because the top sends one request at a time and a ``clear`` keeps its zero
 data for one cycle after its last word, even when a reset ends it.
@@ -362,8 +371,9 @@ Table access slots
 
 A ``write`` or ``read`` command waits in the tile until its SRAM has an idle cycle, in
 which no lookup reads it, and uses that cycle.
-For every table command the top holds ``key_ready`` low for one cycle, ten cycles
-after the command is sent, when it has reached every tile.
+For every table command but a refused ``clear`` the top holds ``key_ready`` low for
+one cycle, ten cycles after the command is sent, when it has reached every tile, and
+before its ``reg_ack``.
 That gap reaches every SRAM of every tile within 30 cycles, so the command never
 waits longer, even under full traffic.
 A lookup never reads a word in the cycle in which it is written.
@@ -433,7 +443,7 @@ Core reset alone
 ~~~~~~~~~~~~~~~~
 
 ``rst_n`` clears every key in flight, the result FIFO, the credits (to
-``CREDITS``), ``CONTROL``, ``STATUS``, the seeds and every tile's ``ROOT`` register,
+``CREDITS``), ``CONTROL``, ``STATUS`` (``idle`` set), the seeds and every tile's ``ROOT`` register,
 and drops a table access in progress.
 SRAM contents and staging registers are kept.
 A register request in progress is abandoned.
