@@ -72,8 +72,10 @@ Ports                                                                Edge   Laye
 Routing layers and blockages
 ----------------------------
 
-The block routes on M1 to M7, with its signals on M2 to M7 and its clock trees on
-M4 to M7, and the tiles route on M1 to M5.
+The block routes on M1 to M7, and the tiles route on M1 to M5.
+The block's signals lie on M2 to M7.
+Its clock nets that drive no register, the trunk among them, lie on M6 and M7,
+and the nets from the last clock buffers to the registers lie on M2 to M7.
 M8 and M9 carry only power.
 The abstract LEF obstructs M1 to M9 and the threshold-voltage implant layers over
 the whole outline, so you route nothing over the block and reach its signal pins

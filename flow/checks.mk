@@ -58,3 +58,21 @@ check-top-gds-fault: top-gds
 	  cat $(TOP_GDS_FAULT)/check.txt; echo "error: the GDS hierarchy check passed a moved tile" >&2; exit 1; fi
 	@cat $(TOP_GDS_FAULT)/check.txt
 	@grep -q "^FAIL placement: u_tile_3 (pce_tile) has no instance at" $(TOP_GDS_FAULT)/check.txt
+
+TRUNK_FAULT = build/faults/trunk
+TRUNK_CHECK = $(OPENROAD) -python -no_splash -threads $(THREADS) -exit scripts/check_trunk_layers.py --
+
+.PHONY: check-trunk-layers check-trunk-layers-fault
+
+# The routed top's clock trunk on M6 and M7 with its rule
+check-trunk-layers: top-final
+	$(TRUNK_CHECK) $(TOP_BUILD)/final.odb
+
+# The same check with one trunk net laid on M4, which must fail
+check-trunk-layers-fault: top-final
+	mkdir -p $(TRUNK_FAULT)
+	$(OPENROAD) -python -no_splash -exit tests/faults/lower_trunk_wire.py -- $(TOP_BUILD)/final.odb $(TRUNK_FAULT)/lower_trunk.odb
+	@if $(TRUNK_CHECK) $(TRUNK_FAULT)/lower_trunk.odb > $(TRUNK_FAULT)/check.txt 2>&1; then \
+	  cat $(TRUNK_FAULT)/check.txt; echo "error: the trunk check passed a trunk net on M4" >&2; exit 1; fi
+	@cat $(TRUNK_FAULT)/check.txt
+	@grep -q "^FAIL clk_trunk_1_0_net: [0-9.]* um of wire below M6" $(TRUNK_FAULT)/check.txt

@@ -37,7 +37,7 @@ signoff-checks:
 	@failed=""; \
 	for check in flat-timing flat-timing-fault cell-mix cell-mix-fault check-reset-x check-reset-x-fault \
 	    check-scan check-scan-fault check-floorplan-final top-taps top-taps-final check-taps-fault \
-	    check-top-gds check-top-gds-fault; do \
+	    check-top-gds check-top-gds-fault check-trunk-layers check-trunk-layers-fault; do \
 	  echo "== $$check"; \
 	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \

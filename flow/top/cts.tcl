@@ -304,19 +304,9 @@ dict set column_feeds port [dict get $column_nets 7]
 dict set column_x port [lindex $tap_x 7]
 puts "clock: trunk of [llength $trunk_insts] buffers, [expr {[llength $trunk_nets] - 1}] nets"
 
-# Give the trunk double width and spacing, which halves the resistance of the
-# longest clock wires and keeps their neighbours' coupling down
-set ndr_widths {}
-set ndr_spacings {}
-foreach name {M2 M3 M4 M5 M6 M7} {
-  set layer [[ord::get_db_tech] findLayer $name]
-  lappend ndr_widths $name [expr {2.0 * [$layer getWidth] / $dbu}]
-  lappend ndr_spacings $name [expr {2.0 * [$layer getSpacing] / $dbu}]
-}
-create_ndr -name clock_trunk -width $ndr_widths -spacing $ndr_spacings
-foreach net [lrange $trunk_nets 1 end] {
-  assign_ndr -ndr clock_trunk -net [$net getName]
-}
+# The trunk takes no non-default rule. Its nets overlap along the one buffer row,
+# and at double width and spacing a global-routing cell of that row held three of
+# them on M6, so the router laid the rest on M4 (run T20a: 287 um of the trunk).
 
 # Route each sink group from its column buffer to the group's middle with repeaters at
 # most max_route apart, and end it on a branch root that the tree builder grows the

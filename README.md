@@ -298,6 +298,7 @@ The project needs these installed tools:
 | `make check-reset-x` | Four-state reset simulation of the RTL in Icarus |
 | `make check-scan` | Scan shift through every chain of the placed tile and top |
 | `make check-top-gds` | The top GDS's instances against its DEF, and its tile cell against the tile's GDS |
+| `make check-trunk-layers` | The routed top's clock trunk, from `clk_trunk_root` to the eight leaf buffers, on M6 and M7 |
 | `make pictures` | The pictures of both routed levels in `runs/` |
 | `make prove-fifo`, `make prove-fifo-fault` | The result FIFO's read select proof at 40 entries, and its failure on a faulty copy |
 | `openroad -python -exit scripts/check_floorplan.py -- pce_tile DATABASE` | The floorplan and scan targets of a placed tile |
