@@ -4,9 +4,10 @@
 #
 # The trunk is every net from the root buffer clk_trunk_root through its
 # repeaters and branch buffers to the eight leaf buffers clk_leaf_<N>. Its
-# wires must lie on M6 and M7. The buffers' pins are on M1, so each pin takes a via stack and may take a short access
-# wire: wire below M6 passes only where both its ends lie within PIN_REACH of
-# one of the net's pins.
+# wires must lie on M6 and M7. The buffers' pins are on M1, so each pin takes
+# a via stack and may take a short access wire: a piece of wire below M6
+# passes only where both its ends lie within PIN_REACH of the same pin of its
+# net.
 
 import re
 import sys
@@ -105,10 +106,11 @@ def segments(wire):
             layer = via.getTopLayer() if via.getBottomLayer() == layer else via.getBottomLayer()
 
 
-def near_pin(boxes, x, y):
+def near_pin(boxes, x0, y0, x1, y1):
+    # Both ends within reach of one pin
     reach = PIN_REACH * dbu
-    return any(box.xMin() - reach <= x <= box.xMax() + reach and box.yMin() - reach <= y <= box.yMax() + reach
-               for box in boxes)
+    return any(box.xMin() - reach <= min(x0, x1) and max(x0, x1) <= box.xMax() + reach
+               and box.yMin() - reach <= min(y0, y1) and max(y0, y1) <= box.yMax() + reach for box in boxes)
 
 
 # Sum each net's wire by layer, and the lower wire away from its pins
@@ -128,7 +130,7 @@ for net in sorted(nets, key=lambda item: item.getName()):
     for layer, x0, y0, x1, y1 in segments(wire):
         length = (abs(x1 - x0) + abs(y1 - y0)) / dbu
         lengths[layer] = lengths.get(layer, 0.0) + length
-        if layer not in TRUNK_LAYERS and not (near_pin(pins, x0, y0) and near_pin(pins, x1, y1)):
+        if layer not in TRUNK_LAYERS and not near_pin(pins, x0, y0, x1, y1):
             away += length
     for name, length in lengths.items():
         totals[name] = totals.get(name, 0.0) + length
@@ -137,7 +139,7 @@ for net in sorted(nets, key=lambda item: item.getName()):
     if sum(lengths.values()) == 0:
         fail(f"{net.getName()}: its wire has no path")
     if away > 0:
-        fail(f"{net.getName()}: {away:.2f} um of wire below M6 farther than {PIN_REACH} um from its pins")
+        fail(f"{net.getName()}: {away:.2f} um of wire below M6 not within {PIN_REACH} um of one of its pins")
 print(f"{'total':<34} {'':<12} " + " ".join(f"{totals[name]:>8.2f}" for name in layer_names[1:8]))
 
 if errors:
