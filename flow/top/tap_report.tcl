@@ -17,7 +17,7 @@ set_thread_count $::env(THREADS)
 read_db $::env(TOP_IN)
 read_sdc $::env(SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
-set_wire_rc -clock -layer M5
+set_wire_rc -clock -layers {M6 M7}
 set_propagated_clock [all_clocks]
 if {[info exists ::env(SPEF)]} {
   read_spef $::env(SPEF)
