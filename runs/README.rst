@@ -130,6 +130,17 @@ sign-off's figures from ``make signoff-tile`` with ``--record``. T19 is the top 
 D22's views from synthesis in the same clone, with sign-off's figures from ``make
 signoff-top`` with ``--record`` and its global route's overflow
 (``fifteenth_pass.rst``).
+D23 is the tile of a fresh clone built on the flow of ``1e171ab``, with sign-off's
+figures from ``make signoff-tile`` with ``--record`` and its global route's overflow
+after repair. T20a is the top on D23's views with its clock nets on M6 and M7 and
+the trunk's rule kept, stopped after its route stage, with the detailed router's
+count after 20 iterations and the global route's overflow after repair; its timing
+was not read. T20b is the
+top on D23 on the flow of ``5db5b88`` through its route stage, with the global
+route's timing after repair (hold at SS and FF) and the router's count. T20 is the
+top on D23 on the flow of ``e274a3e``, with sign-off's figures from ``make
+signoff-top`` with ``--record`` and its global route's overflow
+(``sixteenth_pass.rst``).
 
 =======  ==========  ==================  ========  ===========  ========  ==========  =====  ============  ==========
 Run      Level       Stage reached       WNS (ps)  TNS (ps)     Hold      Overflow    DRC    Cell area     Commit
@@ -235,6 +246,10 @@ T18      top         route repair        +79.8     0            +6.4      279   
 D21      tile        ECO                 +12.2     0            -13.5     5           0      2,432.1 um2   ``62be03a``
 D22      tile        ECO                 +12.6     0            +2.6      5           0      2,432.8 um2   ``e0d5b24``
 T19      top         route repair        +88.8     0            +5.6      255         0      4,052.1 um2   ``e0d5b24``
+D23      tile        ECO                 +28.3     0            +5.9      7           0      2,432.7 um2   ``1e171ab``
+T20a     top         route               n/a       n/a          n/a       373         156    3,932.6 um2   ``1e171ab``
+T20b     top         route               +12.4     0            -17.0     258         0      3,939.4 um2   ``5db5b88``
+T20      top         route repair        +60.1     0            +7.9      327         0      4,040.0 um2   ``e274a3e``
 =======  ==========  ==================  ========  ===========  ========  ==========  =====  ============  ==========
 
 Records:
@@ -295,6 +310,12 @@ Records:
   with its own checks, and the top's trunk
 * ``flat_timing_T19.txt``, ``taps_T19.txt``, ``cell_mix_T19.txt``: flat timing, the
   tap report and the cell mix of T19 with D22
-* ``tile_route.png``, ``top_route.png``: the routed levels of the current build, D22
-  and T19, without fill, with the detailed router's violations marked in black (none
+* ``sixteenth_pass.rst``: the top's clock trunk on M6 and M7 and its check (T20a,
+  T20b), the cell mix against its limits, the hold swaps judged by functional
+  setup, and a fresh clone's tile (D23) and top (T20) with their own checks
+* ``flat_timing_T20.txt``, ``taps_T20.txt``, ``cell_mix_T20.txt``,
+  ``trunk_layers_T20.txt``: flat timing, the tap report, the cell mix and the trunk
+  check of T20 with D23
+* ``tile_route.png``, ``top_route.png``: the routed levels of the current build, D23
+  and T20, without fill, with the detailed router's violations marked in black (none
   in either)
