@@ -126,17 +126,19 @@ top-hop: top-cts
 # 2 minutes an iteration, and the stage's report then shows where they lie.
 TOP_ROUTE_ADJUSTMENT ?= 0.25
 TOP_ROUTE_ITERATIONS ?= 20
-# The nets from tile 0's hop outputs get straight guides along their tracks between
-# global and detailed routing (flow/top/west_guides.tcl).
+# Between global and detailed routing, the nets from tile 0's hop outputs get
+# straight guides along their tracks (flow/top/west_guides.tcl), and the trunk nets
+# that leave the buffer row M6 along that row with M7 drops (flow/top/trunk_guides.tcl).
 # Design rules and setup are repaired on the global route's wires, as in the tile:
 # run T9, repaired only at the tree stage, had 29 slew misses at sign-off. Hold is
 # left to the ECO stage, since on run T10 hold repair on global-route wires had not
 # finished its first pass over 1,669 endpoints after 30 minutes.
 top_route_env = SIGNAL_LAYERS=M2-M7 CLOCK_LAYERS=M6-M7 ROUTE_STAGE=5_route LAYER_ADJUSTMENTS="M6 0" \
-  GUIDE_SCRIPT=flow/top/west_guides.tcl GROUTE_REPAIR=1 GROUTE_HOLD=0 \
+  GUIDE_SCRIPT=flow/top/guides.tcl GROUTE_REPAIR=1 GROUTE_HOLD=0 \
   ROUTE_ADJUSTMENT=$(TOP_ROUTE_ADJUSTMENT) ROUTE_ITERATIONS=$(TOP_ROUTE_ITERATIONS)
+TOP_GUIDE_SCRIPTS := flow/top/guides.tcl flow/top/west_guides.tcl flow/top/trunk_guides.tcl
 top-route: top-hop
-	$(STAMP) $(TOP_BUILD)/5_route.odb $(TOP_LOGS)/5_route.log "$(route_settings)" $(TOP_BUILD)/4_hop.odb $(TOP_SDC) flow/top/route.tcl flow/common/route.tcl flow/common/shift_hold.tcl flow/top/west_guides.tcl $(TOP_VIEW_SCRIPTS) $(TOP_PLATFORM) -- \
+	$(STAMP) $(TOP_BUILD)/5_route.odb $(TOP_LOGS)/5_route.log "$(route_settings)" $(TOP_BUILD)/4_hop.odb $(TOP_SDC) flow/top/route.tcl flow/common/route.tcl flow/common/shift_hold.tcl $(TOP_GUIDE_SCRIPTS) $(TOP_VIEW_SCRIPTS) $(TOP_PLATFORM) -- \
 	  env $(top_env) $(top_route_env) CORNERS="ss ff" TOP_IN=$(TOP_BUILD)/4_hop.odb OUTPUT=$(TOP_BUILD)/5_route.odb SDC=$(TOP_SDC) \
 	  $(top_tcl) flow/top/route.tcl
 

@@ -5,31 +5,13 @@
 # room over the tile's output pin columns and guides most of these nets through other
 # rows (run T7: 1,226 of 1,316 more than 2 um off their tracks). Each net's guides
 # are replaced by M6 along its own track, M5 at the tile's pin, and a column from M6
-# down to M2 over its register.
-
-proc gcell_index {edges value} {
-  # Index of the global-routing cell that holds VALUE, EDGES being the cells' lower edges
-  set low 0
-  set high [expr {[llength $edges] - 2}]
-  while {$low < $high} {
-    set middle [expr {($low + $high + 1) / 2}]
-    if {[lindex $edges $middle] <= $value} {
-      set low $middle
-    } else {
-      set high [expr {$middle - 1}]
-    }
-  }
-  return $low
-}
+# down to M2 over its register. gcell_edges and gcell_index come from
+# flow/top/guides.tcl.
 
 proc west_guides {} {
   set block [ord::get_db_block]
   set tech [ord::get_db_tech]
-  set grid [$block getGCellGrid]
-  set xs [$grid getGridX]
-  set ys [$grid getGridY]
-  lappend xs [[$block getDieArea] xMax]
-  lappend ys [[$block getDieArea] yMax]
+  lassign [gcell_edges] xs ys
   foreach name {M2 M3 M4 M5 M6} {
     set layer($name) [$tech findLayer $name]
   }
