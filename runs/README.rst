@@ -141,6 +141,9 @@ route's timing after repair (hold at SS and FF) and the router's count. T20 is t
 top on D23 on the flow of ``e274a3e``, with sign-off's figures from ``make
 signoff-top`` with ``--record`` and its global route's overflow
 (``sixteenth_pass.rst``).
+T21 is the top on D23 on the flow of ``3768008``, with sign-off's figures from one
+``make signoff`` with ``--record`` and its global route's overflow
+(``seventeenth_pass.rst``).
 
 =======  ==========  ==================  ========  ===========  ========  ==========  =====  ============  ==========
 Run      Level       Stage reached       WNS (ps)  TNS (ps)     Hold      Overflow    DRC    Cell area     Commit
@@ -250,6 +253,7 @@ D23      tile        ECO                 +28.3     0            +5.9      7     
 T20a     top         route               n/a       n/a          n/a       373         156    3,932.6 um2   ``1e171ab``
 T20b     top         route               +12.4     0            -17.0     258         0      3,939.4 um2   ``5db5b88``
 T20      top         route repair        +60.1     0            +7.9      327         0      4,040.0 um2   ``e274a3e``
+T21      top         route repair        +55.8     0            +6.0      327         0      4,041.6 um2   ``3768008``
 =======  ==========  ==================  ========  ===========  ========  ==========  =====  ============  ==========
 
 Records:
@@ -316,6 +320,11 @@ Records:
 * ``flat_timing_T20.txt``, ``taps_T20.txt``, ``cell_mix_T20.txt``,
   ``trunk_layers_T20.txt``: flat timing, the tap report, the cell mix and the trunk
   check of T20 with D23
+* ``seventeenth_pass.rst``: the trunk's drops guided on M7 (T21 on D23), and a whole
+  ``make signoff`` on it
+* ``flat_timing_T21.txt``, ``taps_T21.txt``, ``cell_mix_T21.txt``,
+  ``trunk_layers_T21.txt``: flat timing, the tap report, the cell mix and the trunk
+  check of T21 with D23
 * ``tile_route.png``, ``top_route.png``: the routed levels of the current build, D23
-  and T20, without fill, with the detailed router's violations marked in black (none
+  and T21, without fill, with the detailed router's violations marked in black (none
   in either)

@@ -1,21 +1,21 @@
 name,figure,value
 chambray_pce,bench_max_latency_cycles,33
 chambray_pce,bench_sustained_keys_per_kcycle,1000
-chambray_pce,cell_area_um2,4040.05
+chambray_pce,cell_area_um2,4041.58
 chambray_pce,core_area_um2,226552
 chambray_pce,die_area_um2,227934
 chambray_pce,excepted_endpoints,2212
 chambray_pce,exceptions,20
-chambray_pce,hold_slack_ns,0.007939
+chambray_pce,hold_slack_ns,0.005982
 chambray_pce,max_delays_ns,16
 chambray_pce,multicycles,19
 chambray_pce,period_ns,1
-chambray_pce,power_mw,343.379
-chambray_pce,setup_slack_ns,0.060079
+chambray_pce,power_mw,343.394
+chambray_pce,setup_slack_ns,0.055801
 chambray_pce,strip_aspect_ratio,4.99722
 chambray_pce,synth_cells,19007
 chambray_pce,timed_endpoints,43140
-chambray_pce,wire_length_um,1.4336e+06
+chambray_pce,wire_length_um,1.43376e+06
 pce_tile,bench_max_latency_cycles,33
 pce_tile,bench_sustained_keys_per_kcycle,1000
 pce_tile,cell_area_um2,2432.7
