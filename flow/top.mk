@@ -98,7 +98,7 @@ top-picture: top-place
 	env MACRO_LEFS="$(MACRO_LEFS) $(TILE_LEF)" $(PYTHON_EXE) flow/scripts/layout_picture.py $(TOP_BUILD)/3_3_place.def $(TOP_REPORTS)/top_place.png 1000
 
 # Clock trees: the scripted clk tree over the tiles and a stock mgmt_clk tree
-.PHONY: top-cts top-route top-eco top-tap-balance top-hold-swap top-route-repair top-final top-gds
+.PHONY: top-cts top-route top-eco top-tap-balance top-sink-balance top-hold-swap top-route-repair top-final top-gds
 # Clock sinks farther than the reach from their buffer get a local one
 TOP_CTS_SINK_REACH ?= 30
 # Registers of one clk gate's clone, which drives them directly in this size,
@@ -161,16 +161,25 @@ top-eco: top-route
 # Tap balance: the leaf and tap buffer of each tile's tap take the flavors that
 # bring the eight taps closest together at SS on the ECO stage's extracted wires
 top-tap-balance: top-eco
-	$(STAMP) $(TOP_BUILD)/5_taps.odb $(TOP_LOGS)/5_taps.log "" $(TOP_BUILD)/5_eco.odb $(TOP_BUILD)/5_eco.spef $(TOP_SDC) flow/top/tap_balance.tcl flow/common/checks.tcl $(TOP_VIEW_SCRIPTS) $(TOP_PLATFORM) -- \
+	$(STAMP) $(TOP_BUILD)/5_taps.odb $(TOP_LOGS)/5_taps.log "" $(TOP_BUILD)/5_eco.odb $(TOP_BUILD)/5_eco.spef $(TOP_SDC) flow/top/tap_balance.tcl flow/top/clock_balance.tcl flow/common/checks.tcl $(TOP_VIEW_SCRIPTS) $(TOP_PLATFORM) -- \
 	  env $(top_env) TOP_IN=$(TOP_BUILD)/5_eco.odb SPEF=$(TOP_BUILD)/5_eco.spef OUTPUT=$(TOP_BUILD)/5_taps.odb SDC=$(TOP_SDC) \
 	  $(top_tcl) flow/top/tap_balance.tcl
+
+# Sink balance: the top's own clock cells, from the branch heads down to the
+# clock gate clones, take the flavors that bring the registers below them
+# closest to the tree stage's match at SS on the same extracted wires, since
+# the tree stage matched them on the placement's wires alone
+top-sink-balance: top-tap-balance
+	$(STAMP) $(TOP_BUILD)/5_sinks.odb $(TOP_LOGS)/5_sinks.log "" $(TOP_BUILD)/5_taps.odb $(TOP_BUILD)/5_eco.spef $(TOP_SDC) flow/top/sink_balance.tcl flow/top/clock_balance.tcl flow/common/checks.tcl $(TOP_VIEW_SCRIPTS) $(TOP_PLATFORM) -- \
+	  env $(top_env) TOP_IN=$(TOP_BUILD)/5_taps.odb SPEF=$(TOP_BUILD)/5_eco.spef OUTPUT=$(TOP_BUILD)/5_sinks.odb SDC=$(TOP_SDC) \
+	  $(top_tcl) flow/top/sink_balance.tcl
 
 # Hold swaps: the register that launches a path within the margin (ps) at FF on
 # the ECO stage's extracted wires takes the next slower Vt where setup holds
 TOP_HOLD_SWAP_MARGIN ?= 5
-top-hold-swap: top-tap-balance
-	$(STAMP) $(TOP_BUILD)/5_hold.odb $(TOP_LOGS)/5_hold.log "$(TOP_HOLD_SWAP_MARGIN)" $(TOP_BUILD)/5_taps.odb $(TOP_BUILD)/5_eco.spef $(TOP_SDC) $(TOP_SHIFT_SDC) flow/top/hold_swap.tcl flow/common/vt_swap.tcl flow/common/checks.tcl $(TOP_VIEW_SCRIPTS) $(TOP_PLATFORM) -- \
-	  env $(top_env) CORNERS="ss ff" ECO_HOLD_MARGIN=$(TOP_HOLD_SWAP_MARGIN) TOP_IN=$(TOP_BUILD)/5_taps.odb SPEF=$(TOP_BUILD)/5_eco.spef \
+top-hold-swap: top-sink-balance
+	$(STAMP) $(TOP_BUILD)/5_hold.odb $(TOP_LOGS)/5_hold.log "$(TOP_HOLD_SWAP_MARGIN)" $(TOP_BUILD)/5_sinks.odb $(TOP_BUILD)/5_eco.spef $(TOP_SDC) $(TOP_SHIFT_SDC) flow/top/hold_swap.tcl flow/common/vt_swap.tcl flow/common/checks.tcl $(TOP_VIEW_SCRIPTS) $(TOP_PLATFORM) -- \
+	  env $(top_env) CORNERS="ss ff" ECO_HOLD_MARGIN=$(TOP_HOLD_SWAP_MARGIN) TOP_IN=$(TOP_BUILD)/5_sinks.odb SPEF=$(TOP_BUILD)/5_eco.spef \
 	  OUTPUT=$(TOP_BUILD)/5_hold.odb SDC=$(TOP_SDC) SHIFT_SDC=$(TOP_SHIFT_SDC) \
 	  $(top_tcl) flow/top/hold_swap.tcl
 
@@ -198,14 +207,14 @@ top-gds: top-final tile-gds
 taps_run = env $(top_env) $(3) CORNER=$(1) TILE_LIB=$(TILE_VIEW_DIR)/pce_tile_$(1).lib TOP_IN=$(2) SDC=$(TOP_SDC) $(top_tcl) flow/top/tap_report.tcl
 .PHONY: top-taps check-taps-fault
 top-taps: top-cts
-	$(STAMP) $(TOP_REPORTS)/4_cts_taps_ss.txt $(TOP_LOGS)/4_taps_ss.log "" $(TOP_BUILD)/4_cts.odb $(TOP_SDC) flow/top/tap_report.tcl $(TILE_LEF) $(TILE_VIEW_DIR)/pce_tile_ss.lib $(TOP_PLATFORM) -- $(call taps_run,ss,$(TOP_BUILD)/4_cts.odb)
-	$(STAMP) $(TOP_REPORTS)/4_cts_taps_ff.txt $(TOP_LOGS)/4_taps_ff.log "" $(TOP_BUILD)/4_cts.odb $(TOP_SDC) flow/top/tap_report.tcl $(TILE_LEF) $(TILE_VIEW_DIR)/pce_tile_ff.lib $(TOP_PLATFORM) -- $(call taps_run,ff,$(TOP_BUILD)/4_cts.odb)
+	$(STAMP) $(TOP_REPORTS)/4_cts_taps_ss.txt $(TOP_LOGS)/4_taps_ss.log "" $(TOP_BUILD)/4_cts.odb $(TOP_SDC) flow/top/tap_report.tcl flow/top/clock_balance.tcl $(TILE_LEF) $(TILE_VIEW_DIR)/pce_tile_ss.lib $(TOP_PLATFORM) -- $(call taps_run,ss,$(TOP_BUILD)/4_cts.odb)
+	$(STAMP) $(TOP_REPORTS)/4_cts_taps_ff.txt $(TOP_LOGS)/4_taps_ff.log "" $(TOP_BUILD)/4_cts.odb $(TOP_SDC) flow/top/tap_report.tcl flow/top/clock_balance.tcl $(TILE_LEF) $(TILE_VIEW_DIR)/pce_tile_ff.lib $(TOP_PLATFORM) -- $(call taps_run,ff,$(TOP_BUILD)/4_cts.odb)
 
 # The same on the final database with its extracted parasitics
 .PHONY: top-taps-final
 top-taps-final: top-final
-	$(STAMP) $(TOP_REPORTS)/6_final_taps_ss.txt $(TOP_LOGS)/6_taps_ss.log "" $(TOP_BUILD)/final.odb $(TOP_BUILD)/final.spef $(TOP_SDC) flow/top/tap_report.tcl $(TILE_LEF) $(TILE_VIEW_DIR)/pce_tile_ss.lib $(TOP_PLATFORM) -- $(call taps_run,ss,$(TOP_BUILD)/final.odb,SPEF=$(TOP_BUILD)/final.spef TAP_STAGE=6_final)
-	$(STAMP) $(TOP_REPORTS)/6_final_taps_ff.txt $(TOP_LOGS)/6_taps_ff.log "" $(TOP_BUILD)/final.odb $(TOP_BUILD)/final.spef $(TOP_SDC) flow/top/tap_report.tcl $(TILE_LEF) $(TILE_VIEW_DIR)/pce_tile_ff.lib $(TOP_PLATFORM) -- $(call taps_run,ff,$(TOP_BUILD)/final.odb,SPEF=$(TOP_BUILD)/final.spef TAP_STAGE=6_final)
+	$(STAMP) $(TOP_REPORTS)/6_final_taps_ss.txt $(TOP_LOGS)/6_taps_ss.log "" $(TOP_BUILD)/final.odb $(TOP_BUILD)/final.spef $(TOP_SDC) flow/top/tap_report.tcl flow/top/clock_balance.tcl $(TILE_LEF) $(TILE_VIEW_DIR)/pce_tile_ss.lib $(TOP_PLATFORM) -- $(call taps_run,ss,$(TOP_BUILD)/final.odb,SPEF=$(TOP_BUILD)/final.spef TAP_STAGE=6_final)
+	$(STAMP) $(TOP_REPORTS)/6_final_taps_ff.txt $(TOP_LOGS)/6_taps_ff.log "" $(TOP_BUILD)/final.odb $(TOP_BUILD)/final.spef $(TOP_SDC) flow/top/tap_report.tcl flow/top/clock_balance.tcl $(TILE_LEF) $(TILE_VIEW_DIR)/pce_tile_ff.lib $(TOP_PLATFORM) -- $(call taps_run,ff,$(TOP_BUILD)/final.odb,SPEF=$(TOP_BUILD)/final.spef TAP_STAGE=6_final)
 
 # The tap report on a tree with one leaf buffer moved away, which must fail
 check-taps-fault: top-cts

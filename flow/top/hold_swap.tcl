@@ -8,7 +8,7 @@
 # buffers would need another route. Here, as in the tile's ECO stage, the
 # register that launches a path within the margin at FF takes the next slower
 # Vt of the same layout where setup holds, so no wire changes and the ECO's
-# extracted wires stay those of the top (the tap balance swaps flavors only).
+# extracted wires stay those of the top (the tap and sink balances swap flavors only).
 source $::env(TOP_SCRIPTS)/read_views.tcl
 read_db $::env(TOP_IN)
 source $::env(PLATFORM_DIR)/setRC.tcl

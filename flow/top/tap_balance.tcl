@@ -10,10 +10,11 @@ set_propagated_clock [all_clocks]
 report_worst_slack -max -digits 1
 set block [ord::get_db_block]
 
+source $::env(TOP_SCRIPTS)/clock_balance.tcl
+
 # Clock arrival at a tile's clock pin, midway between early and late
 proc tap_arrival {index} {
-  set pin [sta::find_pin u_tile_$index/clk]
-  return [expr {([get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]) / 2.0}]
+  return [arrival u_tile_$index/clk]
 }
 proc tap_arrivals {} {
   set arrivals {}
@@ -29,17 +30,7 @@ proc spread {values} {
 # Each tap has a leaf buffer and a tap buffer of its own, so the flavor of the
 # two sets its arrival alone. The tree stage balances the taps on the
 # placement's wires; the routed wires then spread them (run T15: 2.9 ps at the
-# tree stage, 21.7 ps extracted at SS). Every flavor of the pair shares one
-# layout, so a swap moves no cell and no wire.
-set flavors {_ASAP7_75t_SL _ASAP7_75t_L _ASAP7_75t_R}
-proc flavored {master flavor} {
-  foreach from $::flavors {
-    if {[string match *$from $master]} {
-      return [string range $master 0 end-[string length $from]]$flavor
-    }
-  }
-  error "tap balance: $master has no flavor suffix"
-}
+# tree stage, 21.7 ps extracted at SS).
 set taps {}
 foreach inst [$block getInsts] {
   if {[regexp {^clk_tap_(\d+)$} [$inst getName] -> index]} {

@@ -32,27 +32,10 @@ if {[info exists ::env(SPEF)]} {
 set stage [expr {[info exists ::env(TAP_STAGE)] ? $::env(TAP_STAGE) : "4_cts"}]
 set block [ord::get_db_block]
 
-# Read the tile's insertion delay from its view, the midpoint of its clock tree paths
-set channel [open $::env(TILE_LIB)]
-set view [read $channel]
-close $channel
-set tree_paths [regexp -all -inline \
-  {timing_type\s*:\s*(min|max)_clock_tree_path\s*;\s*cell_rise\s*\(\s*scalar\s*\)\s*\{\s*values\s*\(\s*"([-0-9.eE]+)"} $view]
-set tile_latency 0.0
-if {[llength $tree_paths] == 6} {
-  set tile_latency [expr {([lindex $tree_paths 2] + [lindex $tree_paths 5]) / 2.0}]
-} elseif {[llength $tree_paths] != 0} {
-  error "taps: $::env(TILE_LIB) has [expr {[llength $tree_paths] / 3}] clock tree paths on clk, expected two"
-}
-
-# Clock arrival at a pin, midway between early and late
-proc arrival {name} {
-  set pin [sta::find_pin $name]
-  if {$pin in {"" NULL}} {
-    error "taps: no timing pin $name"
-  }
-  return [expr {([get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]) / 2.0}]
-}
+# The tile's insertion delay from its view, the midpoint of its clock tree
+# paths, and the clock arrival at a pin, midway between early and late
+source $::env(TOP_SCRIPTS)/clock_balance.tcl
+set tile_latency [tile_view_latency $::env(TILE_LIB)]
 
 # Register clock pins below a net, through buffers and gates, leaving out the tile taps and
 # the east end's branch
