@@ -125,7 +125,7 @@ The core still finishes that request, and the first request after the reset wait
 it.
 A lost clear holds it longest, and ``reg_ack`` for that first request then comes at
 most 61 ``mgmt_clk`` cycles plus its figure above after the cycle in which
-``mgmt_rst_n`` falls.
+``mgmt_rst_n`` falls, or within its figure, counted as above, if that is later.
 
 Address map
 ~~~~~~~~~~~

@@ -64,7 +64,7 @@ TRUNK_CHECK = $(OPENROAD) -python -no_splash -threads $(THREADS) -exit scripts/c
 
 .PHONY: check-trunk-layers check-trunk-layers-fault
 
-# The routed top's clock trunk on M6 and M7 with its rule
+# The routed top's clock trunk on M6 and M7
 check-trunk-layers: top-final
 	$(TRUNK_CHECK) $(TOP_BUILD)/final.odb
 

@@ -105,7 +105,7 @@ Each run has a row in `runs/README.rst`.
 | Uncertainty | 30 ps setup, 8 ps hold | in both levels' constraints | sign-off `sdc` passes, D23, T21 |
 | Port delays | 400 ps keys and results, 2.5 ns register port | in the top's constraints | sign-off `sdc` passes, T21 |
 | Sustained throughput | one key a cycle | 1,000 keys per 1,000 cycles, RTL and both levels' netlists | sign-off `bench`, `gatesim`, D23, T21 |
-| Latency, key to result | at most 44 cycles | 33, and 39 after backpressure | bench `workload`, `backpressure` |
+| Latency, key to result | at most 44 cycles | 33 with an empty FIFO, at most 39 with `result_ready` high from the key's cycle on | bench `workload`, `backpressure` |
 | Tile utilization | 48% | 36.2% of the core less the SRAMs, routed (miss, `signoff/pending`) | D23 |
 | Tile outline (goal) | at most 17,500 um2 | 17,438 um2 (121.18 x 143.91 um) | D23, sign-off `goals` |
 | Block outline (goal) | at most 230,000 um2 | 227,934 um2 (1,067.3 x 213.6 um) | T21, sign-off `goals` |
