@@ -14,9 +14,11 @@ Liberty views or from its netlists and parasitics.
 The function is described in the chambray-pce specification, and the ports and
 registers in the chambray-pce interface guide.
 
-The figures in this guide are those of release 1.0 at 1,024 groups, the tile of run
-D14 and the block of run T13, which was laid out on D14's routed views; both come
-from the release run, ``make signoff`` on a fresh clone of ``468f3ed``.
+The figures in this guide are those of the current build at 1,024 groups, whose
+views ``make views`` hands off: the tile of run D23 and the block of run T22, which
+was laid out on D23's routed views.
+Both levels' sign-off runs, hand-off views and flat timing come from one
+``make signoff`` on a clean checkout of ``164202d`` (``runs/eighteenth_pass.rst``).
 Drop, clock and timing figures come from the sign-off runs, the hand-off views and
 the flat timing of these two runs.
 
@@ -26,12 +28,12 @@ Outline
 ======================  ======================================  =====
 Item                    Current build                           Run
 ======================  ======================================  =====
-Block outline           1,067.256 x 213.570 um (227,934 um2)    T13
-Aspect ratio            4.997                                   T13
-Tile outline            121.176 x 143.910 um (17,438 um2)       D14
-Tile pitch              130.176 um (9.000 um channels)          T13
-West and east ends      17.424 um wide each                     T13
-South and north bands   34.560 and 35.100 um high               T13
+Block outline           1,067.256 x 213.570 um (227,934 um2)    T22
+Aspect ratio            4.997                                   T22
+Tile outline            121.176 x 143.910 um (17,438 um2)       D23
+Tile pitch              130.176 um (9.000 um channels)          T22
+West and east ends      17.424 um wide each                     T22
+South and north bands   34.560 and 35.100 um high               T22
 ======================  ======================================  =====
 
 The floorplan settings give the rest:
@@ -55,7 +57,7 @@ The abstract LEF gives the place of each pin.
 Ports                                                                Edge   Layer  Place
 ===================================================================  =====  =====  ==============================================
 ``clk``, ``rst_n``                                                   north  M5     Middle of the edge, ``rst_n`` 1 um east of
-                                                                                   ``clk`` (``clk`` at x 533.628 um in T13)
+                                                                                   ``clk`` (``clk`` at x 533.628 um in T22)
 ``key_data[143:16]``                                                 north  M5     Over each tile's chunk pins
 ``key_valid``, ``key_ready``, ``key_data[15:0]``                     north  M5     Over the east end, from 1 um east of tile 7,
                                                                                    at a 0.192 um step
@@ -80,7 +82,7 @@ M8 and M9 carry only power.
 The abstract LEF obstructs M1 to M9 and the threshold-voltage implant layers over
 the whole outline, so you route nothing over the block and reach its signal pins
 only from the edge.
-In T13's abstract the obstructions end at x 1,066.716 um, which leaves a strip
+In T22's abstract the obstructions end at x 1,066.716 um, which leaves a strip
 0.54 um wide along the east edge open on every layer, so keep your routing out of
 that strip as well.
 The tile's abstract obstructs M1 to M5 in the same way, and it is needed only to
@@ -91,14 +93,14 @@ Power
 
 The block has one supply, ``VDD``, with ground ``VSS``.
 Its supply pins are its M9 straps, which run north to south over the full height
-of the core (y 0.531 to 213.039 um in T13).
+of the core (y 0.531 to 213.039 um in T22).
 
 ==========  =====================================================  ======================================
 Layer       Straps                                                 Connection
 ==========  =====================================================  ======================================
 M9          0.96 um wide, ``VSS`` and ``VDD`` alternating, each    The block's supply pins
             net at a 3.12 um pitch, first ``VSS`` strap at
-            x 1.06 um (342 ``VSS`` and 341 ``VDD`` straps in T13)
+            x 1.06 um (342 ``VSS`` and 341 ``VDD`` straps in T22)
 M8          Pairs of 0.96 um straps at a 10.8 um pitch, kept off   V8 arrays at a 0.114 um cut pitch
             the tiles' hop rows, and a dense band of 0.48 um       where an M9 strap of the same net
             straps over the middle of each tile                    crosses
@@ -126,8 +128,8 @@ The current is the cells' power in the workload plus 1.5 mW for each
 The drop in the chip's grid and package above the pads is not part of the 3%.
 The floorplan leaves gaps in the hop rows, so that the block feeds each tile at 13
 heights.
-Sign-off measured a static drop of 0.46% on ``VDD`` and 0.56% on ``VSS`` in the tile
-(D18) against its 1%, and 1.19% on ``VDD`` and 1.43% on ``VSS`` in the block (T16) against its 2%.
+Sign-off measured a static drop of 0.50% on ``VDD`` and 0.67% on ``VSS`` in the tile
+(D23) against its 1%, and 1.43% on ``VDD`` and 1.62% on ``VSS`` in the block (T22) against its 2%.
 The analysis feeds a hardened block at the middle of each of its supply pin shapes,
 so the tile's abstract gives each M5 strap as one pin shape per 10.8 um segment, the
 pitch of the block's feeds; with one shape a strap, all of a tile's current went in
@@ -141,7 +143,7 @@ Clock         Pin                                    Frequency  Uncertainty
 ============  =====================================  =========  ===================
 ``clk``       North edge, M5, at the middle          1.0 GHz    30 ps setup, 8 ps
                                                                 hold
-``mgmt_clk``  West edge, M4 (y 193.068 um in T13)    200 MHz    30 ps setup, 8 ps
+``mgmt_clk``  West edge, M4 (y 193.068 um in T22)    200 MHz    30 ps setup, 8 ps
                                                                 hold
 ============  =====================================  =========  ===================
 
@@ -156,33 +158,35 @@ leaf.
 
 The block's Liberty views give the insertion delay from each clock pin to the
 block's registers.
-These are the figures of T13's views for a rising edge at the pin:
+These are the figures of T22's views for a rising edge at the pin:
 
 ============  ======  ============  ============
 Clock         Corner  Minimum (ps)  Maximum (ps)
 ============  ======  ============  ============
-``clk``       SS      263.6         296.9
-``clk``       TT      210.8         239.8
-``clk``       FF      181.4         207.2
-``mgmt_clk``  SS      31.1          142.2
-``mgmt_clk``  TT      23.8          106.5
-``mgmt_clk``  FF      19.8          86.5
+``clk``       SS      261.5         270.1
+``clk``       TT      201.2         212.4
+``clk``       FF      167.2         357.5
+``mgmt_clk``  SS      31.3          140.7
+``mgmt_clk``  TT      23.9          104.9
+``mgmt_clk``  FF      19.8          84.6
 ============  ======  ============  ============
 
 The falling-edge arcs of the same views lie above the rising ones (``clk`` at SS:
-280.1 to 316.3 ps).
-These ``clk`` figures do not describe the registers: T13's own tap report puts the
-tiles' clock pins at 283.3 to 307.6 ps at SS, and the registers behind them and the
-top's at 543.6 to 642.1 ps, so the views' maximum lies at the tiles' clock pins.
-T12's views gave a ``clk`` maximum of 638.9 ps at SS and T11's a minimum of 498.4
-ps; why the timing model's clock-tree arcs changed between these runs has not been
-read from the tool, so take the block's clock latency from the arrivals below or
-from a timing report of the block's netlist and parasitics, not from these arcs.
-On T13's final database with its extracted parasitics, the port registers at the
-east end have a mean ``clk`` arrival of 549.6 ps at SS and 356.0 ps at FF, and the
-``mgmt_clk`` registers 122.7 and 71.2 ps.
-Flat timing of T13 with D14 gives 691.0 ps at SS to the latest register,
-``u_tile_4/u_walk.stage_valid[1]_reg``, and 462.1 ps at FF, against a 595 ps limit.
+272.8 to 284.0 ps; at TT the falling maximum is 445.0 ps).
+These ``clk`` figures do not describe the registers alike at every corner: T22's own
+tap report puts the tiles' clock pins at 280.3 to 282.1 ps at SS and the top's
+registers at 490.1 to 533.2 ps, so the SS maximum of 270.1 ps lies below every
+clock pin, while at FF the tap report's latest top register (359.5 ps) is close to
+the view's 357.5 ps.
+Why the timing model's clock-tree arcs differ in this way between corners has not
+been read from the tool, so take the block's clock
+latency from the arrivals below or from a timing report of the block's netlist and
+parasitics, not from these arcs.
+On T22's final database with its extracted parasitics, the port registers at the
+east end have a mean ``clk`` arrival of 502.7 ps at SS and 313.8 ps at FF, and the
+``mgmt_clk`` registers 123.3 and 71.2 ps.
+Flat timing of T22 with D23 gives 583.3 ps at SS to the latest register,
+``u_tile_2/u_bank.read_valid_reg``, and 383.2 ps at FF, against a 595 ps limit.
 
 Port budgets
 ------------
@@ -266,14 +270,14 @@ or ends on a synchronizer's first stage.
 Chains    Ports                              Clock         Flops in the current build
 ========  =================================  ============  ============================
 0 to 31   ``scan_in[4p+3:4p]`` and           ``clk``       744, 745, 745 and 744 in the
-          ``scan_out[4p+3:4p]`` for the                    tile's chains 0 to 3 (D14)
+          ``scan_out[4p+3:4p]`` for the                    tile's chains 0 to 3 (D23)
           chains of tile *p*
-32 to 34  ``scan_in[34:32]``,                ``clk``       1,879 each (T13)
+32 to 34  ``scan_in[34:32]``,                ``clk``       1,879 each (T22)
           ``scan_out[34:32]``
-35        ``scan_in[35]``, ``scan_out[35]``  ``mgmt_clk``  84 (T13)
+35        ``scan_in[35]``, ``scan_out[35]``  ``mgmt_clk``  84 (T22)
 ========  =================================  ============  ============================
 
-The tile's chain report of D14 gives ``scan_out`` true for tile chains 0 and 3 and
+The tile's chain report of D23 gives ``scan_out`` true for tile chains 0 and 3 and
 inverted for chains 1 and 2.
 
 ======================  ==========================  ==========
@@ -337,47 +341,28 @@ Take these points into account when you use the views:
 * The constraints source the sign-off tool's ``/opt/signoff/sdc.tcl`` for
   ``at_mean_arrival``, which your timing session needs in order to read them.
 * ``make views`` writes the views from the final databases of the build at hand.
-  The views of release 1.0 were written from D14 and T13 by the release run, with
-  each corner's timing model and parasitics in a session of its own.
+  The views that this guide describes were written from D23 and T22 by the
+  ``make signoff`` named above, with each corner's timing model and parasitics in a
+  session of its own.
 
 Not signed off
 --------------
 
-Both levels pass sign-off, the tile as run D18 and the block as run T16, but the
-block is not signed off flat: its flat skew and insertion delay miss, and the
-tile's utilization stays under its target.
-The open items of release 1.0 were those below; the current build (tile D18 and
-block T16, ``runs/twelfth_pass.rst``) closes most of them, as its column says.
+Both levels pass sign-off, the tile as run D23 and the block as run T22, but the
+design is not signed off: the block's flat skew misses its target and the tile's
+utilization stays under its target.
 
-============  ============  ==================================  ==================================
-Level         Check         Release 1.0 (D14, T13)              Current build (D18, T16)
-============  ============  ==================================  ==================================
-pce_tile      Utilization   37.9% of the core less the SRAMs,   36.7%, open
-                            against 48%
-pce_tile      Routing       3 router violations at the M5       passes, no router violation
-                            straps' via stacks and bitmap
-                            level 3's SRAM pins
-pce_tile      LVS           1 short, from the routing           passes
-                            violations
-pce_tile      Clocks        port skew 68.0 ps against 50 on     passes, port skew 35.6 ps
-                            112 port registers
-pce_tile      IR drop       1.01% on ``VSS`` against 1%         passes, 0.46% and 0.56%
-chambray_pce  Electrical    2 slew misses at SS                 passes
-chambray_pce  DRC           6 markers in sign-off's sample,     passes, no marker in the sample
-                            inside tiles 0 and 4 at a tile
-                            router violation
-chambray_pce  Levels        open while the tile is not signed   passes, the tile is signed off
-                            off
-block         Flat timing   skew 252.0 ps against 100,          skew 224.4 ps, insertion delay
-                            insertion delay 691.0 ps against    682.4 ps, both at the top's own
-                            595                                 registers
-block         Hold buffers  10.1% of the block's cell area,     7.5% of the block's, 8.1% of the
-                            11.2% of the tile's, against 10%    tile's: passes
-block         Tap spread    24.3 ps at SS and 20.0 ps at FF     passes, 2.8 ps at SS and 8.7 ps at
-                            against 20 ps and the tile's 10 ps  FF
-                            budget
-============  ============  ==================================  ==================================
+============  ============  ========================================================
+Level         Check         T22 with D23
+============  ============  ========================================================
+pce_tile      Utilization   36.2% of the core less the SRAMs, against 48%
+block         Flat skew     176.1 ps at SS and 117.8 ps at FF, against 100 ps, upper
+                            bounds from the hold skew at pairs inside a tile; setup
+                            skew 147.9 and 91.4 ps
+============  ============  ========================================================
 
-Setup and hold of both levels and of flat timing, the block's routing, LVS, clocks
-and static drop, and the tile's slew pass in both builds; the figures of the current
-build are in ``runs/twelfth_pass.rst``.
+Setup and hold of both levels and of flat timing, flat insertion delay, the
+routing, LVS, clocks, slew and static drop of both levels, the tap spread and the
+hold-buffer share pass; the figures are in ``runs/eighteenth_pass.rst``.
+Flat hold at SS passes by 0.6 ps, from ``key_data[5]`` to ``handle[5]_reg``, which
+the block's own sign-off gives +5.5 ps.

@@ -144,6 +144,12 @@ signoff-top`` with ``--record`` and its global route's overflow
 T21 is the top on D23 on the flow of ``3768008``, with sign-off's figures from one
 ``make signoff`` with ``--record`` and its global route's overflow
 (``seventeenth_pass.rst``).
+SB1 and SB2 are trials of the sink balance stage alone on T21's tap-balanced
+database, with no figures in the table: SB1 let cells take a slower flavor, SB2 only
+faster ones, both from the root down. T22 is T21's ECO database through the flow of
+``164202d`` (tap balance, sink balance, hold swaps, route repair), with sign-off's
+figures from one ``make signoff`` with ``--record`` and T21's overflow
+(``eighteenth_pass.rst``).
 
 =======  ==========  ==================  ========  ===========  ========  ==========  =====  ============  ==========
 Run      Level       Stage reached       WNS (ps)  TNS (ps)     Hold      Overflow    DRC    Cell area     Commit
@@ -254,6 +260,9 @@ T20a     top         route               n/a       n/a          n/a       373   
 T20b     top         route               +12.4     0            -17.0     258         0      3,939.4 um2   ``5db5b88``
 T20      top         route repair        +60.1     0            +7.9      327         0      4,040.0 um2   ``e274a3e``
 T21      top         route repair        +55.8     0            +6.0      327         0      4,041.6 um2   ``3768008``
+SB1      top         sink balance trial  --        --           --        --          --     --            --
+SB2      top         sink balance trial  --        --           --        --          --     --            --
+T22      top         route repair        +59.9     0            +5.5      327         0      4,041.6 um2   ``164202d``
 =======  ==========  ==================  ========  ===========  ========  ==========  =====  ============  ==========
 
 Records:
@@ -325,6 +334,12 @@ Records:
 * ``flat_timing_T21.txt``, ``taps_T21.txt``, ``cell_mix_T21.txt``,
   ``trunk_layers_T21.txt``: flat timing, the tap report, the cell mix and the trunk
   check of T21 with D23
+* ``eighteenth_pass.rst``: the top's own registers matched to the tiles on the
+  extracted wires by a sink balance stage (SB1, SB2, T22 on D23), and a whole
+  ``make signoff`` on it
+* ``flat_timing_T22.txt``, ``taps_T22.txt``, ``cell_mix_T22.txt``,
+  ``trunk_layers_T22.txt``: flat timing, the tap report, the cell mix and the trunk
+  check of T22 with D23
 * ``tile_route.png``, ``top_route.png``: the routed levels of the current build, D23
-  and T21, without fill, with the detailed router's violations marked in black (none
+  and T22, without fill, with the detailed router's violations marked in black (none
   in either)

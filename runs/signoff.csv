@@ -6,12 +6,12 @@ chambray_pce,core_area_um2,226552
 chambray_pce,die_area_um2,227934
 chambray_pce,excepted_endpoints,2212
 chambray_pce,exceptions,20
-chambray_pce,hold_slack_ns,0.005982
+chambray_pce,hold_slack_ns,0.00545
 chambray_pce,max_delays_ns,16
 chambray_pce,multicycles,19
 chambray_pce,period_ns,1
-chambray_pce,power_mw,343.394
-chambray_pce,setup_slack_ns,0.055801
+chambray_pce,power_mw,343.557
+chambray_pce,setup_slack_ns,0.059926
 chambray_pce,strip_aspect_ratio,4.99722
 chambray_pce,synth_cells,19007
 chambray_pce,timed_endpoints,43140

@@ -31,20 +31,21 @@ VSS, 3 router violations with one LVS short, port skew and utilization; at the t
 2 slew misses and the tile's markers in its DRC sample; in flat timing the skew,
 the insertion delay and the tap spread; and the hold-buffer share. The top's slew
 misses have since been fixed (run T14, `runs/tenth_pass.rst`).
-The current build is tile D23 and top T21 (`runs/seventeenth_pass.rst`), whose
+The current build is tile D23 and top T22 (`runs/eighteenth_pass.rst`), whose
 figures the targets table gives.
 
 ## Status
 
-Both levels pass sign-off: the tile as run D23 and the block as run T21
-(`runs/seventeenth_pass.rst`). The design is not signed off, since the block's flat
-skew and insertion delay miss their targets and the tile's utilization stays under
-48%; the three are rows of `signoff/pending` with their figures, causes and three
-attempts or more.
-D23 was built from an empty build folder in one fresh clone (`runs/sixteenth_pass.rst`);
-T21 was built in the same clone from synthesis on the flow of `3768008`, and a whole
-`make signoff` then ran there: both sign-off runs passed, and of the own checks only
-`flat-timing` failed, on the two misses above.
+Both levels pass sign-off: the tile as run D23 and the block as run T22
+(`runs/eighteenth_pass.rst`). The design is not signed off, since the block's flat
+skew misses its target and the tile's utilization stays under 48%; the two are rows
+of `signoff/pending` with their figures, causes and attempts.
+D23 was built from an empty build folder in one fresh clone (`runs/sixteenth_pass.rst`).
+T22 is the top of that clone on the flow of `164202d`: its stages up to the ECO
+are those of T21 (`runs/seventeenth_pass.rst`), and the clock balance stages and
+all after them ran again. One `make signoff` on a clean checkout of `164202d` then
+ran whole with that build: both sign-off runs passed, and of the own checks only
+`flat-timing` failed, on the skew.
 
 The RTL is frozen at `4777a0a`: from here on, an RTL change needs a reason from a
 report, a review or a failing test, and coverage runs in CI (`make ci`).
@@ -90,38 +91,38 @@ beside it, from the first floorplan to the current build.
 
 ## Targets
 
-The figures come from the current build (`runs/seventeenth_pass.rst`): the tile as
-run D23 (flow of `1e171ab`) and the top on D23's views as run T21 (flow of
-`3768008`), built in one clone, and one `make signoff` with
-`SIGNOFF_ARGS=--record` on T21 with D23.
+The figures come from the current build (`runs/eighteenth_pass.rst`): the tile as
+run D23 (flow of `1e171ab`) and the top on D23's views as run T22 (flow of
+`164202d`), built in one clone, and one `make signoff` with
+`SIGNOFF_ARGS=--record` on T22 with D23.
 The channels, aspect ratio and outlines are the same as release 1.0's (T13, D14).
 Each run has a row in `runs/README.rst`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 1.0 GHz | tile +28.3 ps; top +55.8 ps; flat +66.2 ps | D23; T21; flat |
-| Hold at every corner | no miss | tile +5.9 ps at FF; top +6.0 ps at FF; flat +3.1 ps at SS | D23; T21; flat |
-| Management clock | 200 MHz, asynchronous | constrained, bounded crossings; sign-off's crossings check passes at both levels | D23, T21 |
-| Uncertainty | 30 ps setup, 8 ps hold | in both levels' constraints | sign-off `sdc` passes, D23, T21 |
-| Port delays | 400 ps keys and results, 2.5 ns register port | in the top's constraints | sign-off `sdc` passes, T21 |
-| Sustained throughput | one key a cycle | 1,000 keys per 1,000 cycles, RTL and both levels' netlists | sign-off `bench`, `gatesim`, D23, T21 |
+| Core clock at SS, 0.63 V, 100 C | 1.0 GHz | tile +28.3 ps; top +59.9 ps; flat +59.9 ps | D23; T22; flat |
+| Hold at every corner | no miss | tile +5.9 ps at FF; top +5.5 ps at SS; flat +0.6 ps at SS | D23; T22; flat |
+| Management clock | 200 MHz, asynchronous | constrained, bounded crossings; sign-off's crossings check passes at both levels | D23, T22 |
+| Uncertainty | 30 ps setup, 8 ps hold | in both levels' constraints | sign-off `sdc` passes, D23, T22 |
+| Port delays | 400 ps keys and results, 2.5 ns register port | in the top's constraints | sign-off `sdc` passes, T22 |
+| Sustained throughput | one key a cycle | 1,000 keys per 1,000 cycles, RTL and both levels' netlists | sign-off `bench`, `gatesim`, D23, T22 |
 | Latency, key to result | at most 44 cycles | 33 with an empty FIFO, at most 39 with `result_ready` high from the key's cycle on | bench `workload`, `backpressure` |
 | Tile utilization | 48% | 36.2% of the core less the SRAMs, routed (miss, `signoff/pending`) | D23 |
 | Tile outline (goal) | at most 17,500 um2 | 17,438 um2 (121.18 x 143.91 um) | D23, sign-off `goals` |
-| Block outline (goal) | at most 230,000 um2 | 227,934 um2 (1,067.3 x 213.6 um) | T21, sign-off `goals` |
-| Channels between tiles | at most 12 um | 9.0 um | T13 |
-| Die aspect ratio | 4.9 to 5.1 | 4.997 | T13 |
-| SLVT share of cells | at most 28% | 0.5% of the block's cells (tile 0.1%, top 2.5%) | cell mix, `runs/cell_mix_T21.txt` |
-| Tap spread | 20 ps (10 ps in the tile's budgets) | 1.7 ps at SS, 9.0 ps at FF on extracted parasitics, after the tap balance | T21, `make top-taps-final`, `runs/taps_T21.txt` |
-| Top clock trunk layers | M6 and M7 | 1,788 um on M6 and M7; 11 um below M6, all within 1 um of a pin | T21, `make check-trunk-layers`, `runs/trunk_layers_T21.txt` |
-| Skew, flat | 100 ps | 195.2 ps at SS, 129.1 ps at FF, upper bounds from the hold skew; setup skew 147.9 ps at SS and 95.2 ps at FF (miss, `signoff/pending`) | flat, `runs/flat_timing_T21.txt` |
-| Insertion delay, flat | 595 ps | 619.0 ps at SS at a top register; the tiles' registers reach 583.3 ps (miss, `signoff/pending`) | flat, `runs/flat_timing_T21.txt` |
+| Block outline (goal) | at most 230,000 um2 | 227,934 um2 (1,067.3 x 213.6 um) | T22, sign-off `goals` |
+| Channels between tiles | at most 12 um | 9.0 um | T22 |
+| Die aspect ratio | 4.9 to 5.1 | 4.997 | T22 |
+| SLVT share of cells | at most 28% | 0.6% of the block's cells (tile 0.1%, top 3.3%) | cell mix, `runs/cell_mix_T22.txt` |
+| Tap spread | 20 ps (10 ps in the tile's budgets) | 1.7 ps at SS, 9.0 ps at FF on extracted parasitics, after the tap balance | T22, `make top-taps-final`, `runs/taps_T22.txt` |
+| Top clock trunk layers | M6 and M7 | 1,788 um on M6 and M7; 11 um below M6, all within 1 um of a pin | T22, `make check-trunk-layers`, `runs/trunk_layers_T22.txt` |
+| Skew, flat | 100 ps | 176.1 ps at SS, 117.8 ps at FF, upper bounds from the hold skew, at pairs inside a tile; setup skew 147.9 ps at SS and 91.4 ps at FF (miss, `signoff/pending`) | flat, `runs/flat_timing_T22.txt` |
+| Insertion delay, flat | 595 ps | 583.3 ps at SS, at a tile's register; the top's own registers reach 570.1 ps | flat, `runs/flat_timing_T22.txt` |
 | Tile port skew | 50 ps | 44.8 ps at SS | D23 |
-| Slew and capacitance | Liberty and view limits | tile passes; top passes; clock slew 55.3 ps (tile) and 36.4 ps (top) at TT against 60 | D23; T21 |
-| Hold buffers | under 10% of cell area | tile 7.8%, top 3.7%, block 7.1% | cell mix, `runs/cell_mix_T21.txt` |
-| Static IR drop | 3% a rail (1% tile, 2% top) | tile 0.50% on VDD, 0.67% on VSS; top 1.35% on VDD, 1.55% on VSS | D23, T21 |
-| Routing, DRC and LVS | clean | tile no router violation, LVS and DRC pass; top no router violation, LVS passes, no marker in its DRC sample | D23; T21 |
-| Size | about 176,000 cells, 72 SRAMs | 72 SRAMs; 171,075 routed standard cells (8 x 18,215 + 25,355) | cell mix (T21); `runs/sizing.rst` |
+| Slew and capacitance | Liberty and view limits | tile passes; top passes; clock slew 55.3 ps (tile) and 36.4 ps (top) at TT against 60 | D23; T22 |
+| Hold buffers | under 10% of cell area | tile 7.8%, top 3.7%, block 7.1% | cell mix, `runs/cell_mix_T22.txt` |
+| Static IR drop | 3% a rail (1% tile, 2% top) | tile 0.50% on VDD, 0.67% on VSS; top 1.43% on VDD, 1.62% on VSS | D23, T22 |
+| Routing, DRC and LVS | clean | tile no router violation, LVS and DRC pass; top no router violation, LVS passes, no marker in its DRC sample | D23; T22 |
+| Size | about 176,000 cells, 72 SRAMs | 72 SRAMs; 171,075 routed standard cells (8 x 18,215 + 25,355) | cell mix (T22); `runs/sizing.rst` |
 
 ## Tools
 
@@ -148,7 +149,7 @@ The project needs these installed tools:
 | `make tile-route`, `make tile-gds` | The tile through the clock tree and routing, and its GDS |
 | `make tile-eco` | The tile's ECO on its routed database: the driver of each net over the SS slew limit less 5% on the extracted wires goes to a faster Vt of the same layout, and the register that launches a hold miss at FF to a slower one where setup holds; where hold in either mode is still under 5 ps, hold buffers go in on the extracted wires and only the nets that they touch are routed again; the tile's final stage reads it |
 | `make top-eco` | Design-rule, setup and hold repair on the routed top, with its edits routed, and a stronger driver or a buffer halfway along each wire still over its slew limit |
-| `make top-tap-balance`, `make top-hold-swap`, `make top-route-repair` | After the top's ECO, the Vt flavors of each tile's leaf and tap buffers that bring the taps together at SS, then a slower Vt of the same layout for each register that launches a path within 5 ps of a hold miss at FF where setup holds, then the nets that the ECO's router left with violations routed again; the top's final stage reads the third |
+| `make top-tap-balance`, `make top-sink-balance`, `make top-hold-swap`, `make top-route-repair` | After the top's ECO, the Vt flavors of each tile's leaf and tap buffers that bring the taps together at SS, then for each clock cell of the top that drives no tile the flavor, its own or a faster one, that brings the registers below it closest to the tiles' registers at SS, then a slower Vt of the same layout for each register that launches a path within 5 ps of a hold miss at FF where setup holds, then the nets that the ECO's router left with violations routed again; the top's final stage reads the fourth |
 | `make tile-views` | The routed tile's LEF and SS, FF and TT Liberty, a corner a session |
 | `make views` | The hand-off views of both levels in `build/views/`: GDS, LEF, netlist, SPEF and Liberty at SS, TT and FF, and the SDC of each mode |
 | `make top-route`, `make top-gds` | The top through its scripted clock tree, the pre-routed hop and routing, and its GDS |
