@@ -148,9 +148,9 @@ top-route: top-hop
 # by 41.5 ps at FF on routed wires, where the tree stage had met it on placement
 # wires, because routing slowed the long south branches of some columns more than
 # others (88 ps between columns 1 and 2 at FF).
-# Its detailed route goes on to 20 iterations: in run T16 a pin left without
-# access (DRT-1231) made it start again with that pin's net cleared, and the new
-# start held 288 violations from its 4th iteration to its 6th.
+# Its detailed route goes on to 20 iterations. Where the router stops on a pin
+# without an access point (DRT-1231), every signal wire but the clock's and the
+# hop's is laid again from its guides (route_in_detail, flow/common/eco_route.tcl).
 TOP_ECO_ROUTE_ITERATIONS ?= 20
 top-eco: top-route
 	$(STAMP) $(TOP_BUILD)/5_eco.odb $(TOP_LOGS)/5_eco.log "$(route_settings) $(TOP_ECO_ROUTE_ITERATIONS)" $(TOP_BUILD)/5_route.odb $(TOP_SDC) flow/top/eco.tcl flow/common/eco.tcl flow/common/eco_route.tcl flow/common/checks.tcl $(TOP_VIEW_SCRIPTS) $(TOP_PLATFORM) -- \
@@ -184,12 +184,9 @@ top-hold-swap: top-sink-balance
 	  $(top_tcl) flow/top/hold_swap.tcl
 
 # Route repair: the nets that the ECO's router left with violations are laid
-# again from their guides. In run T16 the ECO's router started again after a pin
-# without access (DRT-1231) and held 288 violations from its 4th iteration to its
-# 20th, 179 of them M2 shorts in the east end's south corner; cleared and routed
-# again, those nets came to none.
+# again from their guides, by the ECO's own routing procedure
 top-route-repair: top-hold-swap
-	$(STAMP) $(TOP_BUILD)/5_repair.odb $(TOP_LOGS)/5_repair.log "$(route_settings)" $(TOP_BUILD)/5_hold.odb $(TOP_REPORTS)/5_eco_drc.rpt flow/top/route_repair.tcl $(TOP_VIEW_SCRIPTS) $(TOP_PLATFORM) -- \
+	$(STAMP) $(TOP_BUILD)/5_repair.odb $(TOP_LOGS)/5_repair.log "$(route_settings)" $(TOP_BUILD)/5_hold.odb $(TOP_REPORTS)/5_eco_drc.rpt flow/top/route_repair.tcl flow/common/eco_route.tcl $(TOP_VIEW_SCRIPTS) $(TOP_PLATFORM) -- \
 	  env $(top_env) $(top_route_env) TOP_IN=$(TOP_BUILD)/5_hold.odb OUTPUT=$(TOP_BUILD)/5_repair.odb ROUTE_DRC=$(TOP_REPORTS)/5_eco_drc.rpt \
 	  $(top_tcl) flow/top/route_repair.tcl
 

@@ -1,7 +1,8 @@
 # Edits on a routed database: legalize the new and changed cells around the
 # others, and route again only the nets that the edits touched. Used by the
 # top's ECO stage (flow/common/eco.tcl) and the tile's hold round
-# (flow/tile/eco.tcl). The caller sets ::reports and ::stage, and
+# (flow/tile/eco.tcl); the top's route repair (flow/top/route_repair.tcl) routes
+# with route_in_detail. The caller sets ::reports and ::stage, and
 # ::start_time for the times printed; ECO_ROUTE_ITERATIONS caps the router.
 
 proc elapsed {} {
@@ -112,37 +113,85 @@ proc eco_route_edits {touched args} {
   route_in_detail
 }
 
-# Route in detail. A pin that has lost its access to wires left around it
-# stops the router (DRT-1231), also on nets that were not edited, so the
-# wires of that pin's net are destroyed and the router is run again.
-proc route_in_detail {} {
+# Route in detail, into DRC_FILE (the stage's report by default) and up to
+# ITERATIONS (ECO_ROUTE_ITERATIONS by default). The router stops with
+# DRT-1231 where a wire that it finds in place meets a pin of its net with no
+# access point of this session's pin access in reach, also on nets that were
+# not edited. At the first such stop every signal wire but the clock's and the
+# fixed ones is cleared, so that the router lays them all again from their
+# guides and finds no other such wire; the named pins' nets are cleared too.
+# The router is then run again. A pin named twice, or a sixth stop, ends the
+# stage with an error.
+proc route_in_detail {{drc_file ""} {iterations ""}} {
+  if {$drc_file eq ""} {
+    set drc_file $::reports/${::stage}_drc.rpt
+  }
+  if {$iterations eq ""} {
+    set iterations $::env(ECO_ROUTE_ITERATIONS)
+  }
+  set named {}
   for {set attempt 1} {1} {incr attempt} {
     utl::teeStringBegin
     set failed [catch {
-      detailed_route -output_drc $::reports/${::stage}_drc.rpt -verbose 1 \
-        -droute_end_iter $::env(ECO_ROUTE_ITERATIONS)
+      detailed_route -output_drc $drc_file -verbose 1 -droute_end_iter $iterations
     } message]
     set log [utl::teeStringEnd]
     if {!$failed} {
       set counts [regexp -all -inline {Number of violations = (\d+)} $log]
       set ::router_violations [expr {[llength $counts] ? [lindex $counts end] : 0}]
-      puts "eco: detailed route done at [elapsed], $::router_violations violations"
+      puts "route: detailed route done at [elapsed], $::router_violations violations, $attempt starts"
       return
     }
-    set pins [regexp -all -inline {Pin (\S+) does not have access point} $log]
-    if {![llength $pins] || $attempt >= 4} {
-      error "eco: detailed route failed: $message"
+    set pins [lsort -unique [dict values [regexp -all -inline {Pin (\S+) does not have access point} $log]]]
+    if {![llength $pins]} {
+      error "route: detailed route failed: $message"
     }
-    foreach {line pin} $pins {
+    foreach pin $pins {
+      if {$pin in $named} {
+        error "route: $pin has no access point again after its net's wires were cleared"
+      }
+    }
+    if {$attempt >= 6} {
+      error "route: detailed route failed at its ${attempt}th start: $message"
+    }
+    if {![llength $named]} {
+      puts "route: the wires of [clear_signal_wires] signal nets cleared at [elapsed] (DRT-1231)"
+    }
+    foreach pin $pins {
       set iterm [[ord::get_db_block] findITerm $pin]
       set net [expr {$iterm eq "NULL" ? "NULL" : [$iterm getNet]}]
       if {$net eq "NULL" || [$net isDoNotTouch]} {
-        error "eco: $pin has no access point and no wire to clear"
+        error "route: $pin has no access point and no wire to clear"
       }
       destroy_wire $net
-      puts "eco: [$net getName] rerouted from scratch for $pin (DRT-1231)"
+      lappend named $pin
+      puts "route: [$net getName] laid again from its guides for $pin (DRT-1231)"
     }
   }
+}
+
+# Clear the wires of every signal net other than a clock net, a fixed or a
+# do-not-touch one; returns how many were cleared
+proc clear_signal_wires {} {
+  set cleared 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [$net isDoNotTouch] || [$net getWireType] eq "FIXED" || [is_clock_net $net]} continue
+    incr cleared [destroy_wire $net]
+  }
+  return $cleared
+}
+
+# A net of the clock: so marked, or joined to a clock pin
+proc is_clock_net {net} {
+  if {[$net getSigType] eq "CLOCK"} {
+    return 1
+  }
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getSigType] eq "CLOCK"} {
+      return 1
+    }
+  }
+  return 0
 }
 
 proc destroy_wire {net} {

@@ -22,24 +22,10 @@ foreach {match name} [regexp -all -inline {net:(\S+)} $text] {
 }
 puts "route repair: [llength $cleared] nets cleared"
 
-# Route in detail; a pin without access (DRT-1231) gets its net cleared too
-for {set attempt 1} {1} {incr attempt} {
-  utl::teeStringBegin
-  set failed [catch {
-    detailed_route -output_drc $::env(REPORTS)/5_repair_drc.rpt -verbose 1 -droute_end_iter $::env(ROUTE_ITERATIONS)
-  } message]
-  set log [utl::teeStringEnd]
-  if {!$failed} break
-  set pins [regexp -all -inline {Pin (\S+) does not have access point} $log]
-  if {![llength $pins] || $attempt >= 3} {
-    error "route repair: detailed route failed: $message"
-  }
-  foreach {line pin} $pins {
-    set net [[$block findITerm $pin] getNet]
-    odb::dbWire_destroy [$net getWire]
-    puts "route repair: [$net getName] cleared for $pin"
-  }
-}
-set counts [regexp -all -inline {Number of violations = (\d+)} $log]
-puts "route repair: [lindex $counts end] violations after [expr {[clock seconds] - $start_time}] s"
+# Route in detail, as the ECO stage does (flow/common/eco_route.tcl)
+set ::reports $::env(REPORTS)
+set ::stage 5_repair
+source flow/common/eco_route.tcl
+route_in_detail $::reports/5_repair_drc.rpt $::env(ROUTE_ITERATIONS)
+puts "route repair: $::router_violations violations after [expr {[clock seconds] - $start_time}] s"
 write_db $::env(OUTPUT)
