@@ -8,21 +8,28 @@ SIGNOFF_LOG := build/signoff_runs
 
 .PHONY: signoff signoff-tile signoff-top signoff-checks
 
-# Build both levels to GDS, then run the sign-off command and every own check.
-# Each step runs even when an earlier one fails, and the target fails at the end
-# if any did.
+# Build the tile to GDS and sign it off, then build the top to GDS, write the
+# hand-off views, and sign the top off and run every own check. Each sign-off
+# step runs even when an earlier one fails, and the target fails at the end if
+# any did. Where the top's build fails, the top's sign-off and the own checks,
+# which read its layout, are not run, and the target fails.
 # The tile's views are built in a make of their own first: the top reads them
 # only if they exist when its make starts (see TILE_VIEW_DIR in flow/top.mk).
 signoff:
 	$(MAKE) --no-print-directory tile-gds tile-views
-	$(MAKE) --no-print-directory top-gds
-	$(MAKE) --no-print-directory views
 	@mkdir -p $(SIGNOFF_LOG)
 	@failed=""; \
-	for step in signoff-tile signoff-top signoff-checks; do \
-	  echo "== $$step"; \
-	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
-	done; \
+	echo "== signoff-tile"; \
+	$(MAKE) --no-print-directory signoff-tile || failed="$$failed signoff-tile"; \
+	echo "== top-gds views"; \
+	if $(MAKE) --no-print-directory top-gds && $(MAKE) --no-print-directory views; then \
+	  for step in signoff-top signoff-checks; do \
+	    echo "== $$step"; \
+	    $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	  done; \
+	else \
+	  failed="$$failed top-gds-or-views (signoff-top and signoff-checks not run)"; \
+	fi; \
 	if [[ -n $$failed ]]; then echo "signoff: failed:$$failed" >&2; exit 1; fi; \
 	echo "signoff: every step passed"
 
