@@ -174,17 +174,29 @@ top-sink-balance: top-tap-balance
 	  env $(top_env) TOP_IN=$(TOP_BUILD)/5_taps.odb SPEF=$(TOP_BUILD)/5_eco.spef OUTPUT=$(TOP_BUILD)/5_sinks.odb SDC=$(TOP_SDC) \
 	  $(top_tcl) flow/top/sink_balance.tcl
 
-# Hold swaps: the register that launches a path within the margin (ps) at FF on
-# the ECO stage's extracted wires takes the next slower Vt where setup holds
+# Hold after the balances, on the ECO stage's extracted wires: the register
+# that launches a path within the swap margin (ps) at FF takes the next slower
+# Vt where setup holds; then each path from an input port or to an output port
+# within the port margin (ps) at SS or FF, in either mode, gets a pad buffer
+# ahead of its last cell input where the setup through that input keeps the
+# floor (ps). The pads' nets are routed by the route repair stage. The port
+# margin covers the gap between the top's own timing and flat timing at the
+# key inputs, whose budget reference there is the mean over the tiles'
+# registers too: 3.3 ps on run T23 (+2.3 ps in the top's sign-off, -1.0 ps flat).
 TOP_HOLD_SWAP_MARGIN ?= 5
+TOP_PORT_HOLD_MARGIN ?= 10
+TOP_PORT_HOLD_SETUP_FLOOR ?= 60
+TOP_PORT_HOLD_PAD ?= BUFx2_ASAP7_75t_R
 top-hold-swap: top-sink-balance
-	$(STAMP) $(TOP_BUILD)/5_hold.odb $(TOP_LOGS)/5_hold.log "$(TOP_HOLD_SWAP_MARGIN)" $(TOP_BUILD)/5_sinks.odb $(TOP_BUILD)/5_eco.spef $(TOP_SDC) $(TOP_SHIFT_SDC) flow/top/hold_swap.tcl flow/common/vt_swap.tcl flow/common/checks.tcl $(TOP_VIEW_SCRIPTS) $(TOP_PLATFORM) -- \
-	  env $(top_env) CORNERS="ss ff" ECO_HOLD_MARGIN=$(TOP_HOLD_SWAP_MARGIN) TOP_IN=$(TOP_BUILD)/5_sinks.odb SPEF=$(TOP_BUILD)/5_eco.spef \
+	$(STAMP) $(TOP_BUILD)/5_hold.odb $(TOP_LOGS)/5_hold.log "$(TOP_HOLD_SWAP_MARGIN) $(TOP_PORT_HOLD_MARGIN) $(TOP_PORT_HOLD_SETUP_FLOOR) $(TOP_PORT_HOLD_PAD) $(route_settings)" $(TOP_BUILD)/5_sinks.odb $(TOP_BUILD)/5_eco.spef $(TOP_SDC) $(TOP_SHIFT_SDC) flow/top/hold_swap.tcl flow/top/port_hold.tcl flow/common/vt_swap.tcl flow/common/eco_route.tcl flow/common/checks.tcl $(TOP_VIEW_SCRIPTS) $(TOP_PLATFORM) -- \
+	  env $(top_env) $(top_route_env) CORNERS="ss ff" ECO_HOLD_MARGIN=$(TOP_HOLD_SWAP_MARGIN) PORT_HOLD_MARGIN=$(TOP_PORT_HOLD_MARGIN) \
+	  PORT_HOLD_SETUP_FLOOR=$(TOP_PORT_HOLD_SETUP_FLOOR) PORT_HOLD_PAD=$(TOP_PORT_HOLD_PAD) TOP_IN=$(TOP_BUILD)/5_sinks.odb SPEF=$(TOP_BUILD)/5_eco.spef \
 	  OUTPUT=$(TOP_BUILD)/5_hold.odb SDC=$(TOP_SDC) SHIFT_SDC=$(TOP_SHIFT_SDC) \
 	  $(top_tcl) flow/top/hold_swap.tcl
 
 # Route repair: the nets that the ECO's router left with violations are laid
-# again from their guides, by the ECO's own routing procedure
+# again from their guides, and the hold stage's pad nets laid from theirs, by
+# the ECO's own routing procedure
 top-route-repair: top-hold-swap
 	$(STAMP) $(TOP_BUILD)/5_repair.odb $(TOP_LOGS)/5_repair.log "$(route_settings)" $(TOP_BUILD)/5_hold.odb $(TOP_REPORTS)/5_eco_drc.rpt flow/top/route_repair.tcl flow/common/eco_route.tcl $(TOP_VIEW_SCRIPTS) $(TOP_PLATFORM) -- \
 	  env $(top_env) $(top_route_env) TOP_IN=$(TOP_BUILD)/5_hold.odb OUTPUT=$(TOP_BUILD)/5_repair.odb ROUTE_DRC=$(TOP_REPORTS)/5_eco_drc.rpt \

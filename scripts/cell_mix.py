@@ -20,12 +20,13 @@ SLVT_SUFFIX = "_ASAP7_75t_SL"
 SLVT_LIMIT = 28.0
 HOLD_LIMIT = 10.0
 
-# Hold buffers: hold<N> from repair_timing -hold at both levels, and
-# eco_hold_pad_<N> from the top's ECO, at the endpoints that repair gave up on.
+# Hold buffers: hold<N> from repair_timing -hold at both levels,
+# eco_hold_pad_<N> from the top's ECO, at the endpoints that repair gave up on,
+# and port_hold_pad_<N> from the top's hold stage, on its port paths.
 # The clock trees' delay buffers (clk_pad_<N>, <buffer>_delay<N>) balance
 # latency and eco_slew_<N> repairs slew, so neither counts.
-HOLD_NAME = re.compile(r"^(hold\d+|eco_hold_pad_\d+)$")
-HOLD_NAMES = "hold<N> (hold repair) and eco_hold_pad_<N> (the top's ECO pads)"
+HOLD_NAME = re.compile(r"^(hold\d+|eco_hold_pad_\d+|port_hold_pad_\d+)$")
+HOLD_NAMES = "hold<N> (hold repair), eco_hold_pad_<N> (the top's ECO pads) and port_hold_pad_<N> (the top's port pads)"
 
 parser = argparse.ArgumentParser()
 parser.add_argument("--tile", default="build/pce_tile/final.odb")
