@@ -100,3 +100,86 @@ proc swap_hold_launches {prefix} {
     [expr {[sta::worst_slack_cmd min] * 1e12}] [expr {[sta::worst_slack_cmd max] * 1e12}]]
   puts "$prefix: $hold_swaps registers swapped to a slower Vt for hold"
 }
+
+# The worst hold slack (s) in shift mode, with the functional constraints
+# loaded on entry and on return; 1.0 where no SHIFT_SDC is given
+proc shift_mode_hold {} {
+  if {![info exists ::env(SHIFT_SDC)]} {
+    return 1.0
+  }
+  read_mode shift
+  set slack [sta::worst_slack_cmd min]
+  read_mode func
+  return $slack
+}
+
+# Setup swaps: on each path within MARGIN (ps) of a setup miss, the cells that
+# drive it, the slowest stage first, take the next faster Vt of the same
+# layout until the path has the margin. A swap stands only where the path
+# gains and the worst hold, in the functional and in the shift mode, stays at
+# or above the lower of ECO_HOLD_MARGIN and what it was. Clock cells are on
+# no data path and are left. The functional constraints must be loaded on
+# entry, and are loaded on return. Returns the number of swaps.
+proc swap_setup_paths {prefix margin} {
+  set hold_margin [expr {$::env(ECO_HOLD_MARGIN) * 1e-12}]
+  set func_floor [expr {min($hold_margin, [sta::worst_slack_cmd min])}]
+  set shift_floor [expr {min($hold_margin, [shift_mode_hold])}]
+  puts [format "$prefix: func mode, setup %.1f ps, hold %.1f ps before the setup swaps" \
+    [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::worst_slack_cmd min] * 1e12}]]
+  # The paths first, each as its endpoint, its slack and its stages (driver
+  # cell and delay), since reading the constraints again frees the path objects
+  set paths {}
+  foreach path_end [find_timing_paths -path_delay max -slack_max $margin -group_path_count 200 -endpoint_path_count 1] {
+    set stages {}
+    set previous ""
+    foreach point [get_property $path_end points] {
+      set pin [get_property $point pin]
+      set arrival [get_property $point arrival]
+      if {$previous ne "" && ![get_property $pin is_port] && [get_property $pin direction] eq "output"} {
+        lappend stages [list [get_full_name [get_cells -of_objects $pin]] [expr {$arrival - $previous}]]
+      }
+      set previous $arrival
+    }
+    lappend paths [list [get_full_name [get_property $path_end endpoint]] [get_property $path_end slack] $stages]
+  }
+  set swaps 0
+  set tried {}
+  foreach path $paths {
+    lassign $path end_name slack stages
+    foreach stage [lsort -real -decreasing -index 1 $stages] {
+      if {$slack >= $margin} break
+      set name [lindex $stage 0]
+      if {$name in $tried} continue
+      lappend tried $name
+      set cell [get_cells $name]
+      set inst [sta::sta_to_db_inst $cell]
+      set old [[$inst getMaster] getName]
+      set master [faster_master [$inst getMaster]]
+      if {$master eq "" || ![replace_cell $cell [$master getName]]} continue
+      set now [endpoint_setup $end_name]
+      if {$now <= $slack || [sta::worst_slack_cmd min] < $func_floor || [shift_mode_hold] < $shift_floor} {
+        replace_cell $cell $old
+        continue
+      }
+      puts [format "$prefix: setup at %s %.1f -> %.1f ps: %s %s -> %s" $end_name $slack $now $name $old [$master getName]]
+      set slack $now
+      incr swaps
+    }
+    set slack [endpoint_setup $end_name]
+    if {$slack < $margin} {
+      puts [format "$prefix: setup at %s left at %.1f ps" $end_name $slack]
+    }
+  }
+  puts [format "$prefix: func mode, setup %.1f ps, hold %.1f ps after %d setup swaps" \
+    [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::worst_slack_cmd min] * 1e12}] $swaps]
+  return $swaps
+}
+
+# The worst setup slack (ps) at an endpoint, a pin or a port, by name
+proc endpoint_setup {name} {
+  set end [get_pins -quiet $name]
+  if {$end eq ""} {
+    set end [get_ports $name]
+  }
+  return [get_property [lindex [find_timing_paths -path_delay max -to $end -group_path_count 1 -endpoint_path_count 1] 0] slack]
+}

@@ -1,5 +1,6 @@
 # Tile post-route ECO on the routed database: slew and hold repair by Vt swap,
-# then a hold round with buffers for what the swaps leave
+# then a hold round with buffers for what the swaps leave, then setup repair
+# by Vt swap on the final wires
 #
 # The route stage repairs slew on the global route's wires, and its hold
 # repair in shift mode then loads the scan enable's tree with hold buffers
@@ -150,6 +151,18 @@ if {[worst_hold_of_modes] < $::env(ECO_HOLD_MARGIN)} {
 } else {
   global_connect
   check_supply_pins
+  write_db $::env(OUTPUT)
+}
+
+# Setup on the final wires. The route stage repairs setup on the global
+# route's wires to a margin and then repairs hold in both modes, and nothing
+# after it repairs setup: in run D25 setup repair ended at +26.4 ps, the
+# global route after the hold repair read -10.2 ps, with a hold buffer at the
+# rst_n input on the paths to the clock gates' enables, and the routed tile
+# -5.8 ps there. Each path within ECO_SETUP_MARGIN (ps) now takes faster Vts
+# of the same layout where hold keeps its floor in both modes, so that no
+# wire changes.
+if {[swap_setup_paths eco $::env(ECO_SETUP_MARGIN)]} {
   write_db $::env(OUTPUT)
 }
 puts "eco: $::env(OUTPUT) written in [expr {[clock seconds] - $start_time}] s"

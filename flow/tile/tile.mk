@@ -150,6 +150,8 @@ export ECO_SLEW_LIMIT ?= 320
 export ECO_SLEW_MARGIN ?= 5
 # Hold margin of the ECO's swaps in ps, for the few ps that flat timing loses
 export ECO_HOLD_MARGIN ?= 5
+# Setup margin of the ECO's last swaps in ps, on the final wires
+export ECO_SETUP_MARGIN ?= 5
 export ROUTE_CONGESTION_ITERATIONS ?= 10
 # The tile's global route is nearly free of overflow, so repair runs on its
 # wires: the first 4 um band tile went from +1.0 ps at the tree stage to
@@ -183,7 +185,7 @@ tile-route: tile-cts
 # at most this many iterations of the detailed router
 export TILE_ECO_ROUTE_ITERATIONS ?= 20
 tile-eco: tile-route
-	$(STAMP) $(TILE_BUILD)/8_eco.odb $(TILE_LOGS)/8_eco.log "$(ECO_SLEW_LIMIT) $(ECO_SLEW_MARGIN) $(ECO_HOLD_MARGIN) $(TILE_ECO_ROUTE_ITERATIONS) $(route_settings)" $(TILE_BUILD)/8_route.odb flow/tile/eco.tcl flow/tile/route_strips.tcl flow/common/eco_route.tcl flow/common/shift_hold.tcl flow/common/vt_swap.tcl flow/common/open.tcl flow/common/checks.tcl $(TILE_SDC) $(TILE_SHIFT_SDC) $(TILE_PLATFORM) -- \
+	$(STAMP) $(TILE_BUILD)/8_eco.odb $(TILE_LOGS)/8_eco.log "$(ECO_SLEW_LIMIT) $(ECO_SLEW_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_SETUP_MARGIN) $(TILE_ECO_ROUTE_ITERATIONS) $(route_settings)" $(TILE_BUILD)/8_route.odb flow/tile/eco.tcl flow/tile/route_strips.tcl flow/common/eco_route.tcl flow/common/shift_hold.tcl flow/common/vt_swap.tcl flow/common/open.tcl flow/common/checks.tcl $(TILE_SDC) $(TILE_SHIFT_SDC) $(TILE_PLATFORM) -- \
 	  env $(tile_env) $(tile_route_env) ECO_ROUTE_ITERATIONS=$(TILE_ECO_ROUTE_ITERATIONS) CORNERS="ss ff" SHIFT_SDC=$(TILE_SHIFT_SDC) INPUT=$(TILE_BUILD)/8_route.odb OUTPUT=$(TILE_BUILD)/8_eco.odb SDC=$(TILE_SDC) \
 	  $(openroad_tcl) flow/tile/eco.tcl
 
