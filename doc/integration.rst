@@ -14,11 +14,14 @@ Liberty views or from its netlists and parasitics.
 The function is described in the chambray-pce specification, and the ports and
 registers in the chambray-pce interface guide.
 
-The figures in this guide are those of the current build at 1,024 groups, whose
-views ``make views`` hands off: the tile of run D23 and the block of run T22, which
-was laid out on D23's routed views.
+The figures in this guide are those of the last build at 1,024 groups recorded in
+full: the tile of run D23 and the block of run T22, which was laid out on D23's
+routed views.
 Both levels' sign-off runs, hand-off views and flat timing come from one
 ``make signoff`` on a clean checkout of ``164202d`` (``runs/eighteenth_pass.rst``).
+The flow has changed since, and no build on the present flow has yet run to its
+end (``runs/nineteenth_pass.rst``), so ``make views`` on a present build hands off
+views of a later layout than these figures describe.
 Drop, clock and timing figures come from the sign-off runs, the hand-off views and
 the flat timing of these two runs.
 
@@ -267,7 +270,7 @@ The block has 36 chains, and no chain leaves its tile or the top level, mixes cl
 or ends on a synchronizer's first stage.
 
 ========  =================================  ============  ============================
-Chains    Ports                              Clock         Flops in the current build
+Chains    Ports                              Clock         Flops in D23 and T22
 ========  =================================  ============  ============================
 0 to 31   ``scan_in[4p+3:4p]`` and           ``clk``       744, 745, 745 and 744 in the
           ``scan_out[4p+3:4p]`` for the                    tile's chains 0 to 3 (D23)

@@ -150,6 +150,16 @@ faster ones, both from the root down. T22 is T21's ECO database through the flow
 ``164202d`` (tap balance, sink balance, hold swaps, route repair), with sign-off's
 figures from one ``make signoff`` with ``--record`` and T21's overflow
 (``eighteenth_pass.rst``).
+D24 and T23 are a clean build of ``fbf75e5`` and D25 one of ``42afa0a``, each in an
+empty build folder, with sign-off's figures and their global routes' overflow after
+repair (the top of the second, T24, was stopped in its route stage); D24's and
+T23's build folder was lost with the machine that built it, and T23's cell area was
+not read before. D25e is D25's routed database
+through the ECO stage of ``65672d0`` in a copy of its build folder, at 4 threads,
+with sign-off's ``slack`` check alone. D26 (with its top T25, not read) and D27 with
+T26 are two clean builds of ``65672d0``, each in an empty build folder; T26 was
+stopped in its sign-off run, and its timing is given stage by stage in the record
+(``nineteenth_pass.rst``).
 
 =======  ==========  ==================  ========  ===========  ========  ==========  =====  ============  ==========
 Run      Level       Stage reached       WNS (ps)  TNS (ps)     Hold      Overflow    DRC    Cell area     Commit
@@ -263,6 +273,13 @@ T21      top         route repair        +55.8     0            +6.0      327   
 SB1      top         sink balance trial  --        --           --        --          --     --            --
 SB2      top         sink balance trial  --        --           --        --          --     --            --
 T22      top         route repair        +59.9     0            +5.5      327         0      4,041.6 um2   ``164202d``
+D24      tile        ECO                 +7.8      0            +5.0      5           0      2,432.6 um2   ``fbf75e5``
+T23      top         route repair        +97.3     0            +2.3      303         0      n/a           ``fbf75e5``
+D25      tile        ECO                 -5.8      -24.7        +6.2      3           0      2,482.2 um2   ``42afa0a``
+D25e     tile        ECO trial           +21.1     0            +6.2      3           0      2,482.2 um2   ``65672d0``
+D26      tile        ECO                 +20.1     0            +5.2      n/a         0      2,430.6 um2   ``65672d0``
+D27      tile        ECO                 +21.1     0            +6.2      3           0      2,482.2 um2   ``65672d0``
+T26      top         route repair        --        --           --        292         0      n/a           ``65672d0``
 =======  ==========  ==================  ========  ===========  ========  ==========  =====  ============  ==========
 
 Records:
@@ -340,6 +357,10 @@ Records:
 * ``flat_timing_T22.txt``, ``taps_T22.txt``, ``cell_mix_T22.txt``,
   ``trunk_layers_T22.txt``: flat timing, the tap report, the cell mix and the trunk
   check of T22 with D23
-* ``tile_route.png``, ``top_route.png``: the routed levels of the current build, D23
-  and T22, without fill, with the detailed router's violations marked in black (none
-  in either)
+* ``nineteenth_pass.rst``: the router stop at the top's ECO and the order of ``make
+  signoff`` (D24 and T23), port pads in the top's hold stage, setup swaps at the end
+  of the tile's ECO (D25, D25e), and two clean builds of ``65672d0`` (D26 and T25,
+  D27 and T26)
+* ``tile_route.png``, ``top_route.png``: the routed levels of the last build recorded
+  in full, D23 and T22, without fill, with the detailed router's violations marked in
+  black (none in either)

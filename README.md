@@ -31,21 +31,37 @@ VSS, 3 router violations with one LVS short, port skew and utilization; at the t
 2 slew misses and the tile's markers in its DRC sample; in flat timing the skew,
 the insertion delay and the tap spread; and the hold-buffer share. The top's slew
 misses have since been fixed (run T14, `runs/tenth_pass.rst`).
-The current build is tile D23 and top T22 (`runs/eighteenth_pass.rst`), whose
-figures the targets table gives.
+The last build recorded in full is tile D23 and top T22
+(`runs/eighteenth_pass.rst`), whose figures the targets table gives.
 
 ## Status
 
-Both levels pass sign-off: the tile as run D23 and the block as run T22
-(`runs/eighteenth_pass.rst`). The design is not signed off, since the block's flat
-skew misses its target and the tile's utilization stays under 48%; the two are rows
-of `signoff/pending` with their figures, causes and attempts.
-D23 was built from an empty build folder in one fresh clone (`runs/sixteenth_pass.rst`).
-T22 is the top of that clone on the flow of `164202d`: its stages up to the ECO
-are those of T21 (`runs/seventeenth_pass.rst`), and the clock balance stages and
-all after them ran again. One `make signoff` on a clean checkout of `164202d` then
-ran whole with that build: both sign-off runs passed, and of the own checks only
-`flat-timing` failed, on the skew.
+The last build recorded in full is tile D23 and block T22
+(`runs/eighteenth_pass.rst`), whose figures the targets table gives: both levels
+passed sign-off, and of the own checks only `flat-timing` failed, on the skew.
+The design is not signed off, since the block's flat skew misses its target and the
+tile's utilization stays under 48%; the two are rows of `signoff/pending` with
+their figures, causes and attempts.
+
+A clean `make signoff` of main does not sign off the design today, and no build on
+the present flow has yet run to its end (`runs/nineteenth_pass.rst`).
+`runs/signoff.csv` still holds the figures of D23 and T22, laid out on the flows of
+`1e171ab` and `164202d`. A clean build of the present flow lays out a different tile
+(D27: 2,482.2 um2 of cells against the recorded 2,432.7 um2), so without
+`SIGNOFF_ARGS=--record` sign-off's `record` check fails the tile and its `levels`
+check then fails the top. The one whole run with `--record` on the present flow
+(D27 and T26) signed the tile off, built the top to GDS with no router violation,
+and was stopped during the top's sign-off run, so no top on the present flow has yet
+been signed off or timed flat.
+
+The present flow differs from T22's in four ways (`runs/nineteenth_pass.rst`): the
+top's router lays every signal wire again from its guides at a router stop
+(DRT-1231); `make signoff` signs the tile off before it builds the top; the top's
+hold stage pads each port path within 10 ps of a hold miss after the clock balances;
+and the tile's ECO stage ends with setup swaps on the final wires. Clean tile builds
+of one flow are not repeatable: D26, an earlier clean build of the same commit as
+D27, failed the tile's sign-off on slew, 341.2 ps at SS at a staging gate's enable
+against 320 ps.
 
 The RTL is frozen at `4777a0a`: from here on, an RTL change needs a reason from a
 report, a review or a failing test, and coverage runs in CI (`make ci`).
@@ -87,14 +103,15 @@ channel the tile's height, with the table lanes of the bank and trie levels 1 an
 crossing the band east of the stack 32 bits wide (`runs/sixth_pass.rst`).
 
 Each run that decided something has a row in `runs/README.rst` and a record
-beside it, from the first floorplan to the current build.
+beside it, from the first floorplan to the latest build.
 
 ## Targets
 
-The figures come from the current build (`runs/eighteenth_pass.rst`): the tile as
-run D23 (flow of `1e171ab`) and the top on D23's views as run T22 (flow of
-`164202d`), built in one clone, and one `make signoff` with
-`SIGNOFF_ARGS=--record` on T22 with D23.
+The figures come from the last build recorded in full (`runs/eighteenth_pass.rst`):
+the tile as run D23 (flow of `1e171ab`) and the top on D23's views as run T22 (flow
+of `164202d`), built in one clone, and one `make signoff` with
+`SIGNOFF_ARGS=--record` on T22 with D23. Later builds on changed flows are in
+`runs/nineteenth_pass.rst`; none has yet run to its end on the present flow.
 The channels, aspect ratio and outlines are the same as release 1.0's (T13, D14).
 Each run has a row in `runs/README.rst`.
 
@@ -147,13 +164,13 @@ The project needs these installed tools:
 | `make ci` | The test command: bench, coverage and mutants at both levels, the result FIFO proof, the tile through global placement, the floorplan check, and early sign-off of both levels |
 | `make tile-place` | The tile through detailed placement, in `build/pce_tile/` |
 | `make tile-route`, `make tile-gds` | The tile through the clock tree and routing, and its GDS |
-| `make tile-eco` | The tile's ECO on its routed database: the driver of each net over the SS slew limit less 5% on the extracted wires goes to a faster Vt of the same layout, and the register that launches a hold miss at FF to a slower one where setup holds; where hold in either mode is still under 5 ps, hold buffers go in on the extracted wires and only the nets that they touch are routed again; the tile's final stage reads it |
+| `make tile-eco` | The tile's ECO on its routed database: the driver of each net over the SS slew limit less 5% on the extracted wires goes to a faster Vt of the same layout, and the register that launches a hold miss at FF to a slower one where setup holds; where hold in either mode is still under 5 ps, hold buffers go in on the extracted wires and only the nets that they touch are routed again; last, the cells on each path within 5 ps of a setup miss on the final wires go to a faster Vt where hold keeps its floor in both modes; the tile's final stage reads it |
 | `make top-eco` | Design-rule, setup and hold repair on the routed top, with its edits routed, and a stronger driver or a buffer halfway along each wire still over its slew limit |
-| `make top-tap-balance`, `make top-sink-balance`, `make top-hold-swap`, `make top-route-repair` | After the top's ECO, the Vt flavors of each tile's leaf and tap buffers that bring the taps together at SS, then for each clock cell of the top that drives no tile the flavor, its own or a faster one, that brings the registers below it closest to the tiles' registers at SS, then a slower Vt of the same layout for each register that launches a path within 5 ps of a hold miss at FF where setup holds, then the nets that the ECO's router left with violations routed again; the top's final stage reads the fourth |
+| `make top-tap-balance`, `make top-sink-balance`, `make top-hold-swap`, `make top-route-repair` | After the top's ECO, the Vt flavors of each tile's leaf and tap buffers that bring the taps together at SS, then for each clock cell of the top that drives no tile the flavor, its own or a faster one, that brings the registers below it closest to the tiles' registers at SS, then a slower Vt of the same layout for each register that launches a path within 5 ps of a hold miss at FF where setup holds, and a pad buffer on each path from an input port or to an output port within 10 ps of a hold miss at SS or FF, then the pads' nets and the nets that the ECO's router left with violations routed; the top's final stage reads the fourth |
 | `make tile-views` | The routed tile's LEF and SS, FF and TT Liberty, a corner a session |
 | `make views` | The hand-off views of both levels in `build/views/`: GDS, LEF, netlist, SPEF and Liberty at SS, TT and FF, and the SDC of each mode |
 | `make top-route`, `make top-gds` | The top through its scripted clock tree, the pre-routed hop and routing, and its GDS |
-| `make signoff` | Both levels to GDS, then `signoff run` on each and every own check below; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`, as the release run did |
+| `make signoff` | The tile to GDS and its views, `signoff run` on the tile, then the top to GDS and the views of both levels, `signoff run` on the top and every own check below; if the top's build fails, the target fails without the top's sign-off and the own checks. `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`, as the release run did |
 | `make flat-timing`, `make cell-mix` | Flat timing of both levels at SS and FF in both modes from the sign-off outputs, and the SLVT and hold-buffer shares of the tile, the top and the block against their limits, where a row `cell-mix/LEVEL/slvt` or `cell-mix/LEVEL/hold` of `signoff/pending` holds a miss |
 | `make top-taps` | The eight tap arrivals and their spread at SS and FF |
 | `make top-place` | The top through detailed placement, in `build/chambray_pce/` |
